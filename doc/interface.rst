@@ -239,9 +239,14 @@ The master retries it later. Otherwise:
   register holds the result of the last accepted access (a read that completed).
 - A reserved op passes on accepted and has no effect.
 
-An access that is in progress when the core domain enters reset is cancelled: a write is not performed, and the
-aborted bit of the access status is set. After the core reset ends, the core side does not act on a request that
-it has not seen start.
+An access that is in progress when the stop sees the core domain enter reset is cancelled: a write is not
+performed, and the aborted bit of the access status is set. An access that the core side completed just before
+its reset reports no abort, and its effect is cleared by that reset. After the core reset ends, the core side
+does not act on a request that it has not seen start. For up to 3 ring cycles after either reset ends, the stop
+may still answer busy, because the core reset state reaches it through a synchronizer, so the master retries.
+
+A ring reset alone does not cancel an access that the core side has already taken: a write may still be
+performed, and a read's result is lost with the read data register.
 
 Registers
 ~~~~~~~~~
@@ -265,7 +270,9 @@ address        name                 reset   bits
 =============  ===================  ======  ==============================================================
 
 Counters wrap at 2**32, and a write sets a counter's value. A read and an increment of one counter in one cycle
-return the value before the increment, and the increment is kept. The software writes the tables and the
+return the value before the increment, and the increment is kept. A write and an increment in one cycle keep
+the written value, and that cycle's increment is lost. A counter sees a port's event 2 cycles after the flit
+(3 for discards). The software writes the tables and the
 identity first and the route enable last.
 
 Clocks, resets and test
