@@ -11,19 +11,19 @@ Port numbers
 
 Port ``p`` is unit ``p mod 2`` of tile ``p / 2``. Tile ``t`` lies in column ``t mod 4`` and row ``t / 4``.
 
-======  ==========  ==========  =====
-port    name        class       tile
-======  ==========  ==========  =====
-0, 1    global0, 1  global      0
-2, 3    terminal0,1 terminal    1
-4, 5    terminal2,3 terminal    2
-6, 7    global2, 3  global      3
-8, 9    local0, 1   local       4
-10, 11  local2, 3   local       5
-12, 13  local4, 5   local       6
-14      local6      local       7
-15      global4     global      7
-======  ==========  ==========  =====
+========  ======================  ========  ====
+port      name                    class     tile
+========  ======================  ========  ====
+0, 1      global0, global1        global    0
+2, 3      terminal0, terminal1    terminal  1
+4, 5      terminal2, terminal3    terminal  2
+6, 7      global2, global3        global    3
+8, 9      local0, local1          local     4
+10, 11    local2, local3          local     5
+12, 13    local4, local5          local     6
+14        local6                  local     7
+15        global4                 global    7
+========  ======================  ========  ====
 
 Local port ``k`` (0 to 6) leads to the router whose number is ``(own_router + 1 + k) mod 8``. The package wiring
 must match this rule. Terminal port ``n`` serves terminal ``n`` of this router.
@@ -195,7 +195,8 @@ Congestion
 Each output unit reports two levels: its occupancy level, ``min(7, flits held in its column buffers / D)``, and
 its credit level, ``min(7, 2 * (4 * D - credits held) / D)``. The top folds them into the level of each port: the
 occupancy level for terminal and local ports, and the larger of the two for global ports. The vector of 16 levels
-is registered in the top and again in each tile, so routing sees it two cycles after the output units report it.
+is registered in the top, where the reports are also registered before the fold, and again in each tile, so
+routing sees a level three cycles after the output unit registers it.
 
 Register ring
 -------------
@@ -254,20 +255,20 @@ Registers
 All registers are 32 bits wide and in the ``clk`` domain. Unlisted addresses read 0 and ignore writes. Reserved
 bits read 0.
 
-=============  ===================  ======  ==============================================================
-address        name                 reset   bits
-=============  ===================  ======  ==============================================================
-0x00 to 0x3F   TABLE[g]             invalid 4: valid, 3:0: port. A write sets entry g in all 16 input
-                                            units. A read returns entry g of the input unit that
-                                            TABLE_SELECT names.
-0x40           CONTROL              0       0: route enable, 2:1: route mode (0 adaptive, 1 minimal,
-                                            2 Valiant where legal, 3 as 1)
-0x41           IDENTITY             0       5:0: own group, 10:8: own router
-0x42           TABLE_SELECT         0       3:0: input unit (port number) for table reads
-0x80 to 0x8F   INPUT_COUNT[p]       0       flits accepted at input p
-0x90 to 0x9F   OUTPUT_COUNT[p]      0       flits sent on output p
-0xA0           DISCARD_COUNT        0       packets discarded, counted at their tails
-=============  ===================  ======  ==============================================================
+=============  ===================  =======  ==============================================================
+address        name                 reset    bits
+=============  ===================  =======  ==============================================================
+0x00 to 0x3F   TABLE[g]             invalid  4: valid, 3:0: port. A write sets entry g in all 16 input
+                                             units. A read returns entry g of the input unit that
+                                             TABLE_SELECT names.
+0x40           CONTROL              0        0: route enable, 2:1: route mode (0 adaptive, 1 minimal,
+                                             2 Valiant where legal, 3 as 1)
+0x41           IDENTITY             0        5:0: own group, 10:8: own router
+0x42           TABLE_SELECT         0        3:0: input unit (port number) for table reads
+0x80 to 0x8F   INPUT_COUNT[p]       0        flits accepted at input p
+0x90 to 0x9F   OUTPUT_COUNT[p]      0        flits sent on output p
+0xA0           DISCARD_COUNT        0        packets discarded, counted at their tails
+=============  ===================  =======  ==============================================================
 
 Counters wrap at 2**32, and a write sets a counter's value. A read and an increment of one counter in one cycle
 return the value before the increment, and the increment is kept. A write and an increment in one cycle keep

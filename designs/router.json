@@ -1,0 +1,92 @@
+{
+  "top": "router",
+  "files": [
+    "rtl/router_pkg.sv",
+    "rtl/clock_gate.sv",
+    "rtl/flit_fifo.sv",
+    "rtl/rr_arbiter.sv",
+    "rtl/lfsr.sv",
+    "rtl/destination_table.sv",
+    "rtl/route_head.sv",
+    "rtl/input_unit.sv",
+    "rtl/row_buffer.sv",
+    "rtl/subswitch.sv",
+    "rtl/output_unit.sv",
+    "rtl/router_tile.sv",
+    "rtl/reset_sync.sv",
+    "rtl/synchronizer.sv",
+    "rtl/spine_register.sv",
+    "rtl/congestion_fold.sv",
+    "rtl/flit_counter.sv",
+    "rtl/register_file.sv",
+    "rtl/ring_stop.sv",
+    "rtl/router.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.676,
+      "target_ns": 0.676
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 8.0,
+      "target_ns": 8.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "router_tb",
+    "files": [
+      "tb/router_ref_pkg.sv",
+      "tb/router_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=reset_core",
+      "+test=reset_ring",
+      "+test=reset_min",
+      "+test=link_down",
+      "+test=table_update",
+      "+test=ring_spacing",
+      "+test=par",
+      "+test=interleave",
+      "+test=port_up"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "tb/router_ref_pkg.sv",
+  "macros": [],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/router/setup.tcl",
+    "sdc": [
+      "constraints/router.func.sdc",
+      "constraints/router.shift.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_flits_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,11 @@
+Ironbridge-RTR group router
+===========================
+
+.. toctree::
+   :maxdepth: 2
+
+   plan
+   interface
+   integration
+   design_review
+   model_checking

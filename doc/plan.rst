@@ -1,0 +1,469 @@
+Router plan
+===========
+
+The router is the Dragonfly group router of the fabric chiplet. It switches 72-bit flits between 16 links:
+four terminal links to compute chiplets, seven local links to the other routers of the group and five global
+links to other groups. The switch is a tiled crossbar of eight identical hardened tiles in two rows of four.
+Each input broadcasts on the row bus of its row, each tile buffers what it receives from the eight row inputs,
+and a subswitch in each tile forwards flits on column channels to the four outputs of its tile column. The block
+is built in the ASAP7 PDK for a 676 ps clock (1.48 GHz) at the slow corner and contains no macros.
+
+The ports, the flit and header bits, the routing rules at cycle level and the register map are specified in
+Router interface and are not repeated here.
+
+Levels and names
+----------------
+
+=====  ===============  ============================  ==================
+level  module           instances                     cell estimate
+=====  ===============  ============================  ==================
+top    ``router``       1                             25,000 of its own
+tile   ``router_tile``  ``u_tile0`` to ``u_tile7``    38,000 each
+=====  ===============  ============================  ==================
+
+Both levels are hardened and signed off under their module names. The tile is instantiated without parameter
+overrides, so it learns its place from the strap input ``tile_index``, which the top ties to the instance number.
+The buffer depth D is ``BUFFER_DEPTH`` in the package ``router_pkg``. It is 4 as built, and the accepted range is
+2 to 5. D = 2 takes about a third off the total cell count.
+
+Tile placement
+--------------
+
+Tile ``t`` lies in column ``t mod 4``, counted from the west, and row ``t / 4``, with row 0 on the north side.
+Port ``p`` is unit ``p mod 2`` of tile ``p / 2``.
+
+====  ======  ===  ===========  ============================  =================
+tile  column  row  orientation  unit 0, unit 1                top edge of links
+====  ======  ===  ===========  ============================  =================
+0     0       0    R0           ``global0``, ``global1``      west
+1     1       0    MY           ``terminal0``, ``terminal1``  north
+2     2       0    R0           ``terminal2``, ``terminal3``  north
+3     3       0    MY           ``global2``, ``global3``      east
+4     0       1    MX           ``local0``, ``local1``        south
+5     1       1    R180         ``local2``, ``local3``        south
+6     2       1    MX           ``local4``, ``local5``        south
+7     3       1    R180         ``local6``, ``global4``       south, east
+====  ======  ===  ===========  ============================  =================
+
+Row 1 is mirrored about the x axis, so each tile has its outer edge, which carries the link pins, at the die
+edge and its spine edge at the spine. Columns 1 and 3 are also mirrored about the y axis, so the two tiles on
+either side of a channel face it with the same logical edge. A tile receives four row buses on its logical west
+edge and the other four on its logical east edge, and it launches one of its two row buses from each edge. The
+four row buses in a channel are therefore shared by both tiles that face it, with one vertical wire per bit.
+
+The ring, ``clk``, ``rst_n``, ``ring_clk``, ``ring_rst_n`` and the scan ports are on the west edge of the top.
+``global4`` leaves tile 7 at its outer edge and runs in the south margin to the east edge.
+
+Pipeline
+--------
+
+Each stage is one register. The first and last stages sit at the outer edge of the tile, and the two spine
+stages are in the top.
+
+=====  ===============================================================  =======================
+stage  register                                                         level and place
+=====  ===============================================================  =======================
+1      link input register                                              tile, outer edge
+2      input VC buffer, written with the routed head flit               tile
+3      row bus launch register, after VC arbitration                    tile, east or west edge
+4      row bus spine register                                           top
+5      row buffer of the destination tile                               tile
+6      column channel register, after the subswitch                     tile, spine edge
+7      column channel spine register                                    top
+8      column buffer                                                    tile
+9      link output register, after output VC allocation                 tile, outer edge
+=====  ===============================================================  =======================
+
+A head flit that meets no other traffic leaves 9 cycles after it arrives, one cycle inside the specification's
+limit of 10. No buffer is bypassed, so a one-flit packet takes the same time. The subswitch cycle, from the row
+buffer to the column channel register, is the critical path of the block. Its VC pick in each row input, its
+pick at each column output and the pointer update all fall in one cycle, and the latency limit leaves no stage
+to split it.
+
+Units
+-----
+
+Input unit (two a tile)
+  Each VC has a FIFO of D flits. A head flit is routed as it is written (stage 2), and its FIFO entry also holds
+  the route (destination column, column output and output VC), which the body flits of the packet reuse. A
+  round-robin arbiter launches one flit a cycle from a VC whose destination row buffer lane has a credit. A
+  16-bit maximal LFSR, seeded from the port number and stepped every cycle, gives the random intermediate group.
+
+Row buffer (eight a tile)
+  One per row input of the row, with a lane of D flits per input VC. Only the tile in the destination column of
+  the flit writes it, and each pop returns a credit to the source input through the spine.
+
+Subswitch (one a tile)
+  Eight row inputs go to four column outputs, which are the two output units of this tile and the two of the
+  other tile in its column. A lane is eligible when its column buffer lane has a credit and the output VC at that
+  column output is free or already held by the same row buffer lane. A head takes the hold and its tail frees it,
+  so two packets never interleave on one output VC.
+
+Output unit (two a tile)
+  A column buffer with a lane of D flits for each source row and output VC. Each downstream VC is given to one
+  lane from head to tail, and a round-robin arbiter sends one flit a cycle on a VC with a downstream credit. The
+  unit reports its occupancy level and credit level to the top.
+
+Top
+  The spine registers each signal between tiles once: row buses, row credits, column channels, column credits,
+  the congestion vector, the configuration signals and the tile reset. The top also folds the congestion vector
+  and contains the ring stop, the registers and the counters. Link ports run straight from the top pins to the
+  tile pins with no logic.
+
+A tile holds 14 buffers (two input units, eight row buffers and two output units with two source rows each) of
+four lanes of D flits, 56 D flits in all. At D = 4 that is 224 flits or 16,128 flit bits.
+
+Flits
+-----
+
+A flit is 72 bits, 64 of payload and 8 of control (VC, head, tail, abort and three spare bits). A head flit
+carries the header in its payload: destination group, router and terminal, the Valiant intermediate group, the
+routing phase and the global and local hop counts. The bit positions are in Router interface, section Flit
+format. A router that closes a cut packet writes an aborted tail flit, with ``tail`` and ``abort`` set.
+
+Routing
+-------
+
+Each input unit holds a destination-group table of 64 entries, each a valid bit and an output port. Core reset
+clears the valid bits, and a ring write sets one entry in all 16 input units at once. The head flit reads the
+table twice, once for its target group and once for the drawn intermediate group. A head flit whose target entry
+is invalid is discarded with its packet and counted, and the credits of its flits are returned.
+
+Progressive adaptive routing (PAR) compares the minimal and the Valiant route at the source router and again at
+the next router of the source group, but only while the packet is still minimal. A draw is legal when its entry is
+valid and it is neither the router's group nor the destination group. In adaptive mode the packet diverts when
+``level(minimal port) >= 2 * level(Valiant port) + 2``, where ``level`` is the port's congestion level. The
+bias of 2 levels is ``PAR_THRESHOLD`` in ``router_pkg``. A Valiant choice sets the phase to 1 and writes the
+intermediate group into the header, and it is never evaluated again. A third source-group hop therefore cannot
+happen. The route mode in CONTROL can also force minimal routes or Valiant routes wherever the draw is legal.
+
+The output VC follows the routing phase and not the hop count. On a local link the VC is 0 for the first hop in
+the source group, 1 for a second source-group hop after a PAR diversion, 2 after one global hop and 3 after two.
+On a global link the VC is the number of global hops already taken, 0 or 1. A terminal output keeps the VC on
+which the flit arrived. Any legal path then climbs the order L0, L1, G0, L2, G1, L3 (minimal L0 G0 L2, Valiant
+L0 L1 G0 L2 G1 L3). All buffers in the router are split into per-VC lanes, row buffer lanes by input VC and column
+buffer lanes by output VC, so a flit waits only for a lane of its own class or a higher one. The order has no
+cycle, so no deadlock can form while the tables are consistent (each entry names a global port of this router or
+a local port towards the router that owns the global link). The Murphi models and the static path-shape check of
+``make model`` cover this rule.
+
+Congestion vector
+~~~~~~~~~~~~~~~~~
+
+Each output unit reports an occupancy level from the flits held in its column buffers and a credit level from
+the downstream credits it lacks, both 3 bits. The top folds them into one level per port. Terminal and local
+ports take the occupancy level, and global ports the larger of the two, because the backlog of a global link
+shows mainly in its missing credits. The vector of 16 levels is registered in the top and again in each tile
+before routing uses it. The formulas are in Router interface, section Congestion.
+
+Credits
+-------
+
+All buffers are protected by credits, one per flit slot of a lane.
+
+* The input unit holds row buffer credits per destination column and input VC, and the subswitch holds column
+  buffer credits per column output and output VC. Both reset to D.
+* At a link input, a pending credit count per VC starts at D while the port is down and rises by one for each
+  flit that leaves the VC buffer or is discarded. While the port is up, the input returns one credit a cycle from
+  a non-zero count, round robin. Start-up credits and live credits then share one path, and the first 4 D
+  credits take at least 4 D cycles (16 at D = 4).
+* At a link output, a credit count per downstream VC is cleared while ``ready`` is low and in the cycle after
+  ``link_up`` falls. It counts credits whenever ``ready`` is high, also before ``link_up`` rises, because the
+  partner may come up first. It saturates at D, and an assertion flags a credit beyond D.
+
+An internal credit returns through six registers (launch, spine, buffer write, pop with credit, spine and
+counter), so the next launch that it allows comes no sooner than six cycles after the one that used it. One lane
+alone therefore carries at most D flits every six cycles, and full rate needs traffic on more than one lane.
+
+Port state
+----------
+
+``ready`` at a port is high while the core is out of reset and the route enable bit of CONTROL is set. The top
+broadcasts this state to the tiles as ``port_enable``, and each tile drives ``link{u}_ready`` from a register of
+it. A port is up while ``ready`` and its ``link_up`` are high. The link layer raises ``link_up`` only while the
+link is trained and the partner's ``ready`` is high, so a port is up only when both routers can take traffic.
+
+While a port is down, its input ignores ``in_valid``, returns no credits and empties its VC buffers. A VC whose
+packet has already launched its head is closed with one aborted tail flit that follows the packet's route. The
+output of a down port sends nothing and discards at once the flits that reach it. Each column buffer lane has a
+drop flag, set when a non-tail flit is discarded or when the port goes down while the lane holds its downstream
+VC, and cleared when a tail is discarded. A lane with its flag set keeps discarding after the port is up again,
+so a downstream VC resumes only at a head flit.
+
+The route enable bit is written last, after IDENTITY and the tables. Until then ``ready`` is low on all ports, so
+no partner sends a flit that could read an unwritten table entry.
+
+Resets
+------
+
+``rst_n`` and ``ring_rst_n`` are active low and asynchronous at the pins. Each is synchronized in its own domain
+by two flops and then acts as a synchronous reset. The tiles receive the synchronized core reset as their
+``rst_n`` through one spine register. Only control state is reset, and buffer storage is not.
+
+==============  ============  =======  ==================================================================
+reset           domain        minimum  a reset of this domain alone
+==============  ============  =======  ==================================================================
+``rst_n``       ``clk``       48 ns    clears the state of all ports, the table valid bits, CONTROL,
+                                       IDENTITY, TABLE_SELECT and the counters, drops ``ready`` on all
+                                       ports and cancels an open ring access. The ring keeps running, and
+                                       the stop answers busy.
+``ring_rst_n``  ``ring_clk``  32 ns    clears the stop, its read data register and access status, and
+                                       drops the request. Words reaching the stop are lost. The core keeps
+                                       routing with its tables.
+==============  ============  =======  ==================================================================
+
+Both minimums assume that both clocks are running. Each is built up from the worst-case delays of the
+synchronizers and the handshake, with ``clk`` at 676 ps and ``ring_clk`` at 8 ns. A synchronizer can lose one
+sampling edge when its input changes near the edge, so it is counted as three cycles of its clock.
+
+The core reset must clear the ``clk`` registers for at least two cycles and must outlast the cancel of an open
+ring access, so that both sides of the handshake are idle when the core leaves reset.
+
+====================================================================================  ===========
+core reset step                                                                       worst case
+====================================================================================  ===========
+``rst_n`` through the core reset synchronizer (3 ``clk`` cycles)                      2.0 ns
+core reset state through the stop's synchronizer into ``ring_clk`` (3 ring cycles)    24 ns
+stop cancels the open access and drops the request (1 ring cycle)                     8 ns
+dropped request through the core side's synchronizer (3 ``clk`` cycles)               2.0 ns
+two cycles of reset at the synchronizer output, and the spine register to the tiles   2.0 ns
+total                                                                                 38 ns
+====================================================================================  ===========
+
+Rounded up to six ring cycles, the minimum is 48 ns, and it leaves 10 ns of margin, more than one ring cycle.
+The two cycles at the synchronizer output hold the spine's valid registers clear until the tiles, one spine
+register later, have cleared their outputs. No flit or credit from before the reset can then reach a freshly
+reset tile.
+
+The ring reset must show at the synchronizer output for two cycles and must outlast the core side's answer to
+the dropped request, so that the stop does not leave reset with a stale acknowledge.
+
+====================================================================================  ===========
+ring reset step                                                                       worst case
+====================================================================================  ===========
+``ring_rst_n`` sampled, one edge lost (1 ring cycle)                                  8 ns
+two cycles at the synchronizer output, in which the request drops                     16 ns
+core side drops the acknowledge (2.7 ns), and the stop samples it low (1 ring cycle)  8 ns
+total                                                                                 32 ns
+====================================================================================  ===========
+
+Register ring
+-------------
+
+The ring stop runs on ``ring_clk`` and passes each word on one cycle later. It never holds a word, because the
+ring has no back pressure. A 48-bit word carries a hop count, a status, an op, an address and 32 data bits. A word
+is addressed to this stop when its status is request and its hop count is 0, and it passes on with one of two
+statuses:
+
+* accepted, when the stop starts the access (write or read) or answers a fetch,
+* busy, while an access is in progress or the core is in reset. The ring master retries the word later.
+
+A read leaves its result in a read data register, which a later fetch returns together with the access status.
+Bit 0 of the status is the aborted bit, set when a core reset cancelled the last accepted access, and bit 1 is set
+when the register holds the result of the last accepted access. The field layout is in Router interface, section
+Register ring.
+
+An accepted access crosses to ``clk`` through a four-phase request and acknowledge handshake. The request and the
+acknowledge each pass a two-flop synchronizer, the address, op and write data stay in ring-side registers while
+the request is high, and read data stay in a core-side register while the acknowledge is high. Counted in ring
+cycles from the edge that passes the accepted word on and raises the request:
+
+==========  =============================================================================================
+ring edge   event
+==========  =============================================================================================
+0           the stop passes the word on as accepted and raises the request
+before 1    the core side sees the request within 3 ``clk`` cycles, performs the access and raises the
+            acknowledge
+1, 2        the acknowledge passes the stop's synchronizer
+3           the stop captures the read data and drops the request
+before 4    the core side sees the request fall and drops the acknowledge
+4, 5        the falling acknowledge passes the stop's synchronizer
+6           the stop sees the handshake idle
+==========  =============================================================================================
+
+The handshake takes six ring cycles as long as each core-side half finishes inside one ring cycle (11 ``clk``
+cycles), which a table read, the longest access, does with room to spare. A timer in the stop answers busy for
+``RING_ACCESS_SPACING - 1`` = 7 ring cycles after an accepted access, which covers the handshake with one ring
+cycle to spare. The minimum spacing between accepted accesses is therefore 8 ring cycles (64 ns). An addressed
+word 8 cycles after an accepted one is accepted, and one 7 cycles after it is busy. Because the timer and not the
+handshake sets the spacing, the outcome does not depend on the phase of the two clocks.
+
+When the stop sees the core in reset while an access is open, it drops the request and sets the aborted bit. A
+write then leaves no effect, because the core reset clears whatever it may have written. After a reset, the core
+side ignores a request that it has not seen low, so a write accepted around a core reset is not performed into
+freshly cleared tables.
+
+The register map (the destination-group table, CONTROL, IDENTITY, TABLE_SELECT and the counters) is in Router
+interface, section Registers.
+
+Clocks and modes
+----------------
+
+============  ============  ============  ===========================================================
+clock         ``func``      ``shift``     reaches
+============  ============  ============  ===========================================================
+``clk``       676 ps        10 ns         both levels, the flit paths, the registers and counters
+``ring_clk``  8 ns          10 ns         the ring stop in the top only
+============  ============  ============  ===========================================================
+
+In ``func`` ``scan_en`` is 0, and in ``shift`` it is 1 and both clocks run at 100 MHz. The two clocks are
+asynchronous, and each path between them passes a synchronizer or is held stable by the handshake. Such paths
+are bounded by a maximum delay of one ``clk`` period (676 ps) instead of being cut.
+
+=======================  ================================================
+item                     value
+=======================  ================================================
+setup uncertainty        20 ps
+hold uncertainty         8 ps
+on-chip variation        5% on cells and nets
+setup corner             SS, 0.63 V, 100 C
+hold corners             SS, 0.63 V, 100 C, and FF, 0.77 V, 0 C
+=======================  ================================================
+
+Scan
+----
+
+All flops are scan flops (SDFH). Each buffer write is clock gated by an ICG whose test enable is ``scan_en``,
+so the gated flops shift. Clock gates, synchronizers and reset synchronizers are instantiated only through their
+wrapper modules. Chains are stitched by location after the first global placement.
+
+=========  ======  =================================================================================
+level      chains  contents
+=========  ======  =================================================================================
+tile       8       the tile's flops, about 2,300 each at D = 4
+top        17      chains 0 to 15 each pass through four tile chains (chain ``2t + h`` through
+                   chains ``4h`` to ``4h + 3`` of tile ``t``) and a share of the spine's ``clk``
+                   flops. Chain 16 holds the ``ring_clk`` flops alone.
+=========  ======  =================================================================================
+
+The top's ``clk`` flops, about 5,300 (mostly the spine registers and the counters), add about 330 to each
+chain. A top chain therefore holds about 4 x 2,300 + 330 = 9,500 flops, and one load takes about 95 us at the
+10 ns shift clock.
+
+Floorplan
+---------
+
+Tile
+~~~~
+
+The tile is square at 64% utilization of its final cell area, with scan, clock tree and repair included. At
+D = 4 the tile has about 18,500 flops (16,128 buffer bits with the tables, pipeline registers and control) and
+about 19,500 logic cells. With the SDFHx1 scan flop (1.35 by 0.27 um, 0.3645 um2) and logic cells of about
+0.1 um2 that is
+
+* 18,500 x 0.3645 + 19,500 x 0.1 = about 8,700 um2 of cells,
+* 8,700 / 0.64 = about 13,600 um2 of outline,
+* a side of about 117 um, planned as 120 um.
+
+The side is derived again from the first synthesis, which is recorded in runs/. The input and output units lie
+along the outer edge, and the row buffers, the subswitch and the column buffers lie on the spine side near their
+pins. Row bus pins sit on the east and west edges within about 30 um of the spine corner.
+
+Spine
+~~~~~
+
+In ASAP7 M7 is vertical and M8 is reserved for power, so no top signal can run east to west over a tile. The row
+buses of both rows therefore run in the spine on M2, M4 and M6. A cut through the spine crosses the 16 row buses
+of 79 bits (valid, flit, destination column, column output and output VC), 1,264 wires, the row credits and the
+broadcast congestion, configuration and counter signals, about 1,500 wires in all. M2 has 7 tracks in each
+0.27 um cell row, M4 a 48 nm pitch and M6 a 64 nm pitch, which is about 62 horizontal tracks per um. A spine of
+60 um has about 3,700 tracks, so the row buses use about 40% of them. The rest serves the M2 rails, the pins of
+the spine registers and the vias of the column channels, which cross the spine vertically on M3, M5 and M7 under
+the power straps. The spine is a band for placement and routing, not a plain channel.
+
+Channels
+~~~~~~~~
+
+The channels between tile columns are 12 um wide and carry no power straps. Each wire between a row bus pin and
+the spine turns south or north inside a channel. A 12 um channel has about 770 vertical tracks (333 on M3 at
+36 nm, 250 on M5 at 48 nm and 187 on M7 at 64 nm). With the shared row buses a channel mouth carries four received
+buses (316 wires), the two buses launched into it (158) and the row credits of both tiles (48). That is 522
+wires, planned as about 550 (71% of the tracks) to allow for detours. The top's first global route must confirm
+this before anything else is built on the floorplan.
+
+Die
+~~~
+
+The global links of tiles 0 and 3 run to the west and east edges in a north margin of about 10 um, and
+``global4`` in a south margin of the same size. The west and east margins, about 15 um, carry the outer row
+buses and the pins. The die is then 4 x 120 + 3 x 12 + 2 x 15 = 546 um wide, planned as about 560 um, and
+2 x 120 + 60 + 2 x 10 = 320 um high. At 560 um the tile side can grow to about 123 um before the die widens.
+The height has no such margin and grows by 2 um for each um of tile side.
+
+Power
+-----
+
+VDD and VSS microbumps alternate in a checkerboard at a 50 um pitch. Bump ``(i, j)`` is at
+``(25 + 50 i, 25 + 50 j)`` um from the lower left corner of the die and is VDD where ``i + j`` is even. Only bumps
+whose 20 um pad lies inside the outline are used. On a 560 by 320 um die that gives 11 columns and 6 rows, 66 bumps,
+33 on each rail. Each bump is modelled as the sources on its rail's M9 straps inside its pad.
+
+The top grid uses M7 straps that land on the tile's M6 straps, with M8 and M9 above. The tile grid uses M1 and M2
+rails and M5 and M6 straps, and its power pins are its M6 straps. A tile covers about 5.8 bump sites, so it is fed
+by about three bumps of each rail. The tile pitch of 132 um is not a multiple of 50 um, and the rows are 180 um
+apart, so the four columns sit at offsets of 0, 32, 14 and 46 um against the bump grid and the two rows differ by a
+further 30 um. No two tile instances see the same bump pattern.
+
+The specification's IR limit is 3% of 0.7 V at 1.25 times the power of the peak workload. Static drop scales with
+current, so at the workload's power the budget is 3% / 1.25 = 2.4% (16.8 mV). It is shared as 0.8% (5.6 mV)
+for the tile, fed at its M6 pins, and 1.6% (11.2 mV) for the top, from the bumps to the tile pins. A script of the
+project adds the two drops at each of the eight tile instances and holds the sum to 2.4%.
+
+Budgets
+-------
+
+==================================  ================================================================
+item                                budget
+==================================  ================================================================
+clock period                        676 ps, with 20 ps setup uncertainty and 5% OCV
+terminal port delays                270 ps in and out
+local and global port delays        340 ps in and out
+ring port delays                    4 ns in and out
+scan port delays in ``shift``       4 ns in and out
+crossing and asynchronous inputs    676 ps maximum delay
+no-load latency                     9 cycles, against 10 at most
+IR drop at workload power           0.8% tile, 1.6% top, 2.4% summed at each tile instance
+threshold voltage                   SLVT at most 35% of cells at each level, LVT free
+layers                              tile M1 to M6, top signals up to M7, M8 and M9 power only
+tile outline                        square, 64% utilization
+channels between tiles              12 um at most
+==================================  ================================================================
+
+Tile port budgets
+~~~~~~~~~~~~~~~~~
+
+The tile is timed alone against budgets at its pins, given in ps after the edge of the tile clock. Each budget is
+the part of the cycle that the top's path takes, and the tile keeps the rest.
+
+=====================================================================  =====  ======  ============
+tile pins                                                              dir    budget  tile keeps
+=====================================================================  =====  ======  ============
+``row_in*``, ``row_credit_in*``, ``congestion_in``, ``cfg_*``,         in     450     226
+``port_enable``, ``rst_n``
+``row_out*``, ``row_credit_out*``, ``occupancy_out``,                  out    450     226
+``cfg_table_rdata``, ``count_*``
+``col_in*``, ``col_credit_in*``                                        in     300     376
+``col_out*``, ``col_credit_out*``                                      out    300     376
+``link{u}_*``                                                          both   400     276
+=====================================================================  =====  ======  ============
+
+The spine wires of a row bus and its credits span up to three tile pitches, 3 x 132 = about 400 um, so the top
+takes 450 ps for a spine register and a repeated wire of that length. The column channels only cross the spine,
+about 60 um, so the top takes 300 ps. A link pin sees the top's 340 ps on local and global ports plus about 60 ps
+for the wire from the die edge, which is longest for the global links that run along the north and south margins.
+Terminal ports, at 270 ps, have more room under the same 400 ps.
+
+With 20 ps of uncertainty and about 5% of OCV taken off what the tile keeps, a row, credit or configuration input
+must reach its first register within about 200 ps, a column input within about 340 ps and a link input within
+about 240 ps. At an output the same time covers the tile's clock insertion delay, the register and the drive to
+the pin, so each tile output must come straight from a register.
+
+Throughput
+----------
+
+Under uniform all-to-all traffic at full injection, the 16 outputs together must deliver at least 11 flits a
+cycle at D = 4 and at least 8 at D = 2. The testbench's workload run (``router_tb +test=workload``) offers that
+traffic with random payloads and packets of 1 to 8 flits on all 16 links, and prints ``FIGURE flits_per_cycle``.
+Its latency run (``router_tb +test=latency``) sends one head flit through an idle router for every input and
+output pair and prints the worst as ``FIGURE latency_cycles``. The workload run also gives the switching
+activity for the power and IR analysis.
