@@ -93,7 +93,8 @@ A port is up while ``ready`` and its ``link_up`` are high, and down otherwise.
 
 While a port is down:
 
-- its input ignores ``in_valid``, returns no credits and holds a pending credit count of ``D`` on every VC;
+- its input ignores ``in_valid``, returns no credits and holds a pending credit count of ``D`` on every VC, less
+  one on a VC that still owes an aborted tail (that credit returns when the aborted tail leaves the buffer);
 - its input empties its VC buffers. A VC whose packet has already sent its head flit on towards an output is
   closed with one aborted tail flit, which follows the packet's route;
 - its output sends nothing, and each flit that reaches it is discarded at once, one flit a cycle for each source
@@ -110,8 +111,8 @@ An upstream router may send one flit a cycle, on a VC for which it holds a credi
 The input keeps a pending credit count for each VC. It is ``D`` while the port is down and rises by one for every
 flit that leaves that VC's buffer, or that the input discards. In each cycle in which the port is up, the input
 returns one credit, ``in_credit_valid`` with ``in_credit_vc``, from a VC whose count is not zero, chosen round
-robin, and lowers that count. After a port comes up the first ``4 * D`` credits therefore take at least ``4 * D``
-cycles.
+robin, and lowers that count. No credit is returned in the cycle in which ``link_up`` or ``ready`` falls. After a
+port comes up the first ``4 * D`` credits therefore take at least ``4 * D`` cycles.
 
 The output keeps a credit count for each downstream VC. It is cleared while ``ready`` is low and in the cycle
 after ``link_up`` falls. Otherwise each credit on ``out_credit_valid`` raises the count of ``out_credit_vc`` by
@@ -125,13 +126,13 @@ Routing
 The input unit routes each head flit as it enters the input VC buffer. Routing uses the router's own group and
 router numbers from the identity register, the destination-group table of that input (64 entries of a valid bit
 and a port number), the route mode and the congestion vector. The target group is ``inter_group`` in phase 1 and
-``dest_group`` otherwise. A packet in phase 1 that has reached its intermediate group (own group equals
+``dest_group`` otherwise (phase 3 is taken as phase 2). A packet in phase 1 that has reached its intermediate group (own group equals
 ``inter_group``) moves to phase 2 and targets ``dest_group``.
 
 1. Progressive adaptive routing applies while the packet is in phase 0, ``global_hops`` is 0, ``local_hops`` is 0
    or 1, and ``dest_group`` is not the own group. The input unit draws an intermediate group ``I`` from its own
    pseudo-random generator. The draw is legal when table entry ``I`` is valid and ``I`` is neither the own group
-   nor ``dest_group``. With a legal draw, the packet takes the Valiant route when the route mode is 2, or when the
+   nor ``dest_group``. With a legal draw and a valid entry ``dest_group``, the packet takes the Valiant route when the route mode is 2, or when the
    route mode is 0 and ``level(minimal port) >= 2 * level(Valiant port) + 2``, where the minimal port is the port
    of table entry ``dest_group``, the Valiant port that of entry ``I``, and ``level`` the port's congestion
    level. A Valiant choice sets phase to 1 and ``inter_group`` to ``I``, and targets ``I``. Route mode 1 never
@@ -265,7 +266,7 @@ address        name                 reset    bits
                                              2 Valiant where legal, 3 as 1)
 0x41           IDENTITY             0        5:0: own group, 10:8: own router
 0x42           TABLE_SELECT         0        3:0: input unit (port number) for table reads
-0x80 to 0x8F   INPUT_COUNT[p]       0        flits accepted at input p
+0x80 to 0x8F   INPUT_COUNT[p]       0        flits accepted at input p, discarded ones included
 0x90 to 0x9F   OUTPUT_COUNT[p]      0        flits sent on output p
 0xA0           DISCARD_COUNT        0        packets discarded, counted at their tails
 =============  ===================  =======  ==============================================================
