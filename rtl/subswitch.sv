@@ -1,0 +1,266 @@
+// Subswitch
+
+module subswitch
+  import router_pkg::*;
+#(
+  localparam int ENTRY_WIDTH = FLIT_WIDTH + 4,
+  localparam int LANES = ROW_INPUTS * VCS
+) (
+  input  logic                                 clk,
+  input  logic                                 rst_n,
+  input  logic [LANES-1:0]                     lane_valid,
+  input  logic [LANES*ENTRY_WIDTH-1:0]         lane_entry,
+  input  logic [LANES*COLUMN_OUTPUTS-1:0]      lane_output,
+  input  logic [LANES*VCS-1:0]                 lane_vc,
+  output logic [LANES-1:0]                     lane_pop,
+  input  logic [COLUMN_OUTPUTS-1:0]            col_credit_valid,
+  input  logic [2*COLUMN_OUTPUTS-1:0]          col_credit_vc,
+  output logic [COLUMN_OUTPUTS-1:0]            col_valid,
+  output logic [COLUMN_OUTPUTS*FLIT_WIDTH-1:0] col_flit,
+  output logic [ROW_INPUTS-1:0]                row_credit_valid,
+  output logic [2*ROW_INPUTS-1:0]              row_credit_vc
+);
+
+  // Target t = 4k + w is output VC w of column output k
+  localparam int TARGETS = COLUMN_OUTPUTS * VCS;
+  localparam int COUNT_WIDTH = $clog2(BUFFER_DEPTH + 1);
+
+  // Credit and hold state
+  logic [COUNT_WIDTH-1:0] credit_count [TARGETS];
+  logic [TARGETS-1:0]     credit_ready;
+  logic [TARGETS-1:0]     target_held;
+  logic [LANES-1:0]       lane_holds;
+
+  // Lane fields, lane l = 4j + v, with the target decoded by the row buffer
+  logic [3:0]                lane_target [LANES];
+  logic [VCS-1:0]            lane_vc_select [LANES];
+  logic [COLUMN_OUTPUTS-1:0] lane_output_select [LANES];
+  logic [LANES-1:0]          lane_head;
+  logic [LANES-1:0]          lane_tail;
+
+  for (genvar l = 0; l < LANES; l++) begin : g_lane_field
+    assign lane_target[l] = lane_entry[l*ENTRY_WIDTH + FLIT_WIDTH +: 4];
+    assign lane_head[l] = lane_entry[l*ENTRY_WIDTH + CTRL_HEAD];
+    assign lane_tail[l] = lane_entry[l*ENTRY_WIDTH + CTRL_TAIL];
+    assign lane_vc_select[l] = lane_vc[l*VCS +: VCS];
+    assign lane_output_select[l] = lane_output[l*COLUMN_OUTPUTS +: COLUMN_OUTPUTS];
+  end
+
+  // Find the eligible lanes
+  logic [TARGETS-1:0] target_open;
+  logic [LANES-1:0]   lane_eligible;
+
+  assign target_open = credit_ready & ~target_held;
+
+  function automatic logic target_state(input logic [COLUMN_OUTPUTS-1:0] output_select,
+                                        input logic [VCS-1:0] vc_select, input logic [TARGETS-1:0] state);
+    target_state = 1'b0;
+    for (int k = 0; k < COLUMN_OUTPUTS; k++) begin
+      for (int w = 0; w < VCS; w++) begin
+        target_state = target_state | (output_select[k] & vc_select[w] & state[VCS*k+w]);
+      end
+    end
+  endfunction
+
+  for (genvar l = 0; l < LANES; l++) begin : g_eligible
+    assign lane_eligible[l] = lane_valid[l] && (lane_holds[l] ? target_state(lane_output_select[l], lane_vc_select[l], credit_ready)
+                                                              : target_state(lane_output_select[l], lane_vc_select[l], target_open));
+  end
+
+  // Pick a VC in every row input
+  logic [LANES-1:0]          vc_grant;
+  logic [1:0]                vc_index [ROW_INPUTS];
+  logic [ROW_INPUTS-1:0]     row_offered;
+  logic [ROW_INPUTS-1:0]     row_granted;
+  logic [COLUMN_OUTPUTS-1:0] col_request [ROW_INPUTS];
+  logic [VCS-1:0]            pick_vc [ROW_INPUTS];
+  logic [VCS-1:0]            pick_vc_open [ROW_INPUTS];
+  logic [ENTRY_WIDTH-1:0]    row_entry [ROW_INPUTS];
+
+  for (genvar j = 0; j < ROW_INPUTS; j++) begin : g_row
+    rr_arbiter #(
+      .N(VCS)
+    ) u_vc_arbiter (
+      .clk        (clk),
+      .rst_n      (rst_n),
+      .request    (lane_eligible[VCS*j +: VCS]),
+      .advance    (row_granted[j]),
+      .grant      (vc_grant[VCS*j +: VCS]),
+      .grant_index(vc_index[j]),
+      .any_grant  (row_offered[j])
+    );
+
+    // Steer the picked lane to its column output, and note its output VC and whether the VC stays held
+    always_comb begin
+      col_request[j] = '0;
+      pick_vc[j] = '0;
+      pick_vc_open[j] = '0;
+      for (int v = 0; v < VCS; v++) begin
+        col_request[j] = col_request[j] | ({COLUMN_OUTPUTS{vc_grant[VCS*j+v]}} & lane_output_select[VCS*j+v]);
+        pick_vc[j] = pick_vc[j] | ({VCS{vc_grant[VCS*j+v]}} & lane_vc_select[VCS*j+v]);
+        pick_vc_open[j] = pick_vc_open[j] | ({VCS{vc_grant[VCS*j+v] && !lane_tail[VCS*j+v]}} & lane_vc_select[VCS*j+v]);
+      end
+    end
+
+    // Select the picked entry with the one-hot grant
+    always_comb begin
+      row_entry[j] = '0;
+      for (int v = 0; v < VCS; v++) begin
+        row_entry[j] = row_entry[j] | ({ENTRY_WIDTH{vc_grant[VCS*j+v]}} & lane_entry[(VCS*j+v)*ENTRY_WIDTH +: ENTRY_WIDTH]);
+      end
+    end
+  end
+
+  // Pick a row input at every column output
+  logic [ROW_INPUTS-1:0]     col_grant [COLUMN_OUTPUTS];
+  logic [COLUMN_OUTPUTS-1:0] col_any;
+  logic [ENTRY_WIDTH-1:0]    col_entry [COLUMN_OUTPUTS];
+  logic [VCS-1:0]            col_send [COLUMN_OUTPUTS];
+  logic [VCS-1:0]            col_open [COLUMN_OUTPUTS];
+
+  for (genvar k = 0; k < COLUMN_OUTPUTS; k++) begin : g_column
+    logic [ROW_INPUTS-1:0] request;
+    logic [2:0]            unused_index;
+
+    for (genvar j = 0; j < ROW_INPUTS; j++) begin : g_request
+      assign request[j] = col_request[j][k];
+    end
+
+    rr_arbiter #(
+      .N(ROW_INPUTS)
+    ) u_row_arbiter (
+      .clk        (clk),
+      .rst_n      (rst_n),
+      .request    (request),
+      .advance    (1'b1),
+      .grant      (col_grant[k]),
+      .grant_index(unused_index),
+      .any_grant  (col_any[k])
+    );
+
+    always_comb begin
+      col_entry[k] = '0;
+      col_send[k] = '0;
+      col_open[k] = '0;
+      for (int j = 0; j < ROW_INPUTS; j++) begin
+        col_entry[k] = col_entry[k] | ({ENTRY_WIDTH{col_grant[k][j]}} & row_entry[j]);
+        col_send[k] = col_send[k] | ({VCS{col_grant[k][j]}} & pick_vc[j]);
+        col_open[k] = col_open[k] | ({VCS{col_grant[k][j]}} & pick_vc_open[j]);
+      end
+    end
+  end
+
+  // Pop the granted lanes
+  always_comb begin
+    row_granted = '0;
+    for (int k = 0; k < COLUMN_OUTPUTS; k++) begin
+      row_granted = row_granted | col_grant[k];
+    end
+  end
+
+  for (genvar l = 0; l < LANES; l++) begin : g_pop
+    assign lane_pop[l] = vc_grant[l] && row_granted[l/VCS];
+  end
+
+  // Launch the column channels with the output VC in the flit
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      col_valid <= '0;
+    end else begin
+      col_valid <= col_any;
+    end
+  end
+
+  for (genvar k = 0; k < COLUMN_OUTPUTS; k++) begin : g_launch
+    always_ff @(posedge clk) begin
+      col_flit[k*FLIT_WIDTH +: FLIT_WIDTH] <= {col_entry[k][FLIT_WIDTH-1:CTRL_VC_LSB+2],
+                                              col_entry[k][FLIT_WIDTH +: 2],
+                                              col_entry[k][CTRL_VC_LSB-1:0]};
+    end
+  end
+
+  // Return row buffer credits
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      row_credit_valid <= '0;
+      row_credit_vc <= '0;
+    end else begin
+      row_credit_valid <= row_granted;
+      for (int j = 0; j < ROW_INPUTS; j++) begin
+        row_credit_vc[2*j +: 2] <= vc_index[j];
+      end
+    end
+  end
+
+  // Count column buffer credits and hold output VCs
+  for (genvar t = 0; t < TARGETS; t++) begin : g_target
+    localparam int K = t / VCS;
+    localparam int W = t % VCS;
+
+    logic                   send;
+    logic                   credit_return;
+    logic [COUNT_WIDTH-1:0] count_kept;
+    logic [COUNT_WIDTH-1:0] count_spent;
+
+    assign send = col_send[K][W];
+    assign credit_return = col_credit_valid[K] && col_credit_vc[2*K +: 2] == 2'(W);
+
+    // Prepare both outcomes ahead of the late grant
+    assign count_kept = credit_count[t] + COUNT_WIDTH'(credit_return);
+    assign count_spent = count_kept - 1'b1;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        credit_count[t] <= COUNT_WIDTH'(BUFFER_DEPTH);
+        credit_ready[t] <= 1'b1;
+        target_held[t] <= 1'b0;
+      end else if (send) begin
+        credit_count[t] <= count_spent;
+        credit_ready[t] <= count_spent != '0;
+        target_held[t] <= col_open[K][W];
+      end else begin
+        credit_count[t] <= count_kept;
+        credit_ready[t] <= count_kept != '0;
+      end
+    end
+
+    credit_within_depth: assert property (@(posedge clk) disable iff (!rst_n)
+      credit_count[t] <= COUNT_WIDTH'(BUFFER_DEPTH));
+
+    no_credit_beyond_depth: assert property (@(posedge clk) disable iff (!rst_n)
+      credit_return && !send |-> credit_count[t] != COUNT_WIDTH'(BUFFER_DEPTH));
+
+    send_with_credit: assert property (@(posedge clk) disable iff (!rst_n)
+      send |-> credit_count[t] != '0);
+  end
+
+  // Hold the output VC from head to tail by the lane
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lane_holds <= '0;
+    end else begin
+      for (int l = 0; l < LANES; l++) begin
+        if (lane_pop[l]) begin
+          lane_holds[l] <= !lane_tail[l];
+        end
+      end
+    end
+  end
+
+  for (genvar l = 0; l < LANES; l++) begin : g_lane_check
+    head_takes_free_vc: assert property (@(posedge clk) disable iff (!rst_n)
+      lane_pop[l] && lane_head[l] |-> !target_held[lane_target[l]] && !lane_holds[l]);
+
+    body_follows_hold: assert property (@(posedge clk) disable iff (!rst_n)
+      lane_pop[l] && !lane_head[l] |-> lane_holds[l]);
+
+    hold_matches_target: assert property (@(posedge clk) disable iff (!rst_n)
+      lane_holds[l] && lane_valid[l] |-> target_held[lane_target[l]]);
+  end
+
+  for (genvar j = 0; j < ROW_INPUTS; j++) begin : g_row_check
+    grant_only_offered: assert property (@(posedge clk) disable iff (!rst_n)
+      row_granted[j] |-> row_offered[j]);
+  end
+
+endmodule
