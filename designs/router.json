@@ -9,6 +9,7 @@
     "rtl/destination_table.sv",
     "rtl/route_head.sv",
     "rtl/input_unit.sv",
+    "rtl/row_lane.sv",
     "rtl/row_buffer.sv",
     "rtl/subswitch.sv",
     "rtl/output_unit.sv",

@@ -164,7 +164,7 @@ owns the global link.
 Ordering and arbitration
 ------------------------
 
-The router keeps the order of the flits of one input VC that go to one output. The flits of a packet leave
+The router keeps the order of the flits of one input VC that go to one output on one output VC. The flits of a packet leave
 contiguously on their output VC, and two packets never interleave on one output VC. The order between different
 inputs, and between different VCs of one input, is free: it is set by round-robin arbiters whose state the
 testbench need not model.
@@ -349,6 +349,8 @@ port                          width  dir  meaning
 ============================  =====  ===  ===============================================================
 
 Every tile output is driven by a register, and every tile input goes to registers through little logic, except
-``link{u}_link_up`` and ``port_enable``, which gate the link registers. The top's spine registers every row bus,
+``link{u}_link_up`` and ``port_enable``, which gate the link registers and the credit return. The tile registers
+``rst_n``, ``tile_index`` and the configuration inputs once more inside, so its own reset and table read data
+follow its pins by one cycle. The top's spine registers every row bus,
 row credit, column channel, column credit, the congestion vector, the configuration signals and ``rst_n`` once
 between tiles.

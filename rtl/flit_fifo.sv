@@ -60,7 +60,16 @@ module flit_fifo #(
     assign storage[entry] = entry_data;
   end
 
-  assign read_data = storage[read_pointer];
+  // Select the front entry, guarded for depths that are no power of two
+  always_comb begin
+    read_data = storage[0];
+    for (int entry = 1; entry < DEPTH; entry++) begin
+      if (read_pointer == POINTER_WIDTH'(entry)) begin
+        read_data = storage[entry];
+      end
+    end
+  end
+
   assign empty = (count == '0);
 
 endmodule

@@ -187,11 +187,21 @@ module router_tile
 
   assign scan_out = '0;
 
+  // Register the reset and the strap
+  // The reset pin reaches a single register, so the reset tree inside the tile gets a full cycle.
+  logic       tile_rst_n;
+  logic [2:0] tile_number;
+
+  always_ff @(posedge clk) begin
+    tile_rst_n <= rst_n;
+    tile_number <= tile_index;
+  end
+
   // Register the congestion vector and the link ready outputs
   logic [CONGESTION_WIDTH-1:0] congestion;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!tile_rst_n) begin
       congestion <= '0;
       link0_ready <= 1'b0;
       link1_ready <= 1'b0;
@@ -213,7 +223,7 @@ module router_tile
   logic [1:0] route_mode;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!tile_rst_n) begin
       table_write <= 1'b0;
       own_group <= '0;
       own_router <= '0;
@@ -238,9 +248,9 @@ module router_tile
 
   input_unit u_input0 (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (tile_rst_n),
     .scan_en         (scan_en),
-    .port_number     ({tile_index, 1'b0}),
+    .port_number     ({tile_number, 1'b0}),
     .port_enable     (port_enable),
     .link_up         (link0_link_up),
     .in_valid        (link0_in_valid),
@@ -269,9 +279,9 @@ module router_tile
 
   input_unit u_input1 (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (tile_rst_n),
     .scan_en         (scan_en),
-    .port_number     ({tile_index, 1'b1}),
+    .port_number     ({tile_number, 1'b1}),
     .port_enable     (port_enable),
     .link_up         (link1_link_up),
     .in_valid        (link1_in_valid),
@@ -365,9 +375,9 @@ module router_tile
   for (genvar j = 0; j < ROW_INPUTS; j++) begin : g_row_buffer
     row_buffer u_row_buffer (
       .clk       (clk),
-      .rst_n     (rst_n),
+      .rst_n     (tile_rst_n),
       .scan_en   (scan_en),
-      .own_column(tile_index[1:0]),
+      .own_column(tile_number[1:0]),
       .row_valid (row_in_valid[j]),
       .row_flit  (row_in_flit[j]),
       .row_column(row_in_column[j]),
@@ -389,7 +399,7 @@ module router_tile
 
   subswitch u_subswitch (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (tile_rst_n),
     .lane_valid      (lane_valid),
     .lane_entry      (lane_entry),
     .lane_output     (lane_output),
@@ -435,7 +445,7 @@ module router_tile
 
   output_unit u_output0 (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (tile_rst_n),
     .scan_en         (scan_en),
     .port_enable     (port_enable),
     .link_up         (link0_link_up),
@@ -455,7 +465,7 @@ module router_tile
 
   output_unit u_output1 (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (tile_rst_n),
     .scan_en         (scan_en),
     .port_enable     (port_enable),
     .link_up         (link1_link_up),

@@ -1,0 +1,65 @@
+# Router tile sign-off
+
+include = "signoff/router_tile.limits.toml"
+design = "designs/router_tile.json"
+
+[files]
+synth = "build/router_tile/synth/router_tile.v"
+def = "build/router_tile/final/router_tile.def"
+gds = "build/router_tile/final/router_tile.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/router_tile.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/router_tile.shift.sdc"]
+
+# Tile pin budgets, from the top's spine paths (Router plan, section Budgets)
+[[timing.port]]
+name = "row_*"
+modes = ["func"]
+input_ns = [0.0, 0.450]
+output_ns = [0.0, 0.450]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+[[timing.port]]
+name = "col_*"
+modes = ["func"]
+input_ns = [0.0, 0.300]
+output_ns = [0.0, 0.300]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+[[timing.port]]
+name = "link*"
+modes = ["func"]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.400]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.450]
+output_ns = [0.0, 0.450]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+# Scan is stitched in the layout
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched by location after global placement"
