@@ -1,0 +1,30 @@
+# Tile session setup
+
+set platform $::env(FLOW_HOME)/platforms/asap7
+set build $::env(TILE_BUILD)
+set corner [expr {[info exists ::env(TILE_CORNER)] ? $::env(TILE_CORNER) : "SS"}]
+puts "setup: router_tile at $corner, build in $build"
+
+# Read technology and cells
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {L R SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+
+# Read the libraries of one corner
+# The kit ships a second SIMPLE_RVT_FF release, so each group is named by its date code as the platform does.
+source $platform/liberty_suppressions.tcl
+foreach vt {LVT RVT SLVT} {
+  foreach {group release} {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120} {
+    read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_$release.lib*]
+  }
+}
+
+# Bar cells from repair
+set_dont_use {
+  DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DHLx* DLLx* ICG*
+  *x1p*_ASAP7_* *xp*_ASAP7_*
+}
+
+# Set wire values
+source $platform/setRC.tcl
