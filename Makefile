@@ -28,4 +28,5 @@ help:
 	@echo "make signoff      every level from a clean checkout to GDS, then sign-off"
 
 -include model/model.mk
+include scripts/checks.mk
 include $(wildcard tools/*.mk)

@@ -1,0 +1,36 @@
+# Floorplan and scan target checks of the placed levels
+
+FLOW_HOME ?= /opt/orfs/flow
+
+CHECKS_BUILD := $(BUILD)/checks
+CHECKS_TILE_DB ?= $(BUILD)/router_tile/place/router_tile.odb
+CHECKS_TOP_DB ?= $(BUILD)/router/place/router.odb
+CHECKS_TILE_LEF ?= $(BUILD)/router_tile/views/router_tile.lef
+CHECKS_RUN = FLOW_HOME=$(FLOW_HOME) openroad -no_init -no_splash -exit scripts/check_targets.tcl
+
+.PHONY: checks checks-tile checks-top checks-selftest
+
+checks: checks-tile checks-top
+
+# Check each level's layout, read as DEF beside its database
+checks-tile: $(CHECKS_TILE_DB) scripts/check_targets.tcl
+	@mkdir -p $(CHECKS_BUILD)
+	TARGETS_LEVEL=router_tile TARGETS_DEF=$(<:.odb=.def) $(CHECKS_RUN) 2>&1 | tee $(CHECKS_BUILD)/router_tile.log
+
+checks-top: $(CHECKS_TOP_DB) scripts/check_targets.tcl
+	@mkdir -p $(CHECKS_BUILD)
+	TARGETS_LEVEL=router TARGETS_DEF=$(<:.odb=.def) TARGETS_TILE_LEF=$(CHECKS_TILE_LEF) $(CHECKS_RUN) 2>&1 | \
+	  tee $(CHECKS_BUILD)/router.log
+
+# Tile layout with clk on the north edge, which must fail
+$(CHECKS_BUILD)/pin_moved.def: $(CHECKS_TILE_DB) tests/cases/checks_pin_moved.py
+	@mkdir -p $(@D)
+	python3 tests/cases/checks_pin_moved.py $(<:.odb=.def) $@
+
+checks-selftest: $(CHECKS_BUILD)/pin_moved.def scripts/check_targets.tcl
+	@echo "checks-selftest: a tile layout with clk on the north edge, which has to fail"
+	if TARGETS_LEVEL=router_tile TARGETS_DEF=$< $(CHECKS_RUN) > $(CHECKS_BUILD)/pin_moved.log 2>&1; then \
+	  echo "checks-selftest: FAIL, the check passed it"; exit 1; fi
+	grep -E '^(FAIL|      )' $(CHECKS_BUILD)/pin_moved.log
+	grep -q '^      clk on north' $(CHECKS_BUILD)/pin_moved.log
+	@echo "checks-selftest: PASS, the moved pin was found"
