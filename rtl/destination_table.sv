@@ -9,11 +9,11 @@ module destination_table
   input  logic              write,
   input  logic [5:0]        write_index,
   input  logic [4:0]        write_entry,
-  input  logic [GROUPS-1:0] dest_select,
+  input  logic [15:0]       dest_select,
   output logic [4:0]        dest_entry,
-  input  logic [GROUPS-1:0] inter_select,
+  input  logic [15:0]       inter_select,
   output logic [4:0]        inter_entry,
-  input  logic [GROUPS-1:0] draw_select,
+  input  logic [5:0]        draw_index,
   output logic [4:0]        draw_entry,
   input  logic [5:0]        read_index,
   output logic [4:0]        read_entry
@@ -50,15 +50,29 @@ module destination_table
     assign entries[group] = {entry_valid, entry_port};
   end
 
-  // Read the routing ports with one-hot selects
+  // Read the routing ports with predecoded selects
+  // A select holds a one-hot code of the upper three index bits above one of the lower three.
   always_comb begin
     dest_entry = '0;
     inter_entry = '0;
-    draw_entry = '0;
     for (int group = 0; group < GROUPS; group++) begin
-      dest_entry = dest_entry | (entries[group] & {5{dest_select[group]}});
-      inter_entry = inter_entry | (entries[group] & {5{inter_select[group]}});
-      draw_entry = draw_entry | (entries[group] & {5{draw_select[group]}});
+      dest_entry = dest_entry
+                 | (entries[group] & {5{dest_select[8 + group / 8] && dest_select[group % 8]}});
+      inter_entry = inter_entry
+                  | (entries[group] & {5{inter_select[8 + group / 8] && inter_select[group % 8]}});
+    end
+  end
+
+  // Read the draw entry a cycle ahead
+  // A write to the same entry in that cycle is passed on, so that the draw sees the table as the other
+  // ports do.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      draw_entry <= '0;
+    end else if (write && write_index == draw_index) begin
+      draw_entry <= write_entry;
+    end else begin
+      draw_entry <= entries[draw_index];
     end
   end
 

@@ -22,6 +22,12 @@ module flit_fifo #(
   logic [POINTER_WIDTH-1:0] write_pointer;
   logic [POINTER_WIDTH-1:0] read_pointer;
   logic [WIDTH-1:0]         storage [DEPTH];
+  logic [COUNT_WIDTH-1:0]   count_up;
+  logic [COUNT_WIDTH-1:0]   count_down;
+
+  // Form both next counts ahead of the late push and pop
+  assign count_up = count + 1'b1;
+  assign count_down = count - 1'b1;
 
   // Step the pointers and the count
   always_ff @(posedge clk) begin
@@ -36,7 +42,11 @@ module flit_fifo #(
       if (read) begin
         read_pointer <= (read_pointer == POINTER_WIDTH'(DEPTH - 1)) ? '0 : read_pointer + 1'b1;
       end
-      count <= count + COUNT_WIDTH'(write) - COUNT_WIDTH'(read);
+      if (write && !read) begin
+        count <= count_up;
+      end else if (read && !write) begin
+        count <= count_down;
+      end
     end
   end
 

@@ -39,14 +39,19 @@ module input_unit
   localparam logic [CREDIT_WIDTH-1:0] FULL_CREDITS = CREDIT_WIDTH'(BUFFER_DEPTH);
   localparam logic [FLIT_WIDTH-1:0] ABORT_FLIT = (FLIT_WIDTH'(1) << CTRL_TAIL) | (FLIT_WIDTH'(1) << CTRL_ABORT);
 
+  // Decode each half of a group number to one of eight lines
+  function automatic logic [15:0] predecode(input logic [5:0] group);
+    return {8'(1) << group[5:3], 8'(1) << group[2:0]};
+  endfunction
+
   // Register the port state and the link input
   logic                  port_up;
   logic                  port_was_up;
   logic                  link_valid;
   logic                  link_clk;
   logic [FLIT_WIDTH-1:0] link_flit;
-  logic [GROUPS-1:0]     link_dest_select;
-  logic [GROUPS-1:0]     link_inter_select;
+  logic [15:0]           link_dest_select;
+  logic [15:0]           link_inter_select;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -67,12 +72,13 @@ module input_unit
     .gated_clk  (link_clk)
   );
 
-  // Decode the table indexes of a head flit on the way in, so that stage 2 reads the table
-  // without a decoder.
+  // Predecode the table indexes of a head flit on the way in
+  // Each half of an index is decoded to eight lines, which keeps the pins one gate from a register and
+  // leaves stage 2 a single AND ahead of the table read.
   always_ff @(posedge link_clk) begin
     link_flit <= in_flit;
-    link_dest_select <= GROUPS'(1) << in_flit[HDR_DEST_GROUP_LSB +: 6];
-    link_inter_select <= GROUPS'(1) << in_flit[HDR_INTER_GROUP_LSB +: 6];
+    link_dest_select <= predecode(in_flit[HDR_DEST_GROUP_LSB +: 6]);
+    link_inter_select <= predecode(in_flit[HDR_INTER_GROUP_LSB +: 6]);
   end
 
   // Empty the buffers in the first cycle that the port is down
@@ -92,10 +98,9 @@ module input_unit
   assign accept = link_valid && port_up;
 
   // Draw an intermediate group
-  logic [15:0]       seed;
-  logic [15:0]       random;
-  logic [15:0]       random_next;
-  logic [GROUPS-1:0] draw_select;
+  logic [15:0] seed;
+  logic [15:0] random;
+  logic [15:0] random_next;
 
   assign seed = {port_number, ~port_number, port_number, 4'b0001};
 
@@ -108,14 +113,6 @@ module input_unit
     .value     (random),
     .next_value(random_next)
   );
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      draw_select <= GROUPS'(1) << seed[5:0];
-    end else begin
-      draw_select <= GROUPS'(1) << random_next[5:0];
-    end
-  end
 
   // Look up the table
   logic [4:0] dest_entry;
@@ -133,7 +130,7 @@ module input_unit
     .dest_entry  (dest_entry),
     .inter_select(link_inter_select),
     .inter_entry (inter_entry),
-    .draw_select (draw_select),
+    .draw_index  (random_next[5:0]),
     .draw_entry  (draw_entry),
     .read_index  (read_index),
     .read_entry  (read_entry)
@@ -159,6 +156,23 @@ module input_unit
     .header     (head_header)
   );
 
+  // Register the row credits at the unit
+  // The row credit pins sit at the far side of the tile, so a returned credit is counted one cycle late.
+  logic [COLUMNS-1:0]   returned_valid;
+  logic [2*COLUMNS-1:0] returned_vc;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      returned_valid <= '0;
+    end else begin
+      returned_valid <= row_credit_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    returned_vc <= row_credit_vc;
+  end
+
   // Declare the per-VC state
   logic [VCS-1:0]         arrive;
   logic [VCS-1:0]         keep;
@@ -171,6 +185,7 @@ module input_unit
   logic [VCS-1:0]         launch_request;
   logic [VCS-1:0]         open;
   logic [VCS-1:0]         open_next;
+  logic [VCS-1:0]         credit_ready;
   logic [VCS-1:0]         credit_request;
   logic [VCS-1:0]         credit_grant;
   logic [ROUTE_WIDTH-1:0] body_route [VCS];
@@ -290,8 +305,11 @@ module input_unit
     // credit is held back until that tail leaves.
     logic                    discarded;
     logic [CREDIT_WIDTH-1:0] pending;
-    logic [CREDIT_WIDTH-1:0] pending_held;
-    logic [CREDIT_WIDTH-1:0] pending_popped;
+    logic [CREDIT_WIDTH-1:0] pending_base;
+    logic [CREDIT_WIDTH-1:0] pending_less;
+    logic [CREDIT_WIDTH-1:0] pending_more;
+    logic [CREDIT_WIDTH-1:0] pending_next;
+    logic                    pending_many;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -307,15 +325,41 @@ module input_unit
       end else if (!port_up) begin
         pending <= FULL_CREDITS - CREDIT_WIDTH'(open_next[vc]);
       end else begin
-        pending <= pop[vc] ? pending_popped : pending_held;
+        pending <= pending_next;
       end
     end
 
-    // Apply the late pop as a select
-    assign pending_held = pending + CREDIT_WIDTH'(discarded) - CREDIT_WIDTH'(credit_grant[vc]);
-    assign pending_popped = pending_held + 1'b1;
+    // Apply the late grant and pop as selects
+    assign pending_base = pending + CREDIT_WIDTH'(discarded);
+    assign pending_less = pending_base - 1'b1;
+    assign pending_more = pending_base + 1'b1;
 
-    assign credit_request[vc] = port_up && (pending != '0);
+    always_comb begin
+      if (pop[vc] && !credit_grant[vc]) begin
+        pending_next = pending_more;
+      end else if (credit_grant[vc] && !pop[vc]) begin
+        pending_next = pending_less;
+      end else begin
+        pending_next = pending_base;
+      end
+    end
+
+    // Keep a registered non-zero flag for the credit pick
+    // The count is at least D - 1 while the port is down, so the flag is set then.
+    assign pending_many = (pending > CREDIT_WIDTH'(1));
+
+    always_ff @(posedge clk) begin
+      if (!rst_n || !port_up) begin
+        credit_ready[vc] <= 1'b1;
+      end else begin
+        credit_ready[vc] <= pop[vc] || discarded || pending_many || (credit_ready[vc] && !credit_grant[vc]);
+      end
+    end
+
+    credit_flag : assert property (@(posedge clk) disable iff (!rst_n)
+      credit_ready[vc] == (pending != '0));
+
+    assign credit_request[vc] = port_up && credit_ready[vc];
 
     // Count row buffer credits per destination column
     for (genvar column = 0; column < COLUMNS; column++) begin : g_column
@@ -325,7 +369,7 @@ module input_unit
       logic [CREDIT_WIDTH-1:0] credits_held;
       logic [CREDIT_WIDTH-1:0] credits_used;
 
-      assign returned = row_credit_valid[column] && (row_credit_vc[2 * column +: 2] == 2'(vc));
+      assign returned = returned_valid[column] && (returned_vc[2 * column +: 2] == 2'(vc));
       assign used = pop[vc] && (front_column[vc] == 2'(column));
 
       always_ff @(posedge clk) begin
