@@ -12,6 +12,7 @@
     "rtl/row_lane.sv",
     "rtl/row_buffer.sv",
     "rtl/subswitch.sv",
+    "rtl/output_lane.sv",
     "rtl/output_unit.sv",
     "rtl/router_tile.sv",
     "rtl/reset_sync.sv",

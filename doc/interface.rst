@@ -348,7 +348,9 @@ port                          width  dir  meaning
 ``scan_in``, ``scan_out``     8      --   eight scan chains
 ============================  =====  ===  ===============================================================
 
-Every tile output is driven by a register, and every tile input goes to registers through little logic, except
+Every tile output is driven by a register, except ``col_out{k}_flit``, which is a one-hot multiplexer of eight
+per-row flit registers selected by a registered column grant, and every tile input goes to registers through
+little logic, except
 ``link{u}_link_up`` and ``port_enable``, which gate the link registers and the credit return. The tile registers
 ``rst_n``, ``tile_index`` and the configuration inputs once more inside, so its own reset and table read data
 follow its pins by one cycle. The top's spine registers every row bus,

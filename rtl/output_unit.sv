@@ -47,44 +47,29 @@ module output_unit
   end
 
   // Column buffer lanes
-  logic [LANES-1:0]       lane_pop;
-  logic [LANES-1:0]       lane_valid;
-  logic [FLIT_WIDTH-1:0]  lane_flit [LANES];
-  logic [COUNT_WIDTH-1:0] lane_count [LANES];
-  logic [LANES-1:0]       lane_head;
-  logic [LANES-1:0]       lane_tail;
+  logic [LANES-1:0]      lane_pop;
+  logic [LANES-1:0]      lane_valid;
+  logic [FLIT_WIDTH-1:0] lane_flit [LANES];
+  logic [LANES-1:0]      lane_head;
+  logic [LANES-1:0]      lane_tail;
 
   for (genvar l = 0; l < LANES; l++) begin : g_lane
     localparam int S = l / VCS;
     localparam int W = l % VCS;
 
-    logic lane_write;
-    logic lane_empty;
-
-    assign lane_write = col_valid[S] && col_flit[S*FLIT_WIDTH + CTRL_VC_LSB +: 2] == 2'(W);
-
-    flit_fifo #(
-      .WIDTH(FLIT_WIDTH),
-      .DEPTH(BUFFER_DEPTH)
-    ) u_lane (
-      .clk       (clk),
-      .rst_n     (rst_n),
-      .scan_en   (scan_en),
-      .flush     (1'b0),
-      .write     (lane_write),
-      .write_data(col_flit[S*FLIT_WIDTH +: FLIT_WIDTH]),
-      .read      (lane_pop[l]),
-      .read_data (lane_flit[l]),
-      .empty     (lane_empty),
-      .count     (lane_count[l])
+    output_lane u_lane (
+      .clk        (clk),
+      .rst_n      (rst_n),
+      .scan_en    (scan_en),
+      .write      (col_valid[S] && col_flit[S*FLIT_WIDTH + CTRL_VC_LSB +: 2] == 2'(W)),
+      .write_flit (col_flit[S*FLIT_WIDTH +: FLIT_WIDTH]),
+      .pop        (lane_pop[l]),
+      .front_valid(lane_valid[l]),
+      .front_flit (lane_flit[l])
     );
 
-    assign lane_valid[l] = !lane_empty;
     assign lane_head[l] = lane_flit[l][CTRL_HEAD];
     assign lane_tail[l] = lane_flit[l][CTRL_TAIL];
-
-    no_push_when_full: assert property (@(posedge clk) disable iff (!rst_n)
-      lane_write |-> lane_count[l] != COUNT_WIDTH'(BUFFER_DEPTH));
   end
 
   // Downstream credits and VC holds
@@ -187,6 +172,16 @@ module output_unit
     assign lane_pop[l] = send_grant[l] || discard_pop[l];
   end
 
+  // Pop at most one flit a cycle from each source row
+  logic [SOURCES-1:0] source_pop;
+
+  for (genvar s = 0; s < SOURCES; s++) begin : g_source_pop
+    assign source_pop[s] = lane_pop[VCS*s +: VCS] != '0;
+
+    one_pop_per_source: assert property (@(posedge clk) disable iff (!rst_n)
+      $onehot0(lane_pop[VCS*s +: VCS]));
+  end
+
   // Drive the link
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -277,7 +272,7 @@ module output_unit
       count_discard <= 1'b0;
     end else begin
       for (int s = 0; s < SOURCES; s++) begin
-        col_credit_valid[s] <= lane_pop[VCS*s +: VCS] != '0;
+        col_credit_valid[s] <= source_pop[s];
         col_credit_vc[2*s +: 2] <= '0;
         for (int w = 0; w < VCS; w++) begin
           if (lane_pop[VCS*s+w]) begin
@@ -289,18 +284,33 @@ module output_unit
     end
   end
 
-  // Report the congestion levels
+  // Count the flits held
+  // The arrivals and the late pops only pick one of five sums that are ready from the register.
   logic [TOTAL_WIDTH-1:0] flits_held;
+  logic [TOTAL_WIDTH-1:0] held_moved [5];
+  logic [2:0]             held_step;
+
+  for (genvar step = 0; step < 5; step++) begin : g_held_moved
+    assign held_moved[step] = flits_held + TOTAL_WIDTH'(step) - TOTAL_WIDTH'(2);
+  end
+
+  assign held_step = 3'd2 + 3'(col_valid[0]) + 3'(col_valid[1]) - 3'(source_pop[0]) - 3'(source_pop[1]);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      flits_held <= '0;
+    end else begin
+      flits_held <= held_moved[held_step];
+    end
+  end
+
+  // Report the congestion levels
   logic [TOTAL_WIDTH-1:0] credits_held;
   logic [TOTAL_WIDTH-1:0] credits_missing;
   logic [TOTAL_WIDTH-1:0] occupancy_steps;
   logic [TOTAL_WIDTH:0]   credit_steps;
 
   always_comb begin
-    flits_held = '0;
-    for (int l = 0; l < LANES; l++) begin
-      flits_held = flits_held + TOTAL_WIDTH'(lane_count[l]);
-    end
     credits_held = '0;
     for (int w = 0; w < VCS; w++) begin
       credits_held = credits_held + TOTAL_WIDTH'(credit_count[w]);

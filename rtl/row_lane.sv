@@ -18,15 +18,24 @@ module row_lane
 );
 
   localparam int POINTER_WIDTH = $clog2(BUFFER_DEPTH);
-  localparam int COUNT_WIDTH = $clog2(BUFFER_DEPTH + 1);
 
-  logic [COUNT_WIDTH-1:0]   count;
   logic [POINTER_WIDTH-1:0] write_pointer;
   logic [POINTER_WIDTH-1:0] read_pointer;
   logic [POINTER_WIDTH-1:0] next_pointer;
   logic [ENTRY_WIDTH-1:0]   storage [BUFFER_DEPTH];
 
   assign next_pointer = (read_pointer == POINTER_WIDTH'(BUFFER_DEPTH - 1)) ? '0 : read_pointer + 1'b1;
+
+  // Count a write into the pointer and the fill one cycle later
+  // The row bus arrives late in the cycle, so only the storage clock gates, the valid flag and this flag see it.
+  logic                     written;
+  logic [POINTER_WIDTH-1:0] write_slot;
+  logic [BUFFER_DEPTH-1:0]  filled;
+  logic [BUFFER_DEPTH-1:0]  held;
+
+  assign write_slot = (written && write_pointer == POINTER_WIDTH'(BUFFER_DEPTH - 1)) ? '0
+                    : write_pointer + POINTER_WIDTH'(written);
+  assign held = written ? {filled[BUFFER_DEPTH-2:0], 1'b1} : filled;
 
   // Write each entry through its own clock gate
   for (genvar entry = 0; entry < BUFFER_DEPTH; entry++) begin : g_entry
@@ -35,7 +44,7 @@ module row_lane
 
     clock_gate u_clock_gate (
       .clk        (clk),
-      .enable     (write && write_pointer == POINTER_WIDTH'(entry)),
+      .enable     (write && write_slot == POINTER_WIDTH'(entry)),
       .test_enable(scan_en),
       .gated_clk  (entry_clk)
     );
@@ -47,28 +56,23 @@ module row_lane
     assign storage[entry] = entry_data;
   end
 
-  // Step the pointers and the count, with the late pop and write selecting among ready sums
-  logic [COUNT_WIDTH-1:0] count_written;
-  logic [COUNT_WIDTH-1:0] count_unwritten;
-
-  assign count_written = pop ? count : count + 1'b1;
-  assign count_unwritten = pop ? count - 1'b1 : count;
-
+  // Step the pointers and the fill
+  // The fill is a thermometer code, bit i set while more than i entries are held, so the late pop only shifts it.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      written <= 1'b0;
       write_pointer <= '0;
       read_pointer <= '0;
-      count <= '0;
+      filled <= '0;
       front_valid <= 1'b0;
     end else begin
-      if (write) begin
-        write_pointer <= (write_pointer == POINTER_WIDTH'(BUFFER_DEPTH - 1)) ? '0 : write_pointer + 1'b1;
-      end
+      written <= write;
+      write_pointer <= write_slot;
       if (pop) begin
         read_pointer <= next_pointer;
       end
-      count <= write ? count_written : count_unwritten;
-      front_valid <= write || (pop ? count > COUNT_WIDTH'(1) : count != '0);
+      filled <= pop ? (held >> 1) : held;
+      front_valid <= write || (pop ? held[1] : held[0]);
     end
   end
 
@@ -89,6 +93,7 @@ module row_lane
   end
 
   // Keep the target of the front entry decoded in flops, looking one entry ahead for a pop
+  // The target does not wait for the write, because it only counts while the lane is valid.
   function automatic logic [2*VCS-1:0] decode_target(input logic [3:0] target);
     for (int i = 0; i < VCS; i++) begin
       decode_target[VCS+i] = target[3:2] == 2'(i);
@@ -102,8 +107,8 @@ module row_lane
   logic [2*VCS-1:0] kept_select;
 
   assign write_select = decode_target(write_entry[FLIT_WIDTH +: 4]);
-  assign popped_select = (count > COUNT_WIDTH'(1)) ? decode_target(second_target) : write_select;
-  assign kept_select = (count == '0) ? write_select : front_select;
+  assign popped_select = held[1] ? decode_target(second_target) : write_select;
+  assign kept_select = held[0] ? front_select : write_select;
 
   always_ff @(posedge clk) begin
     front_select <= pop ? popped_select : kept_select;
@@ -113,13 +118,16 @@ module row_lane
   assign front_vc = front_select[VCS-1:0];
 
   no_push_when_full: assert property (@(posedge clk) disable iff (!rst_n)
-    write |-> count != COUNT_WIDTH'(BUFFER_DEPTH));
+    write |-> !held[BUFFER_DEPTH-1]);
 
   no_pop_when_empty: assert property (@(posedge clk) disable iff (!rst_n)
     pop |-> front_valid);
 
-  valid_matches_count: assert property (@(posedge clk) disable iff (!rst_n)
-    front_valid == (count != '0));
+  fill_is_thermometer: assert property (@(posedge clk) disable iff (!rst_n)
+    (filled & (filled + 1'b1)) == '0);
+
+  valid_matches_fill: assert property (@(posedge clk) disable iff (!rst_n)
+    front_valid == held[0]);
 
   front_target_matches: assert property (@(posedge clk) disable iff (!rst_n)
     front_valid |-> front_output[front_entry[FLIT_WIDTH+2 +: 2]] && front_vc[front_entry[FLIT_WIDTH +: 2]]

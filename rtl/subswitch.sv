@@ -114,7 +114,6 @@ module subswitch
   // Pick a row input at every column output
   logic [ROW_INPUTS-1:0]     col_grant [COLUMN_OUTPUTS];
   logic [COLUMN_OUTPUTS-1:0] col_any;
-  logic [ENTRY_WIDTH-1:0]    col_entry [COLUMN_OUTPUTS];
   logic [VCS-1:0]            col_send [COLUMN_OUTPUTS];
   logic [VCS-1:0]            col_open [COLUMN_OUTPUTS];
 
@@ -139,11 +138,9 @@ module subswitch
     );
 
     always_comb begin
-      col_entry[k] = '0;
       col_send[k] = '0;
       col_open[k] = '0;
       for (int j = 0; j < ROW_INPUTS; j++) begin
-        col_entry[k] = col_entry[k] | ({ENTRY_WIDTH{col_grant[k][j]}} & row_entry[j]);
         col_send[k] = col_send[k] | ({VCS{col_grant[k][j]}} & pick_vc[j]);
         col_open[k] = col_open[k] | ({VCS{col_grant[k][j]}} & pick_vc_open[j]);
       end
@@ -162,7 +159,19 @@ module subswitch
     assign lane_pop[l] = vc_grant[l] && row_granted[l/VCS];
   end
 
-  // Launch the column channels with the output VC in the flit
+  // Register the picked flit of every row input, with its output VC
+  // The column channel register is split across the grant: the flit is taken here by the earlier VC grant, and
+  // the column grant is registered apart. The lane pops at the same edge, so the flit that leaves is the one granted.
+  logic [FLIT_WIDTH-1:0] row_flit [ROW_INPUTS];
+
+  for (genvar j = 0; j < ROW_INPUTS; j++) begin : g_row_flit
+    always_ff @(posedge clk) begin
+      row_flit[j] <= {row_entry[j][FLIT_WIDTH-1:CTRL_VC_LSB+2],
+                      row_entry[j][FLIT_WIDTH +: 2],
+                      row_entry[j][CTRL_VC_LSB-1:0]};
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       col_valid <= '0;
@@ -171,11 +180,35 @@ module subswitch
     end
   end
 
+  // Launch the column channels
+  // Each slice of the flit has its own copy of the column grant, which keeps the load on every grant register small.
+  localparam int SLICES = 4;
+  localparam int SLICE_WIDTH = FLIT_WIDTH / SLICES;
+
   for (genvar k = 0; k < COLUMN_OUTPUTS; k++) begin : g_launch
-    always_ff @(posedge clk) begin
-      col_flit[k*FLIT_WIDTH +: FLIT_WIDTH] <= {col_entry[k][FLIT_WIDTH-1:CTRL_VC_LSB+2],
-                                              col_entry[k][FLIT_WIDTH +: 2],
-                                              col_entry[k][CTRL_VC_LSB-1:0]};
+    for (genvar slice = 0; slice < SLICES; slice++) begin : g_slice
+      logic [ROW_INPUTS-1:0]  launch_grant;
+      logic [SLICE_WIDTH-1:0] launch_flit;
+
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          launch_grant <= '0;
+        end else begin
+          launch_grant <= col_grant[k];
+        end
+      end
+
+      always_comb begin
+        launch_flit = '0;
+        for (int j = 0; j < ROW_INPUTS; j++) begin
+          launch_flit = launch_flit | ({SLICE_WIDTH{launch_grant[j]}} & row_flit[j][slice*SLICE_WIDTH +: SLICE_WIDTH]);
+        end
+      end
+
+      assign col_flit[k*FLIT_WIDTH + slice*SLICE_WIDTH +: SLICE_WIDTH] = launch_flit;
+
+      grant_matches_valid: assert property (@(posedge clk) disable iff (!rst_n)
+        $onehot0(launch_grant) && (launch_grant != '0) == col_valid[k]);
     end
   end
 
