@@ -3,7 +3,7 @@ Router interface
 
 The router switches 72-bit flits between 16 links. This page gives what you see at the ports and registers of
 both levels, the top ``router`` and the tile ``router_tile``, with the cycle-level rules that a testbench needs.
-Sizes come from ``router_pkg``: ``D`` is ``BUFFER_DEPTH`` (4 as built), there are 4 VCs, 64 groups, 8 routers
+Sizes come from ``router_pkg``: ``D`` is ``BUFFER_DEPTH`` (3 as built), there are 4 VCs, 64 groups, 8 routers
 in a group and 4 terminals on a router.
 
 Port numbers
@@ -97,9 +97,13 @@ While a port is down:
   one on a VC that still owes an aborted tail (that credit returns when the aborted tail leaves the buffer);
 - its input empties its VC buffers. A VC whose packet has already sent its head flit on towards an output is
   closed with one aborted tail flit, which follows the packet's route;
+- a flit that is in the link input register when the port goes down is dropped, and the upstream partner does
+  not resume a cut packet;
 - its output sends nothing, and each flit that reaches it is discarded at once, one flit a cycle for each source
-  tile. A packet of which a flit was discarded is discarded up to and including its tail, even when the port
-  comes up again in between. The same holds for a packet that held the downstream VC when the port went down.
+  tile. The output pops at most one flit a cycle from each source tile, sent or discarded, because the column
+  credit return carries one credit a cycle. A packet of which a flit was discarded is discarded up to and including its tail, even when the port
+  comes up again in between. The same holds for a packet that held the downstream VC when the port went down, and that hold is released in
+  the same cycle.
   A VC therefore resumes only at a head flit.
 
 Credits
@@ -175,7 +179,8 @@ Where requests meet on one resource:
   from head to tail by one row buffer lane (row input and input VC). A head is eligible only while that output VC
   is free, so one packet is granted and the other waits until the first one's tail has passed.
 - Two lanes of one input (two input VCs) whose packets want the same output VC: the hold is keyed by the lane, so
-  the second packet waits for the first one's tail, and the packets do not interleave.
+  the second packet waits for the first one's tail, and the packets do not interleave. A row input's VC pointer
+  moves only when that row input wins its column output.
 - Two source tiles with packets for the same output and output VC: the output unit gives the downstream VC to one
   column buffer lane (source tile and VC) from head to tail.
 - A credit return and a sent flit on one VC in the same cycle: see Credits.

@@ -23,7 +23,7 @@ tile   ``router_tile``  ``u_tile0`` to ``u_tile7``    38,000 each
 
 Both levels are hardened and signed off under their module names. The tile is instantiated without parameter
 overrides, so it learns its place from the strap input ``tile_index``, which the top ties to the instance number.
-The buffer depth D is ``BUFFER_DEPTH`` in the package ``router_pkg``. It is 4 as built, and the accepted range is
+The buffer depth D is ``BUFFER_DEPTH`` in the package ``router_pkg``. It is 3 as built, and the accepted range is
 2 to 5. D = 2 takes about a third off the total cell count.
 
 Tile placement

@@ -6,7 +6,7 @@ package router_pkg;
 `ifdef ROUTER_BUFFER_DEPTH
   localparam int BUFFER_DEPTH = `ROUTER_BUFFER_DEPTH;
 `else
-  localparam int BUFFER_DEPTH = 4;
+  localparam int BUFFER_DEPTH = 3;
 `endif
 
   // Sizes

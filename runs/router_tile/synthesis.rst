@@ -13,27 +13,28 @@ setting as in ``make tile-synth``.
 Cell counts
 -----------
 
-The first synthesis was made on the first complete tile RTL. The second sweep was made later, on the RTL
-that registers the configuration inputs at the tile boundary, and gives the current figures.
+The first synthesis was made on the first complete tile RTL. Later sweeps were made on the RTL after the
+tile registered its configuration inputs (second) and after the subswitch and input unit were retimed for
+placement (third, which decided the depth).
 
-=====  ===============  ===============  ==========  ==================
-D      cells, first     cells, current   registers   area (um2), current
-=====  ===============  ===============  ==========  ==================
-2      25,662           27,674           11,221      5,154
-3      31,811           33,748           15,477      6,658
-4      41,749           42,996           19,741      8,519
-5      47,790           49,571           23,997      10,034
-=====  ===============  ===============  ==========  ==================
+=====  ===============  ===============  ===============  ==========  ===================
+D      cells, first     cells, second    cells, third     registers   area (um2), third
+=====  ===============  ===============  ===============  ==========  ===================
+2      25,662           27,674           27,384           11,405      5,206
+3      31,811           33,748           34,270           15,709      6,799
+4      41,749           42,996           43,726           19,975      8,660
+5      47,790           49,571           49,978           24,279      10,228
+=====  ===============  ===============  ===============  ==========  ===================
 
 At the first synthesis D = 4 came nearest the 38,000 cells a tile (10% over, against 16% under at
-D = 3). On the current RTL D = 3 is nearer (11% under, against 13% over at D = 4), so the choice now
-turns on 744 cells and moves with each change of the RTL. Each step of D adds about 4,250 register bits
-(row, input and column buffers), about 1,500 um2.
+D = 3). On the retimed RTL D = 3 is nearer: 34,270 cells, 10% under, against 43,726 at D = 4, 15% over.
+``BUFFER_DEPTH`` is therefore set to 3. Each step of D adds about 4,300 register bits (row, input and
+column buffers), about 1,500 um2. The tile stays about 10% under the estimate at D = 3, and no logic was
+added or removed to move the count.
 
-At D = 4 the current netlist has 19,741 flops (17,948 RVT, 1,424 LVT, 369 SLVT) and 5% SLVT cells in
-all, against the specification's 35%. Synthesis chose RVT for most flops because they met their paths
-with lower leakage. A trial with RVT flops barred gave a placed WNS 21 ps worse, within the spread
-between runs, and was not kept.
+The testbench's workload run gave 12.78 flits a cycle at D = 3 and 13.91 at D = 4 (``router_tb
++test=workload`` built with ``-DROUTER_BUFFER_DEPTH``, assertions off, on the RTL of the third sweep),
+both above the specification's 11 at D = 4.
 
 Timing seen at synthesis
 ------------------------
