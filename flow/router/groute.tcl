@@ -1,0 +1,80 @@
+# Router top global route
+
+# Read the placement
+read_db $::env(ROUTER_BUILD)/place/router.odb
+source [file dirname [info script]]/setup.tcl
+read_sdc $::env(ROUTER_SDC)
+set_routing_layers -signal M2-M7 -clock M2-M7
+
+# Tool settings, where the make include names them
+if {[info exists ::env(ROUTER_TOOL_SETTINGS)]} {
+  source $::env(ROUTER_TOOL_SETTINGS)
+}
+
+# Route
+global_route -allow_congestion -congestion_report_file $::env(ROUTER_BUILD)/groute/congestion.rpt -verbose
+estimate_parasitics -global_routing
+
+# Find the channel mouths
+# A mouth is the end of a channel at the spine, where the row bus wires turn from the channel into
+# the spine, with the tiles' row bus pin span above it and a strip of the spine below. It takes in
+# the gcells on the tiles' edges, where the pins are reached.
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set die_middle [expr {[[$block getDieArea] yMax] / 2}]
+set margin [expr {2 * $dbu}]
+set mouths {}
+foreach channel [tile_channels] {
+  lassign $channel x1 y1 x2 y2
+  if {$y1 > $die_middle} {
+    set box [list [expr {$x1 - $margin}] [expr {$y1 - 10 * $dbu}] [expr {$x2 + $margin}] [expr {$y1 + 35 * $dbu}]]
+    set row north
+  } else {
+    set box [list [expr {$x1 - $margin}] [expr {$y2 - 35 * $dbu}] [expr {$x2 + $margin}] [expr {$y2 + 10 * $dbu}]]
+    set row south
+  }
+  lappend mouths [list "$row [format %.1f [expr {($x1 + $x2) / 2.0 / $dbu}]]" $box]
+}
+
+# Sum the overflow in each mouth from the congestion report
+# A gcell edge with no capacity at all lies on a tile edge, where a pin is reached through the tile's
+# obstruction. Such edges are counted apart from those where the channel's wires run short of tracks.
+set congested {}
+set file [open $::env(ROUTER_BUILD)/groute/congestion.rpt]
+while {[gets $file line] >= 0} {
+  if {[regexp {capacity:(\d+) usage:(\d+)} $line -> capacity usage]} {
+    set over [expr {$usage - $capacity}]
+    set at_pin [expr {$capacity == 0}]
+  } elseif {[regexp {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} $line -> bx1 by1 bx2 by2]} {
+    lappend congested [list [expr {($bx1 + $bx2) / 2 * $dbu}] [expr {($by1 + $by2) / 2 * $dbu}] $over $at_pin]
+  }
+}
+close $file
+puts "groute: [llength $congested] congested gcell edges in all"
+foreach mouth $mouths {
+  lassign $mouth name box
+  lassign $box mx1 my1 mx2 my2
+  set short {0 0}
+  set pin_edges {0 0}
+  foreach item $congested {
+    lassign $item cx cy over at_pin
+    if {$cx < $mx1 || $cx > $mx2 || $cy < $my1 || $cy > $my2} continue
+    if {$at_pin} {
+      set pin_edges [list [expr {[lindex $pin_edges 0] + 1}] [expr {[lindex $pin_edges 1] + $over}]]
+    } else {
+      set short [list [expr {[lindex $short 0] + 1}] [expr {[lindex $short 1] + $over}]]
+    }
+  }
+  puts [format "groute: channel mouth %s um: %d tracks over on %d gcell edges short of tracks, %d on %d pin edges" \
+    $name [lindex $short 1] [lindex $short 0] [lindex $pin_edges 1] [lindex $pin_edges 0]]
+}
+
+# Report timing at the slow corner
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_checks -path_delay max -group_path_count 5 -format end
+
+write_db $::env(ROUTER_BUILD)/groute/router.odb
+write_def $::env(ROUTER_BUILD)/groute/router.def
+puts "groute: done"
