@@ -50,7 +50,7 @@ set_output_delay {*}$outside -min 0 $column_outputs
 # Outer edge, links
 set link_inputs [get_ports {link*_in_valid link*_in_flit* link*_out_credit_valid link*_out_credit_vc* link*_link_up}]
 set link_outputs [get_ports {link*_in_credit_valid link*_in_credit_vc* link*_out_valid link*_out_flit* link*_ready}]
-set_input_delay {*}$outside -max 400 $link_inputs
+set_input_delay {*}$outside -max 450 $link_inputs
 set_input_delay {*}$outside -min 0 $link_inputs
-set_output_delay {*}$outside -max 400 $link_outputs
+set_output_delay {*}$outside -max 450 $link_outputs
 set_output_delay {*}$outside -min 0 $link_outputs

@@ -120,7 +120,7 @@ port comes up the first ``4 * D`` credits therefore take at least ``4 * D`` cycl
 
 The output keeps a credit count for each downstream VC. It is cleared while ``ready`` is low and in the cycle
 after ``link_up`` falls. Otherwise each credit on ``out_credit_valid`` raises the count of ``out_credit_vc`` by
-one, whether or not ``link_up`` is high, because the partner may come up first. A count saturates at ``D``, and an
+one, one cycle after it arrives, whether or not ``link_up`` is high, because the partner may come up first. A count saturates at ``D``, and an
 assertion flags a credit beyond ``D``. A credit and a sent flit on the same VC in one cycle leave the count
 unchanged. The output sends a flit only on a VC whose count is not zero.
 
@@ -279,7 +279,7 @@ address        name                 reset    bits
 Counters wrap at 2**32, and a write sets a counter's value. A read and an increment of one counter in one cycle
 return the value before the increment, and the increment is kept. A write and an increment in one cycle keep
 the written value, and that cycle's increment is lost. A counter sees a port's event 2 cycles after the flit
-(3 for discards). The software writes the tables and the
+(4 for discards). The software writes the tables and the
 identity first and the route enable last.
 
 Clocks, resets and test

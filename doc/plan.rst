@@ -444,19 +444,22 @@ tile pins                                                              dir    bu
 ``cfg_table_rdata``, ``count_*``
 ``col_in*``, ``col_credit_in*``                                        in     300     376
 ``col_out*``, ``col_credit_out*``                                      out    300     376
-``link{u}_*``                                                          both   400     276
+``link{u}_*``                                                          both   450     226
 =====================================================================  =====  ======  ============
 
 The spine wires of a row bus and its credits span up to three tile pitches, 3 x 132 = about 400 um, so the top
 takes 450 ps for a spine register and a repeated wire of that length. The column channels only cross the spine,
-about 60 um, so the top takes 300 ps. A link pin sees the top's 340 ps on local and global ports plus about 60 ps
-for the wire from the die edge, which is longest for the global links that run along the north and south margins.
-Terminal ports, at 270 ps, have more room under the same 400 ps.
+about 60 um, so the top takes 300 ps. A link pin sees the top's 340 ps on local and global ports plus up to 110 ps
+for the wire from the die edge, which is longest for the global links of the corner tiles (80 to 140 um along
+the north and south margins, about 120 ps with three buffers at the first placement of the top). Terminal ports,
+at 270 ps, have more room under the same 450 ps. Every link input therefore reaches a register next to its pin:
+the link input register, the returned-credit register of the output unit, and the port-up register.
 
 With 20 ps of uncertainty and about 5% of OCV taken off what the tile keeps, a row, credit or configuration input
 must reach its first register within about 200 ps, a column input within about 340 ps and a link input within
-about 240 ps. At an output the same time covers the tile's clock insertion delay, the register and the drive to
-the pin, so each tile output must come straight from a register.
+about 200 ps. At an output the same time covers the tile's clock insertion delay, the register and the drive to
+the pin, so each tile output comes straight from a register, except the column channel flits, which pass one
+one-hot multiplexer inside the column channel's larger budget.
 
 Throughput
 ----------

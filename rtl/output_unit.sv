@@ -219,6 +219,23 @@ module output_unit
     end
   end
 
+  // Register the returned credits at the link pins
+  // A credit then counts one cycle after it arrives, which keeps the pins off the counters' paths.
+  logic       returned_valid;
+  logic [1:0] returned_vc;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      returned_valid <= 1'b0;
+    end else begin
+      returned_valid <= out_credit_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    returned_vc <= out_credit_vc;
+  end
+
   // Count downstream credits
   logic credit_clear;
 
@@ -228,7 +245,7 @@ module output_unit
     logic credit_return;
     logic send;
 
-    assign credit_return = out_credit_valid && out_credit_vc == 2'(w);
+    assign credit_return = returned_valid && returned_vc == 2'(w);
     assign send = send_grant[w] || send_grant[VCS+w];
 
     always_ff @(posedge clk) begin

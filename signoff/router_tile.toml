@@ -36,8 +36,8 @@ load_ff = 5.0
 [[timing.port]]
 name = "link*"
 modes = ["func"]
-input_ns = [0.0, 0.400]
-output_ns = [0.0, 0.400]
+input_ns = [0.0, 0.450]
+output_ns = [0.0, 0.450]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5.0
 

@@ -54,7 +54,10 @@ set_io_pin_constraint -region bottom:* -pin_names [tile_ports \
   col_out* col_credit_in* congestion_in* occupancy_out* cfg_* count_* \
   clk rst_n tile_index* port_enable scan_en]
 
-place_pins -hor_layers {M2 M4 M6} -ver_layers {M3 M5}
+# Keep to layers whose tracks repeat within the tile's side
+# The side is a multiple of 2.16 um (rows and the M2 and M4 pitches) and of 0.432 um (sites and the M3 and M5
+# pitches), so pins on these layers stay on the top's tracks in every mirrored orientation. M6 would need 8.64 um.
+place_pins -hor_layers {M2 M4} -ver_layers {M3 M5}
 
 file mkdir $build/pins
 write_db $build/pins/router_tile.odb
