@@ -10,6 +10,7 @@ TILE_FLOW := flow/router_tile/setup.tcl flow/lib/scan.tcl $(TILE_SDC)
 TILE_PNR = laypnr -threads $(THREADS) -no_splash -exit -log $(@D)/$(notdir $(@D)).log
 
 .PHONY: tile tile-synth tile-floorplan tile-place tile-picture tile-views tile-depths tile-early tile-clock
+.PHONY: tile-route tile-eco tile-final tile-gds
 
 tile: tile-place tile-picture tile-views
 
@@ -87,3 +88,45 @@ tile-clock: $(TILE_BUILD)/clock/router_tile.odb
 $(TILE_BUILD)/clock/router_tile.odb: $(TILE_BUILD)/place/router_tile.odb flow/router_tile/clock.tcl $(TILE_FLOW)
 	@mkdir -p $(@D)
 	$(TILE_PNR) flow/router_tile/clock.tcl
+
+# Skew bound of the tree, an option of the place-and-route tool's own
+export TILE_CLOCK_SETTINGS := tools/tile_clock.tcl
+
+# Global route, with a congestion picture of the same placement
+tile-route: $(TILE_BUILD)/route/router_tile.odb $(TILE_BUILD)/router_tile_congestion.png
+
+$(TILE_BUILD)/groute/router_tile.odb: $(TILE_BUILD)/clock/router_tile.odb flow/router_tile/global_route.tcl $(TILE_FLOW)
+	@mkdir -p $(@D)
+	$(TILE_PNR) flow/router_tile/global_route.tcl
+
+$(TILE_BUILD)/router_tile_congestion.png: $(TILE_BUILD)/groute/router_tile.odb flow/router_tile/congestion.tcl
+	TILE_DEF=$(TILE_BUILD)/groute/router_tile.def TILE_PICTURE=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -threads $(THREADS) -gui -no_init -no_splash flow/router_tile/congestion.tcl
+
+# Detailed route and fill
+$(TILE_BUILD)/route/router_tile.odb: $(TILE_BUILD)/groute/router_tile.odb flow/router_tile/detail_route.tcl $(TILE_FLOW)
+	@mkdir -p $(@D)
+	$(TILE_PNR) flow/router_tile/detail_route.tcl
+
+# Timing ECO on the routed tile
+tile-eco: $(TILE_BUILD)/eco/router_tile.odb
+
+$(TILE_BUILD)/eco/router_tile.odb: $(TILE_BUILD)/route/router_tile.odb flow/router_tile/eco.tcl $(TILE_FLOW)
+	@mkdir -p $(@D)
+	$(TILE_PNR) flow/router_tile/eco.tcl
+
+# Final layout, netlist, extracted timing and views, one corner a session
+TILE_CORNERS := SS FF TT
+
+tile-final: $(foreach corner,$(TILE_CORNERS),$(TILE_BUILD)/final/router_tile_$(corner).lib)
+
+$(TILE_BUILD)/final/router_tile_%.lib: $(TILE_BUILD)/eco/router_tile.odb $(TILE_BUILD)/views/router_tile.view.sdc \
+  flow/router_tile/final.tcl $(TILE_FLOW)
+	@mkdir -p $(@D)
+	TILE_CORNER=$* laypnr -threads $(THREADS) -no_splash -exit -log $(@D)/final_$*.log flow/router_tile/final.tcl
+
+# GDS of the final layout, streamed with the kit's cells as instances
+tile-gds: $(TILE_BUILD)/final/router_tile.gds
+
+$(TILE_BUILD)/final/router_tile.gds: $(TILE_BUILD)/final/router_tile_SS.lib flow/router_tile/gds.py
+	klayout -zz -r flow/router_tile/gds.py -rd def_file=$(TILE_BUILD)/final/router_tile.def -rd gds_file=$@
