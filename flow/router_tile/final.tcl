@@ -1,0 +1,45 @@
+# Tile final reports and views
+
+source flow/router_tile/setup.tcl
+read_db $build/eco/router_tile.odb
+set ::clock_tree_built 1
+set final $build/final
+file mkdir $final
+
+# Write the layout once, before extraction
+if {$corner eq "SS"} {
+  write_db $final/router_tile.odb
+  write_def $final/router_tile.def
+  write_verilog $final/router_tile.v
+  puts "final: wrote $final/router_tile.def and the netlist"
+}
+
+# Extract the wires
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $final/router_tile_$corner.spef
+read_spef $final/router_tile_$corner.spef
+
+# Write the views from the constraints without driving cells
+# The driving cell of the clock port would otherwise count in every arc of the timing view.
+read_sdc $build/views/router_tile.view.sdc
+write_timing_model -library_name router_tile_$corner $final/router_tile_$corner.lib
+puts "final: wrote $final/router_tile_$corner.lib"
+if {$corner eq "SS"} {
+  write_abstract_lef -bloat_occupied_layers $final/router_tile.lef
+  puts "final: wrote $final/router_tile.lef"
+}
+
+# Report timing with the functional constraints
+read_sdc constraints/router_tile.func.sdc
+puts "final: timing at $corner"
+report_clock_latency -digits 1
+report_clock_skew -digits 1
+report_clock_skew -hold -digits 1
+report_worst_slack -max
+report_tns
+report_worst_slack -min
+report_tns -min
+report_design_area
+report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > $final/setup_$corner.rpt
+report_checks -path_delay min -group_path_count 20 -digits 1 > $final/hold_$corner.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $final/electrical_$corner.rpt
