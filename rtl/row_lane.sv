@@ -38,13 +38,16 @@ module row_lane
   assign held = written ? {filled[BUFFER_DEPTH-2:0], 1'b1} : filled;
 
   // Write each entry through its own clock gate
+  // Only the next free entry is clocked, and it loads the row bus in every cycle until a write moves the slot on.
+  // The enable then comes from registered state alone, because the row bus arrives too late in the cycle for a
+  // gate that is clocked ahead of its registers.
   for (genvar entry = 0; entry < BUFFER_DEPTH; entry++) begin : g_entry
     logic                   entry_clk;
     logic [ENTRY_WIDTH-1:0] entry_data;
 
     clock_gate u_clock_gate (
       .clk        (clk),
-      .enable     (write && write_slot == POINTER_WIDTH'(entry)),
+      .enable     (!held[BUFFER_DEPTH-1] && write_slot == POINTER_WIDTH'(entry)),
       .test_enable(scan_en),
       .gated_clk  (entry_clk)
     );

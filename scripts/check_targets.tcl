@@ -212,10 +212,11 @@ if {$level eq "router_tile"} {
       $utilization $core_area $limit $stage $final_target]
 
   # Check the pin edges
+  # Row bus pins take the 36 um nearest the spine corner, since 30 um overflowed at global route.
   check_pin_edges {
     {links ^link[01]_ north 0}
-    {{west row bus} ^row_(in[0246]|out0|credit_out[0246]|credit_in[0-3])_ west 30}
-    {{east row bus} ^row_(in[1357]|out1|credit_out[1357]|credit_in[4-7])_ east 30}
+    {{west row bus} ^row_(in[0246]|out0|credit_out[0246]|credit_in[0-3])_ west 36}
+    {{east row bus} ^row_(in[1357]|out1|credit_out[1357]|credit_in[4-7])_ east 36}
     {spine {^(col_|congestion_in|occupancy_out|cfg_|count_|tile_index|scan_)|^(clk|rst_n|port_enable)$} south 0}
   }
 

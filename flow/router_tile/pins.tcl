@@ -25,12 +25,12 @@ proc tile_ports {args} {
 set_io_pin_constraint -region top:0-$half -pin_names [tile_ports link0_*]
 set_io_pin_constraint -region top:$half-$side -pin_names [tile_ports link1_*]
 
-# Row buses, within 30 um of the spine corner
-set_io_pin_constraint -region left:0-30 -pin_names [tile_ports \
+# Row buses, within about 30 um of the spine corner
+set_io_pin_constraint -region left:0-36 -pin_names [tile_ports \
   row_in0_* row_in2_* row_in4_* row_in6_* \
   row_credit_out0_* row_credit_out2_* row_credit_out4_* row_credit_out6_* \
   row_out0_* row_credit_in0_* row_credit_in1_* row_credit_in2_* row_credit_in3_*]
-set_io_pin_constraint -region right:0-30 -pin_names [tile_ports \
+set_io_pin_constraint -region right:0-36 -pin_names [tile_ports \
   row_in1_* row_in3_* row_in5_* row_in7_* \
   row_credit_out1_* row_credit_out3_* row_credit_out5_* row_credit_out7_* \
   row_out1_* row_credit_in4_* row_credit_in5_* row_credit_in6_* row_credit_in7_*]
