@@ -61,16 +61,18 @@
     "plusargs": [
       "+test=workload",
       "+test=latency",
-      "+test=reset_core",
-      "+test=reset_ring",
+      "+test=core_reset",
+      "+test=ring_reset",
       "+test=reset_min",
-      "+test=link_down",
-      "+test=table_update",
-      "+test=ring_spacing",
+      "+test=ring_handshake",
+      "+test=link_drop",
+      "+test=tables",
+      "+test=ring",
       "+test=par",
-      "+test=interleave",
-      "+test=port_up"
-    ]
+      "+test=contention",
+      "+test=link_up"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/plan.rst",
   "model": "tb/router_ref_pkg.sv",

@@ -183,13 +183,21 @@ module output_unit
   end
 
   // Drive the link
+  // The port-up register lags the pins by a cycle, so the pins also gate the flit that leaves. A flit stopped
+  // there is dropped like a discarded one, and the lane's drop flag takes the rest of its packet.
+  logic link_open;
+  logic send_stopped;
+
+  assign link_open = link_up && port_enable;
+  assign send_stopped = send_any && !link_open;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
       count_out <= 1'b0;
     end else begin
-      out_valid <= send_any;
-      count_out <= send_any;
+      out_valid <= send_any && link_open;
+      count_out <= send_any && link_open;
     end
   end
 
@@ -297,7 +305,7 @@ module output_unit
           end
         end
       end
-      count_discard <= (discard_go & discard_tail) != '0;
+      count_discard <= (discard_go & discard_tail) != '0 || (send_stopped && send_flit[CTRL_TAIL]);
     end
   end
 
