@@ -76,7 +76,9 @@
   },
   "spec": "doc/plan.rst",
   "model": "tb/router_ref_pkg.sv",
-  "macros": [],
+  "macros": [
+    "router_tile"
+  ],
   "platform": "asap7",
   "flow": {
     "config": "flow/router/setup.tcl",

@@ -20,9 +20,9 @@ sdc = ["constraints/router.shift.sdc"]
 # Hardened tile, from its own flow
 [[macro]]
 name = "router_tile"
-lef = "build/router_tile/views/router_tile.lef"
+lef = "build/router_tile/final/router_tile.lef"
 gds = "build/router_tile/final/router_tile.gds"
-lib = { slow = "build/router_tile/views/router_tile_SS.lib", typical = "build/router_tile/views/router_tile_TT.lib", fast = "build/router_tile/views/router_tile_FF.lib" }
+lib = { slow = "build/router_tile/final/router_tile_SS.lib", typical = "build/router_tile/final/router_tile_TT.lib", fast = "build/router_tile/final/router_tile_FF.lib" }
 
 # Scan is stitched in the layout
 [[inserted]]
