@@ -5,6 +5,10 @@ read_db $build/global_place/router_tile.odb
 read_sdc constraints/router_tile.func.sdc
 estimate_parasitics -placement
 
+# Buffer every signal port
+# A buffer at each switching port isolates the pin from the logic and gives the top a known load and drive.
+buffer_ports -inputs -outputs
+
 # Repair slew, load and fanout
 repair_design
 
