@@ -35,7 +35,8 @@ set spine_outputs [get_ports {
   row_out* row_credit_out* occupancy_out* cfg_table_rdata* count_* scan_out*
 }]
 set_input_delay {*}$outside -max 450 $spine_inputs
-set_input_delay {*}$outside -min 0 $spine_inputs
+# The top drives these pins from spine registers, whose clock-to-output at FF is over 20 ps.
+set_input_delay {*}$outside -min 20 $spine_inputs
 set_output_delay {*}$outside -max 450 $spine_outputs
 set_output_delay {*}$outside -min 0 $spine_outputs
 
@@ -43,7 +44,7 @@ set_output_delay {*}$outside -min 0 $spine_outputs
 set column_inputs [get_ports {col_in* col_credit_in*}]
 set column_outputs [get_ports {col_out* col_credit_out*}]
 set_input_delay {*}$outside -max 300 $column_inputs
-set_input_delay {*}$outside -min 0 $column_inputs
+set_input_delay {*}$outside -min 20 $column_inputs
 set_output_delay {*}$outside -max 300 $column_outputs
 set_output_delay {*}$outside -min 0 $column_outputs
 

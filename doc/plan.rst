@@ -447,6 +447,9 @@ tile pins                                                              dir    bu
 ``link{u}_*``                                                          both   450     226
 =====================================================================  =====  ======  ============
 
+Spine and column inputs have a minimum delay of 20 ps, the clock-to-output of the top's spine registers at FF,
+so hold repair does not pad port paths that the top cannot make faster. Link inputs keep a minimum of 0.
+
 The spine wires of a row bus and its credits span up to three tile pitches, 3 x 132 = about 400 um, so the top
 takes 450 ps for a spine register and a repeated wire of that length. The column channels only cross the spine,
 about 60 um, so the top takes 300 ps. A link pin sees the top's 340 ps on local and global ports plus up to 110 ps

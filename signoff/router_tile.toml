@@ -20,7 +20,7 @@ sdc = ["constraints/router_tile.shift.sdc"]
 [[timing.port]]
 name = "row_*"
 modes = ["func"]
-input_ns = [0.0, 0.450]
+input_ns = [0.020, 0.450]
 output_ns = [0.0, 0.450]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5.0
@@ -28,7 +28,7 @@ load_ff = 5.0
 [[timing.port]]
 name = "col_*"
 modes = ["func"]
-input_ns = [0.0, 0.300]
+input_ns = [0.020, 0.300]
 output_ns = [0.0, 0.300]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5.0
@@ -44,7 +44,7 @@ load_ff = 5.0
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.0, 0.450]
+input_ns = [0.020, 0.450]
 output_ns = [0.0, 0.450]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5.0
