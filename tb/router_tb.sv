@@ -616,6 +616,9 @@ module router_tb;
       end
     end else begin
       shapes = '{2, 3, 5};
+      if (target != TARGET_INVALID && via_groups[target].size() > 0) begin
+        shapes.push_back(4);
+      end
     end
     shape = pick(shapes);
     case (shape)
@@ -631,7 +634,11 @@ module router_tb;
       end
       4: begin
         header.phase = 1;
-        header.local_hops = 1;
+        if (input_class == CLASS_GLOBAL) begin
+          header.global_hops = 1;
+        end else begin
+          header.local_hops = 1;
+        end
       end
       5: begin
         header.phase = 2;
@@ -1336,6 +1343,15 @@ module router_tb;
     plan_tables(other_group(-1, -1), $urandom_range(7), MODE_ADAPTIVE, 8);
     configure();
     wait_links();
+
+    // Preset every flit counter to its own value
+    note("write all input and output counters");
+    for (int p = 0; p < PORTS; p++) begin
+      input_count_base[p] = {$urandom} - 32'(accepted_flits[p]);
+      ring_write(REG_INPUT_COUNT + p, input_count_base[p] + 32'(accepted_flits[p]));
+      output_count_base[p] = {$urandom} - 32'(sent_flits[p]);
+      ring_write(REG_OUTPUT_COUNT + p, output_count_base[p] + 32'(sent_flits[p]));
+    end
     note("uniform all-to-all traffic at full injection");
     uniform_traffic(0);
     settle(200);
@@ -1624,6 +1640,8 @@ module router_tb;
     int vc;
     int x;
     int y;
+    int discards;
+    packet ends[$];
 
     plan_tables(other_group(-1, -1), $urandom_range(7), MODE_MINIMAL, 0);
     configure();
@@ -1636,7 +1654,7 @@ module router_tb;
 
     // Partner reset in mid-packet on a terminal, a local and a global input
     inputs = '{3, 10, 6};
-    outputs = '{7, 5, 13};
+    outputs = '{7, 5, 8};
     foreach (inputs[i]) begin
       x = inputs[i];
       y = outputs[i];
@@ -1736,6 +1754,54 @@ module router_tb;
                      count_after));
     end
     drain();
+
+    // Send packets for two down outputs, from one source row alone and then from both at once
+    note("terminal3 and global1 down, packets for them from inputs of both rows in the same cycles");
+    outputs = '{5, 1};
+    inputs = '{0, 3, 4, 6, 8, 10, 12, 14};
+    ring_read(REG_DISCARD_COUNT, count_before);
+    foreach (outputs[i]) begin
+      trained[outputs[i]] = 0;
+    end
+    settle(4);
+    discards = 0;
+    for (int i = 0; i < 4; i++) begin
+      item = offer_to(inputs[i], i, outputs[0], 1 + i % 2);
+      item.output_cut = 1;
+      discards++;
+    end
+    settle(20);
+    for (int round = 0; round < 4; round++) begin
+      foreach (inputs[i]) begin
+        item = offer_to(inputs[i], (round + i / 2) % VCS, outputs[(round + i) % 2], 1 + (round % 2) * $urandom_range(2));
+        item.output_cut = 1;
+        discards++;
+      end
+    end
+    settle(60);
+    ring_read(REG_DISCARD_COUNT, count_after);
+    note($sformatf("DISCARD_COUNT moved by %0d for %0d packets", count_after - count_before, discards));
+    if (count_after != count_before + discards) begin
+      fail($sformatf("DISCARD_COUNT moved from %0d to %0d for %0d packets discarded at down outputs", count_before,
+                     count_after, discards));
+    end
+
+    // Deliver from both rows once the outputs are up again
+    foreach (outputs[i]) begin
+      trained[outputs[i]] = 1;
+    end
+    settle(30);
+    ends.delete();
+    foreach (inputs[i]) begin
+      ends.push_back(offer_to(inputs[i], i % VCS, outputs[i % 2], 2));
+    end
+    settle(40);
+    foreach (ends[i]) begin
+      if (!ends[i].done) begin
+        fail($sformatf("packet from %s after the discards not delivered", port_name(ends[i].input_port)));
+      end
+    end
+    drain();
     check_credits_home();
   endtask
 
@@ -1750,6 +1816,20 @@ module router_tb;
     plan_tables(other_group(-1, -1), $urandom_range(7), MODE_MINIMAL, 3);
     add_group(invalid_groups.pop_front(), 6);
     configure();
+    wait_links();
+
+    // Send one head from every input to every group without a table entry
+    note("one-flit packets from every input to every group without an entry");
+    for (int g = 0; g < GROUPS; g++) begin
+      if (g != cfg.own_group && !cfg.entry_valid[g]) begin
+        for (int p = 0; p < PORTS; p++) begin
+          header_t header;
+          header = header_to(p, TARGET_INVALID);
+          header.dest_group = g;
+          void'(offer(p, g % VCS, header, 1));
+        end
+      end
+    end
     uniform_traffic(1);
     length_max = 4;
     settle(300);
@@ -1848,12 +1928,13 @@ module router_tb;
     ring_expect(REG_TABLE_SELECT, 32'h0000_000f, "TABLE_SELECT reserved bits");
     ring_write(REG_CONTROL, 32'hffff_fffe);
     ring_expect(REG_CONTROL, 32'h0000_0006, "CONTROL reserved bits");
-    ring_write(5, 32'hffff_ffff);
-    ring_expect(5, 32'h0000_001f, "TABLE[5] of unit 15");
+    ring_write(3, 32'hffff_ffff);
+    ring_expect(3, 32'h0000_001f, "TABLE[3] of unit 15");
     ring_write(REG_TABLE_SELECT, 3);
-    ring_expect(5, 32'h0000_001f, "TABLE[5] of unit 3");
-    ring_write(5, 32'h0000_0000);
+    ring_expect(3, 32'h0000_001f, "TABLE[3] of unit 3");
+    ring_write(3, 32'h0000_0000);
     ring_write(REG_TABLE_SELECT, 0);
+    ring_expect(3, 32'h0000_0000, "TABLE[3] of unit 0 after clearing it");
     ring_write(REG_INPUT_COUNT + 3, 32'h1234_5678);
     ring_expect(REG_INPUT_COUNT + 3, 32'h1234_5678, "INPUT_COUNT[3] written");
     ring_write(REG_DISCARD_COUNT, 32'h0000_abcd);
@@ -1936,25 +2017,32 @@ module router_tb;
 
   task automatic run_par();
     int congested;
+    int filled;
     int quiet;
+    int port;
+    int sources[$];
     int valiant_ports[$];
     packet items[$];
     int diverted;
     header_t header;
 
     congested = 6;
+    filled = 11;
     quiet = 7;
-    valiant_ports = '{0, 1, 7, 15};
+    valiant_ports = '{0, 1, 3, 4, 5, 7, 8, 9, 10, 12, 13, 14, 15};
     plan_tables(other_group(-1, -1), $urandom_range(7), MODE_ADAPTIVE, 0);
     for (int i = 0; i < 2; i++) begin
       add_group(invalid_groups.pop_front(), congested);
     end
+
+    // Add entries on every port class, every other one on terminal0
     for (int g = 0; g < GROUPS; g++) begin
       if (g != cfg.own_group && !cfg.entry_valid[g] && g != invalid_groups[0] && g != invalid_groups[1]
-          && table_groups.size() < 34) begin
-        add_group(g, valiant_ports[$urandom_range(3)]);
+          && table_groups.size() < 40) begin
+        add_group(g, (table_groups.size() % 2 == 0) ? 2 : valiant_ports[$urandom_range(valiant_ports.size() - 1)]);
       end
     end
+    sources = '{2, 4, 5, 8, 9, 10, 13, 14};
     withhold[congested] = 1;
     configure();
     settle(200);
@@ -1996,19 +2084,55 @@ module router_tb;
     withhold[congested] = 0;
     drain();
 
-    // Valiant where legal
+    // Fill two column lanes of one local output, one from each source row, so its occupancy level is 2
+    note($sformatf("adaptive mode with %s holding %0d flits", port_name(filled), 2 * D));
+    withhold[filled] = 1;
+    simple_headers = 1;
+    header = header_to(3, filled);
+    header.dest_group = cfg.own_group;
+    header.dest_router = (cfg.own_router + 1 + filled - 8) % 8;
+    void'(offer(3, 0, header, D + 2 * D));
+    void'(offer(12, 0, header, 2 * D));
+    settle(40);
+
+    // Send heads for the filled port, which must divert on every legal draw
+    items.delete();
+    for (int i = 0; i < 16; i++) begin
+      header = header_to(2, filled);
+      header.dest_group = via_groups[filled][0];
+      items.push_back(offer(sources[i % 8], i / 8, header, 1));
+      settle(12);
+    end
+    settle(30);
+    diverted = 0;
+    foreach (items[i]) begin
+      if (items[i].done && items[i].valiant) begin
+        diverted++;
+      end else if (items[i].delivered > 0) begin
+        fail($sformatf("packet %0d reached %s minimally at occupancy level 2", items[i].id,
+                       port_name(items[i].output_port)));
+      end
+    end
+    note($sformatf("%0d of 16 heads diverted", diverted));
+    if (diverted < 4) begin
+      fail($sformatf("only %0d of 16 heads took a Valiant route around %s", diverted, port_name(filled)));
+    end
+    withhold[filled] = 0;
+    drain();
+
+    // Divert in route mode 2 from inputs of every class
     mode_write_live(MODE_VALIANT);
     items.delete();
-    simple_headers = 1;
-    for (int i = 0; i < 32; i++) begin
-      items.push_back(offer_to(i % 2 == 0 ? 4 : 12, $urandom_range(VCS - 1), quiet, 1 + $urandom_range(3)));
-      settle(10);
+    for (int i = 0; i < 48; i++) begin
+      port = (i % 2 == 0) ? 13 : (i % 4 == 1) ? 1 : sources[(i / 4) % 8];
+      header = header_to(2, quiet);
+      if (class_of(port) == CLASS_LOCAL) begin
+        header.local_hops = $urandom_range(1);
+      end
+      items.push_back(offer(port, $urandom_range(VCS - 1), header, 1 + $urandom_range(2)));
+      settle(8);
     end
     simple_headers = 0;
-    for (int i = 0; i < 8; i++) begin
-      items.push_back(offer_to(0, $urandom_range(VCS - 1), quiet, 2));
-      settle(10);
-    end
     drain();
     diverted = 0;
     foreach (items[i]) begin
@@ -2016,7 +2140,7 @@ module router_tb;
         diverted++;
       end
     end
-    note($sformatf("%0d of 40 packets diverted in route mode 2", diverted));
+    note($sformatf("%0d of 48 packets diverted in route mode 2", diverted));
     if (diverted < 8) begin
       fail($sformatf("only %0d packets took a Valiant route in route mode 2", diverted));
     end
@@ -2024,6 +2148,9 @@ module router_tb;
   endtask
 
   task automatic run_contention();
+    int inputs[$];
+    int served[2];
+
     plan_tables(other_group(-1, -1), $urandom_range(7), MODE_MINIMAL, 0);
     configure();
     wait_links();
@@ -2031,13 +2158,35 @@ module router_tb;
     length_min = 3;
     length_max = 8;
 
-    // Two lanes of one input to one output VC
-    note("two lanes of terminal0 to one VC of global4");
+    // Two lanes of one input to one output VC, in a row 0 and a row 1 subswitch
+    note("two lanes of terminal0 to one VC of global4, two lanes of local1 to one VC of local0");
     lane_enable[2] = '{1, 1, 0, 0};
     targets[2] = '{15};
     inject[2] = 1;
     credit_delay[15] = 3;
+    lane_enable[9] = '{1, 1, 0, 0};
+    targets[9] = '{8};
+    inject[9] = 1;
+    credit_delay[8] = 3;
     settle(600);
+    stop_traffic();
+
+    // Check that the round-robin VC pick shares the output VC between the lanes
+    inputs = '{2, 9};
+    foreach (inputs[i]) begin
+      served = '{0, 0};
+      for (int k = 1; k < board.packets.size(); k++) begin
+        if (board.packets[k].input_port == inputs[i] && board.packets[k].done && board.packets[k].input_vc < 2) begin
+          served[board.packets[k].input_vc]++;
+        end
+      end
+      note($sformatf("%s delivered %0d packets from vc 0 and %0d from vc 1", port_name(inputs[i]), served[0],
+                     served[1]));
+      if (served[0] < 4 || served[1] < 4 || served[0] > 2 * served[1] + 2 || served[1] > 2 * served[0] + 2) begin
+        fail($sformatf("%s: lanes sharing one output VC were served %0d and %0d times", port_name(inputs[i]),
+                       served[0], served[1]));
+      end
+    end
     drain();
 
     // Row inputs and source tiles meeting at one output VC
