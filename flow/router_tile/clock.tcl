@@ -1,6 +1,7 @@
 # Tile clock tree
 
 source flow/router_tile/setup.tcl
+source flow/lib/scan.tcl
 read_db $build/place/router_tile.odb
 
 # Add the fast corner
@@ -32,6 +33,10 @@ clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
   {*}$clock_tree_options
 set_propagated_clock [all_clocks]
+
+# Stitch the chains again by clock leaf
+# A scan link between two leaves of the tree needs hold buffers at FF, so each chain is ordered leaf by leaf.
+scan_restitch_by_leaf 8 scan_in scan_out
 
 # Move the port budgets onto the tree
 set ::clock_tree_built 1
