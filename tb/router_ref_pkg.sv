@@ -455,6 +455,7 @@ package router_ref_pkg;
     bit valiant;
     bit done;
     longint head_out_cycle;
+    longint tail_out_cycle;
 
     // Outcomes the port events allow
     bit input_cut;
@@ -759,6 +760,7 @@ package router_ref_pkg;
         end
         if (flit_tail(flit)) begin
           item.done = 1;
+          item.tail_out_cycle = cycle;
           delivered_packets++;
         end else begin
           open_packet[port][vc] = item;
@@ -800,6 +802,7 @@ package router_ref_pkg;
       item.delivered++;
       if (flit_tail(flit)) begin
         item.done = 1;
+        item.tail_out_cycle = cycle;
         delivered_packets++;
         open_packet[port][vc] = null;
       end

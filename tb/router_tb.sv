@@ -1374,17 +1374,30 @@ module router_tb;
   task automatic run_latency();
     packet items[$];
     packet item;
+    int output_port;
+    int length;
+    int vc;
     plan_tables(other_group(-1, -1), $urandom_range(7), MODE_MINIMAL, 0);
     configure();
     wait_links();
-    note("one packet from every input to every output, in 16 permutations");
-    for (int shift = 0; shift < PORTS; shift++) begin
-      for (int p = 0; p < PORTS; p++) begin
-        items.push_back(offer_to(p, $urandom_range(VCS - 1), (p + shift) % PORTS, (shift % 2 == 0) ? 1 : 3));
+
+    // Send one packet from every input to every output in 16 permutations, twice. Each pass alternates one-flit
+    // and D-flit packets, so every input sends a D-flit packet on each of its four VCs into every column.
+    note("one packet from every input to every output, in 16 permutations, twice");
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int shift = 0; shift < PORTS; shift++) begin
+        for (int p = 0; p < PORTS; p++) begin
+          output_port = (p + shift) % PORTS;
+          length = ((shift + pass) % 2 == 0) ? 1 : D;
+          vc = (output_port % 2 + 2 * (output_port / 8) + p) % VCS;
+          items.push_back(offer_to(p, vc, output_port, length));
+        end
+        settle(24);
       end
-      settle(30);
     end
     settle(20);
+
+    // Check the head latency, and that a packet of at most D flits leaves back to back
     foreach (items[i]) begin
       item = items[i];
       if (!item.done) begin
@@ -1392,6 +1405,10 @@ module router_tb;
       end else if (item.head_out_cycle - item.head_cycle != 9) begin
         fail($sformatf("head from %s to %s took %0d cycles", port_name(item.input_port), port_name(item.output_port),
                        item.head_out_cycle - item.head_cycle));
+      end else if (item.tail_out_cycle - item.head_out_cycle != item.length() - 1) begin
+        fail($sformatf("%0d-flit packet from %s vc %0d to %s left over %0d cycles", item.length(),
+                       port_name(item.input_port), item.input_vc, port_name(item.output_port),
+                       item.tail_out_cycle - item.head_out_cycle + 1));
       end
     end
     $display("FIGURE latency_cycles %0d", board.worst_latency);
@@ -2159,15 +2176,17 @@ module router_tb;
     length_max = 8;
 
     // Two lanes of one input to one output VC, in a row 0 and a row 1 subswitch
-    note("two lanes of terminal0 to one VC of global4, two lanes of local1 to one VC of local0");
+    // The outputs return credits slowly, so both row buffer lanes stay full and each tail meets a waiting head
+    // in the other lane.
+    note("two lanes of terminal0 to one VC of global4, two lanes of local1 to one VC of local0, slow credits");
     lane_enable[2] = '{1, 1, 0, 0};
     targets[2] = '{15};
     inject[2] = 1;
-    credit_delay[15] = 3;
+    credit_delay[15] = 12;
     lane_enable[9] = '{1, 1, 0, 0};
     targets[9] = '{8};
     inject[9] = 1;
-    credit_delay[8] = 3;
+    credit_delay[8] = 12;
     settle(600);
     stop_traffic();
 
@@ -2227,7 +2246,8 @@ module router_tb;
     targets_up_only = 1;
     uniform_traffic(0);
 
-    // Bring the ports up one by one, each side after its own delay
+    // Bring the ports up one by one with the partner side first, so that it returns all its credits while
+    // link_up is still low
     note("ports come up one by one with traffic from their first credit");
     for (int p = 0; p < PORTS; p++) begin
       order.push_back(p);
@@ -2235,17 +2255,19 @@ module router_tb;
     order.shuffle();
     foreach (order[i]) begin
       port = order[i];
-      up_delay[port] = $urandom_range(20);
       peer_delay[port] = $urandom_range(20);
+      up_delay[port] = peer_delay[port] + 4 * D + 2 + $urandom_range(8);
       trained[port] = 1;
       settle(20 + $urandom_range(40));
     end
     settle(200);
 
-    // Drop and raise a few ports again in traffic
+    // Drop and raise a few ports again in traffic, each side after its own delay
     note("short drops in traffic");
     for (int i = 0; i < 4; i++) begin
       port = order[i];
+      up_delay[port] = $urandom_range(20);
+      peer_delay[port] = $urandom_range(20);
       trained[port] = 0;
       settle(2 + $urandom_range(6));
       trained[port] = 1;
