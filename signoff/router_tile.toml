@@ -49,6 +49,23 @@ output_ns = [0.0, 0.450]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5.0
 
+# Spine and column inputs come from the top's spine registers in shift mode too
+[[timing.port]]
+name = "row_*"
+modes = ["shift"]
+input_ns = [0.020, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+[[timing.port]]
+name = "col_*"
+modes = ["shift"]
+input_ns = [0.020, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
 [[timing.port]]
 name = "*"
 modes = ["shift"]

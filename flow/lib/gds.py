@@ -1,4 +1,7 @@
-# Tile GDS stream
+# GDS stream of a level's final DEF
+#
+# Arguments (klayout -rd): def_file, gds_file, and for a level with hardened blocks macro_lef and macro_gds,
+# each a comma-separated list of the blocks' abstracts and streams.
 
 import os
 import sys
@@ -21,12 +24,15 @@ lefdef.read_lef_with_def = False
 lefdef.lef_files = [os.path.join(platform, "lef", "asap7_tech_1x_201209.lef")] + [
     os.path.join(platform, "lef", f"asap7sc7p5t_28_{flavour}_1x_220121a.lef") for flavour in flavours
 ]
+blocks_lef = [path for path in globals().get("macro_lef", "").split(",") if path]
+blocks_gds = [path for path in globals().get("macro_gds", "").split(",") if path]
+lefdef.lef_files = list(lefdef.lef_files) + blocks_lef
 
 # Take each cell's layout from the kit's GDS, as an instance
 lefdef.macro_resolution_mode = 2
 lefdef.macro_layout_files = [
     os.path.join(platform, "gds", f"asap7sc7p5t_28_{flavour}_220121a.gds") for flavour in flavours
-]
+] + blocks_gds
 
 layout = pya.Layout()
 layout.read(def_file, options)

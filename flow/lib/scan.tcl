@@ -318,8 +318,19 @@ proc scan_restitch_by_leaf {chains scan_in scan_out {keep_off_end {}}} {
         [$inst findITerm QN] connect $previous
       }
     }
-    if {[$out_port getNet] ne $previous} {
-      lappend stale [[$out_port getNet] getName]
+    # Feed the port's own buffer from the new last flop
+    # The buffer keeps the port apart from the flop's functional loads. A port without one is joined directly.
+    set port_net [$out_port getNet]
+    lassign [scan_driver $port_net] kind driver
+    if {$kind eq "inst" && [string match BUF* [[$driver getMaster] getName]] && [scan_load_count $port_net] == 1} {
+      set buffer_input [$driver findITerm A]
+      if {[$buffer_input getNet] ne $previous} {
+        lappend stale [[$buffer_input getNet] getName]
+        $buffer_input disconnect
+        $buffer_input connect $previous
+      }
+    } elseif {$port_net ne $previous} {
+      lappend stale [$port_net getName]
       $out_port connect $previous
     }
     foreach name [lsort -unique $stale] { scan_prune $block $name }
