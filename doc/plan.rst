@@ -51,7 +51,9 @@ either side of a channel face it with the same logical edge. A tile receives fou
 edge and the other four on its logical east edge, and it launches one of its two row buses from each edge. The
 four row buses in a channel are therefore shared by both tiles that face it, with one vertical wire per bit.
 
-The ring, ``clk``, ``rst_n``, ``ring_clk``, ``ring_rst_n`` and the scan ports are on the west edge of the top.
+The ring, ``clk``, ``rst_n``, ``ring_clk``, ``ring_rst_n`` and the scan ports are on the west edge of the top,
+except the scan ports of the chains through tile columns 2 and 3 (chains 4 to 7 and 12 to 15), which are on the
+east edge, nearer the ends of their chains.
 ``global4`` leaves tile 7 at its outer edge and runs in the south margin to the east edge.
 
 Pipeline

@@ -321,6 +321,7 @@ if {$level eq "router_tile"} {
     {local ^local south 0}
     {{west global} ^global[01]_ west 0}
     {{east global} ^global[2-4]_ east 0}
+    {{east scan} {^scan_(in|out)\[(4|5|6|7|12|13|14|15)\]$} east 0}
     {{ring, clock, scan} {^(ring_|scan_)|^(clk|rst_n)$} west 0}
   }
 

@@ -120,6 +120,32 @@ puts [format "floorplan: derived die %.3f x %.3f um" $die_width $die_height]
 puts [format "floorplan: derived channels %.3f um, spine %.3f um, margins north and south %.3f um, west and east %.3f um" \
   $channel $spine $margin_ns $margin_we]
 
+# Lay the M5 tracks at the offset of the tile's M5 pins
+# A tile's pins on M3 and M5 can land on the top's tracks in every orientation only if their offsets from the
+# tile's edge agree modulo 12 nm, the common measure of the two pitches, and the top's tracks keep the same
+# offsets. M3 keeps the platform's tracks, which the cells need, and M5 takes the offset of the tile's pins.
+proc lay_m5_tracks {master} {
+  set tech [ord::get_db_tech]
+  set layer [$tech findLayer M5]
+  set pitch [$layer getPitch]
+  set offsets {}
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[[$box getTechLayer] getName] ne "M5"} continue
+        dict incr offsets [expr {(([$box xMin] + [$box xMax]) / 2) % $pitch}]
+      }
+    }
+  }
+  set offset [lindex [lsort -integer -stride 2 -index 1 -decreasing $offsets] 0]
+  set block [ord::get_db_block]
+  odb::dbTrackGrid_destroy [$block findTrackGrid $layer]
+  set dbu [$tech getDbUnitsPerMicron]
+  make_tracks M5 -x_offset [expr {$offset / double($dbu)}] -x_pitch [expr {$pitch / double($dbu)}] \
+    -y_offset 0.012 -y_pitch 0.048
+  puts "floorplan: M5 tracks at an offset of $offset nm, as [dict get $offsets $offset] tile pins"
+}
+
 # Lay out a first die with room for the tiles to move onto the tracks
 set pin_band [expr {4 * $row_height}]
 set pin_band_x [snap_up $pin_band $site_width]
@@ -127,6 +153,7 @@ initialize_floorplan -die_area [list 0 0 [expr {$die_width + 2.0}] [expr {$die_h
   -core_area [list $pin_band_x $pin_band [expr {$die_width + 2.0 - $pin_band_x}] [expr {$die_height + 5.0 - $pin_band}]] \
   -site asap7sc7p5t
 source $platform/openRoad/make_tracks.tcl
+lay_m5_tracks $master
 
 # Read the routing tracks and the tile's pins on them
 set grids {}
@@ -228,6 +255,7 @@ initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $pin_band_x $pin_band [expr {$die_width - $pin_band_x}] [expr {$die_height - $pin_band}]] \
   -site asap7sc7p5t
 source $platform/openRoad/make_tracks.tcl
+lay_m5_tracks $master
 
 # Cut the rows under the tiles and in the channels
 # Rows stop two rows short of a tile, so that their rails still reach the spine straps.
@@ -237,7 +265,7 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_
 # Group the top's pins by edge
 set spine_bottom [expr {$south_y / double($dbu) + $tile_height}]
 set spine_top [expr {$north_y / double($dbu)}]
-set groups {terminal {} local {} west_links {} east_links {} global4 {} west_control {}}
+set groups {terminal {} local {} west_links {} east_links {} global4 {} west_control {} east_scan {}}
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
   if {[$bterm getSigType] in {POWER GROUND}} continue
@@ -247,6 +275,15 @@ foreach bterm [$block getBTerms] {
     global0_* - global1_* { dict lappend groups west_links $name }
     global2_* - global3_* { dict lappend groups east_links $name }
     global4_* { dict lappend groups global4 $name }
+    scan_in* - scan_out* {
+      # Scan ports of tile columns 2 and 3 go east, nearer their chains
+      if {![regexp {\[(\d+)\]} $name -> chain]} { error "floorplan: $name has no chain index" }
+      if {$chain < 16 && ($chain / 2) % 4 >= 2} {
+        dict lappend groups east_scan $name
+      } else {
+        dict lappend groups west_control $name
+      }
+    }
     default { dict lappend groups west_control $name }
   }
 }
@@ -268,7 +305,12 @@ set_io_pin_constraint -pin_names [dict get $groups west_links] -region left:$spi
 set_io_pin_constraint -pin_names [dict get $groups east_links] -region right:$spine_top-$die_height
 set_io_pin_constraint -pin_names [dict get $groups global4] -region right:0-$spine_bottom
 set_io_pin_constraint -pin_names [dict get $groups west_control] -region left:$spine_bottom-$spine_top
+set_io_pin_constraint -pin_names [dict get $groups east_scan] -region right:$spine_bottom-$spine_top
 place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -corner_avoidance 2
+
+# Swap in the scan flops
+source flow/lib/scan.tcl
+scan_swap_flops scan_en
 
 # Save
 write_db $::env(ROUTER_BUILD)/floorplan/router.odb

@@ -1,9 +1,10 @@
 # Router top global route
 
-# Read the placement
-read_db $::env(ROUTER_BUILD)/place/router.odb
+# Read the clock tree
+read_db $::env(ROUTER_BUILD)/clock/router.odb
 source [file dirname [info script]]/setup.tcl
-read_sdc $::env(ROUTER_SDC)
+read_fast_corner
+read_clocked_constraints
 set_routing_layers -signal M2-M7 -clock M2-M7
 
 # Tool settings, where the make include names them
@@ -12,7 +13,37 @@ if {[info exists ::env(ROUTER_TOOL_SETTINGS)]} {
 }
 
 # Route
-global_route -allow_congestion -congestion_report_file $::env(ROUTER_BUILD)/groute/congestion.rpt -verbose
+puts "global_route: routing"
+global_route -allow_congestion -verbose
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_tns
+report_worst_slack -min
+
+# Repair timing on the routes
+# The long row bus and link nets come out slower on their routes than placement foretold them, so setup is
+# repaired again at the slow corner and hold at both, and the changed nets are routed again.
+puts "global_route: repairing timing on the routes"
+global_route -start_incremental
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin 5
+detailed_placement
+check_placement
+global_route -end_incremental -allow_congestion
+estimate_parasitics -global_routing
+set_case_analysis 0 [get_ports scan_en]
+puts "global_route: after the incremental route"
+report_worst_slack -max
+report_tns
+unset_case_analysis [get_ports scan_en]
+
+# Route the repaired placement again whole, for the congestion report
+# The incremental route writes no congestion report, and the overflow at each mouth must come from the
+# routes that the detailed router will follow.
+global_route -allow_congestion -congestion_report_file $::env(ROUTER_BUILD)/global_route/congestion.rpt -verbose
 estimate_parasitics -global_routing
 
 # Find the channel mouths
@@ -40,7 +71,7 @@ foreach channel [tile_channels] {
 # A gcell edge with no capacity at all lies on a tile edge, where a pin is reached through the tile's
 # obstruction. Such edges are counted apart from those where the channel's wires run short of tracks.
 set congested {}
-set file [open $::env(ROUTER_BUILD)/groute/congestion.rpt]
+set file [open $::env(ROUTER_BUILD)/global_route/congestion.rpt]
 while {[gets $file line] >= 0} {
   if {[regexp {capacity:(\d+) usage:(\d+)} $line -> capacity usage]} {
     set over [expr {$usage - $capacity}]
@@ -50,7 +81,7 @@ while {[gets $file line] >= 0} {
   }
 }
 close $file
-puts "groute: [llength $congested] congested gcell edges in all"
+puts "global_route: [llength $congested] congested gcell edges in all"
 foreach mouth $mouths {
   lassign $mouth name box
   lassign $box mx1 my1 mx2 my2
@@ -65,16 +96,20 @@ foreach mouth $mouths {
       set short [list [expr {[lindex $short 0] + 1}] [expr {[lindex $short 1] + $over}]]
     }
   }
-  puts [format "groute: channel mouth %s um: %d tracks over on %d gcell edges short of tracks, %d on %d pin edges" \
+  puts [format "global_route: channel mouth %s um: %d tracks over on %d gcell edges short of tracks, %d on %d pin edges" \
     $name [lindex $short 1] [lindex $short 0] [lindex $pin_edges 1] [lindex $pin_edges 0]]
 }
 
-# Report timing at the slow corner
+# Report timing, setup at the slow corner with scan shift off and hold at both
+set_case_analysis 0 [get_ports scan_en]
 report_worst_slack -max
-report_worst_slack -min
 report_tns
-report_checks -path_delay max -group_path_count 5 -format end
+report_checks -path_delay max -scenes SS -group_path_count 5 -format end
+unset_case_analysis [get_ports scan_en]
+report_worst_slack -min
+report_tns -min
+report_checks -path_delay min -scenes {SS FF} -group_path_count 5 -format end
 
-write_db $::env(ROUTER_BUILD)/groute/router.odb
-write_def $::env(ROUTER_BUILD)/groute/router.def
-puts "groute: done"
+write_db $::env(ROUTER_BUILD)/global_route/router.odb
+write_def $::env(ROUTER_BUILD)/global_route/router.def
+puts "global_route: done"

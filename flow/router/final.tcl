@@ -1,0 +1,33 @@
+# Router top final timing
+
+# Read the routed layout
+read_db $::env(ROUTER_BUILD)/detail_route/router.odb
+source [file dirname [info script]]/setup.tcl
+read_fast_corner
+read_clocked_constraints
+set reports $::env(ROUTER_BUILD)/final
+
+# Tool settings, where the make include names them
+if {[info exists ::env(ROUTER_TOOL_SETTINGS)]} {
+  source $::env(ROUTER_TOOL_SETTINGS)
+}
+
+# Extract the wires
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+write_spef $reports/router.spef
+
+# Report timing, setup at the slow corner and hold at both
+report_worst_slack -max
+report_tns
+report_worst_slack -min
+report_tns -min
+report_clock_skew -digits 1
+report_checks -path_delay max -scenes SS -group_path_count 20 -fields {slew cap fanout} -digits 1 > $reports/setup.rpt
+report_checks -path_delay min -scenes {SS FF} -group_path_count 20 -digits 1 > $reports/hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.rpt
+report_design_area
+
+# Write the layout and netlist
+write_def $reports/router.def
+write_verilog $reports/router.v
+puts "final: done"
