@@ -128,5 +128,9 @@ $(TILE_BUILD)/final/router_tile_%.lib: $(TILE_BUILD)/eco/router_tile.odb $(TILE_
 # GDS of the final layout, streamed with the kit's cells as instances
 tile-gds: $(TILE_BUILD)/final/router_tile.gds
 
-$(TILE_BUILD)/final/router_tile.gds: $(TILE_BUILD)/final/router_tile_SS.lib flow/router_tile/gds.py
-	klayout -zz -r flow/router_tile/gds.py -rd def_file=$(TILE_BUILD)/final/router_tile.def -rd gds_file=$@
+$(TILE_BUILD)/final/router_tile.gds: $(TILE_BUILD)/final/router_tile_SS.lib flow/lib/gds.py
+	klayout -zz -r flow/lib/gds.py -rd def_file=$(TILE_BUILD)/final/router_tile.def -rd gds_file=$@
+
+# The final stage writes the abstract with the slow corner's view
+$(TILE_BUILD)/final/router_tile.lef: $(TILE_BUILD)/final/router_tile_SS.lib
+	@test -f $@

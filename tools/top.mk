@@ -1,10 +1,10 @@
-# Router top through placement and global route
+# Router top from synthesis to the routed layout
 
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
-TOP_BUILD := $(BUILD)/router
-TOP_VIEWS ?= $(BUILD)/router_tile/views
+TOP_BUILD ?= $(BUILD)/router
+TOP_VIEWS ?= $(BUILD)/router_tile/final
 TOP_FLOW := flow/router/setup.tcl tools/router_pnr.tcl constraints/router.func.sdc
 TOP_PNR = laypnr -threads $(THREADS) -no_splash -exit
 
@@ -13,26 +13,41 @@ export ROUTER_BUILD := $(TOP_BUILD)
 export ROUTER_SDC := constraints/router.func.sdc
 export ROUTER_NETLIST := $(TOP_BUILD)/synth/router.v
 export ROUTER_TOOL_SETTINGS := tools/router_pnr.tcl
-export ROUTER_POWER_SOURCES ?= $(TOP_BUILD)/grid/router_power.toml
+export ROUTER_POWER_SOURCES := signoff/router_power.toml
 export TILE_LEF := $(TOP_VIEWS)/router_tile.lef
 export TILE_LIB := $(TOP_VIEWS)/router_tile_SS.lib
+export TILE_LIB_FAST := $(TOP_VIEWS)/router_tile_FF.lib
 
 # Slow corner, LVT cells first, the tile's view last
 TOP_LIBERTY_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 export ROUTER_LIBERTY := $(foreach group,SEQ INVBUF SIMPLE AO OA,$(wildcard $(TOP_LIBERTY_DIR)/asap7sc7p5t_$(group)_LVT_SS_nldm_2*)) $(TILE_LIB)
 export ROUTER_RTL := $(TOP_RTL)
 
-.PHONY: top top-synth top-floorplan top-grid top-bumps top-place top-route top-picture top-early
+# Run a layout stage with its log beside its results, and show the lines that it reports
+define top_stage
+	@mkdir -p $(@D)
+	@echo "top: $(1)"
+	/usr/bin/time -f "$(1): wall %e s, peak %M kB" -o $(@D)/time.txt \
+	  $(TOP_PNR) flow/router/$(1).tcl > $(@D)/$(1).log 2>&1 || (tail -20 $(@D)/$(1).log; false)
+	cat $(@D)/time.txt
+endef
 
-top: top-route top-bumps top-picture
+.PHONY: top top-synth top-floorplan top-grid top-bumps top-place top-scan top-clock top-global-route
+.PHONY: top-route top-final top-picture top-early
+
+top: top-final top-bumps top-picture
 
 top-synth: $(TOP_BUILD)/synth/router.v
 top-floorplan: $(TOP_BUILD)/floorplan/router.odb
 top-grid: $(TOP_BUILD)/grid/router.odb
 top-bumps: $(ROUTER_POWER_SOURCES)
 top-place: $(TOP_BUILD)/place/router.odb
-top-route: $(TOP_BUILD)/groute/router.odb
-top-picture: $(TOP_BUILD)/router_placed.png
+top-scan: $(TOP_BUILD)/scan/router.odb
+top-clock: $(TOP_BUILD)/clock/router.odb
+top-global-route: $(TOP_BUILD)/global_route/router.odb
+top-route: $(TOP_BUILD)/detail_route/router.odb
+top-final: $(TOP_BUILD)/final/router.def
+top-picture: $(TOP_BUILD)/router_placed.png $(TOP_BUILD)/router_routed.png
 
 # Synthesis, with the tile as a black box timed by its view
 $(TOP_BUILD)/synth/router.v: $(TOP_RTL) constraints/router.func.sdc $(TILE_LIB) tools/router_synth.tcl
@@ -40,38 +55,56 @@ $(TOP_BUILD)/synth/router.v: $(TOP_RTL) constraints/router.func.sdc $(TILE_LIB) 
 	gatesyn --run-record $(@D)/run.json tools/router_synth.tcl > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; false)
 	grep -E '^(cells|registers|area|worst slack) ' $(@D)/synth.log
 
-# Floorplan, power grid and bump sources
-$(TOP_BUILD)/floorplan/router.odb: $(TOP_BUILD)/synth/router.v $(TILE_LEF) flow/router/floorplan.tcl $(TOP_FLOW)
-	@mkdir -p $(@D)
-	$(TOP_PNR) flow/router/floorplan.tcl > $(@D)/floorplan.log 2>&1 || (tail -20 $(@D)/floorplan.log; false)
-	grep '^floorplan:' $(@D)/floorplan.log
+# Floorplan with the scan flops, power grid and bump sources
+$(TOP_BUILD)/floorplan/router.odb: $(TOP_BUILD)/synth/router.v $(TILE_LEF) flow/router/floorplan.tcl flow/lib/scan.tcl $(TOP_FLOW)
+	$(call top_stage,floorplan)
+	grep -E '^(floorplan|scan):' $(@D)/floorplan.log
 
 $(TOP_BUILD)/grid/router.odb: $(TOP_BUILD)/floorplan/router.odb flow/router/grid.tcl $(TOP_FLOW)
-	@mkdir -p $(@D)
-	$(TOP_PNR) flow/router/grid.tcl > $(@D)/grid.log 2>&1 || (tail -20 $(@D)/grid.log; false)
+	$(call top_stage,grid)
 	grep '^grid:' $(@D)/grid.log
 
 $(ROUTER_POWER_SOURCES): $(TOP_BUILD)/grid/router.odb flow/router/bumps.tcl
 	$(TOP_PNR) flow/router/bumps.tcl > $(TOP_BUILD)/grid/bumps.log 2>&1 || (tail -20 $(TOP_BUILD)/grid/bumps.log; false)
 	grep '^bumps:' $(TOP_BUILD)/grid/bumps.log
 
-# Placement and global route
+# Placement, scan chains and clock tree
 $(TOP_BUILD)/place/router.odb: $(TOP_BUILD)/grid/router.odb flow/router/place.tcl $(TOP_FLOW)
-	@mkdir -p $(@D)
-	$(TOP_PNR) flow/router/place.tcl > $(@D)/place.log 2>&1 || (tail -20 $(@D)/place.log; false)
+	$(call top_stage,place)
 	grep -E '^(place:|worst slack|tns)' $(@D)/place.log
 
-$(TOP_BUILD)/groute/router.odb: $(TOP_BUILD)/place/router.odb flow/router/groute.tcl $(TOP_FLOW)
-	@mkdir -p $(@D)
-	$(TOP_PNR) flow/router/groute.tcl > $(@D)/groute.log 2>&1 || (tail -20 $(@D)/groute.log; false)
-	grep -E '^(groute:|worst slack|tns)' $(@D)/groute.log
-	grep 'GRT-9038' $(@D)/groute.log | tail -1
+$(TOP_BUILD)/scan/router.odb: $(TOP_BUILD)/place/router.odb flow/router/scan.tcl flow/lib/scan.tcl $(TOP_FLOW)
+	$(call top_stage,scan)
+	grep -E '^(scan:|worst slack|tns)' $(@D)/scan.log
 
-# Picture of the placed top
+$(TOP_BUILD)/clock/router.odb: $(TOP_BUILD)/scan/router.odb $(TILE_LIB_FAST) flow/router/clock.tcl $(TOP_FLOW)
+	$(call top_stage,clock)
+	grep -E '^(clock:|worst slack|tns)' $(@D)/clock.log
+
+# Global and detailed route
+$(TOP_BUILD)/global_route/router.odb: $(TOP_BUILD)/clock/router.odb flow/router/global_route.tcl $(TOP_FLOW)
+	$(call top_stage,global_route)
+	grep -E '^(global_route:|worst slack|tns)' $(@D)/global_route.log
+
+$(TOP_BUILD)/detail_route/router.odb: $(TOP_BUILD)/global_route/router.odb flow/router/detail_route.tcl $(TOP_FLOW)
+	$(call top_stage,detail_route)
+	grep -E '^(detail_route:|worst slack|tns)' $(@D)/detail_route.log
+
+# Final layout, netlist and timing on extracted wires at both corners
+$(TOP_BUILD)/final/router.def: $(TOP_BUILD)/detail_route/router.odb flow/router/final.tcl $(TOP_FLOW)
+	$(call top_stage,final)
+	grep -E '^(final:|worst slack|tns)' $(@D)/final.log
+
+# Pictures of the placed and the routed top
+top_picture = PICTURE_DEF=$(1) PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -threads $(THREADS) -no_init -no_splash -exit flow/router/picture.tcl > $(@:.png=.log) 2>&1 || \
+	  (tail -20 $(@:.png=.log); false)
+
 $(TOP_BUILD)/router_placed.png: $(TOP_BUILD)/place/router.odb flow/router/picture.tcl
-	PICTURE_DEF=$(TOP_BUILD)/place/router.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
-	  openroad -threads $(THREADS) -no_init -no_splash -exit flow/router/picture.tcl > $(TOP_BUILD)/picture.log 2>&1 || \
-	  (tail -20 $(TOP_BUILD)/picture.log; false)
+	$(call top_picture,$(TOP_BUILD)/place/router.def)
+
+$(TOP_BUILD)/router_routed.png: $(TOP_BUILD)/detail_route/router.odb flow/router/picture.tcl
+	$(call top_picture,$(TOP_BUILD)/detail_route/router.def)
 
 # Sign-off's early checks on the placed top
 top-early: $(TOP_BUILD)/place/router.odb
