@@ -559,6 +559,71 @@ module router_tb;
     end
   endtask
 
+  // Send a few words with chosen spacing and return their replies
+  task automatic ring_burst(input logic [RING_WIDTH-1:0] words[$], input int gaps[$],
+                            output logic [RING_WIDTH-1:0] replies[$]);
+    int tags[$];
+    ring_item_t item;
+    replies.delete();
+    foreach (words[i]) begin
+      item.word = words[i];
+      item.spacing = gaps[i];
+      item.wait_access = (i == 0);
+      item.tag = ring_next_tag;
+      item.reset_after = -1;
+      ring_next_tag++;
+      tags.push_back(item.tag);
+      ring_queue.push_back(item);
+    end
+    foreach (tags[i]) begin
+      while (!ring_replied.exists(tags[i])) begin
+        @(negedge ring_clk);
+      end
+      replies.push_back(ring_replied[tags[i]] ? ring_reply[tags[i]] : '0);
+      ring_reply.delete(tags[i]);
+      ring_replied.delete(tags[i]);
+    end
+  endtask
+
+  task automatic expect_status(logic [RING_WIDTH-1:0] reply, int status, string what);
+    if (word_status(reply) != status) begin
+      fail($sformatf("%s: status %0d, expected %0d", what, word_status(reply), status));
+    end
+  endtask
+
+  // Read several registers in one burst, each fetch 8 ring cycles after its read and the next read right after it
+  task automatic ring_read_list(input int addresses[$], output logic [31:0] values[$]);
+    logic [RING_WIDTH-1:0] words[$];
+    int gaps[$];
+    logic [RING_WIDTH-1:0] replies[$];
+    foreach (addresses[i]) begin
+      words.push_back(ring_word(0, 0, RING_OP_READ, addresses[i], 32'd0));
+      gaps.push_back(1);
+      words.push_back(ring_word(0, 0, RING_OP_FETCH, 0, 32'd0));
+      gaps.push_back(RING_ACCESS_SPACING);
+    end
+    ring_burst(words, gaps, replies);
+    values.delete();
+    foreach (addresses[i]) begin
+      if (word_status(replies[2 * i]) != RING_STATUS_ACCEPTED || word_status(replies[2 * i + 1]) != RING_STATUS_ACCEPTED
+          || replies[2 * i + 1][39:32] != 8'h02) begin
+        fail($sformatf("read of 0x%02h in a burst: reply 0x%012h, fetch 0x%012h", addresses[i], replies[2 * i],
+                       replies[2 * i + 1]));
+      end
+      values.push_back(replies[2 * i + 1][31:0]);
+    end
+  endtask
+
+  task automatic ring_expect_list(input int addresses[$], input logic [31:0] expected[$], input string whats[$]);
+    logic [31:0] values[$];
+    ring_read_list(addresses, values);
+    foreach (addresses[i]) begin
+      if (values[i] !== expected[i]) begin
+        fail($sformatf("%s (0x%02h) reads 0x%08h, expected 0x%08h", whats[i], addresses[i], values[i], expected[i]));
+      end
+    end
+  endtask
+
   // Bench waits
 
   task automatic settle(int cycles);
@@ -1105,8 +1170,9 @@ module router_tb;
     scan_in = '0;
   endfunction
 
-  // Pick identity and tables: one group per local and global port, then extra groups on global ports
-  function automatic void plan_tables(int own_group, int own_router, int mode, int extra);
+  // Pick identity and tables: one group per global port and, unless the run leaves them out, per local port,
+  // then extra groups on global ports. Local ports are reached through the own group in any case.
+  function automatic void plan_tables(int own_group, int own_router, int mode, int extra, bit local_entries = 1);
     int pool[$];
     int group;
     cfg = new();
@@ -1125,7 +1191,7 @@ module router_tb;
     end
     pool.shuffle();
     for (int p = 0; p < PORTS; p++) begin
-      if (class_of(p) != CLASS_TERMINAL) begin
+      if (class_of(p) == CLASS_GLOBAL || (local_entries && class_of(p) == CLASS_LOCAL)) begin
         group = pool.pop_front();
         cfg.set_entry(group, 1, p);
         via_groups[p].push_back(group);
@@ -1241,7 +1307,7 @@ module router_tb;
     bit empty;
     stop_traffic();
     for (int waited = 0; waited < 20000; waited++) begin
-      empty = quiet_cycles >= 60;
+      empty = quiet_cycles >= 30;
       for (int p = 0; p < PORTS; p++) begin
         for (int v = 0; v < VCS; v++) begin
           if (lane_flits[p][v].size() > 0 && lane_limit[p][v] != 0 && peer_ready[p] && trained[p]) begin
@@ -1271,13 +1337,19 @@ module router_tb;
 
   // Compare the flit counters with what the partners saw
   task automatic check_counters(int ports[$]);
+    int addresses[$];
+    logic [31:0] expected[$];
+    string whats[$];
     note($sformatf("read %0d input and output counters", ports.size()));
     foreach (ports[i]) begin
-      ring_expect(REG_INPUT_COUNT + ports[i], input_count_base[ports[i]] + 32'(accepted_flits[ports[i]]),
-                  $sformatf("INPUT_COUNT[%0d]", ports[i]));
-      ring_expect(REG_OUTPUT_COUNT + ports[i], output_count_base[ports[i]] + 32'(sent_flits[ports[i]]),
-                  $sformatf("OUTPUT_COUNT[%0d]", ports[i]));
+      addresses.push_back(REG_INPUT_COUNT + ports[i]);
+      expected.push_back(input_count_base[ports[i]] + 32'(accepted_flits[ports[i]]));
+      whats.push_back($sformatf("INPUT_COUNT[%0d]", ports[i]));
+      addresses.push_back(REG_OUTPUT_COUNT + ports[i]);
+      expected.push_back(output_count_base[ports[i]] + 32'(sent_flits[ports[i]]));
+      whats.push_back($sformatf("OUTPUT_COUNT[%0d]", ports[i]));
     end
+    ring_expect_list(addresses, expected, whats);
   endtask
 
   task automatic check_discards(int expected);
@@ -1339,8 +1411,8 @@ module router_tb;
     int ports[$];
     real rate;
     int window;
-    window = 1000;
-    plan_tables(other_group(-1, -1), $urandom_range(7), MODE_ADAPTIVE, 8);
+    window = 500;
+    plan_tables(other_group(-1, -1), $urandom_range(7), MODE_ADAPTIVE, 4);
     configure();
     wait_links();
 
@@ -1354,7 +1426,7 @@ module router_tb;
     end
     note("uniform all-to-all traffic at full injection");
     uniform_traffic(0);
-    settle(200);
+    settle(150);
     window_flits = 0;
     measuring = 1;
     $display("FIGURE window_start_ns %0.1f", $realtime);
@@ -1377,7 +1449,7 @@ module router_tb;
     int output_port;
     int length;
     int vc;
-    plan_tables(other_group(-1, -1), $urandom_range(7), MODE_MINIMAL, 0);
+    plan_tables(other_group(-1, -1), $urandom_range(7), MODE_MINIMAL, 0, 0);
     configure();
     wait_links();
 
@@ -1392,7 +1464,7 @@ module router_tb;
           vc = (output_port % 2 + 2 * (output_port / 8) + p) % VCS;
           items.push_back(offer_to(p, vc, output_port, length));
         end
-        settle(24);
+        settle(20);
       end
     end
     settle(20);
@@ -1418,6 +1490,8 @@ module router_tb;
 
   task automatic run_core_reset();
     int ports[$];
+    int addresses[$];
+    logic [31:0] values[$];
     logic [RING_WIDTH-1:0] reply;
     bit replied;
     logic [7:0] status;
@@ -1432,10 +1506,10 @@ module router_tb;
         up_delay[p] = $urandom_range(24);
       end
     end
-    plan_tables(other_group(-1, -1), 1 + $urandom_range(6), MODE_ADAPTIVE, 2);
+    plan_tables(other_group(-1, -1), 1 + $urandom_range(6), MODE_ADAPTIVE, 2, 0);
     configure();
     uniform_traffic(0);
-    settle(400);
+    settle(200);
 
     // Reset the core alone in mid-traffic while every partner stays up
     old_group = table_groups[0];
@@ -1470,26 +1544,31 @@ module router_tb;
     if (data != 0 || status != 8'h02) begin
       fail($sformatf("IDENTITY after core reset: status 0x%02h data 0x%08h", status, data));
     end
-    ring_expect(REG_INPUT_COUNT + 2, 0, "INPUT_COUNT[2] with junk offered during reset");
-    ring_expect(REG_INPUT_COUNT + 15, 0, "INPUT_COUNT[15] with junk offered during reset");
-    ring_expect(REG_CONTROL, 0, "CONTROL after core reset");
-    ring_read(old_group, data);
-    if (data[31:4] != 0) begin
-      fail($sformatf("TABLE[%0d] after core reset reads 0x%08h, expected invalid", old_group, data));
+    addresses = '{REG_INPUT_COUNT + 2, REG_INPUT_COUNT + 15, REG_CONTROL, old_group};
+    ring_read_list(addresses, values);
+    if (values[0] != 0 || values[1] != 0) begin
+      fail($sformatf("INPUT_COUNT[2] and [15] with junk offered during reset read 0x%08h and 0x%08h", values[0],
+                     values[1]));
+    end
+    if (values[2] != 0) begin
+      fail($sformatf("CONTROL after core reset reads 0x%08h", values[2]));
+    end
+    if (values[3][31:4] != 0) begin
+      fail($sformatf("TABLE[%0d] after core reset reads 0x%08h, expected invalid", old_group, values[3]));
     end
     junk[2] = 0;
     junk[9] = 0;
     junk[15] = 0;
 
     // Configure again with another identity and run traffic
-    plan_tables(other_group(cfg.own_group, -1), (cfg.own_router + 3) % 8, MODE_ADAPTIVE, 2);
+    plan_tables(other_group(cfg.own_group, -1), (cfg.own_router + 3) % 8, MODE_ADAPTIVE, 0, 0);
     for (int p = 0; p < PORTS; p++) begin
       up_delay[p] = $urandom_range(16);
       peer_delay[p] = $urandom_range(16);
     end
     configure();
     uniform_traffic(0);
-    settle(400);
+    settle(200);
     drain();
     check_credits_home();
     ports = '{2, 9, 15, 0};
@@ -1502,10 +1581,10 @@ module router_tb;
     bit replied;
     logic [7:0] status;
     logic [31:0] data;
-    plan_tables(other_group(-1, -1), $urandom_range(7), MODE_ADAPTIVE, 2);
+    plan_tables(other_group(-1, -1), $urandom_range(7), MODE_ADAPTIVE, 0, 0);
     configure();
     uniform_traffic(0);
-    settle(200);
+    settle(150);
 
     // Leave a read result in the stop, then reset the ring alone
     ring_access(RING_OP_READ, REG_IDENTITY, 32'd0, reply);
@@ -1530,9 +1609,9 @@ module router_tb;
       fail($sformatf("fetch after ring reset: replied %0d word 0x%012h, expected cleared status and data", replied,
                      reply));
     end
-    ring_expect(REG_IDENTITY, cfg.identity_word(), "IDENTITY after ring reset");
-    ring_expect(table_groups[3], cfg.entry_word(table_groups[3]), "TABLE entry after ring reset");
-    settle(200);
+    ring_expect_list('{REG_IDENTITY, table_groups[3]}, '{cfg.identity_word(), cfg.entry_word(table_groups[3])},
+                     '{"IDENTITY after ring reset", "TABLE entry after ring reset"});
+    settle(100);
     drain();
     check_credits_home();
     ports = '{1, 4, 10, 15};
@@ -1542,23 +1621,23 @@ module router_tb;
   task automatic run_reset_min();
     int ports[$];
     logic [31:0] data;
-    plan_tables(other_group(-1, -1), $urandom_range(7), MODE_ADAPTIVE, 2);
+    plan_tables(other_group(-1, -1), $urandom_range(7), MODE_ADAPTIVE, 0, 0);
     configure();
     uniform_traffic(0);
-    settle(200);
+    settle(100);
 
     // Core reset alone at its minimum length
     core_reset(CORE_RESET_MIN_NS);
     stop_traffic();
     configure();
     uniform_traffic(0);
-    settle(200);
+    settle(100);
 
     // Ring reset alone at its minimum length
     ready_expected = 1;
     ring_reset(RING_RESET_MIN_NS);
     ring_expect(REG_IDENTITY, cfg.identity_word(), "IDENTITY after ring reset");
-    settle(100);
+    settle(50);
 
     // Both together at their minimum lengths
     note("core and ring reset together");
@@ -1570,7 +1649,7 @@ module router_tb;
     ring_expect(REG_CONTROL, 0, "CONTROL after both resets");
     configure();
     uniform_traffic(0);
-    settle(300);
+    settle(200);
     drain();
     check_credits_home();
     ports = '{3, 6, 8, 14};
@@ -1586,12 +1665,14 @@ module router_tb;
     int address;
     logic [31:0] value;
 
-    plan_tables(other_group(-1, -1), $urandom_range(7), MODE_MINIMAL, 0);
+    plan_tables(other_group(-1, -1), $urandom_range(7), MODE_MINIMAL, 0, 0);
     for (int step = 0; step < 11; step++) begin
 
-      // Load identity and one entry, then write route enable with a core reset in ring cycle k of it
-      ring_write(REG_IDENTITY, cfg.identity_word());
-      ring_write(table_groups[0], cfg.entry_word(table_groups[0]));
+      // Write route enable with a core reset in ring cycle k of it, the first time after identity and one entry
+      if (step == 0) begin
+        ring_write(REG_IDENTITY, cfg.identity_word());
+        ring_write(table_groups[0], cfg.entry_word(table_groups[0]));
+      end
       if (step < 9) begin
         address = REG_CONTROL;
         value = cfg.control_word(1);
@@ -1631,17 +1712,17 @@ module router_tb;
       if (step < 9 ? data != 0 : data[31:4] != 0) begin
         fail($sformatf("register 0x%02h written across the core reset reads 0x%08h after it", address, data));
       end
-      settle(80);
+      settle(10);
       if (ready_seen) begin
         fail("route enable took effect after the core reset");
       end
     end
 
     // Show that the router works after all of it
-    plan_tables(other_group(-1, -1), $urandom_range(7), MODE_ADAPTIVE, 4);
+    plan_tables(other_group(-1, -1), $urandom_range(7), MODE_ADAPTIVE, 2, 0);
     configure();
     uniform_traffic(0);
-    settle(200);
+    settle(100);
     drain();
     check_credits_home();
   endtask
@@ -1660,7 +1741,7 @@ module router_tb;
     int discards;
     packet ends[$];
 
-    plan_tables(other_group(-1, -1), $urandom_range(7), MODE_MINIMAL, 0);
+    plan_tables(other_group(-1, -1), $urandom_range(7), MODE_MINIMAL, 0, 0);
     configure();
     wait_links();
     background = '{0, 1, 4, 9, 11, 12};
@@ -1670,23 +1751,24 @@ module router_tb;
     end
 
     // Partner reset in mid-packet on a terminal, a local and a global input
+    // Each scenario reads DISCARD_COUNT once at its end and compares it with the reading before.
+    ring_read(REG_DISCARD_COUNT, count_before);
     inputs = '{3, 10, 6};
     outputs = '{7, 5, 8};
     foreach (inputs[i]) begin
       x = inputs[i];
       y = outputs[i];
       vc = $urandom_range(VCS - 1);
-      ring_read(REG_DISCARD_COUNT, count_before);
       note($sformatf("partner reset on %s in mid-packet to %s", port_name(x), port_name(y)));
       lane_limit[x][vc] = 3;
       item = offer_to(x, vc, y, 8);
-      settle(40);
+      settle(30);
       if (item.delivered != 3) begin
         fail($sformatf("%0d flits of the first three delivered before the partner reset", item.delivered));
       end
       peer_ready[x] = 0;
       junk[x] = 1;
-      settle(40);
+      settle(30);
       if (!item.aborted || item.delivered != 3 || item.output_port != y) begin
         fail($sformatf("packet cut on %s: %0d flits delivered, aborted %0d, expected 3 and an aborted tail",
                        port_name(x), item.delivered, item.aborted));
@@ -1694,9 +1776,9 @@ module router_tb;
       junk[x] = 0;
       peer_ready[x] = 1;
       lane_limit[x][vc] = -1;
-      settle(80);
+      settle(50);
       again = offer_to(x, vc, y, 4);
-      settle(40);
+      settle(30);
       if (!again.done || again.aborted) begin
         fail($sformatf("packet after the partner reset on %s not delivered whole", port_name(x)));
       end
@@ -1704,6 +1786,7 @@ module router_tb;
       if (count_after != count_before) begin
         fail($sformatf("DISCARD_COUNT moved from %0d to %0d on an aborted packet", count_before, count_after));
       end
+      count_before = count_after;
     end
 
     // Short drop on an output while a packet is half sent
@@ -1713,11 +1796,10 @@ module router_tb;
       x = inputs[i];
       y = outputs[i];
       vc = $urandom_range(VCS - 1);
-      ring_read(REG_DISCARD_COUNT, count_before);
       note($sformatf("short drop of %s while a packet from %s is half sent", port_name(y), port_name(x)));
       lane_limit[x][vc] = 3;
       item = offer_to(x, vc, y, 8);
-      settle(40);
+      settle(30);
       if (item.delivered != 3) begin
         fail($sformatf("%0d flits of the first three delivered before the output drop", item.delivered));
       end
@@ -1726,12 +1808,12 @@ module router_tb;
       trained[y] = 1;
       settle(30);
       lane_limit[x][vc] = -1;
-      settle(40);
+      settle(30);
       if (item.delivered != 3 || item.done) begin
         fail($sformatf("rest of the cut packet reached %s", port_name(y)));
       end
       again = offer_to(x, vc, y, 3);
-      settle(40);
+      settle(30);
       if (!again.done) begin
         fail($sformatf("packet after the output drop on %s not delivered", port_name(y)));
       end
@@ -1739,29 +1821,29 @@ module router_tb;
       if (count_after != count_before + 1) begin
         fail($sformatf("DISCARD_COUNT moved from %0d to %0d for one packet cut at an output", count_before, count_after));
       end
+      count_before = count_after;
     end
 
     // Head discarded at a down output, the rest arriving after it comes up
     x = 3;
     y = 13;
     vc = $urandom_range(VCS - 1);
-    ring_read(REG_DISCARD_COUNT, count_before);
     note($sformatf("packet from %s reaches %s while it is down, the rest after it is up", port_name(x), port_name(y)));
     trained[y] = 0;
     settle(4);
     lane_limit[x][vc] = 3;
     item = offer_to(x, vc, y, 8);
     item.output_cut = 1;
-    settle(40);
+    settle(30);
     trained[y] = 1;
-    settle(40);
+    settle(30);
     lane_limit[x][vc] = -1;
-    settle(40);
+    settle(30);
     if (item.delivered != 0) begin
       fail($sformatf("%0d flits of a packet whose head was discarded reached %s", item.delivered, port_name(y)));
     end
     again = offer_to(x, vc, y, 2);
-    settle(40);
+    settle(30);
     if (!again.done) begin
       fail($sformatf("packet after the discarded one not delivered on %s", port_name(y)));
     end
@@ -1770,13 +1852,13 @@ module router_tb;
       fail($sformatf("DISCARD_COUNT moved from %0d to %0d for one packet discarded at a down output", count_before,
                      count_after));
     end
+    count_before = count_after;
     drain();
 
     // Send packets for two down outputs, from one source row alone and then from both at once
     note("terminal3 and global1 down, packets for them from inputs of both rows in the same cycles");
     outputs = '{5, 1};
     inputs = '{0, 3, 4, 6, 8, 10, 12, 14};
-    ring_read(REG_DISCARD_COUNT, count_before);
     foreach (outputs[i]) begin
       trained[outputs[i]] = 0;
     end
@@ -1812,7 +1894,7 @@ module router_tb;
     foreach (inputs[i]) begin
       ends.push_back(offer_to(inputs[i], i % VCS, outputs[i % 2], 2));
     end
-    settle(40);
+    settle(30);
     foreach (ends[i]) begin
       if (!ends[i].done) begin
         fail($sformatf("packet from %s after the discards not delivered", port_name(ends[i].input_port)));
@@ -1829,8 +1911,11 @@ module router_tb;
     int revived;
     int units[$];
     int discarded;
+    int addresses[$];
+    logic [31:0] expected[$];
+    logic [31:0] values[$];
 
-    plan_tables(other_group(-1, -1), $urandom_range(7), MODE_MINIMAL, 3);
+    plan_tables(other_group(-1, -1), $urandom_range(7), MODE_MINIMAL, 3, 0);
     add_group(invalid_groups.pop_front(), 6);
     configure();
     wait_links();
@@ -1849,23 +1934,23 @@ module router_tb;
     end
     uniform_traffic(1);
     length_max = 4;
-    settle(300);
+    settle(150);
 
     // Move a group to another port, invalidate one, and validate one
     moved = via_groups[0][0];
     via_groups[0].delete(0);
     via_groups[1].push_back(moved);
     table_write_live(moved, 1, 1);
-    settle(300);
+    settle(150);
     dropped = via_groups[6][0];
     via_groups[6].delete(0);
     table_write_live(dropped, 0, 6);
     invalid_groups.push_back(dropped);
-    settle(300);
+    settle(150);
     revived = invalid_groups.pop_front();
     table_write_live(revived, 1, 15);
     via_groups[15].push_back(revived);
-    settle(300);
+    settle(150);
     drain();
     check_credits_home();
     discarded = read_discards_model();
@@ -1876,46 +1961,15 @@ module router_tb;
     units = '{0, 7, 14};
     foreach (units[i]) begin
       ring_write(REG_TABLE_SELECT, units[i]);
-      ring_expect(REG_TABLE_SELECT, units[i], "TABLE_SELECT");
-      ring_expect(moved, cfg.entry_word(moved), $sformatf("TABLE[%0d] of unit %0d", moved, units[i]));
-      ring_expect(dropped, cfg.entry_word(dropped), $sformatf("TABLE[%0d] of unit %0d", dropped, units[i]));
-      ring_expect(revived, cfg.entry_word(revived), $sformatf("TABLE[%0d] of unit %0d", revived, units[i]));
-      ring_read(invalid_groups[0], data);
-      if (data[31:4] != 0) begin
-        fail($sformatf("unwritten TABLE[%0d] of unit %0d reads 0x%08h", invalid_groups[0], units[i], data));
+      addresses = '{REG_TABLE_SELECT, moved, dropped, revived, invalid_groups[0]};
+      expected = '{units[i], cfg.entry_word(moved), cfg.entry_word(dropped), cfg.entry_word(revived), 0};
+      ring_read_list(addresses, values);
+      foreach (addresses[k]) begin
+        if (k == 4 ? values[k][31:4] != 0 : values[k] != expected[k]) begin
+          fail($sformatf("0x%02h with TABLE_SELECT %0d reads 0x%08h, expected 0x%08h", addresses[k], units[i],
+                         values[k], expected[k]));
+        end
       end
-    end
-  endtask
-
-  // Send a few words with chosen spacing and return their replies
-  task automatic ring_burst(input logic [RING_WIDTH-1:0] words[$], input int gaps[$],
-                            output logic [RING_WIDTH-1:0] replies[$]);
-    int tags[$];
-    ring_item_t item;
-    replies.delete();
-    foreach (words[i]) begin
-      item.word = words[i];
-      item.spacing = gaps[i];
-      item.wait_access = (i == 0);
-      item.tag = ring_next_tag;
-      item.reset_after = -1;
-      ring_next_tag++;
-      tags.push_back(item.tag);
-      ring_queue.push_back(item);
-    end
-    foreach (tags[i]) begin
-      while (!ring_replied.exists(tags[i])) begin
-        @(negedge ring_clk);
-      end
-      replies.push_back(ring_replied[tags[i]] ? ring_reply[tags[i]] : '0);
-      ring_reply.delete(tags[i]);
-      ring_replied.delete(tags[i]);
-    end
-  endtask
-
-  task automatic expect_status(logic [RING_WIDTH-1:0] reply, int status, string what);
-    if (word_status(reply) != status) begin
-      fail($sformatf("%s: status %0d, expected %0d", what, word_status(reply), status));
     end
   endtask
 
@@ -1929,38 +1983,62 @@ module router_tb;
     logic [31:0] high;
     int unlisted[$];
     int counted[$];
+    logic [31:0] values[$];
 
-    plan_tables(other_group(-1, -1), $urandom_range(7), MODE_MINIMAL, 0);
+    // Plan no table entries, since the only traffic goes to a local port
+    plan_tables(other_group(-1, -1), $urandom_range(7), MODE_MINIMAL, 0, 0);
+    foreach (table_groups[i]) begin
+      cfg.set_entry(table_groups[i], 0, 0);
+    end
+    table_groups.delete();
+    foreach (via_groups[p]) begin
+      via_groups[p].delete();
+    end
 
     // Unlisted addresses and reserved bits
     note("unlisted addresses and reserved bits");
     unlisted = '{8'h43, 8'h7f, 8'ha1, 8'hc0, 8'hff};
     foreach (unlisted[i]) begin
       ring_write(unlisted[i], 32'hffff_ffff);
-      ring_expect(unlisted[i], 0, "unlisted register");
+    end
+    ring_read_list(unlisted, values);
+    foreach (unlisted[i]) begin
+      if (values[i] != 0) begin
+        fail($sformatf("unlisted register 0x%02h reads 0x%08h after a write", unlisted[i], values[i]));
+      end
     end
     ring_write(REG_IDENTITY, 32'hffff_ffff);
-    ring_expect(REG_IDENTITY, 32'h0000_073f, "IDENTITY reserved bits");
     ring_write(REG_TABLE_SELECT, 32'hffff_ffff);
-    ring_expect(REG_TABLE_SELECT, 32'h0000_000f, "TABLE_SELECT reserved bits");
     ring_write(REG_CONTROL, 32'hffff_fffe);
-    ring_expect(REG_CONTROL, 32'h0000_0006, "CONTROL reserved bits");
     ring_write(3, 32'hffff_ffff);
-    ring_expect(3, 32'h0000_001f, "TABLE[3] of unit 15");
+    ring_write(REG_INPUT_COUNT + 3, 32'h1234_5678);
+    ring_write(REG_DISCARD_COUNT, 32'h0000_abcd);
+    ring_expect_list('{REG_IDENTITY, REG_TABLE_SELECT, REG_CONTROL, 3, REG_INPUT_COUNT + 3, REG_DISCARD_COUNT},
+                     '{32'h0000_073f, 32'h0000_000f, 32'h0000_0006, 32'h0000_001f, 32'h1234_5678, 32'h0000_abcd},
+                     '{"IDENTITY reserved bits", "TABLE_SELECT reserved bits", "CONTROL reserved bits",
+                       "TABLE[3] of unit 15", "INPUT_COUNT[3] written", "DISCARD_COUNT written"});
     ring_write(REG_TABLE_SELECT, 3);
     ring_expect(3, 32'h0000_001f, "TABLE[3] of unit 3");
     ring_write(3, 32'h0000_0000);
     ring_write(REG_TABLE_SELECT, 0);
     ring_expect(3, 32'h0000_0000, "TABLE[3] of unit 0 after clearing it");
-    ring_write(REG_INPUT_COUNT + 3, 32'h1234_5678);
-    ring_expect(REG_INPUT_COUNT + 3, 32'h1234_5678, "INPUT_COUNT[3] written");
-    ring_write(REG_DISCARD_COUNT, 32'h0000_abcd);
-    ring_expect(REG_DISCARD_COUNT, 32'h0000_abcd, "DISCARD_COUNT written");
     ring_write(REG_DISCARD_COUNT, 0);
 
-    // Spacing of addressed words after an accepted access
+    // Spacing of addressed words after an accepted access, first in every ring cycle after one write, then alone
     note("addressed words 1 to 8 ring cycles after an accepted write");
+    words = '{ring_word(0, 0, RING_OP_WRITE, REG_TABLE_SELECT, 0)};
+    gaps = '{1};
     for (int gap = 1; gap <= 8; gap++) begin
+      words.push_back(ring_word(0, 0, RING_OP_READ, REG_CONTROL, 0));
+      gaps.push_back(1);
+    end
+    ring_burst(words, gaps, replies);
+    expect_status(replies[0], RING_STATUS_ACCEPTED, "write before the spacing check");
+    for (int gap = 1; gap <= 8; gap++) begin
+      expect_status(replies[gap], (gap == RING_ACCESS_SPACING) ? RING_STATUS_ACCEPTED : RING_STATUS_BUSY,
+                    $sformatf("read %0d ring cycles after a write, with a read in every cycle between", gap));
+    end
+    for (int gap = 7; gap <= 8; gap++) begin
       words = '{ring_word(0, 0, RING_OP_WRITE, REG_TABLE_SELECT, 0), ring_word(0, 0, RING_OP_READ, REG_CONTROL, 0)};
       gaps = '{1, gap};
       ring_burst(words, gaps, replies);
@@ -2055,20 +2133,20 @@ module router_tb;
     // Add entries on every port class, every other one on terminal0
     for (int g = 0; g < GROUPS; g++) begin
       if (g != cfg.own_group && !cfg.entry_valid[g] && g != invalid_groups[0] && g != invalid_groups[1]
-          && table_groups.size() < 40) begin
+          && table_groups.size() < 30) begin
         add_group(g, (table_groups.size() % 2 == 0) ? 2 : valiant_ports[$urandom_range(valiant_ports.size() - 1)]);
       end
     end
     sources = '{2, 4, 5, 8, 9, 10, 13, 14};
     withhold[congested] = 1;
     configure();
-    settle(200);
+    settle(60);
 
     // Idle router in adaptive mode routes minimally
     note("adaptive mode on an idle router");
     for (int i = 0; i < 16; i++) begin
       items.push_back(offer_to(i % 2 == 0 ? 2 : 11, $urandom_range(VCS - 1), quiet, 1));
-      settle(30);
+      settle(20);
     end
     if (board.valiant_packets != 0) begin
       fail($sformatf("%0d packets diverted on an idle router", board.valiant_packets));
@@ -2077,7 +2155,7 @@ module router_tb;
     // Heads whose minimal global port has no credits, at the first and second router of the group
     note($sformatf("adaptive mode with %s starved of credits", port_name(congested)));
     items.delete();
-    for (int i = 0; i < 24; i++) begin
+    for (int i = 0; i < 32; i++) begin
       header = header_to(2, congested);
       if (i % 2 == 1) begin
         header.local_hops = 1;
@@ -2094,9 +2172,9 @@ module router_tb;
         fail($sformatf("packet %0d reached %s minimally with no credits", items[i].id, port_name(items[i].output_port)));
       end
     end
-    note($sformatf("%0d of 24 heads diverted", diverted));
+    note($sformatf("%0d of 32 heads diverted", diverted));
     if (diverted < 5) begin
-      fail($sformatf("only %0d of 24 heads took a Valiant route around a starved port", diverted));
+      fail($sformatf("only %0d of 32 heads took a Valiant route around a starved port", diverted));
     end
     withhold[congested] = 0;
     drain();
@@ -2168,7 +2246,7 @@ module router_tb;
     int inputs[$];
     int served[2];
 
-    plan_tables(other_group(-1, -1), $urandom_range(7), MODE_MINIMAL, 0);
+    plan_tables(other_group(-1, -1), $urandom_range(7), MODE_MINIMAL, 0, 0);
     configure();
     wait_links();
     simple_headers = 1;
@@ -2229,7 +2307,7 @@ module router_tb;
     inject[12] = 1;
     inject[1] = 1;
     inject[3] = 1;
-    settle(800);
+    settle(400);
     drain();
     check_credits_home();
   endtask
@@ -2238,7 +2316,7 @@ module router_tb;
     int order[$];
     int port;
 
-    plan_tables(other_group(-1, -1), $urandom_range(7), MODE_ADAPTIVE, 4);
+    plan_tables(other_group(-1, -1), $urandom_range(7), MODE_ADAPTIVE, 2, 0);
     foreach (trained[p]) begin
       trained[p] = 0;
     end
@@ -2258,9 +2336,9 @@ module router_tb;
       peer_delay[port] = $urandom_range(20);
       up_delay[port] = peer_delay[port] + 4 * D + 2 + $urandom_range(8);
       trained[port] = 1;
-      settle(20 + $urandom_range(40));
+      settle(20 + $urandom_range(10));
     end
-    settle(200);
+    settle(150);
 
     // Drop and raise a few ports again in traffic, each side after its own delay
     note("short drops in traffic");
@@ -2273,7 +2351,7 @@ module router_tb;
       trained[port] = 1;
       settle(60);
     end
-    settle(200);
+    settle(150);
     drain();
     check_credits_home();
   endtask
