@@ -57,7 +57,9 @@ set_io_pin_constraint -region bottom:* -pin_names [tile_ports \
 # Keep to layers whose tracks repeat within the tile's side
 # The side is a multiple of 2.16 um (rows and the M2 and M4 pitches) and of 0.432 um (sites and the M3 and M5
 # pitches), so pins on these layers stay on the top's tracks in every mirrored orientation. M6 would need 8.64 um.
-place_pins -hor_layers {M2 M4} -ver_layers {M3 M5}
+# The pins on the north and south edges use M5 alone. The tile's M3 and M5 tracks sit at offsets that differ by
+# 3 nm modulo 6 nm, so a mirrored tile can bring the pins of only one of the two onto the top's tracks.
+place_pins -hor_layers {M2 M4} -ver_layers {M5}
 
 file mkdir $build/pins
 write_db $build/pins/router_tile.odb
