@@ -29,4 +29,5 @@ help:
 
 -include model/model.mk
 include scripts/checks.mk
+include scripts/own.mk
 include $(wildcard tools/*.mk)
