@@ -29,7 +29,7 @@ set outside [at_mean_arrival clk]
 set spine_inputs [get_ports {
   row_in* row_credit_in* congestion_in* port_enable rst_n tile_index*
   cfg_table_write cfg_table_index* cfg_table_entry* cfg_read_unit cfg_read_index*
-  cfg_own_group* cfg_own_router* cfg_route_mode* scan_in*
+  cfg_own_group* cfg_own_router* cfg_route_mode*
 }]
 set spine_outputs [get_ports {
   row_out* row_credit_out* occupancy_out* cfg_table_rdata* count_* scan_out*
@@ -39,6 +39,12 @@ set_input_delay {*}$outside -max 450 $spine_inputs
 set_input_delay {*}$outside -min 20 $spine_inputs
 set_output_delay {*}$outside -max 450 $spine_outputs
 set_output_delay {*}$outside -min 0 $spine_outputs
+
+# Scan inputs
+# A chain's first flop takes its scan input from the top's scan port or from another tile chain, with no spine
+# register between, so the scan inputs keep a minimum of 0. Repair then pads the chains' first links for shift.
+set_input_delay {*}$outside -max 450 [get_ports scan_in*]
+set_input_delay {*}$outside -min 0 [get_ports scan_in*]
 
 # Spine edge, column channels
 set column_inputs [get_ports {col_in* col_credit_in*}]

@@ -42,6 +42,14 @@ driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5.0
 
 [[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.450]
+output_ns = [0.0, 0.450]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+[[timing.port]]
 name = "*"
 modes = ["func"]
 input_ns = [0.020, 0.450]

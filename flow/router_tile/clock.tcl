@@ -61,7 +61,10 @@ repair_timing -setup
 # Repair hold at both corners
 # The 10 ps margin covers the gap between a block timed alone and timed flat in the top.
 puts "clock: repairing hold"
+# Free scan shift for hold repair, which then also pads the chains
+unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 10
+set_case_analysis 0 [get_ports scan_en]
 
 # Legalize
 detailed_placement

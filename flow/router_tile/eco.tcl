@@ -44,7 +44,10 @@ remove_fillers
 global_route -start_incremental
 repair_design
 repair_timing -setup
+# Free scan shift for hold repair, which then also pads the chains
+unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 5
+set_case_analysis 0 [get_ports scan_en]
 
 # Legalize only new and resized cells
 set changed {}

@@ -41,7 +41,10 @@ puts "global route: repairing"
 global_route -start_incremental
 repair_design
 repair_timing -setup
+# Free scan shift for hold repair, which then also pads the chains
+unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 10
+set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $reports/congestion.rpt
