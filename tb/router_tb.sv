@@ -1740,6 +1740,10 @@ module router_tb;
     int y;
     int discards;
     packet ends[$];
+    int flooders[2][$];
+    int measured[2][4];
+    int end_output[$];
+    int progress[2][VCS];
 
     plan_tables(other_group(-1, -1), $urandom_range(7), MODE_MINIMAL, 0, 0);
     configure();
@@ -1884,6 +1888,7 @@ module router_tb;
       fail($sformatf("DISCARD_COUNT moved from %0d to %0d for %0d packets discarded at down outputs", count_before,
                      count_after, discards));
     end
+    count_before = count_after;
 
     // Deliver from both rows once the outputs are up again
     foreach (outputs[i]) begin
@@ -1901,6 +1906,79 @@ module router_tb;
       end
     end
     drain();
+
+    // Flood both outputs of tile 2 while they are down from six inputs of one row, with two pairs of inputs of the
+    // other row beside them that send to one output each, then swap the rows. A down output discards one flit a
+    // cycle from each source tile, so neither row may starve the other, and no VC may starve within a row.
+    outputs = '{4, 5};
+    foreach (outputs[i]) begin
+      trained[outputs[i]] = 0;
+    end
+    settle(4);
+    flooders = '{'{0, 1, 2, 3, 6, 7}, '{8, 10, 11, 12, 14, 15}};
+    measured = '{'{9, 13, 10, 14}, '{2, 3, 0, 1}};
+    for (int half = 0; half < 2; half++) begin
+      note($sformatf("terminal2 and terminal3 down, flooded from row %0d, with %s, %s, %s and %s beside them", half,
+                     port_name(measured[half][0]), port_name(measured[half][1]), port_name(measured[half][2]),
+                     port_name(measured[half][3])));
+      discards = 0;
+      ends.delete();
+      end_output.delete();
+      for (int k = 0; k < 24; k++) begin
+        for (int v = 0; v < VCS; v++) begin
+          for (int i = 0; i < flooders[half].size() && k < 20; i++) begin
+            item = offer_to(flooders[half][i], v, outputs[(i + v) % 2], 1);
+            item.output_cut = 1;
+            discards++;
+          end
+          foreach (measured[half][i]) begin
+            item = offer_to(measured[half][i], v, outputs[i % 2], 1);
+            item.output_cut = 1;
+            discards++;
+            ends.push_back(item);
+            end_output.push_back(i % 2);
+          end
+        end
+      end
+      settle(40);
+      foreach (progress[i, v]) begin
+        progress[i][v] = 0;
+      end
+      foreach (ends[i]) begin
+        progress[end_output[i]][ends[i].input_vc] -= ends[i].sent;
+      end
+      settle(120);
+      foreach (ends[i]) begin
+        progress[end_output[i]][ends[i].input_vc] += ends[i].sent;
+      end
+      foreach (outputs[i]) begin
+        note($sformatf("row %0d sent %0d, %0d, %0d and %0d flits on its VCs to %s in 120 cycles", 1 - half,
+                       progress[i][0], progress[i][1], progress[i][2], progress[i][3], port_name(outputs[i])));
+        foreach (progress[i][v]) begin
+          if (progress[i][v] < 6) begin
+            fail($sformatf("row %0d sent only %0d flits on vc %0d in 120 cycles to down %s", 1 - half, progress[i][v],
+                           v, port_name(outputs[i])));
+          end
+        end
+      end
+
+      // Read the count again while flits held inside the router are still being discarded
+      drain();
+      ring_read(REG_DISCARD_COUNT, count_after);
+      for (int attempt = 0; attempt < 4 && count_after - count_before < discards; attempt++) begin
+        settle(50);
+        ring_read(REG_DISCARD_COUNT, count_after);
+      end
+      if (count_after != count_before + discards) begin
+        fail($sformatf("DISCARD_COUNT moved from %0d to %0d for %0d flooded packets", count_before, count_after,
+                       discards));
+      end
+      count_before = count_after;
+    end
+    foreach (outputs[i]) begin
+      trained[outputs[i]] = 1;
+    end
+    wait_links();
     check_credits_home();
   endtask
 
