@@ -27,7 +27,7 @@ set outside [at_mean_arrival clk]
 
 # Spine edge, row buses and configuration
 set spine_inputs [get_ports {
-  row_in* row_credit_in* congestion_in* port_enable rst_n tile_index*
+  row_in* row_credit_in* congestion_in* port_enable rst_n
   cfg_table_write cfg_table_index* cfg_table_entry* cfg_read_unit cfg_read_index*
   cfg_own_group* cfg_own_router* cfg_route_mode*
 }]
@@ -40,11 +40,12 @@ set_input_delay {*}$outside -min 20 $spine_inputs
 set_output_delay {*}$outside -max 450 $spine_outputs
 set_output_delay {*}$outside -min 0 $spine_outputs
 
-# Scan inputs
-# A chain's first flop takes its scan input from the top's scan port or from another tile chain, with no spine
-# register between, so the scan inputs keep a minimum of 0. Repair then pads the chains' first links for shift.
-set_input_delay {*}$outside -max 450 [get_ports scan_in*]
-set_input_delay {*}$outside -min 0 [get_ports scan_in*]
+# Scan inputs and the tile number
+# A chain's first flop takes its scan input from the top's scan port or from another tile chain, and the tile
+# number comes from tie cells, with no spine register between, so these inputs keep a minimum of 0. Repair then
+# pads their first links.
+set_input_delay {*}$outside -max 450 [get_ports {scan_in* tile_index*}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_in* tile_index*}]
 
 # Spine edge, column channels
 set column_inputs [get_ports {col_in* col_credit_in*}]

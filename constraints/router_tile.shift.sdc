@@ -37,7 +37,9 @@ set outputs [all_outputs]
 set_input_delay {*}$outside -max 4000 $inputs
 set_input_delay {*}$outside -min 0 $inputs
 
-# The top drives the row and column pins from spine registers in shift mode too, at over 20 ps at FF.
-set_input_delay {*}$outside -min 20 [get_ports {row_in* row_credit_in* col_in* col_credit_in*}]
+# The top drives the spine pins from spine registers in shift mode too, at over 20 ps at FF.
+set_input_delay {*}$outside -min 20 [get_ports {
+  row_in* row_credit_in* col_in* col_credit_in* congestion_in* port_enable rst_n cfg_*
+}]
 set_output_delay {*}$outside -max 4000 $outputs
 set_output_delay {*}$outside -min 0 $outputs

@@ -42,6 +42,14 @@ driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5.0
 
 [[timing.port]]
+name = "tile_index*"
+modes = ["func"]
+input_ns = [0.0, 0.450]
+output_ns = [0.0, 0.450]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+[[timing.port]]
 name = "scan_in*"
 modes = ["func"]
 input_ns = [0.0, 0.450]
@@ -68,6 +76,38 @@ load_ff = 5.0
 
 [[timing.port]]
 name = "col_*"
+modes = ["shift"]
+input_ns = [0.020, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+[[timing.port]]
+name = "congestion_in*"
+modes = ["shift"]
+input_ns = [0.020, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+[[timing.port]]
+name = "cfg_*"
+modes = ["shift"]
+input_ns = [0.020, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+[[timing.port]]
+name = "port_enable"
+modes = ["shift"]
+input_ns = [0.020, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+[[timing.port]]
+name = "rst_n"
 modes = ["shift"]
 input_ns = [0.020, 4.0]
 output_ns = [0.0, 4.0]
