@@ -8,11 +8,13 @@ set sdc constraints/router.$mode.sdc
 file mkdir $reports
 puts "flat: router in $mode mode at $corner"
 
+# Stop with the reason
 proc stop {message} {
   puts "flat: FAIL, $message"
   exit 1
 }
 
+# Give an input's date, or stop without it
 proc show_input {file} {
   if {![file readable $file]} { stop "missing input $file" }
   puts "flat: input $file of [clock format [file mtime $file] -format {%Y-%m-%d %H:%M:%S}]"
@@ -72,18 +74,20 @@ foreach tile $tiles {
 }
 
 # Count the drivers left without wires
-# A driver with no load has no wire, so no SPEF names its net, and it is listed apart.
+# A driver with no load has no wire, so no SPEF names its net, and it is listed apart. The report lists
+# each partly annotated driver with its unannotated loads indented below it.
 sta::redirect_string_begin
 report_parasitic_annotation -report_unannotated
 set annotation [sta::redirect_string_end]
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> listed]
-    || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+if {![regexp {Found (\d+) unannotated drivers.\n(.*)Found (\d+) partially unannotated drivers.\n(.*)$} $annotation \
+        -> listed unannotated_list partial partial_list]} {
   stop "no annotation summary from report_parasitic_annotation"
 }
 set unannotated 0
 set unloaded 0
-foreach line [split $annotation "\n"] {
-  if {![regexp {^ (\S+)$} $line -> name]} continue
+foreach name [split [string trim $unannotated_list] "\n"] {
+  set name [string trim $name]
+  if {$name eq ""} continue
   set pin [get_pins -quiet $name]
   set others 1
   if {$pin ne ""} {
@@ -99,6 +103,10 @@ foreach line [split $annotation "\n"] {
     incr unannotated
     if {$unannotated <= 20} { puts "flat: no wire on $name" }
   }
+}
+set shown 0
+foreach line [split $partial_list "\n"] {
+  if {[regexp {^ (\S+)$} $line -> name] && [incr shown] <= 20} { puts "flat: part of the wire missing on $name" }
 }
 incr unannotated $partial
 puts "flat: $listed drivers unannotated, $unloaded of them without a load, $partial partly annotated"

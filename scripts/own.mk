@@ -14,7 +14,7 @@ IR_TILE ?= $(BUILD)/signoff/router_tile/ir
 flat_run = FLOW_HOME=$(FLOW_HOME) FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_REPORTS=$(FLAT_BUILD) \
 	  FLAT_TOP_FINAL=$(3) FLAT_TILE_FINAL=$(4) \
 	  sta -no_init -no_splash -threads $(THREADS) -exit scripts/flat_timing.tcl 2>&1 | tee $(5) | \
-	  grep --line-buffered -E '^flat: (input|note|result|FAIL|port)' || true
+	  grep --line-buffered '^flat: ' || true
 
 # Time the router through its tiles, one session after another
 flat-timing:
