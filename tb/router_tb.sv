@@ -1174,6 +1174,8 @@ module router_tb;
   // then extra groups on global ports. Local ports are reached through the own group in any case.
   function automatic void plan_tables(int own_group, int own_router, int mode, int extra, bit local_entries = 1);
     int pool[$];
+    int spread[$];
+    int offset;
     int group;
     cfg = new();
     cfg.own_group = own_group;
@@ -1184,12 +1186,22 @@ module router_tb;
     end
     table_groups.delete();
     invalid_groups.delete();
+    // Take one group from each block of eight first, each with another low index, so that the tables of a run with
+    // eight entries or more use every line of the predecoded selects
+    offset = $urandom_range(7);
+    for (int block = 0; block < 8; block++) begin
+      if (8 * block + (block + offset) % 8 != own_group) begin
+        spread.push_back(8 * block + (block + offset) % 8);
+      end
+    end
+    spread.shuffle();
     for (int g = 0; g < GROUPS; g++) begin
-      if (g != own_group) begin
+      if (g != own_group && !(g inside {spread})) begin
         pool.push_back(g);
       end
     end
     pool.shuffle();
+    pool = {spread, pool};
     for (int p = 0; p < PORTS; p++) begin
       if (class_of(p) == CLASS_GLOBAL || (local_entries && class_of(p) == CLASS_LOCAL)) begin
         group = pool.pop_front();
@@ -1443,46 +1455,50 @@ module router_tb;
     check_discards(0);
   endtask
 
-  task automatic run_latency();
-    packet items[$];
-    packet item;
+  // Send one packet from every input to every output in 16 permutations of an idle router. Lengths alternate
+  // between one flit and D flits from one permutation to the next, starting with D flits when long_first is set,
+  // or are all D flits. The VC depends on the output, so that every input sends on four VCs into every column.
+  task automatic send_permutations(bit long_first, bit all_long, ref packet items[$]);
     int output_port;
     int length;
     int vc;
+    for (int shift = 0; shift < PORTS; shift++) begin
+      for (int p = 0; p < PORTS; p++) begin
+        output_port = (p + shift) % PORTS;
+        length = (all_long || (shift + long_first) % 2 == 1) ? D : 1;
+        vc = (output_port % 2 + 2 * (output_port / 8) + p) % VCS;
+        items.push_back(offer_to(p, vc, output_port, length));
+      end
+      settle(20);
+    end
+    settle(20);
+  endtask
+
+  // Check the head latency, and that a packet of at most D flits leaves back to back
+  task automatic check_permutations(packet items[$]);
+    foreach (items[i]) begin
+      if (!items[i].done) begin
+        fail($sformatf("latency packet %0d from %s not delivered", items[i].id, port_name(items[i].input_port)));
+      end else if (items[i].head_out_cycle - items[i].head_cycle != 9) begin
+        fail($sformatf("head from %s to %s took %0d cycles", port_name(items[i].input_port),
+                       port_name(items[i].output_port), items[i].head_out_cycle - items[i].head_cycle));
+      end else if (items[i].tail_out_cycle - items[i].head_out_cycle != items[i].length() - 1) begin
+        fail($sformatf("%0d-flit packet from %s vc %0d to %s left over %0d cycles", items[i].length(),
+                       port_name(items[i].input_port), items[i].input_vc, port_name(items[i].output_port),
+                       items[i].tail_out_cycle - items[i].head_out_cycle + 1));
+      end
+    end
+  endtask
+
+  task automatic run_latency();
+    packet items[$];
     plan_tables(other_group(-1, -1), $urandom_range(7), MODE_MINIMAL, 0, 0);
     configure();
     wait_links();
-
-    // Send one packet from every input to every output in 16 permutations, twice. Each pass alternates one-flit
-    // and D-flit packets, so every input sends a D-flit packet on each of its four VCs into every column.
     note("one packet from every input to every output, in 16 permutations, twice");
-    for (int pass = 0; pass < 2; pass++) begin
-      for (int shift = 0; shift < PORTS; shift++) begin
-        for (int p = 0; p < PORTS; p++) begin
-          output_port = (p + shift) % PORTS;
-          length = ((shift + pass) % 2 == 0) ? 1 : D;
-          vc = (output_port % 2 + 2 * (output_port / 8) + p) % VCS;
-          items.push_back(offer_to(p, vc, output_port, length));
-        end
-        settle(20);
-      end
-    end
-    settle(20);
-
-    // Check the head latency, and that a packet of at most D flits leaves back to back
-    foreach (items[i]) begin
-      item = items[i];
-      if (!item.done) begin
-        fail($sformatf("latency packet %0d from %s not delivered", item.id, port_name(item.input_port)));
-      end else if (item.head_out_cycle - item.head_cycle != 9) begin
-        fail($sformatf("head from %s to %s took %0d cycles", port_name(item.input_port), port_name(item.output_port),
-                       item.head_out_cycle - item.head_cycle));
-      end else if (item.tail_out_cycle - item.head_out_cycle != item.length() - 1) begin
-        fail($sformatf("%0d-flit packet from %s vc %0d to %s left over %0d cycles", item.length(),
-                       port_name(item.input_port), item.input_vc, port_name(item.output_port),
-                       item.tail_out_cycle - item.head_out_cycle + 1));
-      end
-    end
+    send_permutations(0, 0, items);
+    send_permutations(1, 0, items);
+    check_permutations(items);
     $display("FIGURE latency_cycles %0d", board.worst_latency);
     drain();
     check_credits_home();
@@ -1620,6 +1636,7 @@ module router_tb;
 
   task automatic run_reset_min();
     int ports[$];
+    packet items[$];
     logic [31:0] data;
     plan_tables(other_group(-1, -1), $urandom_range(7), MODE_ADAPTIVE, 0, 0);
     configure();
@@ -1652,6 +1669,11 @@ module router_tb;
     settle(200);
     drain();
     check_credits_home();
+
+    // Check that every credit count is whole again after the resets in traffic
+    note("D-flit packets from every input to every output after the resets");
+    send_permutations(0, 1, items);
+    check_permutations(items);
     ports = '{3, 6, 8, 14};
     check_counters(ports);
   endtask
