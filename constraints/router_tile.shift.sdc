@@ -39,7 +39,9 @@ set_input_delay {*}$outside -min 0 $inputs
 
 # The top drives the spine pins from spine registers in shift mode too, at over 20 ps at FF.
 set_input_delay {*}$outside -min 20 [get_ports {
-  row_in* row_credit_in* col_in* col_credit_in* congestion_in* port_enable rst_n cfg_*
+  row_in* row_credit_in* col_in* col_credit_in* congestion_in* port_enable rst_n
+  cfg_table_write cfg_table_index* cfg_table_entry* cfg_read_unit cfg_read_index*
+  cfg_own_group* cfg_own_router* cfg_route_mode*
 }]
 set_output_delay {*}$outside -max 4000 $outputs
 set_output_delay {*}$outside -min 0 $outputs

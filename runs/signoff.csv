@@ -1,0 +1,18 @@
+name,figure,value
+router_tile,bench_cycles,9179
+router_tile,bench_flits_per_cycle,12.876
+router_tile,bench_latency_cycles,9
+router_tile,bench_window_end_ns,3700.4
+router_tile,bench_window_start_ns,3362.4
+router_tile,cell_area_um2,8719.47
+router_tile,core_area_um2,13858
+router_tile,die_area_um2,14113.4
+router_tile,excepted_endpoints,0
+router_tile,exceptions,2
+router_tile,hold_slack_ns,0.009277
+router_tile,period_ns,0.676
+router_tile,power_mw,16.9136
+router_tile,setup_slack_ns,0.009727
+router_tile,synth_cells,34079
+router_tile,timed_endpoints,64710
+router_tile,wire_length_um,352102
