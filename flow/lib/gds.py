@@ -24,8 +24,8 @@ lefdef.read_lef_with_def = False
 lefdef.lef_files = [os.path.join(platform, "lef", "asap7_tech_1x_201209.lef")] + [
     os.path.join(platform, "lef", f"asap7sc7p5t_28_{flavour}_1x_220121a.lef") for flavour in flavours
 ]
-blocks_lef = [path for path in globals().get("macro_lef", "").split(",") if path]
-blocks_gds = [path for path in globals().get("macro_gds", "").split(",") if path]
+blocks_lef = [os.path.abspath(path) for path in globals().get("macro_lef", "").split(",") if path]
+blocks_gds = [os.path.abspath(path) for path in globals().get("macro_gds", "").split(",") if path]
 lefdef.lef_files = list(lefdef.lef_files) + blocks_lef
 
 # Take each cell's layout from the kit's GDS, as an instance

@@ -11,11 +11,10 @@ if {[info exists ::env(ROUTER_TOOL_SETTINGS)]} {
   source $::env(ROUTER_TOOL_SETTINGS)
 }
 
-# Keep cells out of the outer channel mouths
+# Keep cells out of the channel mouths
 # The row bus wires turn from the channels into the spine there, and cells at the mouths take the lower
 # layers that the turns need. Each mouth is kept free to the middle of the spine and 16 um to either side
-# of its channel. The blockages are soft, since the taps already stand there. The middle channel's mouths stay
-# open, because the west row buses' spine registers belong there.
+# of its channel. The blockages are soft, since the taps already stand there.
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set channels [tile_channels]
@@ -26,7 +25,6 @@ set die_middle [expr {([[$block getDieArea] xMin] + [[$block getDieArea] xMax]) 
 set side [expr {16 * $dbu}]
 foreach channel $channels {
   lassign $channel x1 y1 x2 y2
-  if {$x1 < $die_middle && $x2 > $die_middle} continue
   if {$y1 > $spine_middle} {
     set mouth [odb::dbBlockage_create $block [expr {$x1 - $side}] $spine_middle [expr {$x2 + $side}] $y1]
   } else {
@@ -40,8 +38,9 @@ puts "place: [llength [$block getBlockages]] channel mouths kept free of cells"
 # A west row bus reaches the margins of the die and the middle channel, and an east row bus the two outer
 # channels, so both are shortest from the middle of the die: about 255 um to the farthest pin of a west bus
 # and 131 um for an east bus. Left to itself the placer puts each register beside its source pin, which
-# leaves up to 510 um for the spine register's wire. The west buses' registers get the 48 um around the
-# middle channel, and the east buses' the 46 um on either side of that, on the spine's rows.
+# leaves up to 510 um for the spine register's wire. The west buses' registers get 24 um on either side of the
+# middle channel's mouths, and the east buses' the next 48 um, on the spine's rows. Held over the mouths, the
+# registers left 2,600 of the top's first 3,206 routing violations there.
 set spine_rows_bottom 1e12
 set spine_rows_top 0
 foreach row [$block getRows] {
@@ -89,8 +88,8 @@ proc hold_in_spine {name pattern spans} {
   }
   puts "place: $count cells of $name held at $spans um from the middle"
 }
-hold_in_spine west_row_bus {g_row_bus\[*\].g_unit\[0\].u_row_bus.*} {{-24 24}}
-hold_in_spine east_row_bus {g_row_bus\[*\].g_unit\[1\].u_row_bus.*} {{-70 -24} {24 70}}
+hold_in_spine west_row_bus {g_row_bus\[*\].g_unit\[0\].u_row_bus.*} {{-46 -22} {22 46}}
+hold_in_spine east_row_bus {g_row_bus\[*\].g_unit\[1\].u_row_bus.*} {{-94 -46} {46 94}}
 
 # Place the top's cells
 global_placement -timing_driven -density 0.6

@@ -21,6 +21,6 @@ select -type Inst -name "u_output*" -highlight 3
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set side [expr {double([[$block getDieArea] dx]) / $dbu}]
-save_image -area [list -2 -2 [expr {$side + 2}] [expr {$side + 2}]] -width 1200 $::env(TILE_PICTURE)
+save_image -area [list -2 -2 [expr {$side + 2}] [expr {$side + 2}]] -width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 1200}] $::env(TILE_PICTURE)
 puts "picture: wrote $::env(TILE_PICTURE)"
 exit
