@@ -1,11 +1,10 @@
 Design review
 =============
 
-The router plan was reviewed before design work by reviewers who had no part in it and worked only from the
-requirements and the plan. They worked concrete cases through it and recomputed its budgets, and each finding
-below is a fault they could show with its failing case. The plan was then fixed. A second review of the port,
-credit, ring and identity rules of Router interface found four more cases, listed in the second table with the
-resolution that the design now carries. Tests are named by their testbench run (``router_tb +test=NAME``),
+The first table lists the findings of the design review of the architecture, each with its failing case, and
+the fix that the plan now carries. A second review of the port, credit, ring and identity rules of Router
+interface gave four more cases, listed in the second table with the resolution that the design now carries.
+Tests are named by their testbench run (``router_tb +test=NAME``),
 ``make model`` runs the Murphi models and the static path-shape check, and layout checks are records in runs/.
 
 .. list-table:: Review of the architecture
@@ -29,7 +28,7 @@ resolution that the design now carries. Tests are named by their testbench run (
      - high
      - The hold is keyed by the row buffer lane at the column output and by the column buffer lane at the
        output unit.
-     - ``make model`` (pipeline model), ``router_tb +test=interleave``
+     - ``make model`` (pipeline model), ``router_tb +test=contention``
    * - 3
      - A link partner that resets alone returns D more credits, so the count wraps, and a cut packet holds its
        VCs for ever.
@@ -37,7 +36,7 @@ resolution that the design now carries. Tests are named by their testbench run (
      - A ``link_up`` input per port. A down port accepts and sends nothing, a cut packet is closed with an
        aborted tail, flits for a down output are discarded and counted, and counts saturate at D with an
        assertion.
-     - ``router_tb +test=link_down``, saturation assertion in all runs
+     - ``router_tb +test=link_drop`` (partner reset in mid-packet), saturation assertion in all runs
    * - 4
      - Head flits arrive before the tables are loaded and read unwritten entries.
      - medium
@@ -45,8 +44,8 @@ resolution that the design now carries. Tests are named by their testbench run (
        the router's group or the destination group keeps the minimal route, a head with an invalid
        destination entry is discarded and counted. A head that reads an entry in the cycle of its write
        sees the old entry.
-     - ``router_tb +test=reset_core`` (four-state, traffic from the first cycle after reset),
-       ``router_tb +test=table_update``
+     - ``router_tb +test=core_reset`` (traffic and a ring access in the first cycle after reset),
+       ``router_tb +test=tables`` (invalid entries, a table write during traffic), ``make xcheck`` (four-state)
    * - 5
      - The ring has no ready, so a word that arrives during an access is lost, and a read sent during a long
        core reset is never answered.
@@ -54,19 +53,21 @@ resolution that the design now carries. Tests are named by their testbench run (
      - A word never waits. It passes on accepted or busy, and the master retries. Read data stay in a
        register for a later fetch, the core reset state is synchronized into ``ring_clk``, and accepted
        accesses are spaced by at least 8 ring cycles.
-     - ``router_tb +test=ring_spacing``, ``router_tb +test=reset_core``, ``router_tb +test=reset_ring``
+     - ``router_tb +test=ring`` (words 1 to 8 ring cycles apart), ``router_tb +test=ring_handshake``,
+       ``router_tb +test=core_reset``, ``router_tb +test=ring_reset``
    * - 6
      - At 105 um the tile cannot hold its flops at 64% (5,879 um2 of buffer flops in 7,056 um2).
      - high
      - The side is derived from about 18,500 flops and 19,500 logic cells as about 120 um, and the die as
        about 560 by 320 um. Both are derived again from the first synthesis.
-     - first synthesis cell and area count in runs/
+     - cell and area counts of the first synthesis in runs/router_tile/synthesis.rst, tile floorplan in
+       runs/router_tile/placement.rst
    * - 7
      - About 850 row bus wires a channel must turn into the spine through about 770 tracks.
      - high
      - Columns 1 and 3 are mirrored about the y axis, so the two tiles at a channel share its four row buses
        and each launches one bus from each edge. A channel carries about 550 wires and no power straps.
-     - top global route congestion map with the overflow at each channel mouth, in runs/
+     - overflow at each channel mouth on the top's global route, in runs/router/back_end.rst
    * - 8
      - Re-evaluating PAR at each source-group hop allows a third source-group hop, which has no VC below G0.
      - medium
@@ -78,18 +79,18 @@ resolution that the design now carries. Tests are named by their testbench run (
        reach the die edge around the corner tiles.
      - medium
      - North and south margins of about 10 um, and west and east margins of about 15 um.
-     - top global route congestion map, in runs/
+     - top's global route and detailed route, in runs/router/back_end.rst
    * - 10
      - A fixed sequence of start-up credits collides with the credit of a flit sent in the first cycles.
      - low
      - A pending credit count per VC, starting at D and raised on each pop, returns one credit a cycle.
-     - ``router_tb +test=port_up``
+     - ``router_tb +test=link_up`` (traffic from the first credit as ports come up)
    * - 11
      - 16 ``clk`` chains and a separate ``ring_clk`` chain do not fit 16 scan ports.
      - low
      - 17 scan ports. 16 chains pass through four tile chains each, and the last holds the ``ring_clk``
        flops.
-     - scan shift simulation through every chain, in runs/
+     - ``make scan`` (shift through every chain of both final netlists), runs/router/back_end.rst
    * - 12
      - With no minimum reset length, a one-cycle reset lets the spine pass a flit and a credit from before the
        reset into freshly reset tiles.
@@ -114,20 +115,21 @@ resolution that the design now carries. Tests are named by their testbench run (
      - A ``ready`` output per port. ``link_up`` means that the link is trained and the partner is ready. The
        output counts credits whenever ``ready`` is high, also before ``link_up`` rises, and clears its counts
        while not ready and in the cycle after ``link_up`` falls.
-     - ``router_tb +test=port_up`` (partners up at different times), ``router_tb +test=reset_core``
-       (core reset while the partner stays up)
+     - ``router_tb +test=link_up`` (partners up at different times), ``router_tb +test=core_reset``
+       (core reset while the partners stay up)
    * - 2
      - After a short link drop, an output sends the rest of a cut packet without its head.
      - high
      - A drop flag per column buffer lane discards the packet through its tail, also after the port is up
        again. Each VC resumes only at a head.
-     - ``router_tb +test=link_down`` (short drop while a packet is half sent)
+     - ``router_tb +test=link_drop`` (short drop while a packet is half sent)
    * - 3
      - A ring write accepted around a core reset can enable routing with empty tables.
      - medium
      - The stop cancels an open access when it sees the core in reset and reports it in the aborted bit of the
        fetch status. After its reset, the core side ignores a request that it has not seen start.
-     - ``router_tb +test=reset_min`` (core reset started in each ring cycle of a write's handshake)
+     - ``router_tb +test=ring_handshake`` (core reset started in each ring cycle of a write's handshake),
+       ``router_tb +test=reset_min``
    * - 4
      - The router has no source for its own group and router numbers.
      - high

@@ -3,9 +3,9 @@
 FLOW_HOME ?= /opt/orfs/flow
 
 CHECKS_BUILD := $(BUILD)/checks
-CHECKS_TILE_DB ?= $(BUILD)/router_tile/place/router_tile.odb
-CHECKS_TOP_DB ?= $(BUILD)/router/place/router.odb
-CHECKS_TILE_LEF ?= $(BUILD)/router_tile/views/router_tile.lef
+CHECKS_TILE_DB ?= $(BUILD)/router_tile/final/router_tile.odb
+CHECKS_TOP_DB ?= $(BUILD)/router/eco/router.odb
+CHECKS_TILE_LEF ?= $(BUILD)/router_tile/final/router_tile.lef
 CHECKS_RUN = FLOW_HOME=$(FLOW_HOME) openroad -no_init -no_splash -exit scripts/check_targets.tcl
 
 .PHONY: checks checks-tile checks-top checks-selftest
@@ -34,3 +34,27 @@ checks-selftest: $(CHECKS_BUILD)/pin_moved.def scripts/check_targets.tcl
 	grep -E '^(FAIL|      )' $(CHECKS_BUILD)/pin_moved.log
 	grep -q '^      clk on north' $(CHECKS_BUILD)/pin_moved.log
 	@echo "checks-selftest: PASS, the moved pin was found"
+
+# Flow gate of each routed level: unrouted nets, router DRC and slack that signoff/pending does not list
+.PHONY: gate gate-tile gate-top gate-selftest
+GATE := python3 scripts/flow_gate.py
+
+gate: gate-tile gate-top
+
+gate-tile:
+	$(GATE) --level router_tile --def $(BUILD)/router_tile/final/router_tile.def --drc $(BUILD)/router_tile/eco/drc.rpt \
+	  --log $(BUILD)/router_tile/final/final_SS.log $(BUILD)/router_tile/final/final_FF.log
+
+gate-top:
+	$(GATE) --level router --def $(BUILD)/router/final/router.def --drc $(BUILD)/router/eco/drc.rpt \
+	  --log $(BUILD)/router/final/final.log
+
+# A clean case passes, and an unrouted net and an unlisted miss each fail
+gate-selftest:
+	$(GATE) --level gate_case --def tests/cases/flow_gate_routed.def --drc tests/cases/flow_gate_clean.drc \
+	  --log tests/cases/flow_gate_met.log --pending tests/cases/none
+	! $(GATE) --level gate_case --def tests/cases/flow_gate_unrouted.def --drc tests/cases/flow_gate_clean.drc \
+	  --log tests/cases/flow_gate_met.log --pending tests/cases/none
+	! $(GATE) --level gate_case --def tests/cases/flow_gate_routed.def --drc tests/cases/flow_gate_clean.drc \
+	  --log tests/cases/flow_gate_missed.log --pending tests/cases/none
+	@echo "gate-selftest: PASS, both bad cases failed"

@@ -27,25 +27,34 @@ step() {
   fi
 }
 
-# Function at both levels
-step function-router signoff run signoff/router.toml --only lock,design,bench,mutants -j "$threads" --out "$out/signoff-router"
+# Function at both levels, with coverage from RTL freeze on
+step function-router signoff run signoff/router.toml --only lock,design,bench,coverage,mutants -j "$threads" \
+  --out "$out/signoff-router"
 step function-tile signoff run signoff/router_tile.toml --only lock,design,bench -j "$threads" --out "$out/signoff-tile"
 
-# Flow at full size, as far as it goes
-step flow-tile make tile THREADS="$threads"
+# Flow at full size through detailed route and GDS, tile first
+step flow-tile make tile-final tile-gds tile-picture THREADS="$threads"
 step flow-top make top THREADS="$threads"
 
-# Constraints and taps before routing
-step early-tile signoff run signoff/router_tile.toml --early build/router_tile/place/router_tile.def -j "$threads"
-step early-router signoff run signoff/router.toml --early build/router/place/router.def -j "$threads"
+# Unrouted nets, router DRC and slack that signoff/pending does not list
+step gate make gate
+step gate-selftest make gate-selftest
 
-# Equivalence of the last netlists
+# Constraints and taps before routing
+step early-tile signoff run signoff/router_tile.toml --early build/router_tile/place/router_tile.def -j "$threads" \
+  --out "$out/early-tile"
+step early-router signoff run signoff/router.toml --early build/router/place/router.def -j "$threads" \
+  --out "$out/early-router"
+
+# Equivalence of the routed netlists
 step equiv make equiv THREADS="$threads"
 step equiv-selftest make equiv-tile-selftest THREADS="$threads"
 
-# Floorplan and scan targets
+# Floorplan and scan targets, and shifts through every chain
 step checks make checks
 step checks-selftest make checks-selftest
+step scan make scan THREADS="$threads"
+step scan-selftest make scan-selftest THREADS="$threads"
 
 echo "ci: failed steps: ${failures[*]:-none}"
 echo "ci: $passed passed, $failed failed"

@@ -1,0 +1,10 @@
+VERSION 5.8 ;
+DIVIDERCHAR "/" ;
+BUSBITCHARS "[]" ;
+DESIGN gate_case ;
+UNITS DISTANCE MICRONS 1000 ;
+NETS 1 ;
+- routed ( u_driver Y ) ( u_load A ) + USE SIGNAL
+  + ROUTED M2 ( 1000 1000 ) ( 5000 * ) ;
+END NETS
+END DESIGN
