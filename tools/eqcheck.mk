@@ -4,8 +4,8 @@ FLOW_HOME ?= /opt/orfs/flow
 
 EQUIV_BUILD := $(BUILD)/eqcheck
 EQUIV_TILE_SYNTH ?= $(BUILD)/router_tile/synth/router_tile.v
-EQUIV_TILE_DB ?= $(BUILD)/router_tile/place/router_tile.odb
-EQUIV_TOP_DB ?= $(BUILD)/router/place/router.odb
+EQUIV_TILE_DB ?= $(BUILD)/router_tile/final/router_tile.odb
+EQUIV_TOP_DB ?= $(BUILD)/router/eco/router.odb
 
 # Slow corner libraries of every threshold, as in synthesis
 EQUIV_LIBERTY := $(foreach vt,LVT RVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,\

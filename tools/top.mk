@@ -33,9 +33,9 @@ define top_stage
 endef
 
 .PHONY: top top-synth top-floorplan top-grid top-bumps top-place top-scan top-clock top-global-route
-.PHONY: top-route top-final top-picture top-early
+.PHONY: top-route top-eco top-final top-gds top-picture top-early
 
-top: top-final top-bumps top-picture
+top: top-gds top-bumps top-picture
 
 top-synth: $(TOP_BUILD)/synth/router.v
 top-floorplan: $(TOP_BUILD)/floorplan/router.odb
@@ -46,7 +46,9 @@ top-scan: $(TOP_BUILD)/scan/router.odb
 top-clock: $(TOP_BUILD)/clock/router.odb
 top-global-route: $(TOP_BUILD)/global_route/router.odb
 top-route: $(TOP_BUILD)/detail_route/router.odb
+top-eco: $(TOP_BUILD)/eco/router.odb
 top-final: $(TOP_BUILD)/final/router.def
+top-gds: $(TOP_BUILD)/final/router.gds
 top-picture: $(TOP_BUILD)/router_placed.png $(TOP_BUILD)/router_routed.png
 
 # Synthesis, with the tile as a black box timed by its view
@@ -90,8 +92,13 @@ $(TOP_BUILD)/detail_route/router.odb: $(TOP_BUILD)/global_route/router.odb flow/
 	$(call top_stage,detail_route)
 	grep -E '^(detail_route:|worst slack|tns)' $(@D)/detail_route.log
 
+# Timing ECO on the routed top
+$(TOP_BUILD)/eco/router.odb: $(TOP_BUILD)/detail_route/router.odb flow/router/eco.tcl $(TOP_FLOW)
+	$(call top_stage,eco)
+	grep -E '^(eco:|worst slack|tns)' $(@D)/eco.log
+
 # Final layout, netlist and timing on extracted wires at both corners
-$(TOP_BUILD)/final/router.def: $(TOP_BUILD)/detail_route/router.odb flow/router/final.tcl $(TOP_FLOW)
+$(TOP_BUILD)/final/router.def: $(TOP_BUILD)/eco/router.odb flow/router/final.tcl $(TOP_FLOW)
 	$(call top_stage,final)
 	grep -E '^(final:|worst slack|tns)' $(@D)/final.log
 
@@ -109,3 +116,8 @@ $(TOP_BUILD)/router_routed.png: $(TOP_BUILD)/detail_route/router.odb flow/router
 # Sign-off's early checks on the placed top
 top-early: $(TOP_BUILD)/place/router.odb
 	signoff run signoff/router.toml --early $(TOP_BUILD)/place/router.def --out $(TOP_BUILD)/early
+
+# GDS of the final top, with the tile's layout streamed in
+$(TOP_BUILD)/final/router.gds: $(TOP_BUILD)/final/router.def $(TILE_BUILD)/final/router_tile.gds flow/lib/gds.py
+	klayout -zz -r flow/lib/gds.py -rd def_file=$(TOP_BUILD)/final/router.def -rd gds_file=$@ \
+	  -rd macro_lef=$(TILE_LEF) -rd macro_gds=$(TILE_BUILD)/final/router_tile.gds
