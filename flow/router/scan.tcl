@@ -215,7 +215,9 @@ proc buffer_level {block net sinks fanout master level} {
     set y [expr {round([tcl::mathop::+ {*}[lmap sink $group { lindex $sink 1 }]] / double([llength $group]))}]
     set name "scan_enable_${level}_$index"
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-    set output [odb::dbNet_create $block $name]
+    # Name the net apart from its buffer, since a SPEF name map that holds one name twice reads the net's
+    # nodes as the buffer's pins
+    set output [odb::dbNet_create $block "${name}_net"]
     [$buffer findITerm Y] connect $output
     foreach sink $group {
       set iterm [lindex $sink 2]
