@@ -357,7 +357,10 @@ about 19,500 logic cells. With the SDFHx1 scan flop (1.35 by 0.27 um, 0.3645 um2
 * 8,700 / 0.64 = about 13,600 um2 of outline,
 * a side of about 117 um, planned as 120 um.
 
-The side is derived again from the first synthesis, which is recorded in runs/. The input and output units lie
+As built at D = 3 the tile synthesizes to 34,079 cells, 15,715 of them flops, and places 8,719 um2 of cells
+after scan, clock tree and repair. At 64% that needs 13,620 um2, and the side is rounded up to 118.8 um, a
+multiple of 2.16 um (rows and the M2 and M4 pitches), for 63.3% utilization of the 13,858 um2 core. The side
+is derived again from each synthesis, which is recorded in runs/. The input and output units lie
 along the outer edge, and the row buffers, the subswitch and the column buffers lie on the spine side near their
 pins. Row bus pins sit on the east and west edges within about 30 um of the spine corner.
 
@@ -372,6 +375,12 @@ broadcast congestion, configuration and counter signals, about 1,500 wires in al
 60 um has about 3,700 tracks, so the row buses use about 40% of them. The rest serves the M2 rails, the pins of
 the spine registers and the vias of the column channels, which cross the spine vertically on M3, M5 and M7 under
 the power straps. The spine is a band for placement and routing, not a plain channel.
+
+A west row bus reaches the tiles' west edges, at the die's west and east margins and in the middle channel, and
+an east row bus the two outer channels. Its spine register therefore belongs near the middle of the die, where
+its farthest pin is about 255 um away for a west bus and 131 um for an east bus. The registers are held 22 to
+46 um (west buses) and 46 to 94 um (east buses) on either side of the middle channel during global placement,
+clear of the channel mouths. Left beside their source pins they would drive up to 510 um.
 
 Channels
 ~~~~~~~~
@@ -391,6 +400,10 @@ The global links of tiles 0 and 3 run to the west and east edges in a north marg
 buses and the pins. The die is then 4 x 120 + 3 x 12 + 2 x 15 = 546 um wide, planned as about 560 um, and
 2 x 120 + 60 + 2 x 10 = 320 um high. At 560 um the tile side can grow to about 123 um before the die widens.
 The height has no such margin and grows by 2 um for each um of tile side.
+
+As built with the 118.8 um tile, the floorplan script derives the bands from the wires that cross them and moves
+each tile column onto the top's tracks: channels of 11.74 um, a spine of 61.56 um, margins of 12.15 um (north),
+14.04 um (south), 16.27 um (west) and 16.24 um (east), and a die of 542.916 by 325.350 um (176,638 um2).
 
 Power
 -----

@@ -1,0 +1,78 @@
+Tile sign-off runs
+==================
+
+Each run is a whole ``signoff run signoff/router_tile.toml`` on the routed tile that ``make tile-final
+tile-gds`` built from the commit named. Between runs only the items named changed. The fourth run wrote the
+figures in runs/signoff.csv (``--record``).
+
+=====  ==========================  =====================================================  ====================
+run    layout                      failed                                                 fix
+=====  ==========================  =====================================================  ====================
+1      chains re-stitched by leaf  electrical: 8 scan outputs meet logic without a        buffer kept at each
+                                   buffer; slack: hold in shift -6.3 ps at FF             scan output; 20 ps
+                                   (``row_in5_flit[43]``, 89 endpoints); record: no row   spine minimum in
+                                                                                          shift
+2      tile pins on M5 alone       slack: hold in shift -7.4 ps at FF from                scan inputs at a
+       (stopped after ir)          ``scan_in[2]`` to the first flop of its chain          minimum of 0, hold
+                                                                                          repair with scan_en
+                                                                                          free
+3      hold repaired with scan     slack: hold in shift -3.6 ps at FF from                tile number at a
+       (stopped after drc)         ``tile_index[1]`` (5 endpoints)                        minimum of 0
+4      layout of commit ad3ff76    sdc: ``cfg_*`` in the shift constraints also named     inputs named one by
+                                   the output ``cfg_table_rdata``                          one
+5      same layout, commit 3bdaf35 none: SIGNOFF PASS
+=====  ==========================  =====================================================  ====================
+
+Runs 2 and 3 were stopped once their failing item was known, since the fix changed the layout. The fix of
+run 4 touches only the shift constraints, and ``signoff run --only sdc,slack`` passed on it before run 5.
+
+Run 4 figures
+-------------
+
+Every check passed in run 4 but sdc: lock, design, bench (15 items), coverage, mutants, gatesim (24 items),
+size, equiv, rtl, structure, crossings, placement, grid, routing, drc, lvs, power, ir, corners, parasitics,
+slack (30 items), electrical, constrained, exceptions and clocks.
+
+.. code-block:: text
+
+   PASS  slack        30 of 30 items passed, 214 s
+   PASS  ir           2 of 2 items passed, 1028 s
+   FAIL  sdc          19 of 20 items passed, 1796 s
+           fail read/shift: constraints/router_tile.shift.sdc:41: set_input_delay not allowed on output port 'cfg_table_rdata[4]'
+   figures: bench_flits_per_cycle=12.876 bench_latency_cycles=9 synth_cells=34079 die_area_um2=14113
+            core_area_um2=13858 cell_area_um2=8719.5 power_mw=16.914 setup_slack_ns=0.009727 hold_slack_ns=0.009277
+
+======================  =========================  ==========================
+figure                  run 4                      limit or goal
+======================  =========================  ==========================
+setup slack             +9.7 ps                    0 or more
+hold slack              +9.3 ps                    0 or more
+cells, synthesis        34,079                     76,000 at most
+die                     118.8 um square,           square, 64% utilization
+                        14,113 um2
+core utilization        63.3% (``make checks``)    64%
+power at the workload   16.9 mW
+SLVT share              19.3% (``make checks``)    35% at most
+workload throughput     12.88 flits a cycle        11 at D = 4
+======================  =========================  ==========================
+
+Run 5
+-----
+
+Run 5 read the layout of run 4 with the shift constraints of commit 3bdaf35, from 15:01 to 15:36 on this
+machine (35 minutes on 15 cores), and signed the tile off. Its figures equal those of run 4.
+
+.. code-block:: text
+
+   PASS  slack        30 of 30 items passed
+   PASS  coverage     3 of 3 items passed      lines 100 %, branches 98.96 % (191 of 193)
+   PASS  mutants      2 of 2 items passed      all 28 of 30, control 20 of 20
+   PASS  power        3 of 3 items passed      16.91 mW on test=workload, func, TT
+   PASS  ir           2 of 2 items passed      VDD 0.492 %, VSS 0.493 % (at most 0.8)
+   PASS  sdc          20 of 20 items passed, 2093 s
+   SIGNOFF PASS router_tile: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals,
+   faults, record
+
+The two branches that no run reaches are in the output unit (lines 263 and 354). The tile's own drop is 3.45
+mV on each rail at the workload's power, with ideal supplies at its M6 pins; the top's drop at each instance
+comes on top of it (Router top sign-off record).
