@@ -298,6 +298,9 @@ report_worst_slack -min
 report_checks -path_delay min -through [get_pins -hierarchical */SI] -format end -group_path_count 5
 report_design_area
 
+# Tie the new buffers to the supplies
+global_connect
+
 file mkdir $::env(ROUTER_BUILD)/scan
 write_db $::env(ROUTER_BUILD)/scan/router.odb
 write_def $::env(ROUTER_BUILD)/scan/router.def
