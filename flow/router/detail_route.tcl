@@ -10,6 +10,10 @@ set reports $::env(ROUTER_BUILD)/detail_route
 puts "detail_route: routing"
 detailed_route -output_drc $reports/drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
 
+# Fill the rows, so that every n-well reaches a tap
+filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+global_connect
+
 # Count the violations left
 set violations 0
 set file [open $reports/drc.rpt]

@@ -53,6 +53,7 @@ foreach inst [$block getInsts] {
 
 # Repair slew, setup with scan shift off, and hold
 puts "eco: repairing"
+remove_fillers
 global_route -start_incremental
 repair_design
 set_case_analysis 0 [get_ports scan_en]

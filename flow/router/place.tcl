@@ -102,6 +102,9 @@ foreach group [$block getGroups] {
   odb::dbGroup_destroy $group
   if {$region ne "NULL"} { odb::dbRegion_destroy $region }
 }
+
+# Buffer every port, so that no port meets logic or a tile pin directly
+buffer_ports -inputs -outputs
 estimate_parasitics -placement
 
 # Repair slew, capacitance and long wires, then timing

@@ -130,12 +130,27 @@ proc chain_to {block from inst} {
 }
 
 # Hand a scan output port from its tie cell to a buffer behind the chain's last flop
-# The buffer keeps the port apart from the flop's functional loads, and stands beside the flop, so that
-# repair buffers the wire to the port.
+# The buffer keeps the port apart from the flop's functional loads. Where placement already buffered the port,
+# that buffer is fed from the chain, and otherwise a new one stands beside the flop, so that repair buffers the
+# wire to the port. Names keep no brackets, which a parasitics file would escape.
 proc finish_chain {block port net} {
+  set bterm [$block findBTerm $port]
+  lassign [scan_driver [$bterm getNet]] kind driver
+  if {$kind eq "inst" && [string match BUF* [[$driver getMaster] getName]]} {
+    set input [$driver findITerm A]
+    set old [$input getNet]
+    $input disconnect
+    $input connect $net
+    if {[scan_load_count $old] == 0} {
+      foreach iterm [$old getITerms] { odb::dbInst_destroy [$iterm getInst] }
+      odb::dbNet_destroy $old
+    }
+    return
+  }
   set bterm [scan_free_output $block $port]
   set old [$bterm getNet]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] "${port}_buffer"]
+  set name "[string map {[ _ ] {}} $port]_buffer"
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] $name]
   set driver [lindex [scan_driver $net] 1]
   $buffer setLocation [[$driver getBBox] xMin] [[$driver getBBox] yMin]
   $buffer setPlacementStatus PLACED
