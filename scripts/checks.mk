@@ -49,7 +49,8 @@ gate-top:
 	$(GATE) --level router --def $(BUILD)/router/final/router.def --drc $(BUILD)/router/eco/drc.rpt \
 	  --log $(BUILD)/router/final/final.log
 
-# A clean case passes, and an unrouted net and an unlisted miss each fail
+# A clean case passes; an unrouted net, an unlisted miss and an unlisted router DRC violation each fail;
+# a violation that the pending list names passes
 gate-selftest:
 	$(GATE) --level gate_case --def tests/cases/flow_gate_routed.def --drc tests/cases/flow_gate_clean.drc \
 	  --log tests/cases/flow_gate_met.log --pending tests/cases/none
@@ -57,4 +58,8 @@ gate-selftest:
 	  --log tests/cases/flow_gate_met.log --pending tests/cases/none
 	! $(GATE) --level gate_case --def tests/cases/flow_gate_routed.def --drc tests/cases/flow_gate_clean.drc \
 	  --log tests/cases/flow_gate_missed.log --pending tests/cases/none
-	@echo "gate-selftest: PASS, both bad cases failed"
+	! $(GATE) --level gate_case --def tests/cases/flow_gate_routed.def --drc tests/cases/flow_gate_violations.drc \
+	  --log tests/cases/flow_gate_met.log --pending tests/cases/none
+	$(GATE) --level gate_case --def tests/cases/flow_gate_routed.def --drc tests/cases/flow_gate_violations.drc \
+	  --log tests/cases/flow_gate_met.log --pending tests/cases/flow_gate_pending
+	@echo "gate-selftest: PASS, the three bad cases failed and the listed violation passed"

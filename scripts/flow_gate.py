@@ -76,18 +76,25 @@ def main():
         nets, unrouted = count_unrouted(args.def_path)
     except ValueError as error:
         return fail(str(error))
+    pending = pending_keys(args.pending)
+    routing_listed = f"{args.level}:routing" in pending
     print(f"gate: {len(unrouted)} of {nets} nets unrouted")
     if unrouted:
-        failures += fail(f"unrouted nets, first {unrouted[:5]}")
+        if routing_listed:
+            print(f"gate: unrouted nets listed as {args.level}:routing in {args.pending}, first {unrouted[:5]}")
+        else:
+            failures += fail(f"unrouted nets that {args.pending} does not list, first {unrouted[:5]}")
 
-    # Router DRC
+    # Router DRC, unless the pending list holds the level's routing
     violations = count_violations(args.drc)
     print(f"gate: {violations} router DRC violations in {args.drc}")
     if violations:
-        failures += fail("router DRC violations")
+        if routing_listed:
+            print(f"gate: router DRC violations listed as {args.level}:routing in {args.pending}")
+        else:
+            failures += fail(f"router DRC violations that {args.pending} does not list")
 
     # Slack, unless the pending list holds the level's slack
-    pending = pending_keys(args.pending)
     for log in args.log:
         try:
             setup, hold = read_slack(log)
