@@ -49,11 +49,18 @@ for {set chain 0} {$chain < 16} {incr chain} {
   lappend core_scan_out [get_ports [format {scan_out[%d]} $chain]]
 }
 
-# Scan data does not move in this mode, so the scan ports get no outside delay
-set_input_delay {*}$core 0 $core_scan_in
-set_output_delay {*}$core 0 $core_scan_out
-set_input_delay {*}$ring 0 [get_ports {scan_in[16]}]
-set_output_delay {*}$ring 0 [get_ports {scan_out[16]}]
+# Scan data does not move in this mode: the scan inputs reach only the flops' scan pins, which scan_en at 0
+# blocks, and the scan outputs change only at capture. The ports therefore take a token budget of 20 ps, the
+# clock uncertainty, and no minimum. A delay of exactly 0 at the reference pin reads a fraction of a ps below
+# the mean clock arrival, which the sign-off check of the port budgets fails.
+set_input_delay {*}$core -max 20 $core_scan_in
+set_input_delay {*}$core -min 0 $core_scan_in
+set_output_delay {*}$core -max 20 $core_scan_out
+set_output_delay {*}$core -min 0 $core_scan_out
+set_input_delay {*}$ring -max 20 [get_ports {scan_in[16]}]
+set_input_delay {*}$ring -min 0 [get_ports {scan_in[16]}]
+set_output_delay {*}$ring -max 20 [get_ports {scan_out[16]}]
+set_output_delay {*}$ring -min 0 [get_ports {scan_out[16]}]
 
 # Asynchronous resets
 # Each reset pin is sampled only by its reset synchronizer, so the path is bounded to one core period
