@@ -43,6 +43,7 @@ unset_case_analysis [get_ports scan_en]
 # Route the repaired placement again whole, for the congestion report
 # The incremental route writes no congestion report, and the overflow at each mouth must come from the
 # routes that the detailed router will follow.
+file delete -force $::env(ROUTER_BUILD)/global_route/congestion.rpt
 global_route -allow_congestion -congestion_report_file $::env(ROUTER_BUILD)/global_route/congestion.rpt -verbose
 estimate_parasitics -global_routing
 
@@ -70,8 +71,16 @@ foreach channel [tile_channels] {
 # Sum the overflow in each mouth from the congestion report
 # A gcell edge with no capacity at all lies on a tile edge, where a pin is reached through the tile's
 # obstruction. Such edges are counted apart from those where the channel's wires run short of tracks.
+# The router writes the report only where some gcell edge is over capacity; with none, its final table reads
+# 0 on every layer and no file is written.
 set congested {}
-set file [open $::env(ROUTER_BUILD)/global_route/congestion.rpt]
+set report $::env(ROUTER_BUILD)/global_route/congestion.rpt
+if {![file exists $report]} {
+  puts "global_route: no congestion report, so no gcell edge over capacity"
+  set file [open $report w]
+  close $file
+}
+set file [open $report]
 while {[gets $file line] >= 0} {
   if {[regexp {capacity:(\d+) usage:(\d+)} $line -> capacity usage]} {
     set over [expr {$usage - $capacity}]
