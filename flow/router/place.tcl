@@ -34,13 +34,16 @@ foreach channel $channels {
 }
 puts "place: [llength [$block getBlockages]] channel mouths kept free of cells"
 
-# Hold the row bus spine registers in the middle of the spine
-# A west row bus reaches the margins of the die and the middle channel, and an east row bus the two outer
-# channels, so both are shortest from the middle of the die: about 255 um to the farthest pin of a west bus
-# and 131 um for an east bus. Left to itself the placer puts each register beside its source pin, which
-# leaves up to 510 um for the spine register's wire. The west buses' registers get 24 um on either side of the
-# middle channel's mouths, and the east buses' the next 48 um, on the spine's rows. Held over the mouths, the
-# registers left 2,600 of the top's first 3,206 routing violations there.
+# Hold each row bus spine register beside its source, on its row's half of the spine
+# A row bus runs from its source pin to the far sinks of its row, and the wire from the source to the
+# register runs beside the register's own wires wherever the register stands away from its source. Held in
+# the middle of the spine, the registers doubled the spine's wires between the outer channels and the
+# middle, up to 3,200 nets across one cut against about 2,250 tracks on M4 and M6, and the detailed route
+# failed there. Each register is therefore held beside the mouth that its source pin faces, on the pin's
+# side of the mouth's blockage, or, for a source at the die's west or east margin, just past the first
+# channel's mouth (held within 80 um of the margin, these buses had the top's 20 worst paths, up to 510 um to
+# their farthest sinks), and on the half of the spine that faces its row. Each region takes one bus, 78 flops and
+# their output inverters.
 set spine_rows_bottom 1e12
 set spine_rows_top 0
 foreach row [$block getRows] {
@@ -50,49 +53,300 @@ foreach row [$block getRows] {
     set spine_rows_top [expr {max($spine_rows_top, [$box yMax])}]
   }
 }
+set row_dbu [[lindex [$block getRows] 0] getSite]
+set row_dbu [$row_dbu getHeight]
+set spine_split [expr {$spine_rows_bottom + ($spine_rows_top - $spine_rows_bottom) / 2 / $row_dbu * $row_dbu}]
 set site [expr {round(0.054 * $dbu)}]
-proc hold_in_spine {name pattern spans} {
-  global block dbu die_middle site spine_rows_bottom spine_rows_top
+set die_x1 [[$block getDieArea] xMin]
+set die_x2 [[$block getDieArea] xMax]
+
+# Span {x1 x2} in database units of the region beside a source pin at x
+proc source_span {x} {
+  global channels side dbu die_x1 die_x2
+  set near [expr {20 * $dbu}]
+  foreach channel $channels {
+    lassign $channel cx1 cy1 cx2 cy2
+    if {$x >= $cx1 - $dbu && $x <= $cx2 + $dbu} {
+      set middle [expr {($cx1 + $cx2) / 2}]
+      if {$x < $middle} {
+        return [list [expr {$cx1 - $side - $near}] [expr {$cx1 - $side}]]
+      }
+      return [list [expr {$cx2 + $side}] [expr {$cx2 + $side + $near}]]
+    }
+  }
+  # A source at a die margin: just past the first channel's mouth, beside the region of that channel's
+  # inner bus, so that its farthest sink lies one channel nearer
+  set channels_by_x [lsort -integer -index 0 $channels]
+  if {$x - $die_x1 < $die_x2 - $x} {
+    set edge [expr {[lindex $channels_by_x 0 2] + $side + $near}]
+    return [list $edge [expr {$edge + $near}]]
+  }
+  set edge [expr {[lindex $channels_by_x end 0] - $side - $near}]
+  return [list [expr {$edge - $near}] $edge]
+}
+
+proc hold_beside_source {tile unit} {
+  global block dbu site spine_rows_bottom spine_rows_top spine_split
+  set inst [$block findInst "u_tile$tile"]
+  set iterm [$inst findITerm "row_out${unit}_valid"]
+  lassign [$iterm getAvgXY] ok x y
+  if {!$ok} { error "place: no location for u_tile$tile/row_out${unit}_valid" }
+  lassign [source_span $x] x1 x2
+  set x1 [expr {$x1 / $site * $site}]
+  set x2 [expr {$x2 / $site * $site}]
+  if {$y > $spine_split} {
+    set y1 $spine_split
+    set y2 $spine_rows_top
+  } else {
+    set y1 $spine_rows_bottom
+    set y2 $spine_split
+  }
+  set name "row_bus_${tile}_${unit}"
   set region [odb::dbRegion_create $block $name]
   $region setRegionType INCLUSIVE
-  foreach span $spans {
-    lassign $span from to
-    set x1 [expr {($die_middle + round($from * $dbu)) / $site * $site}]
-    set x2 [expr {($die_middle + round($to * $dbu)) / $site * $site}]
-    odb::dbBox_create $region $x1 $spine_rows_bottom $x2 $spine_rows_top
-  }
+  odb::dbBox_create $region $x1 $y1 $x2 $y2
   set group [odb::dbGroup_create $region $name]
   set count 0
-  foreach inst [$block getInsts] {
-    if {[string match $pattern [string map {\\ {}} [$inst getName]]]} {
-      $group addInst $inst
+  foreach candidate [$block getInsts] {
+    if {[string match "g_row_bus\\\[$tile\\\].g_unit\\\[$unit\\\].u_row_bus.*" [string map {\\ {}} [$candidate getName]]]} {
+      $group addInst $candidate
       incr count
     }
   }
 
   # Take along the inverters on the registers' outputs
   # The scan flops give only QN, so each bit leaves through an inverter, which must stand beside its register.
-  foreach inst [$group getInsts] {
-    set output [$inst findITerm QN]
+  foreach member [$group getInsts] {
+    set output [$member findITerm QN]
     if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
-    foreach iterm [[$output getNet] getITerms] {
-      set load [$iterm getInst]
-      if {[$iterm isInputSignal] && [string match INV* [[$load getMaster] getName]] && [$load getGroup] eq "NULL"} {
+    foreach load_term [[$output getNet] getITerms] {
+      set load [$load_term getInst]
+      if {[$load_term isInputSignal] && [string match INV* [[$load getMaster] getName]] && [$load getGroup] eq "NULL"} {
         $group addInst $load
         incr count
       }
     }
   }
   if {$count == 0} {
-    error "place: no instance matches $pattern"
+    error "place: no instance of row bus $tile unit $unit"
   }
-  puts "place: $count cells of $name held at $spans um from the middle"
+  puts [format "place: %d cells of row bus %d unit %d held at x %.1f to %.1f um, y %.1f to %.1f um (source at x %.1f)" \
+    $count $tile $unit [expr {$x1 / double($dbu)}] [expr {$x2 / double($dbu)}] [expr {$y1 / double($dbu)}] \
+    [expr {$y2 / double($dbu)}] [expr {$x / double($dbu)}]]
 }
-hold_in_spine west_row_bus {g_row_bus\[*\].g_unit\[0\].u_row_bus.*} {{-46 -22} {22 46}}
-hold_in_spine east_row_bus {g_row_bus\[*\].g_unit\[1\].u_row_bus.*} {{-94 -46} {46 94}}
+for {set tile 0} {$tile < 8} {incr tile} {
+  foreach unit {0 1} {
+    hold_beside_source $tile $unit
+  }
+}
 
 # Place the top's cells
 global_placement -timing_driven -density 0.6
+
+# Plan the repeaters of the row buses
+# Left to repair, a row bus wire of 250 to 430 um got a repeater every 25 um (load_slew buffers of 35 to 60 ps
+# each, 1,700 ps a mm at SS), where the wire and buffer values of the kit give about 500 ps a mm with a strong
+# buffer every 120 um. Each bit's wire from its register's output inverter is therefore built here as a trunk
+# along its row's half of the spine: the tile pins within 40 um of the register stay on the inverter, every
+# other group of pins (one channel or one margin) gets a buffer at the group's place in the spine, and the
+# trunk between groups gets a repeater every 120 um. These buffers and the wires they drive are kept from repair.
+set repeater_cell BUFx12f_ASAP7_75t_L
+set repeater_step [expr {120 * $dbu}]
+set near_span [expr {40 * $dbu}]
+set tap_offset [expr {22 * $dbu}]
+set core [$block getCoreArea]
+proc clamp_x {x} {
+  global core dbu
+  expr {min(max($x, [$core xMin] + 2 * $dbu), [$core xMax] - 2 * $dbu)}
+}
+proc place_repeater {loads x y name} {
+  global repeater_cell dbu stagger
+  set at [clamp_x [expr {$x + $stagger}]]
+  set inst [insert_buffer -buffer_cell $repeater_cell -load_pins $loads -load_pins_on_diff_nets \
+    -location [list [expr {$at / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name $name]
+  set db_inst [sta::sta_to_db_inst $inst]
+  lappend ::planned_repeaters $inst
+  return [list [sta::db_to_sta_pin [$db_inst findITerm A]] [clamp_x $x]]
+}
+# Take the buffering of timing-driven placement off the row bus wires
+# Global placement leaves buffers and inverter pairs behind some register outputs. For each register, the cone
+# from its QN output through buffers and inverters to the tile pins is walked; every tile pin must lie an odd
+# number of inverters from QN, since the register's output inverter alone sets the bus's polarity. The tile
+# pins are moved onto the output of the register's first inverter, and the cells of the cone left without
+# loads are removed. A cone that also feeds other logic is left as it stands, and counted.
+proc walk_cone {net parity} {
+  set pins {}
+  set cells {}
+  set other 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set load [$iterm getInst]
+    set master [[$load getMaster] getName]
+    if {[[$load getMaster] isBlock]} {
+      lappend pins [list $iterm $parity]
+    } elseif {[regexp {^(BUF|INV)} $master -> kind] && [$load findITerm Y] ne "NULL" && [[$load findITerm Y] getNet] ne "NULL"} {
+      lappend cells $load
+      lassign [walk_cone [[$load findITerm Y] getNet] [expr {$kind eq "INV" ? 1 - $parity : $parity}]] more_pins more_cells more_other
+      lappend pins {*}$more_pins
+      lappend cells {*}$more_cells
+      incr other $more_other
+    } else {
+      incr other
+    }
+  }
+  return [list $pins $cells $other]
+}
+set rebuilt 0
+set removed_cells 0
+set kept_cones 0
+foreach bus_group [$block getGroups] {
+  if {![string match row_bus_* [$bus_group getName]]} continue
+  foreach register_name [lmap inst [$bus_group getInsts] { $inst getName }] {
+    set register [$block findInst $register_name]
+    if {$register eq "NULL"} continue
+    set output [$register findITerm QN]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+    lassign [walk_cone [$output getNet] 0] pins cells other
+    if {![llength $pins]} continue
+    if {$other} {
+      incr kept_cones
+      continue
+    }
+    # The root is the inverter nearest QN, behind buffers at most
+    set root "NULL"
+    set queue [list [$output getNet]]
+    while {$root eq "NULL" && [llength $queue]} {
+      set queue [lassign $queue net]
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set master [[[$iterm getInst] getMaster] getName]
+        if {[string match INV* $master]} {
+          set root [$iterm getInst]
+          break
+        } elseif {[string match BUF* $master]} {
+          lappend queue [[[$iterm getInst] findITerm Y] getNet]
+        }
+      }
+    }
+    if {$root eq "NULL"} { error "place: [$register getName] has tile pins but no output inverter" }
+    set root_net [[$root findITerm Y] getNet]
+    foreach pin $pins {
+      lassign $pin iterm parity
+      if {$parity != 1} { error "place: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] lies an even number of inverters from [$register getName]" }
+      if {[$iterm getNet] ne $root_net} {
+        $iterm disconnect
+        $iterm connect $root_net
+      }
+    }
+    # Remove the cone's cells that drive nothing now, until none is left without loads
+    set names [lsort -unique [lmap cell $cells { if {$cell eq $root} continue; $cell getName }]]
+    set changed 1
+    while {$changed} {
+      set changed 0
+      foreach name $names {
+        set cell [$block findInst $name]
+        if {$cell eq "NULL"} continue
+        set out_net [[$cell findITerm Y] getNet]
+        set loads 0
+        if {$out_net ne "NULL"} {
+          foreach iterm [$out_net getITerms] { if {[$iterm isInputSignal]} { incr loads } }
+          incr loads [llength [$out_net getBTerms]]
+        }
+        if {$loads == 0} {
+          odb::dbInst_destroy $cell
+          if {$out_net ne "NULL" && [llength [$out_net getITerms]] == 0} { odb::dbNet_destroy $out_net }
+          incr removed_cells
+          set changed 1
+        }
+      }
+    }
+    incr rebuilt
+  }
+}
+puts "place: $rebuilt row bus registers brought back to one output inverter, $removed_cells cells of placement removed, $kept_cones cones that feed other logic kept"
+set planned 0
+set trunk_buffers 0
+set ::planned_repeaters {}
+foreach bus_group [$block getGroups] {
+  if {![string match row_bus_* [$bus_group getName]]} continue
+  foreach register [$bus_group getInsts] {
+    set output [$register findITerm QN]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+    lassign [$register getLocation] xr yr
+    # The repeaters of a bus's bits stand up to 6 um apart along the spine, so that the 78 of one place are
+    # not stacked into one spot, which legalization spread over the spine's height with detours of 40 um
+    set stagger [expr {(($planned % 11) - 5) * 1.08 * $dbu}]
+    lassign [walk_cone [$output getNet] 0] cone_pins cone_cells cone_other
+    foreach inverter [lsort -unique [lmap cell $cone_cells { if {![string match INV* [[$cell getMaster] getName]]} continue; set cell }]] {
+      set net [[$inverter findITerm Y] getNet]
+      if {$net eq "NULL"} continue
+
+      # Group the tile pins by their x: the pins of one channel or one margin lie within 15 um of each other
+      set members {}
+      foreach iterm [$net getITerms] {
+        if {![[[$iterm getInst] getMaster] isBlock]} continue
+        lassign [$iterm getAvgXY] ok x y
+        lappend members [list $x [sta::db_to_sta_pin $iterm]]
+      }
+      set groups {}
+      set group {}
+      foreach member [lsort -integer -index 0 $members] {
+        if {[llength $group] && [lindex $member 0] - [lindex $group end 0] > 15 * $dbu} {
+          lappend groups $group
+          set group {}
+        }
+        lappend group $member
+      }
+      if {[llength $group]} { lappend groups $group }
+
+      # Build the trunk in each direction, from the farthest group back to the register
+      # A group's tap stands in the spine on the register's side of the group, clear of the channel mouth's
+      # blockage, since the mouth is where the channel's wires turn.
+      foreach direction {-1 1} {
+        set far {}
+        foreach group $groups {
+          set x [expr {([lindex $group 0 0] + [lindex $group end 0]) / 2}]
+          set distance [expr {($x - $xr) * $direction}]
+          if {$distance > $near_span} {
+            set tap_x [expr {$x - $direction * $tap_offset}]
+            lappend far [list $distance $tap_x [lmap member $group { lindex $member 1 }]]
+          }
+        }
+        if {![llength $far]} continue
+        set far [lsort -real -decreasing -index 0 $far]
+        set head {}
+        foreach group $far {
+          lassign $group distance x pins
+          # Repeaters from the head back toward this group
+          while {[llength $head] && abs([lindex $head 1] - $x) > $repeater_step} {
+            set head [place_repeater [list [lindex $head 0]] [expr {[lindex $head 1] - $direction * $repeater_step}] $yr row_repeater]
+            incr trunk_buffers
+          }
+          set loads $pins
+          if {[llength $head]} { lappend loads [lindex $head 0] }
+          set head [place_repeater $loads $x $yr row_tap]
+          incr trunk_buffers
+        }
+        while {abs([lindex $head 1] - $xr) > $repeater_step} {
+          set head [place_repeater [list [lindex $head 0]] [expr {[lindex $head 1] - $direction * $repeater_step}] $yr row_repeater]
+          incr trunk_buffers
+        }
+      }
+      incr planned
+    }
+  }
+}
+if {$planned == 0} {
+  error "place: no row bus wire found to plan"
+}
+puts "place: $planned row bus wires planned with $trunk_buffers taps and repeaters of $repeater_cell"
+
+# Keep the planned repeaters and the wires they drive as they are
+# At placement, with an ideal clock, the repair took the slack of these paths for area and cut the repeaters
+# to BUFx2 to BUFx4, and later stages could only add more of them.
+set_dont_touch $::planned_repeaters
+set_dont_touch [get_nets -of_objects [get_pins -of_objects $::planned_repeaters -filter "direction == output"]]
+
 
 # Release the spine registers from their regions
 # The legalizer keeps every other cell out of a region, which would push the buffers of the registers' own
