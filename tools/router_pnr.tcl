@@ -9,3 +9,15 @@ set_effort high
 # left their repair to the global routes. Estimates by the rules come within 50 ps.
 set_extraction_rules_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 
+
+# Let repair choose among all buffers
+# With the choice pruned, the row bus wires from the spine registers were repeated by chains of BUFx2 and BUFx3
+# at 75 to 100 ps a stage (placed slack -19.1 ps into the row_in pins); with all buffers, +10.7 ps.
+set_opt_config -disable_buffer_pruning 1
+
+# No buffering against crosstalk
+# Without this, repair buffers every net into or over the tiles for sharper edges against switching neighbours
+# (RSZ-9972): 13,570 buffers in 11,778 nets at the global route, which took the row bus and congestion paths
+# from -72 ps to -182 ps. No limit of the specification asks for crosstalk cures, and sign-off times without them.
+set_signoff_parts -noise_cures 0
+
