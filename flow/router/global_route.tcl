@@ -12,6 +12,20 @@ if {[info exists ::env(ROUTER_TOOL_SETTINGS)]} {
   source $::env(ROUTER_TOOL_SETTINGS)
 }
 
+# Keep the spine's long wires off M2
+# The spine's cells are sparse, so the router found M2 free there and took the row bus trunk wires along it:
+# 92 to 116 um of a 120 um trunk wire lay on M2, at 130 ps a wire. Two thirds of M2's tracks in the spine are
+# therefore withheld from the global route, which leaves the rest to the cells' own wires and pins.
+set block [ord::get_db_block]
+set spine_bottom [tcl::mathfunc::min {*}[lmap channel [tile_channels] { lindex $channel 3 }]]
+set spine_top [tcl::mathfunc::max {*}[lmap channel [tile_channels] { lindex $channel 1 }]]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set_global_routing_region_adjustment [list [expr {[$core xMin] / double($dbu)}] [expr {$spine_bottom / double($dbu)}] \
+  [expr {[$core xMax] / double($dbu)}] [expr {$spine_top / double($dbu)}]] -layer M2 -adjustment 0.67
+puts [format "global_route: M2 at a third of its tracks in the spine, y %.2f to %.2f um" \
+  [expr {$spine_bottom / double($dbu)}] [expr {$spine_top / double($dbu)}]]
+
 # Route
 puts "global_route: routing"
 global_route -allow_congestion -verbose
