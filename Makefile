@@ -9,6 +9,14 @@ BUILD := build
 THREADS ?= 4
 STAMP := scripts/content_stamp
 
+# A committed input enters a rule through its content stamp, which changes only when the input's content does,
+# so that a checkout or a copy with new dates redoes no stage
+stamp = $(addprefix $(BUILD)/stamps/,$(addsuffix .stamp,$(1)))
+$(BUILD)/stamps/%.stamp: % FORCE
+	@$(STAMP) $@ $<
+.PHONY: FORCE
+FORCE:
+
 # RTL of each level, as its design file lists it
 design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
 TILE_RTL := $(call design_files,designs/router_tile.json)
