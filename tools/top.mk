@@ -52,53 +52,53 @@ top-gds: $(TOP_BUILD)/final/router.gds
 top-picture: $(TOP_BUILD)/router_placed.png $(TOP_BUILD)/router_routed.png
 
 # Synthesis, with the tile as a black box timed by its view
-$(TOP_BUILD)/synth/router.v: $(TOP_RTL) constraints/router.func.sdc $(TILE_LIB) tools/router_synth.tcl
+$(TOP_BUILD)/synth/router.v: $(TILE_LIB) $(call stamp,$(TOP_RTL) constraints/router.func.sdc tools/router_synth.tcl)
 	@mkdir -p $(@D)
 	gatesyn --run-record $(@D)/run.json tools/router_synth.tcl > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; false)
 	grep -E '^(cells|registers|area|worst slack) ' $(@D)/synth.log
 
 # Floorplan with the scan flops, power grid and bump sources
-$(TOP_BUILD)/floorplan/router.odb: $(TOP_BUILD)/synth/router.v $(TILE_LEF) flow/router/floorplan.tcl flow/lib/scan.tcl $(TOP_FLOW)
+$(TOP_BUILD)/floorplan/router.odb: $(TOP_BUILD)/synth/router.v $(TILE_LEF) $(call stamp,flow/router/floorplan.tcl flow/lib/scan.tcl $(TOP_FLOW))
 	$(call top_stage,floorplan)
 	grep -E '^(floorplan|scan):' $(@D)/floorplan.log
 
-$(TOP_BUILD)/grid/router.odb: $(TOP_BUILD)/floorplan/router.odb flow/router/grid.tcl $(TOP_FLOW)
+$(TOP_BUILD)/grid/router.odb: $(TOP_BUILD)/floorplan/router.odb $(call stamp,flow/router/grid.tcl $(TOP_FLOW))
 	$(call top_stage,grid)
 	grep '^grid:' $(@D)/grid.log
 
-$(ROUTER_POWER_SOURCES): $(TOP_BUILD)/grid/router.odb flow/router/bumps.tcl
+$(ROUTER_POWER_SOURCES): $(TOP_BUILD)/grid/router.odb $(call stamp,flow/router/bumps.tcl)
 	$(TOP_PNR) flow/router/bumps.tcl > $(TOP_BUILD)/grid/bumps.log 2>&1 || (tail -20 $(TOP_BUILD)/grid/bumps.log; false)
 	grep '^bumps:' $(TOP_BUILD)/grid/bumps.log
 
 # Placement, scan chains and clock tree
-$(TOP_BUILD)/place/router.odb: $(TOP_BUILD)/grid/router.odb flow/router/place.tcl $(TOP_FLOW)
+$(TOP_BUILD)/place/router.odb: $(TOP_BUILD)/grid/router.odb $(call stamp,flow/router/place.tcl $(TOP_FLOW))
 	$(call top_stage,place)
 	grep -E '^(place:|worst slack|tns)' $(@D)/place.log
 
-$(TOP_BUILD)/scan/router.odb: $(TOP_BUILD)/place/router.odb flow/router/scan.tcl flow/lib/scan.tcl $(TOP_FLOW)
+$(TOP_BUILD)/scan/router.odb: $(TOP_BUILD)/place/router.odb $(call stamp,flow/router/scan.tcl flow/lib/scan.tcl $(TOP_FLOW))
 	$(call top_stage,scan)
 	grep -E '^(scan:|worst slack|tns)' $(@D)/scan.log
 
-$(TOP_BUILD)/clock/router.odb: $(TOP_BUILD)/scan/router.odb $(TILE_LIB_FAST) flow/router/clock.tcl $(TOP_FLOW)
+$(TOP_BUILD)/clock/router.odb: $(TOP_BUILD)/scan/router.odb $(TILE_LIB_FAST) $(call stamp,flow/router/clock.tcl $(TOP_FLOW))
 	$(call top_stage,clock)
 	grep -E '^(clock:|worst slack|tns)' $(@D)/clock.log
 
 # Global and detailed route
-$(TOP_BUILD)/global_route/router.odb: $(TOP_BUILD)/clock/router.odb flow/router/global_route.tcl $(TOP_FLOW)
+$(TOP_BUILD)/global_route/router.odb: $(TOP_BUILD)/clock/router.odb $(call stamp,flow/router/global_route.tcl $(TOP_FLOW))
 	$(call top_stage,global_route)
 	grep -E '^(global_route:|worst slack|tns)' $(@D)/global_route.log
 
-$(TOP_BUILD)/detail_route/router.odb: $(TOP_BUILD)/global_route/router.odb flow/router/detail_route.tcl $(TOP_FLOW)
+$(TOP_BUILD)/detail_route/router.odb: $(TOP_BUILD)/global_route/router.odb $(call stamp,flow/router/detail_route.tcl $(TOP_FLOW))
 	$(call top_stage,detail_route)
 	grep -E '^(detail_route:|worst slack|tns)' $(@D)/detail_route.log
 
 # Timing ECO on the routed top
-$(TOP_BUILD)/eco/router.odb: $(TOP_BUILD)/detail_route/router.odb flow/router/eco.tcl $(TOP_FLOW)
+$(TOP_BUILD)/eco/router.odb: $(TOP_BUILD)/detail_route/router.odb $(call stamp,flow/router/eco.tcl $(TOP_FLOW))
 	$(call top_stage,eco)
 	grep -E '^(eco:|worst slack|tns)' $(@D)/eco.log
 
 # Final layout, netlist and timing on extracted wires at both corners
-$(TOP_BUILD)/final/router.def: $(TOP_BUILD)/eco/router.odb flow/router/final.tcl $(TOP_FLOW)
+$(TOP_BUILD)/final/router.def: $(TOP_BUILD)/eco/router.odb $(call stamp,flow/router/final.tcl $(TOP_FLOW))
 	$(call top_stage,final)
 	grep -E '^(final:|worst slack|tns)' $(@D)/final.log
 
@@ -107,10 +107,10 @@ top_picture = PICTURE_DEF=$(1) PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
 	  openroad -threads $(THREADS) -no_init -no_splash -exit flow/router/picture.tcl > $(@:.png=.log) 2>&1 || \
 	  (tail -20 $(@:.png=.log); false)
 
-$(TOP_BUILD)/router_placed.png: $(TOP_BUILD)/place/router.odb flow/router/picture.tcl
+$(TOP_BUILD)/router_placed.png: $(TOP_BUILD)/place/router.odb $(call stamp,flow/router/picture.tcl)
 	$(call top_picture,$(TOP_BUILD)/place/router.def)
 
-$(TOP_BUILD)/router_routed.png: $(TOP_BUILD)/detail_route/router.odb flow/router/picture.tcl
+$(TOP_BUILD)/router_routed.png: $(TOP_BUILD)/detail_route/router.odb $(call stamp,flow/router/picture.tcl)
 	$(call top_picture,$(TOP_BUILD)/detail_route/router.def)
 
 # Sign-off's early checks on the placed top
@@ -118,6 +118,6 @@ top-early: $(TOP_BUILD)/place/router.odb
 	signoff run signoff/router.toml --early $(TOP_BUILD)/place/router.def --out $(TOP_BUILD)/early
 
 # GDS of the final top, with the tile's layout streamed in
-$(TOP_BUILD)/final/router.gds: $(TOP_BUILD)/final/router.def $(TILE_BUILD)/final/router_tile.gds flow/lib/gds.py
+$(TOP_BUILD)/final/router.gds: $(TOP_BUILD)/final/router.def $(TILE_BUILD)/final/router_tile.gds $(call stamp,flow/lib/gds.py)
 	klayout -zz -r flow/lib/gds.py -rd def_file=$(TOP_BUILD)/final/router.def -rd gds_file=$@ \
 	  -rd macro_lef=$(TILE_LEF) -rd macro_gds=$(TILE_BUILD)/final/router_tile.gds
