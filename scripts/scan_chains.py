@@ -218,7 +218,7 @@ class Tracer:
                 net = bits(module, instance.pins.get("SI"))[0]
             elif re.match(r"(BUF|HB)", instance.master):
                 net = bits(module, instance.pins.get("A"))[0]
-            elif instance.master.startswith("INV"):
+            elif re.match(r"(INV|CKINVDC)", instance.master):
                 inversions += 1
                 net = bits(module, instance.pins.get("A"))[0]
             else:
