@@ -49,6 +49,8 @@ for {set round 1} {$round <= 5} {incr round} {
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   write_spef $reports/routed.spef
   read_spef $reports/routed.spef
+  # Read the constraints again, so that the port budgets count from the mean clock arrival on these wires
+  read_clocked_constraints
   puts "eco: before"
   set_case_analysis 0 [get_ports scan_en]
   report_worst_slack -max
@@ -150,6 +152,7 @@ puts "eco: wrote $reports/router.odb"
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $reports/router.spef
 read_spef $reports/router.spef
+read_clocked_constraints
 puts "eco: after"
 set_case_analysis 0 [get_ports scan_en]
 report_worst_slack -max

@@ -24,6 +24,12 @@ if {[catch {extract_parasitics -for_timing -ext_model_file $platform/rcx_pattern
   write_spef $reports/router.spef
 }
 
+# Read the constraints again on the extracted wires
+# The reference pin of the port budgets is the register nearest the mean clock arrival when the constraints
+# are read. Read on the estimated wires only, this report gave -1.8 ps where sign-off read -26.8 ps on the
+# link inputs (sign-off run 3).
+read_clocked_constraints
+
 # Report timing, setup at the slow corner and hold at both
 set_case_analysis 0 [get_ports scan_en]
 report_worst_slack -max
