@@ -49,5 +49,9 @@ if empty:
     print(f"gds: {len(empty)} cells have no layout, first {sorted(empty)[:5]}")
     sys.exit(1)
 
-layout.write(gds_file, technology.save_layout_options)
+# Write no time stamps, so that the same layout always streams to the same bytes, and a level's sign-off
+# record, which names its GDS by hash, still holds after a rebuild
+options = technology.save_layout_options.dup()
+options.gds2_write_timestamps = False
+layout.write(gds_file, options)
 print(f"gds: wrote {gds_file}")
