@@ -377,10 +377,18 @@ the spine registers and the vias of the column channels, which cross the spine v
 the power straps. The spine is a band for placement and routing, not a plain channel.
 
 A west row bus reaches the tiles' west edges, at the die's west and east margins and in the middle channel, and
-an east row bus the two outer channels. Its spine register therefore belongs near the middle of the die, where
-its farthest pin is about 255 um away for a west bus and 131 um for an east bus. The registers are held 22 to
-46 um (west buses) and 46 to 94 um (east buses) on either side of the middle channel during global placement,
-clear of the channel mouths. Left beside their source pins they would drive up to 510 um.
+an east row bus the two outer channels. The wire from a bus's source pin to its spine register runs beside the
+register's own wires wherever the register stands away from the source, so each register stands beside the
+mouth that its source faces, on the source's side, on its row's half of the spine. Held in the middle of the
+die instead, the registers doubled the spine's wires between the outer channels and the middle, up to 3,200
+nets across one cut against about 2,250 tracks on M4 and M6, and the top did not route (runs/, the top's
+back-end record). A bus whose source lies at a die margin has its register just past the first channel's mouth,
+about 330 um from its farthest sink.
+
+Each row bus bit runs as a trunk along its row's half of the spine, with a BUFx12f tap on the register's side of
+each channel or margin that it reaches and a BUFx12f every 120 um between. A 120 um stage on M4 or M6 takes 65 to
+75 ps at SS, which fits the 450 ps that the top has for a register and its wire to the farthest pin. On M2 the same
+stage took about 130 ps, so the global route leaves a third of M2's tracks in the spine to the cells.
 
 Channels
 ~~~~~~~~

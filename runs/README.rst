@@ -23,22 +23,26 @@ final, FF             +93.5     0         +9.7        n/a         0
 sign-off run 4        +9.7      0         +9.3        n/a         0      14,113 um2 die
 ====================  ========  ========  ==========  ==========  =====  ==========================
 
-Top (layout of commit 56f24d9, sign-off run 2)
-----------------------------------------------
+Top (layout that the flow of commit 9fac6b3 builds)
+---------------------------------------------------
 
 ====================  ========  ========  ==========  ==========  ======  ==========================
 stage                 WNS (ps)  TNS (ns)  hold (ps)   overflow    DRC     area
 ====================  ========  ========  ==========  ==========  ======  ==========================
-placement, ideal      +10.5     0         n/a         n/a         n/a     14,249 cells at synthesis
-clock tree            +7.8      0         +5.0        n/a         n/a
-global route          -88.1     -1.00     +2.8        30 edges    n/a
-detailed route        n/a       n/a       n/a         n/a         16,101
-final, SS             -96.7     -1.24     +2.1        n/a         16,101  176,638 um2 die
-sign-off run 2        -88.6     -0.81     +2.0        n/a         failed  6,959 um2 of own cells
+placement, ideal      +30.7     0         +14.9       n/a         n/a     14,257 cells at synthesis
+clock tree            -17.7     -1.09     +5.0        n/a         n/a
+global route          -39.0     -0.29     +3.8        457 edges,  n/a
+                                                      0 at the
+                                                      mouths
+detailed route        n/a       n/a       n/a         n/a         0
+ECO, five rounds      -17.2     -1.95     +7.4        n/a         0
+final, SS             -17.2     -1.95     +7.4        n/a         0       176,638 um2 die
 ====================  ========  ========  ==========  ==========  ======  ==========================
 
-The top's ECO stage was skipped, because the route was not clean. The tile figures up to the ECO come from the
-flow logs of the build that sign-off run 4 read.
+Sign-off run 3 read the layout of commit 19ffdac, the same up to the detailed route, whose ECO had taken
+the port budgets from estimated wires: sign-off setup -26.8 ps (833 endpoints, 10.66 ns), hold +9.7 ps,
+0 router violations, 0 judged DRC markers, 21.1 mW and 0.92% static IR drop (runs/router/signoff.rst). The
+earlier top of commit 56f24d9 (sign-off run 2) left 16,101 routing violations and -88.6 ps.
 
 Records
 -------

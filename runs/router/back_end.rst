@@ -78,13 +78,90 @@ mouths are where every row bus wire turns between a channel and the spine, and t
 of them (a few gcell edges over) foretells far less than the detailed router meets. This routed top is the
 one that the top's sign-off run read.
 
+Routing closed: spine demand, registers by source and planned repeaters
+------------------------------------------------------------------------
+
+These runs (session of 2026-12-23, from 17:46 UTC) started from the flow of commit c771b85 in separate
+builds, each judged at placement (the router's own routability check on a copy), at global route, and after
+detailed route, and ended with the flow of commits 14ef08e to the ECO stage named below.
+
+Cause of the violations. The 14,701 violations of the last run lay in two bands of the spine, x 350 to 375 um
+and x 175 to 200 um, not in the channels: 2,644 and 2,631 in the first band at y 125 to 150 and 175 to 200 um,
+mostly M4, M2 and M6. Those are the outer edges of the regions that held the east row buses' registers (46 to
+94 um from the middle), where the placer had packed them toward their sources. A count of the nets across each
+cut of the spine (their bounding boxes) gave about 2,000 nets in the middle of each half and 3,100 to 3,200 at
+x 175 and 360 um, against about 2,250 tracks on M4 and M6: a register away from its source has the wire from
+its source pin to the register run beside its own wires, and held in the middle, every bus had that overlap
+across the outer channels. The routability check of that placement foretold 63,578 first-pass violations.
+
+=========================================  ==========  ==========  ==========  =============  ==============
+run                                        placed WNS  GR WNS      DR viol.    final setup    decided
+                                           (ps)        (ps)                    (ps)
+=========================================  ==========  ==========  ==========  =============  ==============
+r1: registers beside their sources         -44.5       -180.0      0           not reached    kept
+r2: r1, global layer adjustments           n/a         -418.0      0           not reached    dropped
+    (M2 0.5, M3 0.3, M4 to M7 0.15)                    11,810
+                                                       edges over
+r3: r1, spine of 74.52 um (die 338.3 um)   +8.8        -140.5      0           -152.7 before  dropped: the
+                                                                               ECO            die grows
+r4: r1, row bus and credit nets on M4      +11.3       -146.9      295,436     not reached    dropped
+    to M7 (tool setting)
+A: planned repeaters, no crosstalk         +39.0       -69.0       0           -131.2         kept
+   buffering
+B: A, trunk wires on M4 to M7 (tool        n/a         -107.9      206,710     not reached    dropped
+   setting)
+C: A, two thirds of M2 withheld in the     +39.0       -64.9       0           -105.9         kept
+   spine at global route
+D: C, margin buses past the first mouth,   +30.7       -39.0       0           -16.4          kept
+   repeaters staggered
+E: D, ECO in three rounds with the         as D        as D        0           -1.76          kept
+   repeaters freed
+F: E, five rounds                          as D        as D        0           -1.79          judged by
+                                                                                              sign-off run 3
+G: F, constraints read again on the        as D        as D        0           -17.2          kept, the
+   extracted wires in the ECO and final                                                       final layout
+=========================================  ==========  ==========  ==========  =============  ==============
+
+- Registers beside their sources (r1). Each row bus register is held, during global placement, in a region
+  of 20 um beside the mouth that its source pin faces, on the pin's side of the mouth's blockage, and on its
+  row's half of the spine. The routability check then foretold a clean route, and every later run routed with
+  0 violations. The taller spine of r3 routed too, but bought nothing that r1 did not, so the die stays at
+  542.916 by 325.350 um.
+- Repeaters (A). Left to repair, a row bus wire got a load_slew buffer every 25 um (35 to 60 ps each, about
+  1,700 ps a mm at SS). Timing-driven placement also leaves buffers and inverter pairs behind the registers.
+  The placement script now walks each register's cone to the tile pins, puts all pins back on the register's
+  output inverter, removes the cone's other cells (5,612 in run D), and builds each bit as a trunk along its
+  row's half of the spine: a BUFx12f tap 22 um on the register's side of each channel or margin group of pins,
+  and a BUFx12f every 120 um between, 5,147 in all. They are kept from repair at placement, where the ideal
+  clock's slack made repair cut them to BUFx2 to BUFx4, and freed in the ECO.
+- Crosstalk buffering. The tool's repair buffered 11,778 nets into or over the tiles against switching
+  neighbours (RSZ-9972), 13,570 buffers at the global route, which took the row bus and congestion paths from
+  -72 to -182 ps. No limit of the specification asks for it, and it is off (tools/router_pnr.tcl).
+- Layers (B, C). Forcing the trunk wires, or all row bus wires, onto M4 to M7 with the tool's net routing
+  setting left 206,710 and 295,436 violations, and was dropped. Withholding two thirds of M2 from the global
+  route in the spine moved the trunk wires from M2 (92 to 116 um of 120) to M4 and M6, and a 120 um trunk stage
+  from about 130 ps to 65 to 75 ps.
+- Margin buses (D). The 20 worst paths of run C all came from the four buses whose sources lie at the die's
+  west and east margins, 500 um from their farthest sinks. Their registers now stand just past the first
+  channel's mouth, 330 um from the farthest sink, and the repeaters of one place are staggered by up to 6 um,
+  since 78 of them at one spot were spread by legalization into detours of 40 um.
+- ECO (E). The ECO stage repairs on the extracted wires in rounds, until timing is met, a round leaves
+  routing violations, or the last round is done, and routes the changed nets again each round: -45.8 ps
+  before, -6.2, -2.9 and -1.76 ps after three rounds, with 0 violations after each. What remained were two
+  ``global4_out_flit`` outputs from tile 7.
+- Port budgets on extracted wires (G). Sign-off run 3 read -26.8 ps on the link inputs into the tiles where
+  the flow's final report read -1.8 ps: the reference pin of the port budgets had been chosen when the
+  constraints were read, on estimated wires. The ECO's rounds and the final report now read them again after
+  each extraction. The ECO then reaches -17.2 ps (1.95 ns in all), on link inputs alone: the tiles' clock
+  pins arrive about 345 ps into the tree and their registers about 55 ps before the top's mean clock arrival
+  of 610 ps, so a link input has 340 ps outside and about 55 ps less inside than the plan gave it. The link
+  outputs keep +17.8 ps, the tile-to-spine paths +27.0 ps and the spine-to-tile paths +14.8 ps. Flat timing
+  of this layout reads func SS -18.8 ps over 576 endpoints, all link inputs among the worst.
+- Next fix: balance the top's tree against the tiles on the extracted wires, delaying each tile's clock by
+  about 17 ps, where the link inputs and outputs would both meet; the spine paths keep their slack.
+
 Next steps
 ----------
 
-- Give the mouths room that the global router sees: a global routing adjustment on M2 to M5 over the
-  channel mouths only (a routing blockage of partial capacity), or wider mouths by moving the row bus pins
-  of the tiles a few um away from the spine corner, so that the turns spread over more of the channel.
-- Repeat the detailed route with the remaining violations' nets cleared only after the count is under a
-  hundred; clearing 329 nets at 448 violations gave 895.
-- Build the row bus repeater chains with fewer, larger buffers on M6 and M7 at the global route stage, so
-  that the spine paths reach the 360 ps a mm that the router reports as possible.
+The three steps written after the earlier runs (room at the mouths, clearing violations late, larger
+repeaters on upper layers) were taken as above, in the form that the data called for.

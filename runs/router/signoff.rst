@@ -62,6 +62,48 @@ The flow with the fixes was run once into a separate build folder (``make top TO
 placed WNS +9.95 ps, final setup -80.7 ps, and 14,701 violations left by detailed routing. It was not signed
 off. Every open item stands in signoff/pending.
 
+Run 3
+-----
+
+Run 3 read the routed top that the flow of commit 19ffdac built, with registers beside their sources, planned
+row bus repeaters and an ECO of five rounds (``signoff run signoff/router.toml --record``, 20:53 to 21:58, while
+flat timing and the ECO of the next layout ran beside it). The pending list still held the rows of run 2.
+
+.. code-block:: text
+
+   PASS  placement, size, structure, design, equiv, rtl, bench (16), coverage, gatesim, crossings (8),
+         mutants, corners, macros, clocks, constrained, exceptions, goals
+   FAIL  grid, routing, power, ir, drc, lvs, parasitics, electrical, sdc: each only
+         "nothing fails under the pending row router:CHECK: remove the row"
+   OPEN  slack        35 of 36 items passed    setup/func/SS: -0.026819 ns, local5_in_flit[15] to
+                                               u_tile6/link1_in_flit[15]; 833 of 20524 endpoints miss, 10.66 ns
+   FAIL  levels       0 of 1 items passed      router_tile: no run of its own has judged this GDS
+   SIGNOFF FAIL router (not signed off): 18 passed; failed: grid, routing, power, ir, drc, lvs, parasitics,
+   electrical, sdc, levels; open: slack
+
+Figures of run 3: 0 router violations, 0 judged DRC markers (the deck ran on 363 of 1,815 windows; 373,626
+markers in 15 rules that stock blocks break too are not judged), power 21.1 mW, static IR drop 0.92% (6.44 mV)
+with the bump sources, hold +9.7 ps (FF), clock skew 50 ps, 33,276 placed cells, 5,460 um2 of own cells.
+
+=============================  ===============================================  ======================
+failed item                    cause                                            state
+=============================  ===============================================  ======================
+grid, routing, power, ir,      fixed: the checks pass; their rows in            rows removed from
+drc, lvs, parasitics,          signoff/pending were stale                       signoff/pending
+electrical, sdc
+slack                          link inputs into the tiles: the port budgets     open; the flow's final
+                               count from the mean clock arrival, which the     report read -1.8 ps on
+                               flow's final report took on estimated wires      estimated references;
+                                                                                fixed in commit 9fac6b3,
+                                                                                which reads -17.2 ps
+levels                         the tile's GDS was streamed again (time          fixed: GDS without time
+                               stamps only; DEF and netlist byte-identical)     stamps (flow/lib/gds.py),
+                               after its run 5, so no run had judged its hash   tile run 6
+=============================  ===============================================  ======================
+
+The layout that the flow of commit 9fac6b3 builds differs from run 3's only in the ECO, whose rounds now read
+the constraints on the extracted wires. It was not judged by a whole run (see run 4, where one was made).
+
 Own checks
 ----------
 
