@@ -20,7 +20,7 @@ global route          +3.4      0         +10.0       3 edges     n/a
 detailed route, ECO   +6.4      0         +9.7        n/a         0
 final, SS             +9.4      0         +16.3       n/a         0      8,719 um2, 63.3% of core
 final, FF             +93.5     0         +9.7        n/a         0
-sign-off run 4        +9.7      0         +9.3        n/a         0      14,113 um2 die
+sign-off run 6        +9.7      0         +9.3        n/a         0      14,113 um2 die
 ====================  ========  ========  ==========  ==========  =====  ==========================
 
 Top (layout that the flow of commit 9fac6b3 builds)

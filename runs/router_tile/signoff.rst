@@ -76,3 +76,24 @@ machine (35 minutes on 15 cores), and signed the tile off. Its figures equal tho
 The two branches that no run reaches are in the output unit (lines 263 and 354). The tile's own drop is 3.45
 mV on each rail at the workload's power, with ideal supplies at its M6 pins; the top's drop at each instance
 comes on top of it (Router top sign-off record).
+
+Run 6
+-----
+
+The tile's GDS was streamed again at 18:25 while three top builds in scratch work trees rebuilt the tile in
+the shared build folder. Its DEF and netlist came out byte-identical to those of run 5, but the GDS held new
+time stamps, so its hash changed, and the top's sign-off run 3 found no tile run that had judged it (levels).
+The GDS is now streamed without time stamps (commit of flow/lib/gds.py), which gives the same bytes on every
+rebuild, and run 6 (``signoff run signoff/router_tile.toml --record``, 22:00 to 22:42) judged it.
+
+.. code-block:: text
+
+   PASS  slack        30 of 30 items passed        setup +9.7 ps, hold +9.3 ps
+   PASS  coverage     3 of 3 items passed          lines 100 %, branches 98.96 %
+   PASS  mutants      2 of 2 items passed          all 28 of 30, control 20 of 20
+   PASS  power        3 of 3 items passed          16.91 mW
+   PASS  ir           2 of 2 items passed          0.493 %
+   SIGNOFF PASS router_tile: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals,
+   faults, record
+
+Its figures equal those of run 5.
