@@ -102,7 +102,24 @@ levels                         the tile's GDS was streamed again (time          
 =============================  ===============================================  ======================
 
 The layout that the flow of commit 9fac6b3 builds differs from run 3's only in the ECO, whose rounds now read
-the constraints on the extracted wires. It was not judged by a whole run (see run 4, where one was made).
+the constraints on the extracted wires. It was not judged by a whole run; run 4 below judged part of it.
+
+Run 4 (partial)
+---------------
+
+Run 4 read the current layout, that of the flow of commit 9fac6b3, with the pending list of commit 8aa0441
+(``signoff run signoff/router.toml --only slack,levels,electrical,parasitics,sdc --out
+build/signoff/router_run4``, from 22:43). A whole run did not fit in the session after the tile's run 6.
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed
+   PASS  parasitics   3 of 3 items passed
+   OPEN  slack        35 of 36 items passed    setup/func/SS: -0.017959 ns, global3_in_flit[33] to
+                                               u_tile3/link1_in_flit[33]; 448 of 20524 endpoints miss, 2.241 ns
+   PASS  sdc          23 of 23 items passed
+   PASS  levels       1 of 1 items passed
+   SIGNOFF PARTIAL router (not signed off): 4 passed; open: slack
 
 Own checks
 ----------

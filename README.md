@@ -14,26 +14,29 @@ port and register, the integration notes, the review table and the protocol mode
 
 ## Targets and results
 
-Figures come from the tile layout of commit ad3ff76, the top layout of commit 56f24d9 and the runs named; runs/ holds the records.
+Figures (as of commit 2efd816) come from the tile layout of commit ad3ff76 (unchanged since: its DEF and netlist are byte-identical in
+the current build), the top layout that the flow of commit 9fac6b3 builds, and the runs named; runs/ holds the
+records. The top's whole sign-off run 3 read the layout that the flow of commit 19ffdac built; the current flow differs from it only in the ECO, which now reads the port budgets on the extracted wires (runs/router/signoff.rst).
 
 | target (specification) | tile `router_tile` | top `router` |
 |---|---|---|
-| clock 676 ps at SS, setup | +9.7 ps (sign-off run 5) | -88.6 ps, 63 endpoints, 0.81 ns total (sign-off run 2) |
-| hold at SS and FF | +9.3 ps (sign-off run 5) | +2.0 ps (sign-off run 2) |
-| router DRC and shorts | 0 (sign-off drc, lvs, routing pass) | 16,101 detailed-route violations at the channel mouths (sign-off drc, lvs, routing fail) |
+| clock 676 ps at SS, setup | +9.7 ps (sign-off runs 5 and 6) | -18.0 ps at SS on link inputs, 448 endpoints, 2.24 ns (sign-off run 4, partial; the flow's final report reads -17.2 ps); sign-off run 3 on the previous ECO: -26.8 ps |
+| hold at SS and FF | +9.3 ps (sign-off runs 5 and 6) | +7.4 ps (flow's final report); +9.7 ps (sign-off run 3) |
+| router DRC and shorts | 0 (sign-off drc, lvs, routing pass) | 0 detailed-route violations after the route and every ECO round; sign-off run 3: routing, drc (0 judged markers) and the LVS trace pass |
 | uniform throughput, 11 flits a cycle at D = 4 | 13.84 at D = 4, 12.88 at D = 3 as built, 9.04 at D = 2 (`make throughput`, bench run in sign-off) | same bench |
 | no-load latency, 10 cycles at most | 9 cycles | same bench |
-| cells, about 38,000 a tile and 25,000 at the top | 34,079 at synthesis (D = 3) | 14,249 at synthesis |
+| cells, about 38,000 a tile and 25,000 at the top | 34,079 at synthesis (D = 3) | 14,249 at synthesis, 33,276 placed with the repeaters (`make checks`) |
 | tile square at 64% utilization | 118.8 um square, 63.3% of the core | die 542.9 by 325.4 um |
 | channels 12 um at most | | 11.74 um (`make checks`) |
-| SLVT share 35% at most | 19.3% | 0.0% |
-| IR drop, 2.4% of 0.7 V summed at each tile | 0.49% on each rail (0.8% share) | not measured: the top's ir stopped (signoff/pending) |
-| power at the workload | 16.9 mW a tile at TT | not measured (power stopped) |
+| SLVT share 35% at most | 20.1% (`make checks`) | 0.0% |
+| IR drop, 2.4% of 0.7 V summed at each tile | 0.49% on each rail (0.8% share) | 0.92% at the top's worst point (sign-off run 3); summed at each tile instance 0.52% at most on either rail (`make ir-sum`, runs/router/ir) |
+| power at the workload | 16.9 mW a tile at TT | 21.1 mW of the top's own cells at TT (sign-off run 3; the tiles count as blocks) |
 | coverage, 90% of lines and branches | 100% lines, 98.96% branches | |
 | mutants (sign-off draws) | 28 of 30, control 20 of 20 | 27 of 30, control 19 of 20 |
 | equivalence of the routed netlist to the RTL | proved (`make equiv`) | proved, tiles at their pins |
 | scan shift through every chain | 8 chains pass (`make scan`) | 17 chains pass |
-| sign-off | SIGNOFF PASS (run 5) | SIGNOFF FAIL (run 2), 18 checks passed; 11 items open in signoff/pending |
+| flat timing across both levels (`make flat-timing`) | | func SS setup -18.8 ps at 576 endpoints, FF +120.0 ps; shift met; hold +22.1 (SS) and +9.5 ps (FF) |
+| sign-off | SIGNOFF PASS (runs 5 and 6) | SIGNOFF FAIL (run 3): 18 passed; setup open; every other failure was a stale pending row (removed since) or levels, for the tile's GDS streamed again, which tile run 6 has judged |
 
 
 ## Closed and open
@@ -51,30 +54,28 @@ Closed:
 - The specification, interface, review table, protocol models and reference model; the RTL of both levels and
   the twelve-run testbench, which passes in Verilator in under 40 s with mutants and coverage in CI.
 - The tile through synthesis, scan, clock tree, routing, ECO, views and GDS, signed off by `signoff`
-  (SIGNOFF PASS, runs/router_tile/signoff.rst).
-- The top through synthesis, placement with the spine registers in the middle of the spine, scan chains,
-  clock tree balanced against the tile's insertion delay, global and detailed routing, and a GDS with the
-  tile's layout streamed in. The routed netlists of both levels are proved equal to the RTL, every chain of
-  both levels shifts, and the floorplan targets hold (`make checks`).
+  (SIGNOFF PASS, runs 5 and 6, runs/router_tile/signoff.rst).
+- The top's routing: each row bus register stands beside its source's channel mouth, each row bus bit runs
+  as a planned trunk of BUFx12f repeaters, and the detailed route and every ECO round end with 0 violations
+  (runs/router/back_end.rst). The top's LVS trace, grid, power, parasitics, electrical and SDC checks pass in
+  sign-off run 3, which the flow's earlier fixes (scan buffer supplies, port buffers, fill, bracket-free
+  names, scan port budgets) called for.
+- The routed netlists of both levels are proved equal to the RTL, every chain of both levels shifts, and the
+  floorplan targets hold (`make gate checks scan equiv`).
+- Stages are redone by the content of their committed inputs (content stamps in `build/stamps`), not by dates.
 
-Open (signoff/pending lists each miss with its figure):
+Open (signoff/pending lists each sign-off miss with its figure):
 
-- The top's detailed route stops with violations at the channel mouths, where every row bus wire turns between
-  a channel and the spine: 448 in the best run, 16,101 in the run that was signed off, 14,701 with the latest
-  flow. The top is not DRC-clean, and its ECO stage is skipped (runs/router/back_end.rst).
-- The top misses setup at SS by 88.6 ps on the row bus paths from the spine registers to the tiles, whose
-  repeater chains run at 1,400 to 2,200 ps a mm against 360 ps a mm for the best repeaters.
-- The top's whole sign-off run (runs/router/signoff.rst) failed 11 checks. Crossings are listed since, and the
-  flow now ties the scan buffers to the supplies, buffers the ports, fills the rows and names the scan output
-  buffers without brackets, but no top built with these fixes has been signed off. Power and the static IR
-  drop of the top, and so the drop summed at each tile instance, are not measured.
-- Flat timing across both levels (`make flat-timing`) stopped on 293 partly annotated nets of the routed top
-  of commit f6b8b06, whose scan_en tree buffers and nets shared names. The flow is fixed since commit
-  56f24d9, and flat timing was not run again. Without those nets' parasitics, func SS setup read -98.5 ps over
-  628 endpoints, and hold met at SS and FF in both modes.
-- Stages are redone by file dates, not by the content of their inputs.
-- CI (`make ci`) was not run whole at these figures; its flow gate fails on the top's routing violations.
-
+- Setup at the top: -18.0 ps at SS in func on the link inputs into the tiles, 448 endpoints, 2.24 ns in all (sign-off run 4 on the current layout; the flow's final report reads -17.2 ps); sign-off run 3 read -26.8 ps on the previous ECO, whose port budgets counted from estimated wires. The tiles' clock pins arrive about 55 ps before the top's mean clock arrival on the extracted tree, while the link outputs keep +17.8 ps.
+- Flat timing across both levels (`make flat-timing`, current layout) reads func SS setup -18.8 ps over 576
+  endpoints, link inputs among the worst (-29.0 ps over 1,248 on the layout of run 3). The next fix is to
+  balance the top's tree against the tiles on the extracted wires, in the ECO, delaying each tile's clock by
+  about 17 ps, where link inputs (-17.2 ps) and outputs (+17.8 ps) would both meet.
+- The top's whole sign-off has not read the current layout; a partial run (`--only` slack, levels,
+  electrical, parasitics, sdc) on it passed electrical, parasitics, sdc and levels, and left setup open at -18.0 ps (runs/router/signoff.rst, run 4).
+- A weakness of the session's method: three scratch builds of the top shared the tile's build folder and
+  rebuilt the tile in it at once; the tile came out byte-identical except for the GDS time stamps.
+- CI: a local run of `make ci` (THREADS=4) on commit 8aa0441 in a fresh clone passed all 14 steps, the flow of both levels from an empty build included; `.ci/run` itself was not run here.
 
 ## Building
 
@@ -95,4 +96,4 @@ The project needs the sign-off command `signoff`, which judges each level agains
 limits in `signoff/*.limits.toml`: `signoff run signoff/router_tile.toml` and `signoff run signoff/router.toml`.
 Only its SIGNOFF PASS signs a level off. Synthesis, place and route, simulation and equivalence checking run in
 the tools named in [tools/README.rst](tools/README.rst), which also lists their versions and which tool runs
-each step. Misses that are known stand in `signoff/pending` and `tb/pending`, a row each with its figure.
+each step. Misses that are known stand in `signoff/pending`, a row each with its figure.
