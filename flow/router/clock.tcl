@@ -34,9 +34,11 @@ foreach {corner view} [list SS $::env(TILE_LIB) FF $::env(TILE_LIB_FAST)] {
 }
 
 # Build the tree
-# Clock wires are estimated on M5, whose resistance is well under the platform's clock wire value.
+# Clock wires are estimated by the kit's extraction rules, which the tool settings read, so that the tree is
+# balanced against the tiles as it will be extracted. With clock wires estimated on M5 instead, the tree
+# balanced the tiles' registers with the top's at the clock stage and put them about 55 ps earlier on the
+# extracted wires, which the link inputs into the tiles could not absorb.
 puts "clock: building the tree"
-set_wire_rc -clock -layer M5
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
   -max_skew 20
