@@ -26,6 +26,24 @@ set_global_routing_region_adjustment [list [expr {[$core xMin] / double($dbu)}] 
 puts [format "global_route: M2 at a third of its tracks in the spine, y %.2f to %.2f um" \
   [expr {$spine_bottom / double($dbu)}] [expr {$spine_top / double($dbu)}]]
 
+# Keep the link wires in the north and south margins off M2
+# A global link of a tile's second unit leaves the tile's outer edge at its far end and runs along the margin
+# to the west or east edge. On M2 such a wire took 85 of its 125 um and 48 ps (global4_in_flit[41] into
+# tile 7), which left the link inputs into tiles 0, 3 and 7 short by up to 26 ps. Two thirds of M2's tracks
+# in the margins are withheld as in the spine.
+set tile_boxes [lmap inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "router_tile"} continue
+  $inst getBBox
+}]
+set tiles_bottom [tcl::mathfunc::min {*}[lmap box $tile_boxes { $box yMin }]]
+set tiles_top [tcl::mathfunc::max {*}[lmap box $tile_boxes { $box yMax }]]
+foreach {y1 y2 side} [list [$core yMin] $tiles_bottom south $tiles_top [$core yMax] north] {
+  set_global_routing_region_adjustment [list [expr {[$core xMin] / double($dbu)}] [expr {$y1 / double($dbu)}] \
+    [expr {[$core xMax] / double($dbu)}] [expr {$y2 / double($dbu)}]] -layer M2 -adjustment 0.67
+  puts [format "global_route: M2 at a third of its tracks in the %s margin, y %.2f to %.2f um" \
+    $side [expr {$y1 / double($dbu)}] [expr {$y2 / double($dbu)}]]
+}
+
 # Route
 puts "global_route: routing"
 global_route -allow_congestion -verbose
