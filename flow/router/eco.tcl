@@ -41,51 +41,18 @@ unset_dont_touch $planned
 unset_dont_touch [get_nets -of_objects [get_pins -of_objects $planned -filter "direction == output"]]
 puts "eco: [llength $planned] planned row bus repeaters freed for repair"
 
-# Repair on the extracted wires in rounds, until timing is met, a round leaves routing violations, or five
-# rounds are done. Each round extracts the routed layout, repairs slew, setup and hold, and routes the changed
-# nets again.
-for {set round 1} {$round <= 5} {incr round} {
-  # Time on the extracted wires
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $reports/routed.spef
-  read_spef $reports/routed.spef
-  # Read the constraints again, so that the port budgets count from the mean clock arrival on these wires
-  read_clocked_constraints
-  puts "eco: before"
-  set_case_analysis 0 [get_ports scan_en]
-  report_worst_slack -max
-  report_tns
-  unset_case_analysis [get_ports scan_en]
-  report_worst_slack -min
-  report_tns -min
-  set_case_analysis 0 [get_ports scan_en]
-  set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
-  unset_case_analysis [get_ports scan_en]
-  set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
-  puts [format "eco: round %d starts at setup %.2f ps, hold %.2f ps" $round $setup $hold]
-  if {$setup >= 0 && $hold >= 0} {
-    puts "eco: timing met, no round $round"
-    break
-  }
-
-  # Note each cell's master and place
-  set block [ord::get_db_block]
+# Note each cell's master and place, so that a change can be legalized and routed alone
+proc snapshot {} {
   set before {}
-  foreach inst [$block getInsts] {
+  foreach inst [[ord::get_db_block] getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
   }
+  return $before
+}
 
-  # Repair slew, setup with scan shift off, and hold
-  puts "eco: repairing"
-  remove_fillers
-  global_route -start_incremental
-  repair_design
-  set_case_analysis 0 [get_ports scan_en]
-  repair_timing -setup -setup_margin 5
-  unset_case_analysis [get_ports scan_en]
-  repair_timing -hold -hold_margin 5
-
-  # Legalize only new and resized cells
+# Legalize only new and resized cells
+proc legalize_changes {before} {
+  set block [ord::get_db_block]
   set changed {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -101,12 +68,13 @@ for {set round 1} {$round <= 5} {incr round} {
     if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
   }
   check_placement -verbose
-  if {$violations > 0} {
-    puts "eco: round $round left routing violations, so no further round"
-    break
-  }
+  return [llength $changed]
+}
 
-  # Clear the wires of every net whose pins changed or moved
+# Clear the wires of every net whose pins changed or moved, route them again and fill the rows; returns the
+# number of routing violations left
+proc route_changes {before changed reports} {
+  set block [ord::get_db_block]
   set touched {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -125,9 +93,8 @@ for {set round 1} {$round <= 5} {incr round} {
   dict for {name net} $touched {
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
   }
-  puts "eco: [llength $changed] cells new or resized, [dict size $touched] nets to route again"
+  puts "eco: $changed cells new or resized, [dict size $touched] nets to route again"
 
-  # Route the changes
   global_route -end_incremental -allow_congestion
   detailed_route -output_drc $reports/drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
   set violations 0
@@ -138,10 +105,116 @@ for {set round 1} {$round <= 5} {incr round} {
   close $file
   puts "eco: $violations violations left"
 
-  # Fill the rows
   filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
   global_connect
   check_placement -verbose
+  return $violations
+}
+
+# Time on the extracted wires, reading the constraints again so that the port budgets count from the mean
+# clock arrival on these wires
+proc time_extracted {reports} {
+  global platform
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $reports/routed.spef
+  read_spef $reports/routed.spef
+  read_clocked_constraints
+}
+
+# Worst slack of the paths through a set of pins, or a large number where none is timed
+proc worst_through {kind args} {
+  set paths [find_timing_paths -path_delay $kind {*}$args -group_path_count 1 -sort_by_slack]
+  if {[llength $paths] == 0} { return 1e6 }
+  return [get_property [lindex $paths 0] slack]
+}
+
+# Repair on the extracted wires in rounds, until timing is met, a round leaves routing violations, or five
+# rounds are done. Each round extracts the routed layout, repairs slew, setup and hold, and routes the changed
+# nets again.
+for {set round 1} {$round <= 5} {incr round} {
+  time_extracted $reports
+  puts "eco: before"
+  set_case_analysis 0 [get_ports scan_en]
+  report_worst_slack -max
+  report_tns
+  unset_case_analysis [get_ports scan_en]
+  report_worst_slack -min
+  report_tns -min
+  set_case_analysis 0 [get_ports scan_en]
+  set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  unset_case_analysis [get_ports scan_en]
+  set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  puts [format "eco: round %d starts at setup %.2f ps, hold %.2f ps" $round $setup $hold]
+  if {$setup >= 0 && $hold >= 0} {
+    puts "eco: timing met, no round $round"
+    break
+  }
+
+  # Repair slew, setup with scan shift off, and hold
+  set before [snapshot]
+  puts "eco: repairing"
+  remove_fillers
+  global_route -start_incremental
+  repair_design
+  set_case_analysis 0 [get_ports scan_en]
+  repair_timing -setup -setup_margin 5
+  unset_case_analysis [get_ports scan_en]
+  repair_timing -hold -hold_margin 5
+  set changed [legalize_changes $before]
+  set violations [route_changes $before $changed $reports]
+  if {$violations > 0} {
+    puts "eco: round $round left routing violations, so no further round"
+    break
+  }
+}
+
+# Delay the clock of a tile whose inputs are late and whose outputs have room
+# The tiles' link inputs from ports at the die's edges are the last misses: a tile's registers see its clock
+# pin plus the insertion delay of its view, and the port budgets count from the top's mean clock arrival. A
+# buffer on a tile's clock pin delays every register of that tile alike, so it moves setup slack from the
+# paths out of the tile (to ports and spine registers) to the paths into it, and takes hold slack from the
+# paths into it. It goes in on a tile whose inputs miss the setup margin of 5 ps, where the tile's worst setup
+# slack rises by it. The cell used here delayed a tile's clock pin by about 31 ps at SS on the extracted wires,
+# so the smaller of (in + 31) and (out - 31) must beat the smaller of in and out. Hold into the tile, which
+# falls by up to about 16 ps at FF, is repaired after, on inputs that the delay has given setup slack.
+set skew_cell BUFx4_ASAP7_75t_L
+set skew_setup 31.0
+if {$violations == 0} {
+  time_extracted $reports
+  set_case_analysis 0 [get_ports scan_en]
+  set delayed {}
+  foreach tile [lsort [lmap cell [get_cells -filter "ref_name == router_tile" *] { get_full_name $cell }]] {
+    set into [get_pins $tile/* -filter "direction == input"]
+    set from [get_pins $tile/* -filter "direction == output"]
+    set in [worst_through max -to $into]
+    set out [worst_through max -from $from]
+    unset_case_analysis [get_ports scan_en]
+    set hold_in [worst_through min -to $into]
+    set_case_analysis 0 [get_ports scan_en]
+    set gain [expr {min($in + $skew_setup, $out - $skew_setup) - min($in, $out)}]
+    set take [expr {$in < 5.0 && $gain > 0}]
+    puts [format "eco: %s setup in %.1f ps, out %.1f ps, hold in %.1f ps: %s" $tile $in $out $hold_in \
+      [expr {$take ? "clock delayed" : "clock kept"}]]
+    if {$take} { lappend delayed $tile }
+  }
+  unset_case_analysis [get_ports scan_en]
+  if {[llength $delayed]} {
+    set before [snapshot]
+    remove_fillers
+    global_route -start_incremental
+    foreach tile $delayed {
+      set buffer [insert_buffer -buffer_cell $skew_cell -load_pins [get_pins $tile/clk] \
+        -buffer_name ${tile}_clock_delay -net_name ${tile}_clock_delay]
+      set_dont_touch $buffer
+    }
+    set changed [legalize_changes $before]
+    set violations [route_changes $before $changed $reports]
+  }
+}
+
+# Repair once more on the extracted wires by the tool's routed repair, where the tool settings give it
+if {$violations == 0 && [llength [info procs repair_routed]]} {
+  repair_routed $reports
 }
 
 write_db $reports/router.odb
