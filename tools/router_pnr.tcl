@@ -21,3 +21,17 @@ set_opt_config -disable_buffer_pruning 1
 # from -72 ps to -182 ps. No limit of the specification asks for crosstalk cures, and sign-off times without them.
 set_signoff_parts -noise_cures 0
 
+
+# Routed repair for the ECO's last step
+# After the ECO's own rounds and the tiles' clock delays, the tool's routed repair extracts, repairs, routes
+# and extracts again in rounds of its own, undoing a round that loses. Without the clock delays it took
+# setup from -4.23 to -0.22 ps; after them, from -1.9 ps to +3.38 ps with a setup margin of 2 ps and to
+# +4.22 ps with 8. It runs with scan shift off, as the ECO's setup repair does.
+proc repair_routed {reports} {
+  global platform
+  set_case_analysis 0 [get_ports scan_en]
+  repair_routed_timing -rounds 3 -setup_margin 8 -hold_margin 5 -all_gains \
+    -extract_args [list -ext_model_file $platform/rcx_patterns.rules] \
+    -route_args [list -bottom_routing_layer M2 -top_routing_layer M7]
+  unset_case_analysis [get_ports scan_en]
+}
