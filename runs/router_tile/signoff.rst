@@ -97,3 +97,25 @@ rebuild, and run 6 (``signoff run signoff/router_tile.toml --record``, 22:00 to 
    faults, record
 
 Its figures equal those of run 5.
+
+Run 7
+-----
+
+The build machine was replaced, so the build folder started empty and the tile was rebuilt with ``make
+tile-final tile-gds THREADS=8`` from commit cd720ff. Its GDS (SHA-256 7115de67...) is the one that the top's
+sign-off reads. Run 7 (``signoff run signoff/router_tile.toml --record -j 8``, 00:59 to 01:36 on 2026-12-24)
+judged it.
+
+.. code-block:: text
+
+   PASS  slack        30 of 30 items passed, 195 s
+   PASS  coverage     3 of 3 items passed, 460 s
+   PASS  drc          3 of 3 items passed, 1009 s
+   PASS  mutants      2 of 2 items passed, 1129 s
+   PASS  ir           2 of 2 items passed, 1259 s
+   figures: ... synth_cells=34079 die_area_um2=14113 cell_area_um2=8719.5 power_mw=16.914
+   setup_slack_ns=0.009727 hold_slack_ns=0.009277 timed_endpoints=64710
+   SIGNOFF PASS router_tile: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals,
+   faults, record
+
+Its figures equal those of runs 5 and 6.
