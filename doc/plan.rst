@@ -481,6 +481,12 @@ the north and south margins, about 120 ps with three buffers at the first placem
 at 270 ps, have more room under the same 450 ps. Every link input therefore reaches a register next to its pin:
 the link input register, the returned-credit register of the output unit, and the port-up register.
 
+In the routed top these margin wires are the longest link paths: the second unit's pins of tiles 0, 3 and 7
+lie at the far end of the outer edge, 125 um from their ports. The top keeps them off M2 in the margins, and
+its ECO delays the clock pin of a tile whose link inputs still miss by one buffer (about 31 ps at SS), where
+the tile's outputs have the slack to give; in the final layout that is tiles 0, 3 and 5
+(run record "Top scan, clock tree and routing", section "Link inputs closed").
+
 With 20 ps of uncertainty and about 5% of OCV taken off what the tile keeps, a row, credit or configuration input
 must reach its first register within about 200 ps, a column input within about 340 ps and a link input within
 about 200 ps. At an output the same time covers the tile's clock insertion delay, the register and the drive to

@@ -160,6 +160,67 @@ G: F, constraints read again on the        as D        as D        0           -
 - Next fix: balance the top's tree against the tiles on the extracted wires, delaying each tile's clock by
   about 17 ps, where the link inputs and outputs would both meet; the spine paths keep their slack.
 
+Link inputs closed: tree estimates, margins, tile clock delays
+--------------------------------------------------------------
+
+These runs (session of 2026-12-24, from 00:56 UTC) rebuilt the build folder on a new machine from commit
+cd720ff (``make tile-final tile-gds THREADS=8``, then ``make top THREADS=4``), which gave the final setup of
+-17.17 ps again, and then changed one stage at a time in a scratch build folder of the top, from the stage
+named. Each figure is the flow's own, on extracted wires (ECO and final report); the group slacks come from a
+scratch script that reports the worst path into and out of each tile.
+
+=========================================  ==========  ==========  =============  ==============================
+run                                        clock WNS   GR WNS      final setup,   decided
+                                           (ps)        (ps)        hold (ps)
+=========================================  ==========  ==========  =============  ==============================
+baseline, flow of cd720ff                  as before   -39.0       -17.17, +7.39  the tiles' registers 55 ps
+                                                                                  before the top's mean
+H: clock wires estimated by the            +8.84       -50.86      -26.19, +7.51  kept: the tiles now about
+   extraction rules (clock stage)                                                 16 ps after the mean
+I: H, two thirds of M2 withheld in the     as H        -24.67      -4.23, +9.66   kept
+   north and south margins (global route)
+J: I, the tool's routed repair after the   as H        as I        -0.22, +9.66   kept, with K
+   ECO's rounds
+K: I, tile clock delays on tiles 0 to 7    as H        as I        -0.37, +5.04   dropped: a 15 ps estimate;
+   wherever setup gained by 15 ps, then J                                         the cell gave 31 ps
+L: I, delays only on tiles whose inputs    as H        as I        +3.38, +5.14   kept
+   miss 5 ps (0, 3, 5), then J
+M: L, routed repair aiming at 8 ps         as H        as I        +4.22, +5.14   kept: the final layout
+=========================================  ==========  ==========  =============  ==============================
+
+- Tree estimates (H). The clock stage set the clock wires' estimate on M5 (set_wire_rc -clock), which
+  replaced the kit's extraction rules that the tool settings read for the rest of the stage. The tree then
+  balanced the tiles' registers (clock pin plus the view's 211.5 ps) with the top's registers on those
+  estimates, and the extracted tree put them 55 ps early. Estimated by the rules, the extracted tiles'
+  registers come about 16 ps after the top's mean arrival (473 ps). The link inputs still missed, now by
+  -26.2 ps, on tiles 0, 3 and 7 (global1, global3 and global4).
+- Margins (I). Those are the global links of each tile's second unit, whose pins lie at the far end of the
+  tile's outer edge, 125 um from the port at the west or east die edge. The router laid 85 of the 125 um of
+  ``global4_in_flit[41]`` on M2 along the south margin, 48 ps of wire with a slew of 145 ps at the tile pin.
+  M2 is now withheld in both margins as in the spine, and the ECO ended at -4.23 ps (12 ps in all).
+- Routed repair (J). The tool's routed repair on the ECO's result took setup to -0.22 ps: inputs into tile 0
+  were the last.
+- Tile clock delays (K, L). What remains is a tile's inputs against its outputs: tile 0 had -3.4 ps in and
+  +37.9 ps out, tile 3 -4.2 and +29.1. The ECO now puts a BUFx4 on the clock pin of each tile whose inputs
+  miss the 5 ps margin where the tile's worst setup slack rises by it; the buffer delayed the pin by about
+  31 ps at SS. Hold into the delayed tiles fell to about 5 ps and was repaired there. After the delays on
+  tiles 0, 3 and 5 and the routed repair (aiming at 8 ps of setup), the final report reads +4.22 ps setup
+  and +5.14 ps hold, with 0 router violations after every ECO round.
+
+Final group slacks (run M, ps, setup at SS; hold at SS and FF):
+
+=====  ========  ========  ==========  ==========  ========  ==========
+tile   in        out       top to      tile to     hold in   hold from
+                           tile        top                   top regs
+=====  ========  ========  ==========  ==========  ========  ==========
+0      +26.0     +7.5      +44.0       +28.9       +5.1      +19.5
+3      +25.4     +3.4      +52.1       +49.5       +5.5      +18.1
+5      +3.9      +46.4     +92.5       +25.2       +5.6      +6.8
+7      +4.4      +22.4     +10.9       +42.8       +20.9     +41.1
+=====  ========  ========  ==========  ==========  ========  ==========
+
+The other tiles keep their clock and at least +6.8 ps in every group.
+
 Next steps
 ----------
 
