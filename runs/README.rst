@@ -20,29 +20,34 @@ global route          +3.4      0         +10.0       3 edges     n/a
 detailed route, ECO   +6.4      0         +9.7        n/a         0
 final, SS             +9.4      0         +16.3       n/a         0      8,719 um2, 63.3% of core
 final, FF             +93.5     0         +9.7        n/a         0
-sign-off run 6        +9.7      0         +9.3        n/a         0      14,113 um2 die
+sign-off runs 6, 7    +9.7      0         +9.3        n/a         0      14,113 um2 die
 ====================  ========  ========  ==========  ==========  =====  ==========================
 
-Top (layout that the flow of commit 9fac6b3 builds)
+Top (layout that the flow of commit 7cb5865 builds)
 ---------------------------------------------------
 
 ====================  ========  ========  ==========  ==========  ======  ==========================
 stage                 WNS (ps)  TNS (ns)  hold (ps)   overflow    DRC     area
 ====================  ========  ========  ==========  ==========  ======  ==========================
-placement, ideal      +30.7     0         +14.9       n/a         n/a     14,257 cells at synthesis
-clock tree            -17.7     -1.09     +5.0        n/a         n/a
-global route          -39.0     -0.29     +3.8        457 edges,  n/a
-                                                      0 at the
-                                                      mouths
+placement, ideal      +30.7     0         +14.9       n/a         n/a     14,249 cells at synthesis
+clock tree            +8.8      0         +5.2        n/a         n/a
+global route          -24.7     -0.24     +5.2        1,202       n/a
+                                                      edges, 0 at
+                                                      the mouths
 detailed route        n/a       n/a       n/a         n/a         0
-ECO, five rounds      -17.2     -1.95     +7.4        n/a         0
-final, SS             -17.2     -1.95     +7.4        n/a         0       176,638 um2 die
+ECO, five rounds,     +4.2      0         +5.1        n/a         0       32,319 cells (``make
+tile clock delays,                                                        checks``)
+routed repair
+final, SS             +4.2      0         +5.1        n/a         0       176,638 um2 die
+sign-off run 5        +0.28     0         +2.6        n/a         0       5,349 um2 of the top's
+                                                                          own cells
 ====================  ========  ========  ==========  ==========  ======  ==========================
 
-Sign-off run 3 read the layout of commit 19ffdac, the same up to the detailed route, whose ECO had taken
-the port budgets from estimated wires: sign-off setup -26.8 ps (833 endpoints, 10.66 ns), hold +9.7 ps,
-0 router violations, 0 judged DRC markers, 21.1 mW and 0.92% static IR drop (runs/router/signoff.rst). The
-earlier top of commit 56f24d9 (sign-off run 2) left 16,101 routing violations and -88.6 ps.
+Sign-off run 5 read this layout whole and passed every check (SIGNOFF PASS): setup +0.28 ps on the link
+inputs into tile 7, hold +2.6 ps at FF, 0 router violations, 155.6 mW with the tiles' power and 1.27% static
+IR drop (runs/router/signoff.rst). Flat timing of the same layout misses func SS setup by 3.3 ps on 13 link
+inputs into tiles 7 and 5. The earlier layout of the flow of commit 9fac6b3 ended at -17.2 ps in the flow
+and -18.0 ps in sign-off run 4.
 
 Records
 -------

@@ -121,6 +121,47 @@ build/signoff/router_run4``, from 22:43). A whole run did not fit in the session
    PASS  levels       1 of 1 items passed
    SIGNOFF PARTIAL router (not signed off): 4 passed; open: slack
 
+Run 5: SIGNOFF PASS
+-------------------
+
+The build machine was replaced, so the tile was rebuilt and judged again (tile run 7), and the top was built
+with the flow of commit 7cb5865 (``make top THREADS=4``): clock wires estimated by the extraction rules, M2
+withheld in the north and south margins, and the ECO's tile clock delays on tiles 0, 3 and 5 with the tool's
+routed repair after them (Top scan, clock tree and routing, section "Link inputs closed"). The flow's final
+report read setup +4.22 ps and hold +5.14 ps. Before the run the setup row was taken out of signoff/pending,
+which then held no row. Run 5 (``signoff run signoff/router.toml --record -j 8``, 02:39 to 03:39 on
+2026-12-24) judged that layout whole.
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 1672 s
+     setup/func/SS    0.000279 ns (at least 0), global4_in_flit[33] to u_tile7/link1_in_flit[33]
+     output_setup/func/SS  0.048978 ns, u_tile3/link1_out_flit[38] to global3_out_flit[38]
+     hold/func/FF     0.002581 ns (at least 0), global0_in_flit[70] to u_tile0/link0_in_flit[70]
+     setup/shift/SS   0.45203 ns
+   PASS  power        4 of 4 items passed      155.6 mW on the run test=workload, mode func, corner TT
+   PASS  ir           2 of 2 items passed      VDD 1.1781 %, VSS 1.2687 % (at most 1.6)
+   PASS  routing      6 of 6 items passed      0 opens, 0 shorts, 0 violations of 39027 signal nets
+   PASS  drc          3 of 3 items passed      ran 258 rules
+   PASS  lvs          7 of 7 items passed
+   PASS  electrical   13 of 13 items passed    worst slew row_tap13586/A 0.2984 ns (at most 0.32)
+   PASS  levels       1 of 1 items passed      build/signoff/router_tile/report.json says PASS
+   PASS  goals        2 of 2 items passed      12.876 flits a cycle, 9 cycles of latency
+   PASS  mutants      2 of 2 items passed      27 of 30, control 19 of 20
+   PASS  coverage     3 of 3 items passed      lines 100 %, branches 99.293 %
+   SIGNOFF PASS router: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Every check passed: lock, design, bench, coverage, mutants, gatesim, equiv, rtl, crossings, lvs, placement,
+power, slack, corners, grid, macros, drc, clocks, constrained, exceptions, sdc, ir, routing, levels and goals
+among them. The margins are thin: setup +0.28 ps on the link inputs into tile 7 (whose clock the ECO left, since
+its outputs had only +22.4 ps against the buffer's 31 ps) and hold +2.6 ps at FF into tile 0, whose clock it
+delayed. The flow's final report read +4.4 ps into tile 7; sign-off reads about 4 ps less there.
+
+Power and IR. Run 5 counts each tile copy with the tile run's power (16.9 mW each), so the top's total is
+155.6 mW and its drop 1.18% and 1.27%. Runs 2 and 3 had counted only the top's own cells (21.1 mW in run 3),
+because no tile run had judged the tile GDS that they read (levels failed in run 3), so their drops (0.92% in
+run 3) and the sums of the session before (0.52% at most) left the tiles' currents out.
+
 Own checks
 ----------
 
@@ -129,3 +170,14 @@ annotated. Run without that stop on copies of the inputs, it read func SS setup 
 endpoints, func FF setup +135.1 ps, shift setup met, and hold +21.4 ps (SS) and +2.1 ps (FF) in both modes.
 ``make ir-sum`` and ``make ir-maps`` need the top's drop files, which run 2 did not write (ir stopped), so
 the drop summed at each tile instance is not measured. The tile's own drop is 3.45 mV on each rail (0.49%).
+
+On the layout of run 5: ``make checks`` 35 of 35 pass, ``make scan`` shifts all 8 tile chains and all 17 top
+chains, and ``make equiv`` proves both routed netlists equal to the RTL. ``make ir-sum`` adds the top's drop
+at each tile instance from run 5 to the tile's own from tile run 7: at most 10.25 mV (1.46%) on VDD at
+u_tile1 and 9.94 mV (1.42%) on VSS, against 2.4% (Static IR drop at the tile instances). ``make flat-timing`` fails one of its four
+runs: func SS setup -3.3 ps over 13 endpoints (26.0 ps in all), the link inputs of ``global4`` into tile 7
+and one ``local3`` input into tile 5; func FF setup +135.8 ps, shift met at both corners, hold +22.1 ps
+(SS) and +8.9 ps (FF) in func and +9.7 ps (FF) in shift. Flat timing sees the tile's input buffer (about
+40 ps) and three hold buffers (about 96 ps) behind each of those pins, and reads those paths 3.6 ps slower than
+sign-off does through the tile's view (+0.28 ps). The miss is listed in signoff/pending under the project's own key.
+

@@ -14,29 +14,30 @@ port and register, the integration notes, the review table and the protocol mode
 
 ## Targets and results
 
-Figures (as of commit 2efd816) come from the tile layout of commit ad3ff76 (unchanged since: its DEF and netlist are byte-identical in
-the current build), the top layout that the flow of commit 9fac6b3 builds, and the runs named; runs/ holds the
-records. The top's whole sign-off run 3 read the layout that the flow of commit 19ffdac built; the current flow differs from it only in the ECO, which now reads the port budgets on the extracted wires (runs/router/signoff.rst).
+Figures (as of commit 7cb5865) come from the tile layout of commit ad3ff76 (unchanged since: its DEF and netlist
+are byte-identical in the current build, and tile sign-off run 7 judged it again on a new build machine), the
+top layout that the flow of commit 7cb5865 builds, and the runs named; runs/ holds the records. The top's whole
+sign-off run 5 read that layout (runs/router/signoff.rst).
 
 | target (specification) | tile `router_tile` | top `router` |
 |---|---|---|
-| clock 676 ps at SS, setup | +9.7 ps (sign-off runs 5 and 6) | -18.0 ps at SS on link inputs, 448 endpoints, 2.24 ns (sign-off run 4, partial; the flow's final report reads -17.2 ps); sign-off run 3 on the previous ECO: -26.8 ps |
-| hold at SS and FF | +9.3 ps (sign-off runs 5 and 6) | +7.4 ps (flow's final report); +9.7 ps (sign-off run 3) |
-| router DRC and shorts | 0 (sign-off drc, lvs, routing pass) | 0 detailed-route violations after the route and every ECO round; sign-off run 3: routing, drc (0 judged markers) and the LVS trace pass |
+| clock 676 ps at SS, setup | +9.7 ps (sign-off runs 5 to 7) | +0.28 ps on the link inputs into tile 7 (sign-off run 5; the flow's final report reads +4.22 ps) |
+| hold at SS and FF | +9.3 ps (sign-off runs 5 to 7) | +2.6 ps at FF into tile 0 (sign-off run 5; the flow's final report reads +5.14 ps) |
+| router DRC and shorts | 0 (sign-off drc, lvs, routing pass) | 0 detailed-route violations after the route and every ECO round; sign-off run 5: routing, drc and lvs pass |
 | uniform throughput, 11 flits a cycle at D = 4 | 13.84 at D = 4, 12.88 at D = 3 as built, 9.04 at D = 2 (`make throughput`, bench run in sign-off) | same bench |
 | no-load latency, 10 cycles at most | 9 cycles | same bench |
-| cells, about 38,000 a tile and 25,000 at the top | 34,079 at synthesis (D = 3) | 14,249 at synthesis, 33,276 placed with the repeaters (`make checks`) |
+| cells, about 38,000 a tile and 25,000 at the top | 34,079 at synthesis (D = 3) | 14,249 at synthesis, 32,319 placed with the repeaters (`make checks`) |
 | tile square at 64% utilization | 118.8 um square, 63.3% of the core | die 542.9 by 325.4 um |
 | channels 12 um at most | | 11.74 um (`make checks`) |
 | SLVT share 35% at most | 20.1% (`make checks`) | 0.0% |
-| IR drop, 2.4% of 0.7 V summed at each tile | 0.49% on each rail (0.8% share) | 0.92% at the top's worst point (sign-off run 3); summed at each tile instance 0.52% at most on either rail (`make ir-sum`, runs/router/ir) |
-| power at the workload | 16.9 mW a tile at TT | 21.1 mW of the top's own cells at TT (sign-off run 3; the tiles count as blocks) |
-| coverage, 90% of lines and branches | 100% lines, 98.96% branches | |
+| IR drop, 2.4% of 0.7 V summed at each tile | 0.49% on each rail (0.8% share) | 1.27% at the top's worst point with the tiles' currents (sign-off run 5, 1.6% share); summed at each tile instance 1.46% at most (`make ir-sum`, runs/router/ir) |
+| power at the workload | 16.9 mW a tile at TT | 155.6 mW in all at TT, each tile copy at its run's power (sign-off run 5) |
+| coverage, 90% of lines and branches | 100% lines, 98.96% branches | 100% lines, 99.29% branches |
 | mutants (sign-off draws) | 28 of 30, control 20 of 20 | 27 of 30, control 19 of 20 |
 | equivalence of the routed netlist to the RTL | proved (`make equiv`) | proved, tiles at their pins |
 | scan shift through every chain | 8 chains pass (`make scan`) | 17 chains pass |
-| flat timing across both levels (`make flat-timing`) | | func SS setup -18.8 ps at 576 endpoints, FF +120.0 ps; shift met; hold +22.1 (SS) and +9.5 ps (FF) |
-| sign-off | SIGNOFF PASS (runs 5 and 6) | SIGNOFF FAIL (run 3): 18 passed; setup open; every other failure was a stale pending row (removed since) or levels, for the tile's GDS streamed again, which tile run 6 has judged |
+| flat timing across both levels (`make flat-timing`) | | func SS setup -3.3 ps at 13 endpoints (open); func FF +135.8 ps; shift met; hold +22.1 (SS) and +8.9 ps (FF) |
+| sign-off | SIGNOFF PASS (runs 5 to 7) | SIGNOFF PASS (run 5): 29 passed |
 
 
 ## Closed and open
@@ -54,28 +55,30 @@ Closed:
 - The specification, interface, review table, protocol models and reference model; the RTL of both levels and
   the twelve-run testbench, which passes in Verilator in under 40 s with mutants and coverage in CI.
 - The tile through synthesis, scan, clock tree, routing, ECO, views and GDS, signed off by `signoff`
-  (SIGNOFF PASS, runs 5 and 6, runs/router_tile/signoff.rst).
-- The top's routing: each row bus register stands beside its source's channel mouth, each row bus bit runs
-  as a planned trunk of BUFx12f repeaters, and the detailed route and every ECO round end with 0 violations
-  (runs/router/back_end.rst). The top's LVS trace, grid, power, parasitics, electrical and SDC checks pass in
-  sign-off run 3, which the flow's earlier fixes (scan buffer supplies, port buffers, fill, bracket-free
-  names, scan port budgets) called for.
-- The routed netlists of both levels are proved equal to the RTL, every chain of both levels shifts, and the
-  floorplan targets hold (`make gate checks scan equiv`).
+  (SIGNOFF PASS, runs 5 to 7, runs/router_tile/signoff.rst).
+- The top through routing, ECO and GDS, signed off by `signoff` (SIGNOFF PASS, run 5, runs/router/signoff.rst).
+  Its routing closed with registers beside their sources' channel mouths and planned trunks of BUFx12f
+  repeaters; its link inputs closed with clock wires estimated by the extraction rules at the clock tree, M2
+  withheld in the north and south margins, and the ECO's clock delay on each tile whose link inputs missed
+  (tiles 0, 3 and 5), followed by the tool's routed repair (runs/router/back_end.rst).
+- The routed netlists of both levels are proved equal to the RTL, every chain of both levels shifts, the
+  floorplan targets hold, and the IR drop summed at each tile instance is at most 1.46% (`make gate checks
+  scan equiv ir-sum`).
 - Stages are redone by the content of their committed inputs (content stamps in `build/stamps`), not by dates.
 
-Open (signoff/pending lists each sign-off miss with its figure):
+Open (signoff/pending lists each miss with its figure):
 
-- Setup at the top: -18.0 ps at SS in func on the link inputs into the tiles, 448 endpoints, 2.24 ns in all (sign-off run 4 on the current layout; the flow's final report reads -17.2 ps); sign-off run 3 read -26.8 ps on the previous ECO, whose port budgets counted from estimated wires. The tiles' clock pins arrive about 55 ps before the top's mean clock arrival on the extracted tree, while the link outputs keep +17.8 ps.
-- Flat timing across both levels (`make flat-timing`, current layout) reads func SS setup -18.8 ps over 576
-  endpoints, link inputs among the worst (-29.0 ps over 1,248 on the layout of run 3). The next fix is to
-  balance the top's tree against the tiles on the extracted wires, in the ECO, delaying each tile's clock by
-  about 17 ps, where link inputs (-17.2 ps) and outputs (+17.8 ps) would both meet.
-- The top's whole sign-off has not read the current layout; a partial run (`--only` slack, levels,
-  electrical, parasitics, sdc) on it passed electrical, parasitics, sdc and levels, and left setup open at -18.0 ps (runs/router/signoff.rst, run 4).
-- A weakness of the session's method: three scratch builds of the top shared the tile's build folder and
-  rebuilt the tile in it at once; the tile came out byte-identical except for the GDS time stamps.
-- CI: a local run of `make ci` (THREADS=4) on commit 8aa0441 in a fresh clone passed all 14 steps, the flow of both levels from an empty build included; `.ci/run` itself was not run here.
+- Flat timing across both levels (`make flat-timing`, layout of sign-off run 5) misses func SS setup by
+  3.3 ps over 13 endpoints (26.0 ps in all): the `global4` link inputs into tile 7 and one `local3` input into
+  tile 5. Flat timing sees the tile's input buffer and three hold buffers on each of these pins and reads them
+  3.6 ps slower than sign-off does through the tile's view. A next fix is in the tile: its link inputs keep a
+  minimum input delay of 0, so the tile pads them with about 96 ps of hold buffers, part of which the top's own
+  input path (its port buffer and wire) may cover; that change would need the tile signed off again.
+- The sign-off margins of the top are thin: setup +0.28 ps and hold +2.6 ps (sign-off run 5).
+- The power and IR figures of the top's earlier runs (21.1 mW, 0.92%, sums of 0.52%) left the tiles' currents
+  out, since no tile run had judged the tile GDS that they read; run 5 counts them.
+- CI: the last landing's CI passed (1444 s); `.ci/run` itself was not run here, and this session's flow was
+  not run through `make ci` in a fresh clone.
 
 ## Building
 
