@@ -73,7 +73,9 @@ Open (signoff/pending lists each miss with its figure):
   tile 5. Flat timing sees the tile's input buffer and three hold buffers on each of these pins and reads them
   3.6 ps slower than sign-off does through the tile's view. A next fix is in the tile: its link inputs keep a
   minimum input delay of 0, so the tile pads them with about 96 ps of hold buffers, part of which the top's own
-  input path (its port buffer and wire) may cover; that change would need the tile signed off again.
+  input path covers: its port buffer and wire take about 17 ps at FF on the shortest link input
+  (`global0_in_flit[70]` into tile 0, read on the final layout in a scratch timing session). A minimum
+  input delay of about 15 ps on the tile's link inputs would need the tile signed off again, then the top.
 - The sign-off margins of the top are thin: setup +0.28 ps and hold +2.6 ps (sign-off run 5).
 - The power and IR figures of the top's earlier runs (21.1 mW, 0.92%, sums of 0.52%) left the tiles' currents
   out, since no tile run had judged the tile GDS that they read; run 5 counts them.
