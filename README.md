@@ -65,6 +65,8 @@ Closed:
   floorplan targets hold, and the IR drop summed at each tile instance is at most 1.46% (`make gate checks
   scan equiv ir-sum`).
 - Stages are redone by the content of their committed inputs (content stamps in `build/stamps`), not by dates.
+- CI's steps: `make ci THREADS=8` in a fresh clone of commit 044e78a passed all 14 steps in 25 minutes, the
+  flow of both levels from an empty build included; its top DEF is byte-identical to the signed-off one.
 
 Open (signoff/pending lists each miss with its figure):
 
@@ -79,8 +81,8 @@ Open (signoff/pending lists each miss with its figure):
 - The sign-off margins of the top are thin: setup +0.28 ps and hold +2.6 ps (sign-off run 5).
 - The power and IR figures of the top's earlier runs (21.1 mW, 0.92%, sums of 0.52%) left the tiles' currents
   out, since no tile run had judged the tile GDS that they read; run 5 counts them.
-- CI: the last landing's CI passed (1444 s); `.ci/run` itself was not run here, and this session's flow was
-  not run through `make ci` in a fresh clone.
+- `.ci/run` itself (which installs packages and starts from an empty build) was not run here; CI ran it on
+  the landing before this one and passed in 1444 s.
 
 ## Building
 
