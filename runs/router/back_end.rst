@@ -185,7 +185,11 @@ K: I, tile clock delays on tiles 0 to 7    as H        as I        -0.37, +5.04 
    wherever setup gained by 15 ps, then J                                         the cell gave 31 ps
 L: I, delays only on tiles whose inputs    as H        as I        +3.38, +5.14   kept
    miss 5 ps (0, 3, 5), then J
-M: L, routed repair aiming at 8 ps         as H        as I        +4.22, +5.14   kept: the final layout
+M: L, routed repair aiming at 8 ps         as H        as I        +4.22, +5.14   kept; signed off in top
+                                                                                  sign-off run 5
+N: M, the tile's link inputs at a minimum  +9.82       -33.7       +8.25, +7.00   reverted: tile sign-off
+   of 15 ps (tile rebuilt, top from                                               run 8 failed sdc and
+   synthesis)                                                                     electrical
 =========================================  ==========  ==========  =============  ==============================
 
 - Tree estimates (H). The clock stage set the clock wires' estimate on M5 (set_wire_rc -clock), which
@@ -207,7 +211,23 @@ M: L, routed repair aiming at 8 ps         as H        as I        +4.22, +5.14 
   tiles 0, 3 and 5 and the routed repair (aiming at 8 ps of setup), the final report reads +4.22 ps setup
   and +5.14 ps hold, with 0 router violations after every ECO round.
 
-Final group slacks (run M, ps, setup at SS; hold at SS and FF):
+- Tile link inputs (N). Flat timing of run M's layout missed func SS setup by 3.3 ps on the ``global4``
+  inputs into tile 7: the tile had padded each link input with up to three hold buffers (about 96 ps at
+  SS), since its constraints gave those inputs a minimum delay of 0. The top reaches a link pin through a
+  port buffer and a margin wire, about 17 ps at FF on the shortest (``global0_in_flit[70]`` into tile 0), so
+  the tile's link inputs now have a minimum of 15 ps. The tile's final report reads +9.13 ps setup and
+  +14.59 ps (SS) and +9.85 ps (FF) hold; the top's ECO then finds every tile's inputs at +5.6 ps or more,
+  delays no tile clock, and ends at +8.25 ps setup and +7.00 ps hold. A scratch build of this change in a
+  fresh clone gave byte-identical tile GDS and top DEF, and its flat timing read func SS setup +9.4 ps and
+  hold +26.2 ps, func FF setup +139.2 ps and hold +7.0 ps. The tile's sign-off run 8 on it failed two checks
+  (Tile sign-off runs, run 8): sdc, since the tile's configuration gives its link inputs a minimum budget of
+  0, and electrical, with 11 inputs of a net that an INVx2 repeater drives into 19 inverters at 323.4 ps of
+  slew at SS against 320 ps, where the flow's own extraction reads none over the limit and its
+  ``repair_design -slew_margin 5`` repaired nothing. The change was reverted, since the fix and both
+  sign-off runs again did not fit in the session; the top's run 6 on it was stopped. The final layout stays
+  that of run M.
+
+Final group slacks of run M (ps, setup at SS; hold at SS and FF):
 
 =====  ========  ========  ==========  ==========  ========  ==========
 tile   in        out       top to      tile to     hold in   hold from

@@ -162,6 +162,15 @@ Power and IR. Run 5 counts each tile copy with the tile run's power (16.9 mW eac
 because no tile run had judged the tile GDS that they read (levels failed in run 3), so their drops (0.92% in
 run 3) and the sums of the session before (0.52% at most) left the tiles' currents out.
 
+Run 6 (stopped)
+---------------
+
+Run 6 read the top built on the tile of tile run 8 (link inputs at a minimum of 15 ps; flow final report
++8.25 ps setup, +7.00 ps hold, no tile clock delayed) from 04:19, and had passed slack (36 of 36),
+electrical, lvs, mutants and power when it was stopped at 05:08: tile run 8 had failed, so levels could not
+pass, and the change was reverted (Top scan, clock tree and routing, run N). Run 5 stands for the current
+flow.
+
 Own checks
 ----------
 

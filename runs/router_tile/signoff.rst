@@ -119,3 +119,26 @@ judged it.
    faults, record
 
 Its figures equal those of runs 5 and 6.
+
+Run 8 (on a reverted change)
+----------------------------
+
+Run 8 (``signoff run signoff/router_tile.toml --record -j 8``, 04:18 to 05:06 on 2026-12-24) read the tile
+built with its link inputs at a minimum input delay of 15 ps (commit 0812c5a, reverted since), which took the
+hold buffers off its link inputs.
+
+.. code-block:: text
+
+   FAIL  electrical   11 of 13 items passed
+         fail slew/func/SS: 11 pins over; worst rebuffer5160/A 0.3234 ns (at most 0.32)
+   FAIL  sdc          19 of 20 items passed
+         fail input_delay/func: link0_in_flit[0] ... and 151 more: [0.015, 0.45] ns against the mean clock
+         arrival at SS (min at most 0, max at least 0.45)
+   PASS  slack        30 of 30 items passed        setup +9.4 ps, hold +3.1 ps
+   SIGNOFF FAIL router_tile (not signed off): 24 passed; failed: electrical, sdc
+
+Diagnosis: the sdc item holds the constraints to the tile configuration's link budget, whose minimum is 0;
+a minimum of 15 ps there needs the configuration's link entry changed with it. The slew item is an INVx2
+repeater (``rebuffer447``) driving 19 inverters; the flow's extraction reads it under the limit, and a
+5% slew margin in the tile's ECO repaired nothing. Next fix: both, together, then tile and top sign-off
+again. The figures it wrote to runs/signoff.csv were taken back; those of run 7 stand.
