@@ -221,9 +221,9 @@ N: M, the tile's link inputs at a minimum  +9.82       -33.7       +8.25, +7.00 
   fresh clone gave byte-identical tile GDS and top DEF, and its flat timing read func SS setup +9.4 ps and
   hold +26.2 ps, func FF setup +139.2 ps and hold +7.0 ps. The tile's sign-off run 8 on it failed two checks
   (Tile sign-off runs, run 8): sdc, since the tile's configuration gives its link inputs a minimum budget of
-  0, and electrical, with 11 inputs of a net that an INVx2 repeater drives into 19 inverters at 323.4 ps of
-  slew at SS against 320 ps, where the flow's own extraction reads none over the limit and its
-  ``repair_design -slew_margin 5`` repaired nothing. The change was reverted, since the fix and both
+  0, and electrical, with 11 inputs of a ``scan_en`` tree net that an INVx2 repeater drives into 19 inverters at
+  323.4 ps of slew at SS against 320 ps, which the tile's ECO never repairs since it repairs slew with
+  ``scan_en`` held at 0 (a 5% slew margin repaired nothing). The change was reverted, since the fix and both
   sign-off runs again did not fit in the session; the top's run 6 on it was stopped. The final layout stays
   that of run M.
 

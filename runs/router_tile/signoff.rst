@@ -139,6 +139,9 @@ hold buffers off its link inputs.
 
 Diagnosis: the sdc item holds the constraints to the tile configuration's link budget, whose minimum is 0;
 a minimum of 15 ps there needs the configuration's link entry changed with it. The slew item is an INVx2
-repeater (``rebuffer447``) driving 19 inverters; the flow's extraction reads it under the limit, and a
-5% slew margin in the tile's ECO repaired nothing. Next fix: both, together, then tile and top sign-off
-again. The figures it wrote to runs/signoff.csv were taken back; those of run 7 stand.
+repeater (``rebuffer447``) driving 19 inverters in the ``scan_en`` buffer tree (scan_en, rebuffer1,
+rebuffer301, rebuffer303, rebuffer446, rebuffer447). The tile's ECO repairs slew with ``scan_en`` held at 0,
+so the flow times that tree as a constant (52 ps of slew at ``rebuffer5160/A`` in a scratch session on the
+same layout) and a 5% slew margin repaired nothing; sign-off times it in both modes. Next fix: the
+configuration's link entry with the constraints, and slew repair in the tile's ECO with ``scan_en`` free,
+then tile and top sign-off again. The figures it wrote to runs/signoff.csv were taken back; those of run 7 stand.

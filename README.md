@@ -79,8 +79,9 @@ Open (signoff/pending lists each miss with its figure):
   (`global0_in_flit[70]` into tile 0, read on the final layout in a scratch timing session). A minimum
   input delay of 15 ps on the tile's link inputs was tried: the flow then reached +8.25 ps setup and +7.00 ps
   hold at the top and flat timing +9.4 ps (func SS), but tile sign-off run 8 failed sdc (the tile
-  configuration's link budget keeps a minimum of 0) and electrical (11 repeater inputs at 323.4 ps against
-  320 ps), so it was reverted; the next fix changes both and signs both levels off again
+  configuration's link budget keeps a minimum of 0) and electrical (11 inputs of the `scan_en` tree at 323.4 ps
+  against 320 ps, which the tile's ECO does not repair since it repairs slew with `scan_en` held at 0), so
+  it was reverted; the next fix changes both and signs both levels off again
   (runs/router/back_end.rst, run N).
 - The sign-off margins of the top are thin: setup +0.28 ps and hold +2.6 ps (sign-off run 5).
 - The power and IR figures of the top's earlier runs (21.1 mW, 0.92%, sums of 0.52%) left the tiles' currents
