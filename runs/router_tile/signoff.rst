@@ -124,7 +124,7 @@ Run 8 (on a reverted change)
 ----------------------------
 
 Run 8 (``signoff run signoff/router_tile.toml --record -j 8``, 04:18 to 05:06 on 2026-12-24) read the tile
-built with its link inputs at a minimum input delay of 15 ps (commit 0812c5a, reverted since), which took the
+built with its link inputs at a minimum input delay of 15 ps (commit fa27d6a, reverted since), which took the
 hold buffers off its link inputs.
 
 .. code-block:: text
