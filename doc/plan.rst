@@ -471,7 +471,9 @@ tile pins                                                              dir    bu
 =====================================================================  =====  ======  ============
 
 Spine and column inputs have a minimum delay of 20 ps, the clock-to-output of the top's spine registers at FF,
-so hold repair does not pad port paths that the top cannot make faster. Link inputs keep a minimum of 0.
+so hold repair does not pad port paths that the top cannot make faster. Link inputs have a minimum of 15 ps,
+since the top reaches each link pin through a port buffer and a margin wire, about 17 ps at FF on the shortest
+(a minimum of 0 had the tile pad them with up to three hold buffers, which flat timing read as a setup miss).
 
 The spine wires of a row bus and its credits span up to three tile pitches, 3 x 132 = about 400 um, so the top
 takes 450 ps for a spine register and a repeated wire of that length. The column channels only cross the spine,
@@ -484,7 +486,7 @@ the link input register, the returned-credit register of the output unit, and th
 In the routed top these margin wires are the longest link paths: the second unit's pins of tiles 0, 3 and 7
 lie at the far end of the outer edge, 125 um from their ports. The top keeps them off M2 in the margins, and
 its ECO delays the clock pin of a tile whose link inputs still miss by one buffer (about 31 ps at SS), where
-the tile's outputs have the slack to give; in the final layout that is tiles 0, 3 and 5
+the tile's outputs have the slack to give; with the link inputs' minimum of 15 ps no tile needs it
 (run record "Top scan, clock tree and routing", section "Link inputs closed").
 
 With 20 ps of uncertainty and about 5% of OCV taken off what the tile keeps, a row, credit or configuration input
