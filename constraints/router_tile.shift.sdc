@@ -43,5 +43,10 @@ set_input_delay {*}$outside -min 20 [get_ports {
   cfg_table_write cfg_table_index* cfg_table_entry* cfg_read_unit cfg_read_index*
   cfg_own_group* cfg_own_router* cfg_route_mode*
 }]
+# The top reaches each link pin through a port buffer and a margin wire in shift mode too, about 17 ps at FF on
+# the shortest (as in the functional constraints).
+set_input_delay {*}$outside -min 15 [get_ports {
+  link*_in_valid link*_in_flit* link*_out_credit_valid link*_out_credit_vc* link*_link_up
+}]
 set_output_delay {*}$outside -max 4000 $outputs
 set_output_delay {*}$outside -min 0 $outputs

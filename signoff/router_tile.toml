@@ -33,10 +33,12 @@ output_ns = [0.0, 0.300]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5.0
 
+# The top reaches each link pin through a port buffer and a margin wire, about 17 ps at FF on the shortest
+# (Router plan, section Budgets)
 [[timing.port]]
 name = "link*"
 modes = ["func"]
-input_ns = [0.0, 0.450]
+input_ns = [0.015, 0.450]
 output_ns = [0.0, 0.450]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5.0
@@ -110,6 +112,14 @@ load_ff = 5.0
 name = "rst_n"
 modes = ["shift"]
 input_ns = [0.020, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+[[timing.port]]
+name = "link*"
+modes = ["shift"]
+input_ns = [0.015, 4.0]
 output_ns = [0.0, 4.0]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5.0

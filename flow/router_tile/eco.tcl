@@ -42,11 +42,18 @@ foreach inst [$block getInsts] {
 puts "eco: repairing"
 remove_fillers
 global_route -start_incremental
+# Repair slew, load and fanout with scan_en free as well, since sign-off times the scan_en tree in both modes
+# and the flow, with scan_en held at 0, reads that tree as a constant (tile sign-off run 8). The margin keeps
+# the tree's slew 10% under the limit, since sign-off reads a little more slew than the flow does.
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports scan_en]
 repair_design
 repair_timing -setup
 # Free scan shift for hold repair, which then also pads the chains
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 5
+repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports scan_en]
 
 # Legalize only new and resized cells
@@ -110,3 +117,5 @@ report_design_area
 report_checks -path_delay max -scenes SS -group_path_count 20 -fields {slew cap fanout} -digits 1 > $reports/setup.rpt
 report_checks -path_delay min -scenes FF -group_path_count 20 -digits 1 > $reports/hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.rpt
+unset_case_analysis [get_ports scan_en]
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical_scan_en_free.rpt

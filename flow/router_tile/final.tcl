@@ -43,3 +43,7 @@ report_design_area
 report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > $final/setup_$corner.rpt
 report_checks -path_delay min -group_path_count 20 -digits 1 > $final/hold_$corner.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $final/electrical_$corner.rpt
+
+# Report slew, load and fanout with the shift constraints too, which time the scan_en tree
+read_sdc constraints/router_tile.shift.sdc
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $final/electrical_shift_$corner.rpt

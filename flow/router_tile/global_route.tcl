@@ -39,6 +39,10 @@ report_tns -min
 # Repair on the routes
 puts "global route: repairing"
 global_route -start_incremental
+# Slew, load and fanout with scan_en free as well, which times the scan_en tree
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
 repair_design
 repair_timing -setup
 # Free scan shift for hold repair, which then also pads the chains
