@@ -1,127 +1,358 @@
 Integration notes
 =================
 
-You integrate the router as one hard block, ``router``, about 560 by 320 um, which contains the eight tile
-instances. It has 16 flit links, a register ring, two clocks with their resets, and 17 scan chains. The ports
-and the register map are specified in Router interface, and the floorplan, clocking and budgets in Router plan.
+You integrate the router as one hard block, ``router``, 542.916 by 325.350 um, which contains eight instances
+of the hardened tile ``router_tile`` in two rows of four. The block has 16 flit links, a register ring, two
+clocks with their own resets and 17 scan chains, and it takes its supply from microbumps over its whole
+outline. The ports, the registers and every cycle-level rule are specified in Router interface. The floorplan,
+the clocking and the budgets are derived in Router plan. This page tells you what the block needs from the chip
+around it and how to bring it up.
 
-Hand-off views
---------------
+Outline and pins
+----------------
 
-The Makefile builds every view from a clean checkout.
+The block's supply pins are its M9 bump straps, and VDD and VSS enter only through the bumps (section Bump map).
+Signal pins lie on
+M4 and M6 on the west and east edges and on M5 and M7 on the north and south edges, at least 2 um from each
+corner. The positions along each edge are set by the floorplan script from the tiles that the pins serve.
 
-==============  ===========================================================================
-view            contents
-==============  ===========================================================================
-GDS             the top with the tile layouts merged in
-LEF             abstract of the top: outline, pins, power pins and blockages
-Liberty         timing views of the top at SS (0.63 V, 100 C) and FF (0.77 V, 0 C)
-netlist         the routed netlist of both levels, with scan stitched
-SPEF            parasitics of the routed top and tile
-SDC             constraints for the ``func`` and ``shift`` modes
-==============  ===========================================================================
+=============================================================  =====  ==========================  ==============
+ports                                                          edge   span along the edge (um)    clock
+=============================================================  =====  ==========================  ==============
+``terminal0_*`` to ``terminal3_*``                             north  x 146.8 to 396.1 (tiles     ``clk``
+                                                                      1 and 2)
+``local0_*`` to ``local6_*``                                   south  x 16.3 to 526.7 (tiles 4    ``clk``
+                                                                      to 7)
+``global0_*``, ``global1_*``                                   west   y 194.4 to 325.35 (tile 0)  ``clk``
+``global2_*``, ``global3_*``                                   east   y 194.4 to 325.35 (tile 3)  ``clk``
+``global4_*``                                                  east   y 0 to 132.8 (tile 7)       ``clk``
+``ring_in_*``, ``ring_out_*``                                  west   y 132.8 to 194.4 (spine)    ``ring_clk``
+``clk``, ``rst_n``, ``ring_clk``, ``ring_rst_n``, ``scan_en``  west   y 132.8 to 194.4 (spine)
+``scan_in``, ``scan_out`` of chains 0 to 3, 8 to 11 and 16     west   y 132.8 to 194.4 (spine)    shift only
+``scan_in``, ``scan_out`` of chains 4 to 7 and 12 to 15        east   y 132.8 to 194.4 (spine)    shift only
+=============================================================  =====  ==========================  ==============
 
-Pins
-----
+Each link's ``link_up`` input and ``ready`` output sit with the other pins of its port. The block uses every
+layer up to M9 over its whole outline. Signals run on M1 to M7, and M8 and M9 carry the power grid and the bump
+straps, so keep the chip's own routing off the block.
 
-======================================================  ==========  =========================================
-ports                                                   edge        notes
-======================================================  ==========  =========================================
-``terminal0_`` to ``terminal3_``                        north       270 ps in and out
-``local0_`` to ``local6_``                              south       340 ps in and out
-``global0_``, ``global1_``                              west        340 ps in and out
-``global2_`` to ``global4_``                            east        340 ps in and out
-``ring_in_*``, ``ring_out_*``                           west        4 ns in and out, on ``ring_clk``
-``clk``, ``ring_clk``, ``rst_n``, ``ring_rst_n``        west
-``scan_en``, ``scan_in[16:0]``, ``scan_out[16:0]``      west        4 ns in and out in ``shift``
-======================================================  ==========  =========================================
+If you use the tile's views, for example to time the block flat, note that the tile's pins follow its own
+edges. In the tile's own orientation (R0) the outer edge is north and the spine edge south.
 
-Each link's ``link_up`` input and ``ready`` output sit with the other pins of its port. The delays in the table are
-the external parts of the cycle that the block's constraints assume, measured from the clock edge at the block's
-pins. The link layer's side of each path may take at most that much of the 676 ps cycle, 270 ps for a terminal
-bridge and 340 ps for a PHY at the die edge.
+=================================================================  ====================  ========  =============
+tile pins                                                          tile edge             layers    window
+=================================================================  ====================  ========  =============
+``link0_*``                                                        outer (north)         M5        west half
+``link1_*``                                                        outer (north)         M5        east half
+``row_in`` 0, 2, 4, 6, ``row_out0``, their credits                 west                  M2, M4    36 um from
+                                                                                                   the spine
+``row_in`` 1, 3, 5, 7, ``row_out1``, their credits                 east                  M2, M4    36 um from
+                                                                                                   the spine
+column channels, congestion, configuration, counters, ``clk``,     spine (south)         M5        whole edge
+``rst_n``, ``tile_index``, ``port_enable``, scan
+VDD and VSS                                                        M6 straps             M6        every 5.4 um
+=================================================================  ====================  ========  =============
 
-Power
------
+Bump map
+--------
 
-The block is fed by microbumps on its own outline, VDD and VSS alternating in a checkerboard at a 50 um pitch.
-Bump ``(i, j)`` is centred at ``(25 + 50 i, 25 + 50 j)`` um from the lower left corner of the block and is VDD
-where ``i + j`` is even. Only bumps whose 20 um pad lies fully inside the outline are part of the pattern, which
-gives 66 bumps, 33 on each rail, on a 560 by 320 um outline. The power pins are the M9 straps under the pads. The
-IR analysis of the block assumes exactly this pattern, so a change to the bump map must be checked again against
-the specification's limit of 3% of 0.7 V at 1.25 times the peak workload power.
+The bump pattern is the one that Router plan, section Power, defines: VDD and VSS alternate in a checkerboard at
+a 50 um pitch, and only bumps whose 20 um pad lies inside the outline are used. On the block's outline that gives
+11 columns (``i`` from 0 to 10) and 6 rows (``j`` from 0 to 5), 66 bumps, 33 on each rail. Each pad covers two
+1.6 um M9 straps of its own rail. The sign-off configuration takes each bump as 22 source points on those straps
+(``signoff/router_power.toml``, which ``make top-bumps`` writes from the power grid). The IR analysis assumes
+exactly this pattern, so if you move, drop or swap a bump, rebuild the sources and run the IR check again.
 
-Link layer
-----------
+The tile pitch is 130.536 um across (118.8 um of tile and an 11.736 um channel) and 180.36 um between the rows
+(118.8 um of tile and a 61.56 um spine). Neither is a multiple of 50 um, so each instance sits at its own offset
+against the bump grid and is fed by a different number of bumps. The table gives each tile's lower left corner,
+that corner's position modulo the bump pitch (``x mod 50`` and ``y mod 50``), the bumps whose centres lie over the
+tile, and the top's worst drop at that instance from the IR sum of top sign-off run 5 (Static IR drop at the
+tile instances).
 
-The block leaves the link protocol below the flit level to the link layer. For each port the link layer must:
+====  ==========  ==================  =============  =================  =========================
+tile  orient.     corner (um)         offset (um)    bumps VDD, VSS     top's drop VDD, VSS (mV)
+====  ==========  ==================  =============  =================  =========================
+0     R0          16.272, 194.400     16.3, 44.4     3, 3               4.65, 5.40
+1     MY          146.808, 194.400    46.8, 44.4     2, 2               6.80, 6.48
+2     R0          277.344, 194.400    27.3, 44.4     2, 2               6.78, 5.05
+3     MY          407.880, 194.400    7.9, 44.4      3, 3               4.69, 5.85
+4     MX          16.272, 14.040      16.3, 14.0     5, 4               4.62, 4.36
+5     R180        146.808, 14.040     46.8, 14.0     3, 3               5.98, 6.28
+6     MX          277.344, 14.040     27.3, 14.0     3, 3               5.96, 5.01
+7     R180        407.880, 14.040     7.9, 14.0      5, 4               4.65, 4.94
+====  ==========  ==================  =============  =================  =========================
 
-* carry ``ready`` to the partner, so that the partner's ``link_up`` can follow it,
-* raise ``link_up`` only while the link is trained and the partner's ``ready`` is high,
-* deliver credits and the fall of ``ready`` to the partner in the order in which they were sent, and deliver
-  each fall of ``ready``, however short,
-* pass flits and credits unchanged, one flit and one credit a cycle at most, synchronous to ``clk``.
-
-Local port ``k`` (0 to 6) must lead to the router whose number is ``(own + 1 + k) mod 8``, where ``own`` is the
-router number written into IDENTITY. Routing inside the group depends on this rule, so the package wiring and the
-IDENTITY values of the eight routers must agree. Terminal port ``n`` serves terminal ``n`` of the router.
-
-The destination-group table must be consistent for the routes to be free of deadlock. Each entry must name a
-global port of this router or the local port towards the router that owns the global link to that group.
-
-Reset and bring-up
-------------------
-
-Both resets are asynchronous at the pins and synchronized inside. Hold ``rst_n`` low for at least 48 ns and
-``ring_rst_n`` low for at least 32 ns, with both clocks running. They can be released in either order. Then load
-the router through the ring:
-
-1. Write IDENTITY with the router's group and router number.
-2. Write ``TABLE[g]`` for each group that exists. One write sets the entry in all 16 input units. Leave the
-   other entries invalid.
-3. If you want to check the load, set TABLE_SELECT, read the entries back and fetch the results.
-4. Write CONTROL with the route enable bit set and the route mode (0 for adaptive routing).
-
-``ready`` rises on every port once route enable is set. Each port comes up when its partner is ready too, and
-its input then returns 4 D credits (16 at D = 4) over the next 16 cycles or more.
-
-The ring master must space accepted accesses to this stop by at least 8 ring cycles and must retry every word
-that comes back busy. A fetch returns the read data register and the access status, whose aborted bit tells you
-that a core reset cancelled the last accepted access. Loading IDENTITY, 64 table entries and CONTROL takes 66
-accesses, so at least 66 x 8 = 528 ring cycles (4.2 us), plus the ring latency and any retries.
-
-A core reset alone drops ``ready`` on all ports and clears IDENTITY, the tables, CONTROL and the counters, so
-repeat the load after it. The partners see their ``link_up`` fall and close their side of each link. A ring reset
-alone leaves the router routing with its tables. Only the stop is cleared, so fetch the access status and repeat
-any access whose answer was lost.
-
-The tables can be rewritten during traffic. A head flit that reads an entry in the cycle of its write uses the
-old entry, and later ones use the new entry.
+The two middle tiles of the north row have the fewest bumps over them and the largest drop on VDD. Every
+instance stays inside its share with the tile's own drop added (section Power and IR drop).
 
 Clocks
 ------
 
-=============  ==========  ============  =============================================================
-clock          ``func``    ``shift``     notes
-=============  ==========  ============  =============================================================
-``clk``        676 ps      10 ns         core, both levels
-``ring_clk``   8 ns        10 ns         ring stop only, asynchronous to ``clk``
-=============  ==========  ============  =============================================================
+The block takes two clocks, ``clk`` for the core and ``ring_clk`` for the ring stop. Their periods in each mode
+and the uncertainties are in Router plan, section Clocks and modes. The two clocks need no phase or frequency
+relation, but the fixed spacing of ring accesses assumes that one ring cycle lasts at least 11 ``clk`` cycles
+(Router plan, section Register ring). If you slow ``clk`` further, for example on a tester, an access spaced by
+the minimum can come back busy, and the master must retry it. In the shift mode both clocks run at the shift
+period with ``scan_en`` high.
 
-The two clocks need no phase or frequency relation. The fixed spacing of 8 ring cycles assumes that one ring cycle
-lasts at least 11 ``clk`` cycles, as it does at the nominal periods. If you slow ``clk`` further, for example on a
-tester, words 8 ring cycles apart can come back busy and must be retried. In ``shift`` both clocks run at 10 ns
-with ``scan_en`` high. ``scan_en`` must be low in functional operation.
+``clk`` enters one tree in the top, with a BUFx12f root and BUFx4 to BUFx12f buffers, built with a skew bound of
+20 ps. It drives the top's registers and the ``clk`` pin of each tile. The tree builder balances each tile's
+registers, whose arrival is the tile's clock pin plus the insertion delay that the tile's view gives, against the
+top's registers. The layout's ECO then puts one BUFx4 on the clock pin of a tile whose inputs keep less than
+5 ps of setup slack, where the tile's outputs have the slack to give. Inside each tile a second tree with the same
+buffers and a skew bound of 25 ps drives the registers and the clock gates of the buffer writes. Each gate has a
+root buffer of its own, so it is clocked ahead of the registers behind it. ``ring_clk`` reaches the
+ring stop and its reset synchronizer in the top, and no tile.
+
+Every port budget counts from the mean arrival of the clock at the top's registers, not from the ``clk`` pin. If
+you clock a link partner from the chip's tree, balance its clock with the router's registers, which the table
+below puts 473 ps after the pin at SS.
+
+The figures below are from the latest records. They are kept in this one table, so that each can be replaced
+with the run that supersedes it.
+
+.. list-table:: Figures of the latest sign-off records
+   :header-rows: 1
+   :widths: 30 20 25 25
+
+   * - figure
+     - tile ``router_tile``
+     - top ``router``
+     - run
+   * - clock insertion delay from the tile's clock pin to its registers, SS
+     - 211.5 ps (the view's clock tree path)
+     -
+     - tile layout of tile sign-off runs 5 to 7
+   * - mean clock arrival at the top's registers, SS
+     -
+     - 473 ps, with the tiles' registers about 16 ps later
+     - top run H (Top scan, clock tree and routing), the tree that top sign-off run 5 judged
+   * - tile clock delay of the top's ECO
+     -
+     - a BUFx4, about 31 ps at SS, on tiles 0, 3 and 5
+     - top run M, the layout of top sign-off run 5
+   * - setup slack, ``func`` at SS
+     - +9.7 ps
+     - +0.28 ps (link inputs into tile 7)
+     - tile sign-off runs 5 to 7, top sign-off run 5
+   * - setup slack of the link outputs, ``func`` at SS
+     -
+     - +49.0 ps
+     - top sign-off run 5
+   * - hold slack
+     - +9.3 ps
+     - +2.6 ps at FF (link inputs into tile 0)
+     - tile sign-off runs 5 to 7, top sign-off run 5
+   * - setup slack, ``shift`` at SS
+     -
+     - +452.0 ps
+     - top sign-off run 5
+   * - flat timing across both levels
+     -
+     - ``func`` setup -3.3 ps at SS (open) and +135.8 ps at FF, hold +22.1 ps at SS and +8.9 ps at FF
+     - ``make flat-timing`` on the layout of top sign-off run 5
+   * - power at the workload, TT
+     - 16.9 mW
+     - 155.6 mW with the eight tiles
+     - tile sign-off runs 5 to 7, top sign-off run 5
+   * - static IR drop at the workload's power, worse rail
+     - 0.49% (3.45 mV)
+     - 1.27% (VSS), 1.18% on VDD
+     - tile sign-off runs 5 to 7, top sign-off run 5
+   * - IR drop summed at the tile instances
+     -
+     - 1.46% (10.25 mV, VDD at ``u_tile1``)
+     - ``make ir-sum`` on top sign-off run 5 and tile sign-off run 7
+
+These figures come from the layouts before the tile's link inputs took their minimum input delay of 15 ps (Router
+plan, section Budgets). The top reaches each link pin through a port buffer and a margin wire, about 17 ps at FF
+on the shortest, so the tile no longer pads those inputs with hold buffers. An earlier form of that change,
+without the tile ECO's slew repair of the ``scan_en`` tree, reached +8.25 ps setup and +7.00 ps hold at the top in
+the flow and delayed no tile's clock (top run N), but it failed tile sign-off run 8. The current form has not yet
+been signed off.
+
+Port budgets
+------------
+
+The budgets of every port are in Router plan, section Budgets. Each is the part of the cycle that lies outside
+the block, counted from the mean clock arrival at the top's registers, and the block keeps the rest of the
+cycle for its own path between the pin and its register. The constraints also assume the drive and the load at
+each pin.
+
+==========================  ===============================================================================
+ports                       what the budget assumes of the chip
+==========================  ===============================================================================
+link inputs                 The link layer's register and its wire deliver each bit within the class budget
+                            of the edge, and hold it until the edge (a minimum delay of 0). A BUFx4 drives the
+                            pin, so a longer wire needs a repeater next to the pin.
+link outputs                The wire from the pin and the setup time of the link layer's register fit in the
+                            class budget, and that register needs no hold time beyond the edge. Each pin drives
+                            at most 5 fF.
+terminal class              The terminal's bridge sits near the block, so its share is the smaller one.
+local and global classes    The PHYs sit at the die edge, so their share includes the wire to the edge.
+ring ports                  The ring master's paths, on ``ring_clk``, with the same drive, load and minimum.
+scan ports                  The tester's paths in ``shift``, on the shift clock. In ``func`` scan data does
+                            not move, and the ports take a token budget of 20 ps.
+``rst_n``, ``ring_rst_n``   Asynchronous. Each pin is bounded to one ``clk`` period to its synchronizer.
+==========================  ===============================================================================
+
+The link layer must carry every link signal synchronous to ``clk`` and follow the rules of Router interface,
+section Link signals. The block contains no synchronizer on a link, so a PHY on another clock must cross into
+``clk`` in the link layer. The link and ring budgets stay the same in the shift mode, because the partners do
+not change with the mode.
+
+Resets
+------
+
+``rst_n`` resets the core and ``ring_rst_n`` the ring stop. Both are active low and asynchronous at the pins,
+but each is sampled by a two-flop synchronizer in its own domain, so both clocks must run while a reset is
+held. Hold each reset low for at least its minimum length, given in Router interface, section Clocks, resets
+and test, together with what a reset of one domain alone does. You may assert and release the two resets
+together or in either order. No link accepts a transfer while the core is in reset, because ``ready`` stays low
+until the route enable bit is written again, and the ring stop passes no word while it is in reset.
+
+Bring-up
+--------
+
+Bring the block up in this order.
+
+1. Start ``clk`` and ``ring_clk``, hold ``scan_en`` low, and hold both resets for their minimum lengths.
+2. Release the resets. The stop may still answer busy for a short time after a reset ends (Router interface,
+   section Register ring), so retry every word that comes back busy.
+3. Write IDENTITY with the router's group and router number. The local port rule of Router interface, section
+   Port numbers, must hold for the package wiring and the IDENTITY values of all eight routers alike.
+4. Write ``TABLE[g]`` for each group that exists. One write sets entry ``g`` in all 16 input units. Leave the other
+   entries invalid. The entries must be consistent as Router interface, section Routing, states, or routes can
+   deadlock.
+5. If you want to check the load, write TABLE_SELECT, read the entries, and fetch each result.
+6. Write CONTROL with the route mode and the route enable bit in one write. Route mode 0 is adaptive routing.
+
+Once route enable is set, ``ready`` rises on every port. Each port comes up when its link layer raises
+``link_up``, which it does only while the link is trained and the partner is ready. The input of each port
+then returns its start-up credits, one a cycle, and the output counts the partner's credits from the moment
+``ready`` is high, even before ``link_up``. Send a flit only on a VC for which you hold a credit. Router
+interface gives the rules in sections Port state and Credits.
+
+Loading IDENTITY, 64 table entries and CONTROL takes 66 accepted accesses. At the minimum spacing of Router
+interface, section Register ring, and the functional ring period, that is about 4.2 us, plus the ring's own
+latency and any retries.
+
+A core reset alone clears IDENTITY, the tables, CONTROL and the counters, and drops ``ready`` on every port, so
+repeat the whole load after it. The partners see their ``link_up`` fall and close their side of each link. A ring
+reset alone leaves the block routing with its tables. Fetch the access status after it, and repeat any access
+whose answer was lost. You may rewrite table entries during traffic. Ordering and arbitration in Router
+interface gives the outcome when a head flit reads an entry in the cycle of its write.
+
+Register access
+---------------
+
+The ring master reaches the block's registers through its ring stop. The word format, the statuses, the access
+spacing and the register map are in Router interface, section Register ring. The stop never holds a word, and
+each answer comes back in the word itself as it passes on, so the master works as follows.
+
+=============================  ==================================================================================
+to                             send
+=============================  ==================================================================================
+write a register               a write with the address and data. Accepted means that the write will be
+                               performed, and busy means that you must send it again later.
+read a register                a read with the address, and once the read is accepted and its access has had
+                               time to finish, a fetch. The fetch returns the read data and the access status.
+                               A fetch sent while the read is still in progress comes back busy.
+learn whether a core reset     a fetch. Bit 0 of the access status is set when a core reset cancelled the last
+cancelled an access            accepted access, and the write must then be repeated.
+=============================  ==================================================================================
+
+Address the block's stop by the hop count, that is the number of stops on the ring before it, which the package
+sets.
+
+Power and IR drop
+-----------------
+
+The power and drop figures are in the table of section Clocks. Power is taken at TT from the switching activity
+of the testbench's workload run, which offers uniform all-to-all traffic at full injection with random payloads,
+the specification's peak workload. Each tile copy is counted at the tile run's power.
+
+The specification limits static IR drop to 3% of the 0.7 V nominal on each rail at 1.25 times the power of that
+workload. Router plan, section Power, scales the limit to the workload's power and shares it between the levels.
+The top's share runs from the bumps to the tile's M6 pins, and the tile's share from those pins to its cells. The
+two drops add at each tile instance, and ``make ir-sum`` holds their sum to the whole budget at all eight
+instances. The IR maps of both rails at both levels are in the run records (runs/router/ir).
+
+The analysis holds each bump at the nominal voltage. Any drop in the bumps, the package or the chip's own
+supply comes on top of these figures and is not part of the block's budget.
 
 Scan
 ----
 
-The block has 17 scan chains, ``scan_in[c]`` to ``scan_out[c]``. Chains 0 to 15 run on ``clk``, each through four
-tile chains and part of the top's flops, about 9,500 flops each at D = 4. Chain 16 holds the ``ring_clk`` flops
-and is short. Every flop is a scan flop, and the clock gates pass the clock while ``scan_en`` is high.
+The block has 17 scan chains, from ``scan_in[c]`` to ``scan_out[c]``. Chains 0 to 15 run on ``clk``, each through
+four tile chains and a share of the top's ``clk`` flops. Chain 16 holds the ``ring_clk`` flops alone. Router plan,
+section Scan, gives which tile chains each top chain passes. Every flop is a scan flop, every clock gate passes
+the clock while ``scan_en`` is high, and no chain mixes clocks, so the chains need no lockup latches.
 
-Layers
-------
+To shift the chains:
 
-The tiles use M1 to M6. The top routes signals on M1 to M7, and M8 and M9 carry only power. Keep other chip-level
-routing off the block, because its M8 and M9 layers carry the power grid and the bumps.
+1. Run ``clk`` and ``ring_clk`` at the shift period of Router plan, section Clocks and modes, and hold ``scan_en``
+   high for the whole load.
+2. Present each chain's bit on ``scan_in[c]`` before the rising edge and sample ``scan_out[c]`` after it.
+3. Shift as many cycles as the longest chain has flops. At ``BUFFER_DEPTH`` 3 a tile has 15,715 flops, about 1,960
+   a tile chain, so a top chain holds about 8,200 flops and one load takes about 82 us at 10 ns.
+4. Take ``scan_en`` low for the capture cycles.
+
+The chains are stitched through the flops' inverting outputs, so a chain can invert what it carries.
+``make scan`` lists each chain's length and inversion from the final netlists
+(``build/scan/router/chains.log``) and shifts random bits through every chain of both levels in the simulator.
+The project writes no test patterns.
+
+Hand-off views
+--------------
+
+``make handoff`` builds every view into ``build/handoff/``, from the final layouts of both levels that ``make
+tile-final tile-gds`` and ``make top`` build. The timing views cover the corners SS (0.63 V, 100 C), TT and FF
+(0.77 V, 0 C).
+
+=================  ==========================================  ===========================================
+view               tile ``router_tile``                        top ``router``
+=================  ==========================================  ===========================================
+layout             GDS                                         GDS with the tile's layout merged in
+abstract           LEF: outline, pins, M6 supply pins and      LEF: outline, pins and M9 supply straps
+                   blockages
+timing             Liberty at SS, TT and FF                    Liberty at SS, TT and FF
+netlist            routed netlist, scan stitched               routed netlist, the tiles as instances
+parasitics         SPEF of the routed tile                     SPEF of the routed top
+constraints        SDC for ``func`` and ``shift``              SDC for ``func`` and ``shift``
+IR drop                                                        maps of VDD and VSS at both levels
+=================  ==========================================  ===========================================
+
+A manifest beside the views gives the size and SHA-256 hash of each file, the commit that built them and the
+sign-off run that judged each level. Check the hashes against the manifest when you take the views over.
+
+The tile's Liberty views are written from its extracted final layout, one corner a session, with the functional
+constraints less their driving cells, and they include the clock tree. The SDC files are the project's own
+constraints (``constraints/``). Their port budgets count from the mean clock arrival through a helper of the
+sign-off command, so a flow that reads them needs that helper.
+
+Checked and not checked
+-----------------------
+
+Checked, on the layouts of the figures above:
+
+* Both levels pass the sign-off command whole (SIGNOFF PASS in tile sign-off runs 5 to 7 and top sign-off run 5).
+  It covers the testbench on RTL and netlists, coverage, mutants, equivalence, clock-domain crossings, setup
+  and hold in both modes at SS and FF on extracted parasitics with 5% OCV, the port budgets, slew, capacitance and
+  fanout, placement, routing, the power grid, static IR drop, DRC and LVS.
+* The project's own checks pass on the layout of top run 5: the floorplan and scan targets (``make checks``,
+  35 of 35), a shift through every chain of both levels (``make scan``), equivalence of both routed netlists to
+  the RTL (``make equiv``) and the IR drop summed at each tile instance (``make ir-sum``).
+
+Not checked, or not met:
+
+* Flat timing across both levels misses ``func`` setup at SS by 3.3 ps on 13 link inputs into tiles 7 and 5
+  (signoff/pending). Sign-off through the tile's views passes the same paths with +0.28 ps.
+* The tile's link-input minimum of 15 ps and the tile ECO's slew repair of the ``scan_en`` tree are not yet
+  judged by sign-off at either level.
+* No check of the project reads the top's LEF or Liberty views.
+* No test patterns were generated, so fault coverage is not known.
+* The IR analysis is static. The drop outside the bumps and any dynamic drop were not analysed.
+* The block was simulated only with the testbench's own link partners and ring master, which follow the rules of
+  Router interface, and never with a link layer, a PHY or another router.
