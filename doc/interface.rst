@@ -81,9 +81,12 @@ signal                  direction  width  meaning
 ``ready``               output     1      this router is out of reset and enabled
 ======================  =========  =====  ==================================================
 
-All link signals are synchronous to ``clk``. The link layer carries ``ready`` to the partner and raises
-``link_up`` only while the link is trained and the partner's ``ready`` is high. It delivers credits and the fall
-of ``ready`` in order.
+All link signals are synchronous to ``clk``. The link layer between two routers must:
+
+* carry ``ready`` to the partner, and raise ``link_up`` only while the link is trained and the partner's ``ready``
+  is high,
+* deliver credits and each fall of ``ready``, however short, in the order in which they were sent,
+* pass flits and credits unchanged, at most one flit and one credit a cycle.
 
 Port state
 ~~~~~~~~~~
@@ -186,6 +189,16 @@ Where requests meet on one resource:
 - A credit return and a sent flit on one VC in the same cycle: see Credits.
 - A table write and a head flit that reads the same entry in one cycle: the head flit is routed with the old
   entry. From the next cycle the new entry is used. No head flit sees a mix of the two.
+- A write to CONTROL or IDENTITY during traffic: like a table write, it takes effect in all 16 input units in
+  the same cycle, and each head flit is routed wholly with the old or wholly with the new value. That cycle is
+  not fixed against the ring's accept, because the access crosses clocks.
+- Two register accesses: the stop performs one at a time, and a word addressed to it while an access is in
+  progress passes on busy (section Register ring).
+- A counter's increment and a ring access to that counter in one cycle, and discards that several units report
+  in one cycle: see Registers.
+- A flit in the first cycle in which ``link_up`` is high: the input registers ``link_up`` before it acts on it,
+  so the port is not yet up and the flit is dropped. A partner that keeps the credit rules never sends it, since
+  the first credit leaves the input two cycles after ``link_up`` rises.
 - A link going down in the middle of a packet: see Port state. The upstream partner sees its packet closed by an
   aborted tail at every output that its head reached.
 
@@ -279,8 +292,8 @@ address        name                 reset    bits
 Counters wrap at 2**32, and a write sets a counter's value. A read and an increment of one counter in one cycle
 return the value before the increment, and the increment is kept. A write and an increment in one cycle keep
 the written value, and that cycle's increment is lost. A counter sees a port's event 2 cycles after the flit
-(4 for discards). The software writes the tables and the
-identity first and the route enable last.
+(4 for discards), and every discard of one cycle is counted, however many units report one. Integration notes,
+section Bring-up, gives the order in which you write the registers.
 
 Clocks, resets and test
 -----------------------
@@ -288,20 +301,32 @@ Clocks, resets and test
 ==============  ======  ====================================================================
 signal          dir     meaning
 ==============  ======  ====================================================================
-``clk``         input   core clock, 676 ps
+``clk``         input   core clock
 ``rst_n``       input   core reset, active low, asynchronous at the pin
-``ring_clk``    input   ring clock, 8 ns, asynchronous to ``clk``
+``ring_clk``    input   ring clock, asynchronous to ``clk``
 ``ring_rst_n``  input   ring reset, active low, asynchronous at the pin
-``scan_en``     input   scan shift enable
+``scan_en``     input   scan shift enable, low in functional operation
 ``scan_in``     input   17 scan chain inputs
 ``scan_out``    output  17 scan chain outputs
 ==============  ======  ====================================================================
 
-Each reset is synchronized in its own domain by two flip-flops and then acts as a synchronous reset. ``rst_n``
-must stay low for at least 48 ns and ``ring_rst_n`` for at least 32 ns, with both clocks running. A core reset
-alone clears every port's state, the tables' valid bits, the control and identity registers and the counters,
-and cancels an open ring access. A ring reset alone clears the stop and its read data register, and leaves the core
-running. Buffer storage is not reset.
+The periods of both clocks in each mode are in Router plan, section Clocks and modes. Each reset is synchronized
+in its own domain by two flip-flops and then acts as a synchronous reset, so it takes effect only while its
+clock runs. Each must stay low for at least its minimum length, with both clocks running. Router plan, section
+Resets, derives the minimums.
+
+==============  =======  ===========================================================================
+reset           minimum  a reset of this domain alone
+==============  =======  ===========================================================================
+``rst_n``       48 ns    clears the state of all ports, the table valid bits, CONTROL, IDENTITY,
+                         TABLE_SELECT and the counters, drops ``ready`` on all ports and cancels an
+                         open ring access. The ring keeps running, and the stop answers busy.
+``ring_rst_n``  32 ns    clears the stop, its read data register and its access status, and drops the
+                         request. Words reaching the stop are lost (section Register ring). The core
+                         keeps routing with its tables.
+==============  =======  ===========================================================================
+
+Buffer storage is not reset. No link accepts a flit while the core is in reset, because ``ready`` is low.
 
 Tile ports
 ----------
