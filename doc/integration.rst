@@ -270,14 +270,13 @@ Power and IR drop
 -----------------
 
 The power and drop figures are in the table of section Clocks. Power is taken at TT from the switching activity
-of the testbench's workload run, which offers uniform all-to-all traffic at full injection with random payloads,
-the specification's peak workload. Each tile copy is counted at the tile run's power.
+of the testbench's workload run (Router plan, section Throughput), which is the specification's peak workload.
+Each tile copy is counted at the tile run's power.
 
-The specification limits static IR drop to 3% of the 0.7 V nominal on each rail at 1.25 times the power of that
-workload. Router plan, section Power, scales the limit to the workload's power and shares it between the levels.
-The top's share runs from the bumps to the tile's M6 pins, and the tile's share from those pins to its cells. The
-two drops add at each tile instance, and ``make ir-sum`` holds their sum to the whole budget at all eight
-instances. The IR maps of both rails at both levels are in the run records (runs/router/ir).
+Router plan, section Power, scales the specification's static IR limit to the workload's power and shares it
+between the levels. The top's share runs from the bumps to the tile's M6 pins, and the tile's share from those
+pins to its cells. The two drops add at each tile instance, and ``make ir-sum`` holds their sum to the whole
+budget at all eight instances. The IR maps of both rails at both levels are in the run records (runs/router/ir).
 
 The analysis holds each bump at the nominal voltage. Any drop in the bumps, the package or the chip's own
 supply comes on top of these figures and is not part of the block's budget.
@@ -295,8 +294,8 @@ To shift the chains:
 1. Run ``clk`` and ``ring_clk`` at the shift period of Router plan, section Clocks and modes, and hold ``scan_en``
    high for the whole load.
 2. Present each chain's bit on ``scan_in[c]`` before the rising edge and sample ``scan_out[c]`` after it.
-3. Shift as many cycles as the longest chain has flops. At ``BUFFER_DEPTH`` 3 a tile has 15,715 flops, about 1,960
-   a tile chain, so a top chain holds about 8,200 flops and one load takes about 82 us at 10 ns.
+3. Shift as many cycles as the longest chain has flops. Router plan, section Scan, derives the chain sizes and
+   the time of one load.
 4. Take ``scan_en`` low for the capture cycles.
 
 The chains are stitched through the flops' inverting outputs, so a chain can invert what it carries.

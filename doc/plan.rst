@@ -8,8 +8,9 @@ Each input broadcasts on the row bus of its row, each tile buffers what it recei
 and a subswitch in each tile forwards flits on column channels to the four outputs of its tile column. The block
 is built in the ASAP7 PDK for a 676 ps clock (1.48 GHz) at the slow corner and contains no macros.
 
-The ports, the flit and header bits, the routing rules at cycle level and the register map are specified in
-Router interface and are not repeated here.
+You find the ports, the flit and header bits, the routing rules at cycle level and the register map in Router
+interface, and how to integrate the block in Integration notes. This plan gives the architecture and derives
+its sizes, budgets and margins.
 
 Levels and names
 ----------------
@@ -51,10 +52,10 @@ either side of a channel face it with the same logical edge. A tile receives fou
 edge and the other four on its logical east edge, and it launches one of its two row buses from each edge. The
 four row buses in a channel are therefore shared by both tiles that face it, with one vertical wire per bit.
 
-The ring, ``clk``, ``rst_n``, ``ring_clk``, ``ring_rst_n`` and the scan ports are on the west edge of the top,
-except the scan ports of the chains through tile columns 2 and 3 (chains 4 to 7 and 12 to 15), which are on the
-east edge, nearer the ends of their chains.
-``global4`` leaves tile 7 at its outer edge and runs in the south margin to the east edge.
+The ring, the clocks, the resets and the scan ports sit on the west edge beside the spine, except the scan
+ports of the chains through tile columns 2 and 3, which sit on the east edge nearer the ends of their chains.
+``global4`` leaves tile 7 at its outer edge and runs in the south margin to the east edge. Integration notes,
+section Outline and pins, gives the edge, span and layers of every top pin.
 
 Pipeline
 --------
@@ -76,8 +77,8 @@ stage  register                                                         level an
 9      link output register, after output VC allocation                 tile, outer edge
 =====  ===============================================================  =======================
 
-A head flit that meets no other traffic leaves 9 cycles after it arrives, one cycle inside the specification's
-limit of 10. No buffer is bypassed, so a one-flit packet takes the same time. The subswitch cycle, from the row
+Nine registers, with no buffer bypassed, give the no-load latency of Router interface, section Latency, one
+cycle inside the specification's limit of 10. The subswitch cycle, from the row
 buffer to the column channel register, is the critical path of the block. Its VC pick in each row input, its
 pick at each column output and the pointer update all fall in one cycle, and the latency limit leaves no stage
 to split it.
@@ -126,37 +127,33 @@ format. A router that closes a cut packet writes an aborted tail flit, with ``ta
 Routing
 -------
 
-Each input unit holds a destination-group table of 64 entries, each a valid bit and an output port. Core reset
-clears the valid bits, and a ring write sets one entry in all 16 input units at once. The head flit reads the
-table twice, once for its target group and once for the drawn intermediate group. A head flit whose target entry
-is invalid is discarded with its packet and counted, and the credits of its flits are returned.
+Each input unit holds its own copy of the destination-group table, 64 entries of a valid bit and an output port,
+which one ring write sets in all 16 units at once. The head flit reads its table twice, once for its target group
+and once for the drawn intermediate group, in the cycle in which it is written into its VC buffer.
 
 Progressive adaptive routing (PAR) compares the minimal and the Valiant route at the source router and again at
-the next router of the source group, but only while the packet is still minimal. A draw is legal when its entry is
-valid and it is neither the router's group nor the destination group. In adaptive mode the packet diverts when
-``level(minimal port) >= 2 * level(Valiant port) + 2``, where ``level`` is the port's congestion level. The
-bias of 2 levels is ``PAR_THRESHOLD`` in ``router_pkg``. A Valiant choice sets the phase to 1 and writes the
-intermediate group into the header, and it is never evaluated again. A third source-group hop therefore cannot
-happen. The route mode in CONTROL can also force minimal routes or Valiant routes wherever the draw is legal.
+the next router of the source group, but only while the packet is still minimal. It diverts when the minimal
+port's congestion level reaches twice the Valiant port's plus a bias of 2 levels (``PAR_THRESHOLD`` in
+``router_pkg``). A Valiant choice writes the phase and the intermediate group into the header and is never
+evaluated again, so a third source-group hop cannot happen. Router interface, section Routing, gives the exact
+rule, the legal draws, the route modes and the discard of a packet whose entry is invalid.
 
-The output VC follows the routing phase and not the hop count. On a local link the VC is 0 for the first hop in
-the source group, 1 for a second source-group hop after a PAR diversion, 2 after one global hop and 3 after two.
-On a global link the VC is the number of global hops already taken, 0 or 1. A terminal output keeps the VC on
-which the flit arrived. Any legal path then climbs the order L0, L1, G0, L2, G1, L3 (minimal L0 G0 L2, Valiant
-L0 L1 G0 L2 G1 L3). All buffers in the router are split into per-VC lanes, row buffer lanes by input VC and column
-buffer lanes by output VC, so a flit waits only for a lane of its own class or a higher one. The order has no
-cycle, so no deadlock can form while the tables are consistent (each entry names a global port of this router or
-a local port towards the router that owns the global link). The Murphi models and the static path-shape check of
+The output VC follows the routing phase and not the hop count (Router interface, section Routing, gives it for
+each class). Written as Lk for VC k on a local link and Gk for VC k on a global link, every legal path then climbs
+the order L0, L1, G0, L2, G1, L3 (minimal L0 G0 L2, Valiant L0 L1 G0 L2 G1 L3). All buffers in the router are split
+into per-VC lanes, row buffer lanes by input VC and column buffer lanes by output VC, so a flit waits only for a
+lane of its own class or a higher one. The order has no cycle, so no deadlock can form while the tables are
+consistent as Router interface, section Routing, defines it. The Murphi models and the static path-shape check of
 ``make model`` cover this rule.
 
 Congestion vector
 ~~~~~~~~~~~~~~~~~
 
 Each output unit reports an occupancy level from the flits held in its column buffers and a credit level from
-the downstream credits it lacks, both 3 bits. The top folds them into one level per port. Terminal and local
-ports take the occupancy level, and global ports the larger of the two, because the backlog of a global link
-shows mainly in its missing credits. The vector of 16 levels is registered in the top and again in each tile
-before routing uses it. The formulas are in Router interface, section Congestion.
+the downstream credits it lacks. The top folds them into one level per port and takes the credit level into
+account only at global ports, because the backlog of a global link shows mainly in its missing credits. The
+vector of 16 levels is registered in the top and again in each tile before routing uses it. The formulas and the
+delay are in Router interface, section Congestion.
 
 Credits
 -------
@@ -165,13 +162,11 @@ All buffers are protected by credits, one per flit slot of a lane.
 
 * The input unit holds row buffer credits per destination column and input VC, and the subswitch holds column
   buffer credits per column output and output VC. Both reset to D.
-* At a link input, a pending credit count per VC starts at D while the port is down and rises by one for each
-  flit that leaves the VC buffer or is discarded. While the port is up, the input returns one credit a cycle from
-  a non-zero count, round robin. Start-up credits and live credits then share one path, and the first 4 D
-  credits take at least 4 D cycles (16 at D = 4).
-* At a link output, a credit count per downstream VC is cleared while ``ready`` is low and in the cycle after
-  ``link_up`` falls. It counts credits whenever ``ready`` is high, also before ``link_up`` rises, because the
-  partner may come up first. It saturates at D, and an assertion flags a credit beyond D.
+* At a link input, a pending credit count per VC returns one credit a cycle, round robin, so start-up credits
+  and live credits share one path.
+* At a link output, a credit count per downstream VC saturates at D, and an assertion flags a credit beyond D.
+
+Router interface, section Credits, gives when the link counts are set, cleared and counted.
 
 An internal credit returns through six registers (launch, spine, buffer write, pop with credit, spine and
 counter), so the next launch that it allows comes no sooner than six cycles after the one that used it. One lane
@@ -180,17 +175,16 @@ alone therefore carries at most D flits every six cycles, and full rate needs tr
 Port state
 ----------
 
-``ready`` at a port is high while the core is out of reset and the route enable bit of CONTROL is set. The top
-broadcasts this state to the tiles as ``port_enable``, and each tile drives ``link{u}_ready`` from a register of
-it. A port is up while ``ready`` and its ``link_up`` are high. The link layer raises ``link_up`` only while the
-link is trained and the partner's ``ready`` is high, so a port is up only when both routers can take traffic.
+The top makes ``ready`` from the core reset and the route enable bit of CONTROL, broadcasts it to the tiles as
+``port_enable``, and each tile drives ``link{u}_ready`` from a register of it. Because the link layer raises
+``link_up`` only while the partner is ready, a port is up only when both routers can take traffic. Router
+interface, section Port state, gives what a port does while it is down.
 
-While a port is down, its input ignores ``in_valid``, returns no credits and empties its VC buffers. A VC whose
-packet has already launched its head is closed with one aborted tail flit that follows the packet's route. The
-output of a down port sends nothing and discards at once the flits that reach it. Each column buffer lane has a
-drop flag, set when a non-tail flit is discarded or when the port goes down while the lane holds its downstream
-VC, and cleared when a tail is discarded. A lane with its flag set keeps discarding after the port is up again,
-so a downstream VC resumes only at a head flit.
+The input unit closes a VC whose packet has already launched its head with one aborted tail flit that follows
+the packet's route. The output unit keeps a drop flag in each column buffer lane, set when a non-tail flit is
+discarded or when the port goes down while the lane holds its downstream VC, and cleared when a tail is
+discarded. A lane with its flag set keeps discarding after the port is up again, so a downstream VC resumes only
+at a head flit.
 
 The route enable bit is written last, after IDENTITY and the tables. Until then ``ready`` is low on all ports, so
 no partner sends a flit that could read an unwritten table entry.
@@ -198,21 +192,10 @@ no partner sends a flit that could read an unwritten table entry.
 Resets
 ------
 
-``rst_n`` and ``ring_rst_n`` are active low and asynchronous at the pins. Each is synchronized in its own domain
-by two flops and then acts as a synchronous reset. The tiles receive the synchronized core reset as their
-``rst_n`` through one spine register. Only control state is reset, and buffer storage is not.
-
-==============  ============  =======  ==================================================================
-reset           domain        minimum  a reset of this domain alone
-==============  ============  =======  ==================================================================
-``rst_n``       ``clk``       48 ns    clears the state of all ports, the table valid bits, CONTROL,
-                                       IDENTITY, TABLE_SELECT and the counters, drops ``ready`` on all
-                                       ports and cancels an open ring access. The ring keeps running, and
-                                       the stop answers busy.
-``ring_rst_n``  ``ring_clk``  32 ns    clears the stop, its read data register and access status, and
-                                       drops the request. Words reaching the stop are lost. The core keeps
-                                       routing with its tables.
-==============  ============  =======  ==================================================================
+Each reset pin is synchronized in its own domain by two flops and then acts as a synchronous reset. The tiles
+receive the synchronized core reset as their ``rst_n`` through one spine register. Only control state is reset,
+and buffer storage is not. Router interface, section Clocks, resets and test, gives what each reset does alone
+and its minimum length, which the rest of this section derives.
 
 Both minimums assume that both clocks are running. Each is built up from the worst-case delays of the
 synchronizers and the handshake, with ``clk`` at 676 ps and ``ring_clk`` at 8 ns. A synchronizer can lose one
@@ -253,17 +236,10 @@ Register ring
 -------------
 
 The ring stop runs on ``ring_clk`` and passes each word on one cycle later. It never holds a word, because the
-ring has no back pressure. A 48-bit word carries a hop count, a status, an op, an address and 32 data bits. A word
-is addressed to this stop when its status is request and its hop count is 0, and it passes on with one of two
-statuses:
-
-* accepted, when the stop starts the access (write or read) or answers a fetch,
-* busy, while an access is in progress or the core is in reset. The ring master retries the word later.
-
-A read leaves its result in a read data register, which a later fetch returns together with the access status.
-Bit 0 of the status is the aborted bit, set when a core reset cancelled the last accepted access, and bit 1 is set
-when the register holds the result of the last accepted access. The field layout is in Router interface, section
-Register ring.
+ring has no back pressure, so it answers in the word itself. It passes an addressed word on accepted when it
+starts an access or answers a fetch, and busy while it cannot, and the ring master retries a busy word. A read
+leaves its result in a read data register for a later fetch. Router interface, section Register ring, gives the
+word, the statuses and the access status.
 
 An accepted access crosses to ``clk`` through a four-phase request and acknowledge handshake. The request and the
 acknowledge each pass a two-flop synchronizer, the address, op and write data stay in ring-side registers while
@@ -286,14 +262,12 @@ before 4    the core side sees the request fall and drops the acknowledge
 The handshake takes six ring cycles as long as each core-side half finishes inside one ring cycle (11 ``clk``
 cycles), which a table read, the longest access, does with room to spare. A timer in the stop answers busy for
 ``RING_ACCESS_SPACING - 1`` = 7 ring cycles after an accepted access, which covers the handshake with one ring
-cycle to spare. The minimum spacing between accepted accesses is therefore 8 ring cycles (64 ns). An addressed
-word 8 cycles after an accepted one is accepted, and one 7 cycles after it is busy. Because the timer and not the
-handshake sets the spacing, the outcome does not depend on the phase of the two clocks.
+cycle to spare. Accepted accesses are therefore at least 8 ring cycles (64 ns) apart. Because the timer and not
+the handshake sets the spacing, the outcome does not depend on the phase of the two clocks.
 
-When the stop sees the core in reset while an access is open, it drops the request and sets the aborted bit. A
-write then leaves no effect, because the core reset clears whatever it may have written. After a reset, the core
-side ignores a request that it has not seen low, so a write accepted around a core reset is not performed into
-freshly cleared tables.
+A core reset cancels an open access. A cancelled write leaves no effect, because the core reset clears whatever it
+may have written, and after its reset the core side ignores a request that it has not seen low, so a write
+accepted around a core reset is never performed into freshly cleared tables.
 
 The register map (the destination-group table, CONTROL, IDENTITY, TABLE_SELECT and the counters) is in Router
 interface, section Registers.
@@ -340,7 +314,9 @@ top        17      chains 0 to 15 each pass through four tile chains (chain ``2t
 
 The top's ``clk`` flops, about 5,300 (mostly the spine registers and the counters), add about 330 to each
 chain. A top chain therefore holds about 4 x 2,300 + 330 = 9,500 flops, and one load takes about 95 us at the
-10 ns shift clock.
+10 ns shift clock. As built at D = 3 the tile has 15,715 flops, about 1,960 a chain, and the top 5,454 scan flops
+in all, so a top chain holds about 4 x 1,960 + 340 = 8,200 flops and one load takes about 82 us. ``make scan``
+prints the exact length of each chain.
 
 Floorplan
 ---------
@@ -409,9 +385,28 @@ buses and the pins. The die is then 4 x 120 + 3 x 12 + 2 x 15 = 546 um wide, pla
 2 x 120 + 60 + 2 x 10 = 320 um high. At 560 um the tile side can grow to about 123 um before the die widens.
 The height has no such margin and grows by 2 um for each um of tile side.
 
-As built with the 118.8 um tile, the floorplan script derives the bands from the wires that cross them and moves
-each tile column onto the top's tracks: channels of 11.74 um, a spine of 61.56 um, margins of 12.15 um (north),
-14.04 um (south), 16.27 um (west) and 16.24 um (east), and a die of 542.916 by 325.350 um (176,638 um2).
+As built with the 118.8 um tile, the floorplan script derives each band from the wires that cross it. It counts
+the tile's pins on each edge, fills the tracks of the layers that cross the band to at most 70%, because the
+wires must also turn and reach pins, and rounds the width of an upright band up to the site width (0.054 um)
+and that of a band across up to the row height (0.27 um). M3, M5 and M7 give 64.2 upright tracks per um (pitches of 36, 48 and 64 nm), and M4 and
+M6 give 36.5 across, with M2 left to the cells. A link unit has 154 pins, and a tile edge that faces a channel
+has 419, of which 316 are the row bus inputs that both facing tiles share.
+
+============================  ==================================================  ==================  ============
+band                          wires across it                                     derived at 70%      as built
+============================  ==================================================  ==================  ============
+channel                       316 shared + 2 x 103 own = 522, upright             11.61 um            11.74 um
+spine                         2 x (632 row bus + 96 credit) + 79 broadcast        60.21 um            61.56 um
+                              = 1,535, across
+north and south margins       two links of a corner tile, 2 x 154 = 308, across   12.15 um            12.15 and
+                                                                                                      14.04 um
+west and east margins         308 link wires + 419 outer row bus edge pins        16.20 um            16.27 and
+                              = 727, upright                                                          16.24 um
+============================  ==================================================  ==================  ============
+
+The script then moves each tile column and row up by at most a few tracks, so that the tile pins land on the
+top's tracks, and keeps every channel at or under 12 um. That gives the built widths above and a die of 542.916
+by 325.350 um (176,638 um2).
 
 Power
 -----
@@ -419,18 +414,23 @@ Power
 VDD and VSS microbumps alternate in a checkerboard at a 50 um pitch. Bump ``(i, j)`` is at
 ``(25 + 50 i, 25 + 50 j)`` um from the lower left corner of the die and is VDD where ``i + j`` is even. Only bumps
 whose 20 um pad lies inside the outline are used. On a 560 by 320 um die that gives 11 columns and 6 rows, 66 bumps,
-33 on each rail. Each bump is modelled as the sources on its rail's M9 straps inside its pad.
+33 on each rail. The M8 and M9 straps alternate between VDD and VSS every 5 um, so that each pad covers two straps
+of its own rail, and each bump is modelled as the sources on those straps inside its pad.
 
 The top grid uses M7 straps that land on the tile's M6 straps, with M8 and M9 above. The tile grid uses M1 and M2
 rails and M5 and M6 straps, and its power pins are its M6 straps. A tile covers about 5.8 bump sites, so it is fed
 by about three bumps of each rail. The tile pitch of 132 um is not a multiple of 50 um, and the rows are 180 um
 apart, so the four columns sit at offsets of 0, 32, 14 and 46 um against the bump grid and the two rows differ by a
-further 30 um. No two tile instances see the same bump pattern.
+further 30 um. No two tile instances see the same bump pattern. As built the pitch is 130.536 um and the rows lie
+180.36 um apart, and Integration notes, section Bump map, gives the bumps of the built die and what each instance
+sees.
 
 The specification's IR limit is 3% of 0.7 V at 1.25 times the power of the peak workload. Static drop scales with
 current, so at the workload's power the budget is 3% / 1.25 = 2.4% (16.8 mV). It is shared as 0.8% (5.6 mV)
-for the tile, fed at its M6 pins, and 1.6% (11.2 mV) for the top, from the bumps to the tile pins. A script of the
-project adds the two drops at each of the eight tile instances and holds the sum to 2.4%.
+for the tile, fed at its M6 pins, and 1.6% (11.2 mV) for the top, from the bumps to the tile pins. The top takes
+two thirds, because its grid carries the current of all eight tiles from bumps on a 50 um pitch, while the tile's
+grid carries only its own current from straps 5.4 um apart. The two drops add at each tile instance, and
+``make ir-sum`` holds their sum to 2.4% at all eight.
 
 Budgets
 -------
