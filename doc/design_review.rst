@@ -1,11 +1,11 @@
 Design review
 =============
 
-The first table lists the findings of the design review of the architecture, each with its failing case, and
-the fix that the plan now carries. A second review of the port, credit, ring and identity rules of Router
-interface gave four more cases, listed in the second table with the resolution that the design now carries.
-Tests are named by their testbench run (``router_tb +test=NAME``),
-``make model`` runs the Murphi models and the static path-shape check, and layout checks are records in runs/.
+The first table lists the findings of the design review of the architecture, each with its failing case, and the
+fix that the plan now carries. A second review of the port, credit, ring and identity rules of Router interface
+gave four more cases, listed in the second table with the resolution that the design now carries. Tests are named
+by their testbench run (``router_tb +test=NAME``), ``make model`` runs the Murphi models and the static path-shape
+check, and layout checks are the run records, named by title.
 
 .. list-table:: Review of the architecture
    :header-rows: 1
@@ -60,14 +60,14 @@ Tests are named by their testbench run (``router_tb +test=NAME``),
      - high
      - The side is derived from about 18,500 flops and 19,500 logic cells as about 120 um, and the die as
        about 560 by 320 um. Both are derived again from the first synthesis.
-     - cell and area counts of the first synthesis in runs/router_tile/synthesis.rst, tile floorplan in
-       runs/router_tile/placement.rst
+     - cell and area counts in the record Tile synthesis and buffer depth, tile floorplan in the record
+       Tile floorplan and placement
    * - 7
      - About 850 row bus wires a channel must turn into the spine through about 770 tracks.
      - high
      - Columns 1 and 3 are mirrored about the y axis, so the two tiles at a channel share its four row buses
        and each launches one bus from each edge. A channel carries about 550 wires and no power straps.
-     - overflow at each channel mouth on the top's global route, in runs/router/back_end.rst
+     - overflow at each channel mouth on the top's global route, in the record Top scan, clock tree and routing
    * - 8
      - Re-evaluating PAR at each source-group hop allows a third source-group hop, which has no VC below G0.
      - medium
@@ -79,7 +79,7 @@ Tests are named by their testbench run (``router_tb +test=NAME``),
        reach the die edge around the corner tiles.
      - medium
      - North and south margins of about 10 um, and west and east margins of about 15 um.
-     - top's global route and detailed route, in runs/router/back_end.rst
+     - top's global route and detailed route, in the record Top scan, clock tree and routing
    * - 10
      - A fixed sequence of start-up credits collides with the credit of a flit sent in the first cycles.
      - low
@@ -90,7 +90,7 @@ Tests are named by their testbench run (``router_tb +test=NAME``),
      - low
      - 17 scan ports. 16 chains pass through four tile chains each, and the last holds the ``ring_clk``
        flops.
-     - ``make scan`` (shift through every chain of both final netlists), runs/router/back_end.rst
+     - ``make scan`` (shift through every chain of both final netlists), the record Top sign-off runs
    * - 12
      - With no minimum reset length, a one-cycle reset lets the spine pass a flit and a credit from before the
        reset into freshly reset tiles.

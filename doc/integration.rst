@@ -276,7 +276,7 @@ Each tile copy is counted at the tile run's power.
 Router plan, section Power, scales the specification's static IR limit to the workload's power and shares it
 between the levels. The top's share runs from the bumps to the tile's M6 pins, and the tile's share from those
 pins to its cells. The two drops add at each tile instance, and ``make ir-sum`` holds their sum to the whole
-budget at all eight instances. The IR maps of both rails at both levels are in the run records (runs/router/ir).
+budget at all eight instances. The run record IR drop maps shows both rails at both levels.
 
 The analysis holds each bump at the nominal voltage. Any drop in the bumps, the package or the chip's own
 supply comes on top of these figures and is not part of the block's budget.

@@ -104,10 +104,10 @@ While a port is down:
   not resume a cut packet;
 - its output sends nothing, and each flit that reaches it is discarded at once, one flit a cycle for each source
   tile. The output pops at most one flit a cycle from each source tile, sent or discarded, because the column
-  credit return carries one credit a cycle. A packet of which a flit was discarded is discarded up to and including its tail, even when the port
-  comes up again in between. The same holds for a packet that held the downstream VC when the port went down, and that hold is released in
-  the same cycle.
-  A VC therefore resumes only at a head flit.
+  credit return carries one credit a cycle. A packet of which a flit was discarded is discarded up to and
+  including its tail, even when the port comes up again in between. The same holds for a packet that held the
+  downstream VC when the port went down, and that hold is released in the same cycle. A VC therefore resumes
+  only at a head flit.
 
 Credits
 ~~~~~~~
@@ -121,29 +121,29 @@ returns one credit, ``in_credit_valid`` with ``in_credit_vc``, from a VC whose c
 robin, and lowers that count. No credit is returned in the cycle in which ``link_up`` or ``ready`` falls. After a
 port comes up the first ``4 * D`` credits therefore take at least ``4 * D`` cycles.
 
-The output keeps a credit count for each downstream VC. It is cleared while ``ready`` is low and in the cycle
-after ``link_up`` falls. Otherwise each credit on ``out_credit_valid`` raises the count of ``out_credit_vc`` by
-one, one cycle after it arrives, whether or not ``link_up`` is high, because the partner may come up first. A count saturates at ``D``, and an
-assertion flags a credit beyond ``D``. A credit and a sent flit on the same VC in one cycle leave the count
-unchanged. The output sends a flit only on a VC whose count is not zero.
+The output keeps a credit count for each downstream VC. It is cleared while ``ready`` is low and in the cycle after
+``link_up`` falls. Otherwise each credit on ``out_credit_valid`` raises the count of ``out_credit_vc`` by one, one
+cycle after it arrives, whether or not ``link_up`` is high, because the partner may come up first. A count
+saturates at ``D``, and an assertion flags a credit beyond ``D``. A credit and a sent flit on the same VC in one
+cycle leave the count unchanged. The output sends a flit only on a VC whose count is not zero.
 
 Routing
 -------
 
 The input unit routes each head flit as it enters the input VC buffer. Routing uses the router's own group and
-router numbers from the identity register, the destination-group table of that input (64 entries of a valid bit
-and a port number), the route mode and the congestion vector. The target group is ``inter_group`` in phase 1 and
-``dest_group`` otherwise (phase 3 is taken as phase 2). A packet in phase 1 that has reached its intermediate group (own group equals
-``inter_group``) moves to phase 2 and targets ``dest_group``.
+router numbers from the identity register, the destination-group table of that input (64 entries of a valid bit and
+a port number), the route mode and the congestion vector. The target group is ``inter_group`` in phase 1 and
+``dest_group`` otherwise (phase 3 is taken as phase 2). A packet in phase 1 that has reached its intermediate group
+(own group equals ``inter_group``) moves to phase 2 and targets ``dest_group``.
 
 1. Progressive adaptive routing applies while the packet is in phase 0, ``global_hops`` is 0, ``local_hops`` is 0
    or 1, and ``dest_group`` is not the own group. The input unit draws an intermediate group ``I`` from its own
    pseudo-random generator. The draw is legal when table entry ``I`` is valid and ``I`` is neither the own group
-   nor ``dest_group``. With a legal draw and a valid entry ``dest_group``, the packet takes the Valiant route when the route mode is 2, or when the
-   route mode is 0 and ``level(minimal port) >= 2 * level(Valiant port) + 2``, where the minimal port is the port
-   of table entry ``dest_group``, the Valiant port that of entry ``I``, and ``level`` the port's congestion
-   level. A Valiant choice sets phase to 1 and ``inter_group`` to ``I``, and targets ``I``. Route mode 1 never
-   diverts.
+   nor ``dest_group``. With a legal draw and a valid entry ``dest_group``, the packet takes the Valiant route
+   when the route mode is 2, or when the route mode is 0 and
+   ``level(minimal port) >= 2 * level(Valiant port) + 2``, where the minimal port is the port of table entry
+   ``dest_group``, the Valiant port that of entry ``I``, and ``level`` the port's congestion level. A Valiant choice sets phase to 1 and ``inter_group`` to ``I``, and
+   targets ``I``. Route mode 1 never diverts.
 2. If the target group is the own group, the output is terminal ``dest_terminal`` when ``dest_router`` is the own
    router, and local port ``(dest_router - own_router - 1) mod 8`` otherwise.
 3. Otherwise the output is the port of table entry ``target``. If that entry is invalid, the packet is discarded
@@ -171,10 +171,10 @@ owns the global link.
 Ordering and arbitration
 ------------------------
 
-The router keeps the order of the flits of one input VC that go to one output on one output VC. The flits of a packet leave
-contiguously on their output VC, and two packets never interleave on one output VC. The order between different
-inputs, and between different VCs of one input, is free: it is set by round-robin arbiters whose state the
-testbench need not model.
+The router keeps the order of the flits of one input VC that go to one output on one output VC. The flits of a
+packet leave contiguously on their output VC, and two packets never interleave on one output VC. The order between
+different inputs, and between different VCs of one input, is free: it is set by round-robin arbiters whose state
+the testbench need not model.
 
 Where requests meet on one resource:
 

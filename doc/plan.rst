@@ -122,7 +122,7 @@ Flits
 A flit is 72 bits, 64 of payload and 8 of control (VC, head, tail, abort and three spare bits). A head flit
 carries the header in its payload: destination group, router and terminal, the Valiant intermediate group, the
 routing phase and the global and local hop counts. The bit positions are in Router interface, section Flit
-format. A router that closes a cut packet writes an aborted tail flit, with ``tail`` and ``abort`` set.
+format.
 
 Routing
 -------
@@ -333,12 +333,12 @@ about 19,500 logic cells. With the SDFHx1 scan flop (1.35 by 0.27 um, 0.3645 um2
 * 8,700 / 0.64 = about 13,600 um2 of outline,
 * a side of about 117 um, planned as 120 um.
 
-As built at D = 3 the tile synthesizes to 34,079 cells, 15,715 of them flops, and places 8,719 um2 of cells
-after scan, clock tree and repair. At 64% that needs 13,620 um2, and the side is rounded up to 118.8 um, a
-multiple of 2.16 um (rows and the M2 and M4 pitches), for 63.3% utilization of the 13,858 um2 core. The side
-is derived again from each synthesis, which is recorded in runs/. The input and output units lie
-along the outer edge, and the row buffers, the subswitch and the column buffers lie on the spine side near their
-pins. Row bus pins sit on the east and west edges within about 30 um of the spine corner.
+As built at D = 3 the tile synthesizes to 34,079 cells, 15,715 of them flops, and places 8,719 um2 of cells after
+scan, clock tree and repair. At 64% that needs 13,620 um2, and the side is rounded up to 118.8 um, a multiple of
+2.16 um (rows and the M2 and M4 pitches), for 63.3% utilization of the 13,858 um2 core. The side is derived again
+from each synthesis, which the record Tile synthesis and buffer depth keeps. The input and output units lie along
+the outer edge, and the row buffers, the subswitch and the column buffers lie on the spine side near their pins.
+Row bus pins sit on the east and west edges within about 30 um of the spine corner.
 
 Spine
 ~~~~~
@@ -352,14 +352,14 @@ broadcast congestion, configuration and counter signals, about 1,500 wires in al
 the spine registers and the vias of the column channels, which cross the spine vertically on M3, M5 and M7 under
 the power straps. The spine is a band for placement and routing, not a plain channel.
 
-A west row bus reaches the tiles' west edges, at the die's west and east margins and in the middle channel, and
-an east row bus the two outer channels. The wire from a bus's source pin to its spine register runs beside the
-register's own wires wherever the register stands away from the source, so each register stands beside the
-mouth that its source faces, on the source's side, on its row's half of the spine. Held in the middle of the
-die instead, the registers doubled the spine's wires between the outer channels and the middle, up to 3,200
-nets across one cut against about 2,250 tracks on M4 and M6, and the top did not route (runs/, the top's
-back-end record). A bus whose source lies at a die margin has its register just past the first channel's mouth,
-about 330 um from its farthest sink.
+A west row bus reaches the tiles' west edges, at the die's west and east margins and in the middle channel, and an
+east row bus the two outer channels. The wire from a bus's source pin to its spine register runs beside the
+register's own wires wherever the register stands away from the source, so each register stands beside the mouth
+that its source faces, on the source's side, on its row's half of the spine. Held in the middle of the die instead,
+the registers doubled the spine's wires between the outer channels and the middle, up to 3,200 nets across one cut
+against about 2,250 tracks on M4 and M6, and the top did not route (record Top scan, clock tree and routing). A bus
+whose source lies at a die margin has its register just past the first channel's mouth, about 330 um from its
+farthest sink.
 
 Each row bus bit runs as a trunk along its row's half of the spine, with a BUFx12f tap on the register's side of
 each channel or margin that it reaches and a BUFx12f every 120 um between. A 120 um stage on M4 or M6 takes 65 to
@@ -385,12 +385,12 @@ buses and the pins. The die is then 4 x 120 + 3 x 12 + 2 x 15 = 546 um wide, pla
 2 x 120 + 60 + 2 x 10 = 320 um high. At 560 um the tile side can grow to about 123 um before the die widens.
 The height has no such margin and grows by 2 um for each um of tile side.
 
-As built with the 118.8 um tile, the floorplan script derives each band from the wires that cross it. It counts
-the tile's pins on each edge, fills the tracks of the layers that cross the band to at most 70%, because the
-wires must also turn and reach pins, and rounds the width of an upright band up to the site width (0.054 um)
-and that of a band across up to the row height (0.27 um). M3, M5 and M7 give 64.2 upright tracks per um (pitches of 36, 48 and 64 nm), and M4 and
-M6 give 36.5 across, with M2 left to the cells. A link unit has 154 pins, and a tile edge that faces a channel
-has 419, of which 316 are the row bus inputs that both facing tiles share.
+As built with the 118.8 um tile, the floorplan script derives each band from the wires that cross it. It counts the
+tile's pins on each edge, fills the tracks of the layers that cross the band to at most 70%, because the wires must
+also turn and reach pins, and rounds the width of an upright band up to the site width (0.054 um) and that of a
+band across up to the row height (0.27 um). M3, M5 and M7 give 64.2 upright tracks per um (pitches of 36, 48 and
+64 nm), and M4 and M6 give 36.5 across, with M2 left to the cells. A link unit has 154 pins, and a tile edge that
+faces a channel has 419, of which 316 are the row bus inputs that both facing tiles share.
 
 ============================  ==================================================  ==================  ============
 band                          wires across it                                     derived at 70%      as built
@@ -411,11 +411,11 @@ by 325.350 um (176,638 um2).
 Power
 -----
 
-VDD and VSS microbumps alternate in a checkerboard at a 50 um pitch. Bump ``(i, j)`` is at
-``(25 + 50 i, 25 + 50 j)`` um from the lower left corner of the die and is VDD where ``i + j`` is even. Only bumps
-whose 20 um pad lies inside the outline are used. On a 560 by 320 um die that gives 11 columns and 6 rows, 66 bumps,
-33 on each rail. The M8 and M9 straps alternate between VDD and VSS every 5 um, so that each pad covers two straps
-of its own rail, and each bump is modelled as the sources on those straps inside its pad.
+VDD and VSS microbumps alternate in a checkerboard at a 50 um pitch. Bump ``(i, j)`` is at ``(25 + 50 i, 25 + 50
+j)`` um from the lower left corner of the die and is VDD where ``i + j`` is even. Only bumps whose 20 um pad lies
+inside the outline are used. On a 560 by 320 um die that gives 11 columns and 6 rows, 66 bumps, 33 on each rail.
+The M8 and M9 straps alternate between VDD and VSS every 5 um, so that each pad covers two straps of its own rail,
+and each bump is modelled as the sources on those straps inside its pad.
 
 The top grid uses M7 straps that land on the tile's M6 straps, with M8 and M9 above. The tile grid uses M1 and M2
 rails and M5 and M6 straps, and its power pins are its M6 straps. A tile covers about 5.8 bump sites, so it is fed
