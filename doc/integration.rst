@@ -184,7 +184,7 @@ each pin.
 ports                       what the budget assumes of the chip
 ==========================  ===============================================================================
 link inputs                 The link layer's register and its wire deliver each bit within the class budget
-                            of the edge, and hold it until the edge (a minimum delay of 0). A BUFx4 drives the
+                            after the edge, and hold it until the edge (a minimum delay of 0). A BUFx4 drives the
                             pin, so a longer wire needs a repeater next to the pin.
 link outputs                The wire from the pin and the setup time of the link layer's register fit in the
                             class budget, and that register needs no hold time beyond the edge. Each pin drives
@@ -222,23 +222,20 @@ Bring the block up in this order.
    section Register ring), so retry every word that comes back busy.
 3. Write IDENTITY with the router's group and router number. The local port rule of Router interface, section
    Port numbers, must hold for the package wiring and the IDENTITY values of all eight routers alike.
-4. Write ``TABLE[g]`` for each group that exists. One write sets entry ``g`` in all 16 input units. Leave the other
-   entries invalid. The entries must be consistent as Router interface, section Routing, states, or routes can
-   deadlock.
+4. Write ``TABLE[g]`` for each group that exists, and leave the other entries invalid. The entries must be
+   consistent as Router interface, section Routing, states, or routes can deadlock.
 5. If you want to check the load, write TABLE_SELECT, read the entries, and fetch each result.
-6. Write CONTROL with the route mode and the route enable bit in one write. Route mode 0 is adaptive routing.
+6. Write CONTROL with the route mode and the route enable bit in one write.
 
 Once route enable is set, ``ready`` rises on every port. Each port comes up when its link layer raises
-``link_up``, which it does only while the link is trained and the partner is ready. The input of each port
-then returns its start-up credits, one a cycle, and the output counts the partner's credits from the moment
-``ready`` is high, even before ``link_up``. Send a flit only on a VC for which you hold a credit. Router
-interface gives the rules in sections Port state and Credits.
+``link_up``, and its input then returns the start-up credits. The partner sends a flit only on a VC for which it
+holds a credit. Router interface gives the rules in sections Port state and Credits.
 
 Loading IDENTITY, 64 table entries and CONTROL takes 66 accepted accesses. At the minimum spacing of Router
 interface, section Register ring, and the functional ring period, that is about 4.2 us, plus the ring's own
 latency and any retries.
 
-A core reset alone clears IDENTITY, the tables, CONTROL and the counters, and drops ``ready`` on every port, so
+A core reset alone clears the whole configuration (Router interface, section Clocks, resets and test), so
 repeat the whole load after it. The partners see their ``link_up`` fall and close their side of each link. A ring
 reset alone leaves the block routing with its tables. Fetch the access status after it, and repeat any access
 whose answer was lost. You may rewrite table entries during traffic. Ordering and arbitration in Router
@@ -254,13 +251,11 @@ each answer comes back in the word itself as it passes on, so the master works a
 =============================  ==================================================================================
 to                             send
 =============================  ==================================================================================
-write a register               a write with the address and data. Accepted means that the write will be
-                               performed, and busy means that you must send it again later.
-read a register                a read with the address, and once the read is accepted and its access has had
-                               time to finish, a fetch. The fetch returns the read data and the access status.
-                               A fetch sent while the read is still in progress comes back busy.
-learn whether a core reset     a fetch. Bit 0 of the access status is set when a core reset cancelled the last
-cancelled an access            accepted access, and the write must then be repeated.
+write a register               a write with the address and data, again until it comes back accepted
+read a register                a read with the address, again until it comes back accepted, and then a fetch,
+                               again until it comes back accepted with the read data and the access status
+check for a cancelled access   a fetch, whose access status shows whether a core reset cancelled the last
+                               accepted access. Repeat that access if it did.
 =============================  ==================================================================================
 
 Address the block's stop by the hop count, that is the number of stops on the ring before it, which the package

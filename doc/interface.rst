@@ -9,7 +9,8 @@ in a group and 4 terminals on a router.
 Port numbers
 ------------
 
-Port ``p`` is unit ``p mod 2`` of tile ``p / 2``. Tile ``t`` lies in column ``t mod 4`` and row ``t / 4``.
+Port ``p`` is unit ``p mod 2`` of tile ``p / 2``. Router plan, section Tile placement, gives the column and row
+of each tile.
 
 ========  ======================  ========  ====
 port      name                    class     tile

@@ -31,7 +31,7 @@ Tile placement
 --------------
 
 Tile ``t`` lies in column ``t mod 4``, counted from the west, and row ``t / 4``, with row 0 on the north side.
-Port ``p`` is unit ``p mod 2`` of tile ``p / 2``.
+Router interface, section Port numbers, gives the unit and tile of each port.
 
 ====  ======  ===  ===========  ============================  =================
 tile  column  row  orientation  unit 0, unit 1                top edge of links
