@@ -143,8 +143,8 @@ a port number), the route mode and the congestion vector. The target group is ``
    nor ``dest_group``. With a legal draw and a valid entry ``dest_group``, the packet takes the Valiant route
    when the route mode is 2, or when the route mode is 0 and
    ``level(minimal port) >= 2 * level(Valiant port) + 2``, where the minimal port is the port of table entry
-   ``dest_group``, the Valiant port that of entry ``I``, and ``level`` the port's congestion level. A Valiant choice sets phase to 1 and ``inter_group`` to ``I``, and
-   targets ``I``. Route mode 1 never diverts.
+   ``dest_group``, the Valiant port that of entry ``I``, and ``level`` the port's congestion level. A Valiant
+   choice sets phase to 1 and ``inter_group`` to ``I``, and targets ``I``. Route mode 1 never diverts.
 2. If the target group is the own group, the output is terminal ``dest_terminal`` when ``dest_router`` is the own
    router, and local port ``(dest_router - own_router - 1) mod 8`` otherwise.
 3. Otherwise the output is the port of table entry ``target``. If that entry is invalid, the packet is discarded
