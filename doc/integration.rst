@@ -323,8 +323,8 @@ sign-off run that judged each level. Check the hashes against the manifest when 
 
 The tile's Liberty views are written from its extracted final layout, one corner a session, with the functional
 constraints less their driving cells, and they include the clock tree. The SDC files are the project's own
-constraints (``constraints/``). Their port budgets count from the mean clock arrival through a helper of the
-sign-off command, so a flow that reads them needs that helper.
+constraints (``constraints/``). Their port budgets count from the mean clock arrival through a procedure that the
+sign-off command supplies (``at_mean_arrival``), so a flow that reads them must source it too.
 
 Checked and not checked
 -----------------------
