@@ -24,16 +24,22 @@ TOP_RTL := $(call design_files,designs/router.json)
 
 .PHONY: help
 help:
-	@echo "make model        protocol models and the static path-shape check (outside CI)"
-	@echo "make bench        every testbench run on the RTL"
-	@echo "make throughput   workload throughput at D = 4 and D = 2"
-	@echo "make xcheck       four-state run: no unknown control output after reset"
-	@echo "make tile         the tile through placement"
-	@echo "make top          the top through placement and global route"
-	@echo "make checks       the project's own floorplan and scan target checks"
-	@echo "make early        sign-off's early checks on each placed level"
-	@echo "make ci           what CI runs"
-	@echo "make signoff      every level from a clean checkout to GDS, then sign-off"
+	@echo "make model          protocol models and the static path-shape check (outside CI)"
+	@echo "make bench          every testbench run on the RTL"
+	@echo "make throughput     workload throughput at D = 4 and D = 2"
+	@echo "make xcheck         four-state run: no unknown control output after reset"
+	@echo "make tile           the tile through placement, with its picture and early views"
+	@echo "make tile-final     the tile through routing and ECO, with its views (tile-gds: its GDS)"
+	@echo "make top            the top through routing and ECO to GDS, on the tile's final views"
+	@echo "make early          sign-off's early checks on each placed level"
+	@echo "make checks         the project's own floorplan and scan target checks"
+	@echo "make scan           shifts through every scan chain of both routed levels"
+	@echo "make equiv          equivalence of both routed netlists to the RTL"
+	@echo "make flat-timing    the top timed through its tiles' netlists, each mode and corner"
+	@echo "make ir-sum         both levels' drops summed at each tile instance (ir-maps: their maps)"
+	@echo "make gate           unrouted nets, router DRC and slack of both routed levels"
+	@echo "make ci             what CI runs"
+	@echo "make signoff        every level to GDS, tile first, then sign-off at each level and the own checks"
 
 -include model/model.mk
 include scripts/checks.mk
@@ -43,6 +49,15 @@ include $(wildcard tools/*.mk)
 .PHONY: ci
 ci:
 	THREADS=$(THREADS) scripts/ci.sh
+
+# Sign-off's early checks of each placed level
+.PHONY: early
+early: tile-early top-early
+
+# Both levels from their sources to GDS, each signed off whole, and the own checks of the final layouts
+.PHONY: signoff
+signoff:
+	THREADS=$(THREADS) scripts/signoff.sh
 
 # Layout pictures for the documents, generated from the final layouts
 .PHONY: doc-images
