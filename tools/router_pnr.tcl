@@ -26,11 +26,14 @@ set_signoff_parts -noise_cures 0
 # After the ECO's own rounds and the tiles' clock delays, the tool's routed repair extracts, repairs, routes
 # and extracts again in rounds of its own, undoing a round that loses. Without the clock delays it took
 # setup from -4.23 to -0.22 ps; after them, from -1.9 ps to +3.38 ps with a setup margin of 2 ps and to
-# +4.22 ps with 8. It runs with scan shift off, as the ECO's setup repair does.
+# +4.22 ps with 8. On the tile with link inputs at a minimum of 15 ps, margins of 12 ps for setup and 8 ps for
+# hold took the ECO from +7.70 and +7.35 ps (margins 8 and 5) to +10.62 and +8.31 ps with no tile clock
+# delayed, which leaves room for the 4 ps that sign-off read below the flow in the top's run 5. It runs with
+# scan shift off, as the ECO's setup repair does.
 proc repair_routed {reports} {
   global platform
   set_case_analysis 0 [get_ports scan_en]
-  repair_routed_timing -rounds 3 -setup_margin 8 -hold_margin 5 -all_gains \
+  repair_routed_timing -rounds 3 -setup_margin 12 -hold_margin 8 -all_gains \
     -extract_args [list -ext_model_file $platform/rcx_patterns.rules] \
     -route_args [list -bottom_routing_layer M2 -top_routing_layer M7]
   unset_case_analysis [get_ports scan_en]
