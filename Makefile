@@ -40,6 +40,7 @@ help:
 	@echo "make gate           unrouted nets, router DRC and slack of both routed levels"
 	@echo "make ci             what CI runs"
 	@echo "make signoff        every level to GDS, tile first, then sign-off at each level and the own checks"
+	@echo "                    (RELEASE=1: sign-off with the release bars)"
 
 -include model/model.mk
 include scripts/checks.mk
@@ -57,7 +58,7 @@ early: tile-early top-early
 # Both levels from their sources to GDS, each signed off whole, and the own checks of the final layouts
 .PHONY: signoff
 signoff:
-	THREADS=$(THREADS) scripts/signoff.sh
+	THREADS=$(THREADS) RELEASE=$(RELEASE) scripts/signoff.sh
 
 # Layout pictures for the documents, generated from the final layouts
 .PHONY: doc-images

@@ -4,6 +4,9 @@
 set -uo pipefail
 
 threads=${THREADS:-8}
+# RELEASE=1 runs each level's sign-off with the release bars
+flags=(--record)
+[ "${RELEASE:-0}" = 1 ] && flags+=(--release)
 out=build/signoff_all
 mkdir -p "$out"
 failed=()
@@ -32,8 +35,8 @@ make_step() {
 # Run the sign-off command whole at one level; only SIGNOFF PASS passes
 signoff_level() {
   local level=$1
-  echo "signoff: sign-off of $level: signoff run signoff/$level.toml --record -j $threads"
-  signoff run "signoff/$level.toml" --record -j "$threads" --out "build/signoff/$level" > "$out/signoff-$level.log" 2>&1
+  echo "signoff: sign-off of $level: signoff run signoff/$level.toml ${flags[*]} -j $threads"
+  signoff run "signoff/$level.toml" "${flags[@]}" -j "$threads" --out "build/signoff/$level" > "$out/signoff-$level.log" 2>&1
   local line
   line=$(grep -E '^ *SIGNOFF ' "$out/signoff-$level.log" | tail -1)
   grep -E '^ *FAIL ' "$out/signoff-$level.log" | head -20
