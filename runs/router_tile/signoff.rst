@@ -21,6 +21,13 @@ run    layout                      failed                                       
 4      layout of commit ad3ff76    sdc: ``cfg_*`` in the shift constraints also named     inputs named one by
                                    the output ``cfg_table_rdata``                          one
 5      same layout, commit 3bdaf35 none: SIGNOFF PASS
+6, 7   GDS without time stamps;    none: SIGNOFF PASS
+       new build machine
+8      link inputs at a minimum    sdc: link budget minimum of 0; electrical: 11         budget of 15 ps in
+       of 15 ps (reverted)         ``scan_en`` tree pins at 323.4 ps of slew             both modes, slew
+                                                                                          repair with scan_en
+                                                                                          free
+9      layout of commit 88ba080    none: SIGNOFF PASS
 =====  ==========================  =====================================================  ====================
 
 Runs 2 and 3 were stopped once their failing item was known, since the fix changed the layout. The fix of
@@ -145,3 +152,39 @@ so the flow times that tree as a constant (52 ps of slew at ``rebuffer5160/A`` i
 same layout) and a 5% slew margin repaired nothing; sign-off times it in both modes. Next fix: the
 configuration's link entry with the constraints, and slew repair in the tile's ECO with ``scan_en`` free,
 then tile and top sign-off again. The figures it wrote to runs/signoff.csv were taken back; those of run 7 stand.
+
+Run 9
+-----
+
+Run 9 (``signoff run signoff/router_tile.toml --record -j 8``, 06:24 to 07:03 on 2026-12-24) read the tile
+that ``make tile-final tile-gds THREADS=8`` built from commit 88ba080 (GDS SHA-256 10b3e588...). Against run
+8, the link entries of the tile's configuration give the link inputs a minimum of 15 ps in func and shift, as
+the constraints of both modes now do, and the global-route and ECO stages repair slew, load and fanout with
+``scan_en`` free as well, the ECO at a 10% margin. The flow's own reading of the ``scan_en`` tree with
+``scan_en`` free fell from 302 ps (worst at ``rebuffer225/A``, without the margin) to 244 ps.
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed
+         slew/func/SS: 0 pins over; worst ...g_entry[1].u_clock_gate.u_icg/SE 0.2383 ns (at most 0.32)
+   PASS  slack        30 of 30 items passed        setup +12.3 ps, hold +9.6 ps (FF, a scan link)
+   PASS  sdc          20 of 20 items passed, 2314 s
+   PASS  mutants      2 of 2 items passed          28 of 30 caught (2 others proved equivalent), control 20 of 20
+   PASS  ir           2 of 2 items passed          VDD 0.472 %, VSS 0.496 % (at most 0.8)
+   PASS  goals        1 of 1 items passed          die_area_um2 14113 (at most 14114)
+   SIGNOFF PASS router_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+======================  ==============  ==============
+figure                  run 7           run 9
+======================  ==============  ==============
+setup slack (SS)        +9.7 ps         +12.3 ps
+hold slack              +9.3 ps         +9.6 ps
+worst slew              under 0.32 ns   0.238 ns
+                                        (``scan_en`` tree)
+cell area               8,719.5 um2     8,701.8 um2
+power at the workload   16.91 mW        16.90 mW
+======================  ==============  ==============
+
+Without hold buffers on the link inputs the tile's worst setup moved to a row input (``row_in6_flit[9]``),
+and its worst hold is a scan link inside the output unit at FF. The tile's final report of the flow read
++9.23 ps setup at SS and +9.80 ps hold at FF.
