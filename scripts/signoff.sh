@@ -4,9 +4,10 @@
 set -uo pipefail
 
 threads=${THREADS:-8}
-# RELEASE=1 runs each level's sign-off with the release bars
+# RELEASE=1 runs each level's sign-off with the release bars, which compare the figures with the committed
+# record; otherwise each run writes its figures to the record
 flags=(--record)
-[ "${RELEASE:-0}" = 1 ] && flags+=(--release)
+[ "${RELEASE:-0}" = 1 ] && flags=(--release)
 out=build/signoff_all
 mkdir -p "$out"
 failed=()
