@@ -4,33 +4,33 @@ router,bench_flits_per_cycle,12.876
 router,bench_latency_cycles,9
 router,bench_window_end_ns,3700.4
 router,bench_window_start_ns,3362.4
-router,cell_area_um2,5348.89
+router,cell_area_um2,5332.15
 router,core_area_um2,174767
 router,die_area_um2,176638
 router,excepted_endpoints,312
 router,exceptions,26
-router,hold_slack_ns,0.002581
+router,hold_slack_ns,0.00715
 router,max_delays_ns,0.676
 router,period_ns,0.676
-router,power_mw,155.554
-router,setup_slack_ns,0.000279
-router,synth_cells,14249
+router,power_mw,155.161
+router,setup_slack_ns,0.01047
+router,synth_cells,14169
 router,timed_endpoints,43644
-router,wire_length_um,1.58378e+06
+router,wire_length_um,1.57622e+06
 router_tile,bench_cycles,9179
 router_tile,bench_flits_per_cycle,12.876
 router_tile,bench_latency_cycles,9
 router_tile,bench_window_end_ns,3700.4
 router_tile,bench_window_start_ns,3362.4
-router_tile,cell_area_um2,8719.47
+router_tile,cell_area_um2,8701.81
 router_tile,core_area_um2,13858
 router_tile,die_area_um2,14113.4
 router_tile,excepted_endpoints,0
 router_tile,exceptions,2
-router_tile,hold_slack_ns,0.009277
+router_tile,hold_slack_ns,0.009584
 router_tile,period_ns,0.676
-router_tile,power_mw,16.9136
-router_tile,setup_slack_ns,0.009727
+router_tile,power_mw,16.8962
+router_tile,setup_slack_ns,0.012304
 router_tile,synth_cells,34079
 router_tile,timed_endpoints,64710
-router_tile,wire_length_um,352102
+router_tile,wire_length_um,351914

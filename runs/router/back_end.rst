@@ -190,6 +190,12 @@ M: L, routed repair aiming at 8 ps         as H        as I        +4.22, +5.14 
 N: M, the tile's link inputs at a minimum  +9.82       -33.7       +8.25, +7.00   reverted: tile sign-off
    of 15 ps (tile rebuilt, top from                                               run 8 failed sdc and
    synthesis)                                                                     electrical
+O: N again, with the tile's slew repair    as N        -35.87      +7.70, +7.35   kept; top sign-off run 7
+   with scan_en free (tile sign-off run 9)
+P: O, routed repair aiming at 12 ps of     as N        as O        +10.62, +8.31  kept; a tile clock delay
+   setup and 8 ps of hold                                                         wherever inputs had under
+                                                                                  10 ps gave +12.28, +7.93 and
+                                                                                  was not taken
 =========================================  ==========  ==========  =============  ==============================
 
 - Tree estimates (H). The clock stage set the clock wires' estimate on M5 (set_wire_rc -clock), which
@@ -226,6 +232,17 @@ N: M, the tile's link inputs at a minimum  +9.82       -33.7       +8.25, +7.00 
   ``scan_en`` held at 0 (a 5% slew margin repaired nothing). The change was reverted, since the fix and both
   sign-off runs again did not fit in the session; the top's run 6 on it was stopped. The final layout stays
   that of run M.
+
+- Link inputs again (O, P). Run N's change came back with the tile's slew repair of the ``scan_en`` tree,
+  and tile sign-off run 9 passed on it. Rebuilt on that tile (``make top THREADS=4`` from commit 88ba080),
+  the ECO's first round took setup from -70.25 ps to +5.52 ps, found every tile's inputs at +5.5 ps or more
+  and delayed no tile clock, and the routed repair ended at +7.70 ps setup and +7.35 ps hold. Flat timing of
+  that layout passed in all four runs (func SS setup +4.6 ps on ``local5_in_flit[5]`` into tile 6, func FF
+  hold +7.3 ps). To reach +5 ps at sign-off, where run 5 read setup 4 ps below the flow, two scratch ECOs on
+  the same routed layout raised the routed repair's margins to 12 ps (setup) and 8 ps (hold): alone it gave
+  +10.62 and +8.31 ps (P); with a tile clock delay on every tile whose inputs had less than 10 ps (tiles 4, 5
+  and 6) it gave +12.28 and +7.93 ps. P needs no clock delay, so the delay step stays with its 5 ps rule and
+  delays nothing in this layout.
 
 Final group slacks of run M (ps, setup at SS; hold at SS and FF):
 

@@ -171,6 +171,46 @@ electrical, lvs, mutants and power when it was stopped at 05:08: tile run 8 had 
 pass, and the change was reverted (Top scan, clock tree and routing, run N). Run 5 stands for the current
 flow.
 
+Run 7
+-----
+
+Run 7 (``signoff run signoff/router.toml --record -j 8``, 07:04 to 07:55 on 2026-12-24) read the top that
+``make top THREADS=4`` built from commit 88ba080 on the tile of tile run 9 (link inputs at a minimum of 15 ps,
+``scan_en`` tree repaired for slew). The flow's final report read +7.70 ps setup and +7.35 ps hold, and its ECO
+delayed no tile clock (Top scan, clock tree and routing, run O).
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed
+         setup/func/SS   0.01047 ns (at least 0), local5_in_flit[12] to u_tile6/link1_in_flit[12]
+         hold/func/FF    0.00715 ns (at least 0), ring_in_data[36] to u_ring_stop.ring_out_data[36]$_DFF_P_/D
+   PASS  electrical   13 of 13 items passed    worst slew rebuffer35719/A 0.3026 ns (at most 0.32)
+   PASS  power        4 of 4 items passed      155.2 mW on the run test=workload, mode func, corner TT
+   PASS  ir           2 of 2 items passed      VDD 1.0216 %, VSS 1.0056 % (at most 1.6)
+   PASS  routing      6 of 6 items passed      0 opens, 0 shorts, 0 violations of 39050 signal nets
+   PASS  levels       1 of 1 items passed      build/signoff/router_tile/report.json says PASS
+   PASS  goals        3 of 3 items passed      12.876 flits a cycle, 9 cycles, die 176,638 um2 (at most 176,700)
+   SIGNOFF PASS router: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+=====================  ===============  ===============
+figure                 run 5            run 7
+=====================  ===============  ===============
+setup slack (SS)       +0.28 ps         +10.5 ps
+hold slack (FF)        +2.6 ps          +7.2 ps
+tile clocks delayed    0, 3 and 5       none
+power at the workload  155.6 mW         155.2 mW
+static IR drop         1.27 %           1.02 %
+=====================  ===============  ===============
+
+Sign-off now reads setup 2.8 ps above the flow's final report, where run 5 read it 3.9 ps below: the worst
+paths are link inputs into tile 6, which the tile's view gives as a pin with its input buffer, and no more
+hold buffers behind it. The worst hold is the register ring's feed-through at FF, a path of the top alone.
+Flat timing of this layout passed all four runs: func SS setup +4.6 ps (``local5_in_flit[5]`` into tile 6,
+through the tile's input buffer and logic), hold +25.1 ps; func FF setup +137.0 ps, hold +7.3 ps; shift SS
+and FF likewise met. Flat timing reads those tile-6 inputs 5.9 ps below sign-off, since sign-off ends them at
+the tile's pin with the setup time that the tile's view gives, and flat timing follows the path through the
+tile's input buffer and logic to the register on the tile's own extracted wires and clock tree.
+
 Own checks
 ----------
 
