@@ -110,11 +110,12 @@ def summed(top_folder, tile_folder, output):
 # Glyphs of 3 by 5 pixels, read row by row
 GLYPHS = {
     "0": "111101101101111", "1": "010110010010111", "2": "111001111100111", "3": "111001111001111",
-    "4": "101101111001001", "5": "111100111001111", "6": "111100111101111", "7": "111001001001001",
+    "4": "101101111001001", "5": "111100110001110", "6": "111100111101111", "7": "111001001001001",
     "8": "111101111101111", "9": "111101111001111", ".": "000000000000010", " ": "000000000000000",
-    "m": "000111111101101", "V": "101101101101010", "D": "110101101101110", "S": "111100111001111",
+    "m": "000111111101101", "V": "101101101101010", "D": "110101101101110", "S": "011100010001110",
     "T": "111010010010010", "I": "111010010010111", "L": "100100100100111", "E": "111100110100111",
     "O": "111101101101111", "P": "111101111100100", "R": "110101110101101", "U": "101101101101111",
+    "_": "000000000000111",
 }
 COLOURS = np.array([[30, 60, 150], [40, 150, 220], [120, 200, 90], [250, 190, 40], [200, 30, 30]])
 
@@ -124,7 +125,9 @@ def colour(fraction):
     return np.stack([np.interp(fraction, anchors, COLOURS[:, channel]) for channel in range(3)], -1)
 
 
-def write_text(image, text, left, top, scale=3):
+def write_text(image, text, left, top, scale=3, backed=False):
+    if backed:
+        image[max(top - scale, 0):top + 6 * scale, max(left - scale, 0):left + 4 * scale * len(text)] = 255
     for index, letter in enumerate(text):
         glyph = np.array([int(bit) for bit in GLYPHS[letter]]).reshape(5, 3)
         block = np.kron(glyph, np.ones((scale, scale), dtype=int)).astype(bool)
@@ -142,7 +145,8 @@ def write_png(path, image):
                      + chunk(b"IEND", b""))
 
 
-def drop_map(frame, title, path, pixels=150):
+def drop_map(frame, title, path, pixels=150, floor=0.0):
+    """Picture of one rail's drop in mV from floor up, with its worst point marked and given."""
     x, y, drop = frame["X location"], frame["Y location"], frame["drop"] * 1e3
     step = max(x.max() - x.min(), y.max() - y.min()) / pixels
     columns = int((x.max() - x.min()) / step) + 1
@@ -153,12 +157,26 @@ def drop_map(frame, title, path, pixels=150):
 
     # Draw the die, empty pixels grey
     scale = 4
-    die = np.where(np.isinf(worst)[..., None], 210, colour(np.clip(worst, 0, None) / top))
+    span = max(top - floor, 1e-3)
+    die = np.where(np.isinf(worst)[..., None], 210, colour(np.clip(worst - floor, 0, None) / span))
     die = np.kron(die, np.ones((scale, scale, 1)))
     margin, bar = 40, 24
     image = np.full((die.shape[0] + 2 * margin, die.shape[1] + 3 * margin + bar + 80, 3), 255, dtype=np.uint8)
     image[margin:margin + die.shape[0], margin:margin + die.shape[1]] = die
     write_text(image, title, margin, 10)
+
+    # Mark the worst point with a cross and its figure
+    peak = drop.idxmax()
+    row = margin + int((y.max() - y[peak]) / step) * scale + scale // 2
+    column = margin + int((x[peak] - x.min()) / step) * scale + scale // 2
+    for offset in range(-12, 13):
+        for thickness in (-1, 0, 1):
+            image[np.clip(row + offset, 0, image.shape[0] - 1), column + thickness] = 0
+            image[row + thickness, np.clip(column + offset, 0, image.shape[1] - 1)] = 0
+    label = f"{drop[peak]:.2f} mV"
+    width = 4 * 3 * len(label)
+    left = column + 16 if column + 16 + width < margin + die.shape[1] else column - 16 - width
+    write_text(image, label, max(left, 0), min(max(row - 7, 0), image.shape[0] - 20), backed=True)
 
     # Draw the scale in mV
     left = 2 * margin + die.shape[1]
@@ -168,10 +186,11 @@ def drop_map(frame, title, path, pixels=150):
     for fraction in (0, 0.25, 0.5, 0.75, 1):
         row = margin + int((1 - fraction) * (height - 1))
         image[row, left + bar:left + bar + 6] = 0
-        write_text(image, f"{fraction * top:.2f}", left + bar + 10, max(row - 7, 0))
+        write_text(image, f"{floor + fraction * span:.2f}", left + bar + 10, max(row - 7, 0))
     write_text(image, "mV", left, margin + height + 8)
     write_png(path, image)
-    print(f"ir: wrote {path}")
+    print(f"ir: wrote {path}, worst {drop[peak]:.2f} mV at ({x[peak]:.2f}, {y[peak]:.2f}) um")
+    return drop[peak], x[peak], y[peak]
 
 
 def region_table(frame, rail, level, regions=4):
@@ -189,23 +208,90 @@ def region_table(frame, rail, level, regions=4):
     return "\n".join([caption, "", rst_table(header, rows), ""])
 
 
-def maps(levels, output):
+def placements(def_file):
+    """Origin in um and orientation of each tile instance in the top's DEF."""
+    found = {}
+    units = 1000
+    with open(def_file) as stream:
+        for line in stream:
+            if line.startswith("UNITS DISTANCE MICRONS"):
+                units = int(line.split()[3])
+            placed = re.match(r"\s*- (u_tile\d+) router_tile \+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \) (\S+)", line)
+            if placed:
+                found[placed.group(1)] = (int(placed.group(2)) / units, int(placed.group(3)) / units, placed.group(4))
+            if line.startswith("END COMPONENTS"):
+                break
+    missing = [name for name in TILES if name not in found]
+    if missing:
+        raise CheckError(f"{def_file} places no {', '.join(missing)}")
+    return found
+
+
+def placed_frame(tile, origin):
+    """The tile's rows in the top's coordinates, for an instance at origin = (x, y, orientation)."""
+    x, y, orientation = origin
+    local_x, local_y = tile["X location"], tile["Y location"]
+    flips = {"N": (False, False), "FN": (True, False), "FS": (False, True), "S": (True, True)}
+    if orientation not in flips:
+        raise CheckError(f"tile orientation {orientation} is not drawn")
+    mirror_x, mirror_y = flips[orientation]
+    placed = tile.copy()
+    # Mirror about the middle of the rows' extent, the tile's margins being alike on opposite edges
+    placed["X location"] = x + (local_x.min() + local_x.max() - local_x if mirror_x else local_x)
+    placed["Y location"] = y + (local_y.min() + local_y.max() - local_y if mirror_y else local_y)
+    return placed
+
+
+def maps(top_folder, tile_folder, output, def_file=None):
     output.parent.mkdir(parents=True, exist_ok=True)
     title = "IR drop maps"
     sections = [title, "=" * len(title), ""]
     missing = []
-    for level, folder in levels:
+    frames = {}
+    for level, folder in (("tile", tile_folder), ("top", top_folder)):
         for rail in RAILS:
             try:
                 frame, path = read_drop(folder, rail)
             except CheckError as error:
                 missing.append(str(error))
                 continue
+            frames[level, rail] = frame
             picture = output.parent / f"{level}_{rail}.png"
-            drop_map(frame, f"{level.upper()} {rail}", picture)
+            peak, x, y = drop_map(frame, f"{level.upper()} {rail}", picture)
             sections += [f"{level} {rail}", "-" * len(f"{level} {rail}"), "",
-                         f"From {path} ({stamp(path)}), worst drop {frame['drop'].max() * 1e3:.2f} mV.", "",
+                         f"From {path} ({stamp(path)}), worst drop {peak:.2f} mV at ({x:.2f}, {y:.2f}) um.", "",
                          f".. image:: {picture.name}", "", region_table(frame, rail, level)]
+
+    # Add the top's drop at each tile instance to the tile's own map
+    origins = placements(def_file) if def_file else {}
+    rows = []
+    pictures = []
+    for rail in RAILS:
+        if ("tile", rail) not in frames or ("top", rail) not in frames:
+            continue
+        tile, top = frames["tile", rail], frames["top", rail]
+        for name in TILES:
+            at_tile = top[(top["Instance"] == name) & (top["Terminal"] == rail)]
+            if at_tile.empty:
+                missing.append(f"the top's {rail} drop has no row for {name}")
+                continue
+            summed = placed_frame(tile, origins[name]) if origins else tile.copy()
+            summed["drop"] = tile["drop"] + at_tile["drop"].max()
+            picture = output.parent / f"{name}_{rail}.png"
+            peak, x, y = drop_map(summed, f"{name.upper()} {rail}", picture, floor=summed["drop"].min() * 1e3)
+            orientation = origins[name][2] if origins else "tile frame"
+            rows.append([name, rail, orientation, f"{at_tile['drop'].max() * 1e3:.2f}",
+                         f"{tile['drop'].max() * 1e3:.2f}", f"{peak:.2f}", f"({x:.1f}, {y:.1f})"])
+            pictures += [f".. image:: {picture.name}", ""]
+    if rows:
+        heading = "Tile instances, both levels summed"
+        where = "the top's coordinates" if origins else "the tile's own coordinates"
+        sections += [heading, "-" * len(heading), "",
+                     "Each map adds the top's worst drop at the instance to the tile's own drop at every point, "
+                     f"drawn as the instance is placed, and its scale starts at the map's least drop. The worst point "
+                     f"is given in {where}.", "",
+                     rst_table(["Instance", "Rail", "Orient", "Top (mV)", "Tile (mV)", "Sum (mV)", "Worst at (um)"],
+                               rows), ""] + pictures
     output.write_text("\n".join(sections))
     print(f"ir: wrote {output}")
     if missing:
@@ -218,12 +304,13 @@ def main():
     parser.add_argument("--top", type=pathlib.Path, required=True, help="the top's ir folder")
     parser.add_argument("--tile", type=pathlib.Path, required=True, help="the tile's ir folder")
     parser.add_argument("--out", type=pathlib.Path, required=True, help="rst to write")
+    parser.add_argument("--def", dest="def_file", type=pathlib.Path, help="the top's DEF, to draw each tile as placed")
     arguments = parser.parse_args()
     try:
         if arguments.command == "sum":
             summed(arguments.top, arguments.tile, arguments.out)
         else:
-            maps([("tile", arguments.tile), ("top", arguments.top)], arguments.out)
+            maps(arguments.top, arguments.tile, arguments.out, arguments.def_file)
     except CheckError as error:
         print(f"ir: FAIL, {error}")
         return 1

@@ -28,8 +28,10 @@ flat-timing:
 ir-sum:
 	python3 scripts/ir_drop.py sum --top $(IR_TOP) --tile $(IR_TILE) --out $(IR_BUILD)/ir_sum.rst
 
+# Draw both rails at each level and at each tile instance, as the top's DEF places it
 ir-maps:
-	python3 scripts/ir_drop.py maps --top $(IR_TOP) --tile $(IR_TILE) --out $(IR_BUILD)/ir_maps.rst
+	python3 scripts/ir_drop.py maps --top $(IR_TOP) --tile $(IR_TILE) --def $(FLAT_TOP_FINAL)/router.def \
+	  --out $(IR_BUILD)/ir_maps.rst
 
 # Bad inputs, each of which must fail its check with the reason named
 SELFTEST_BUILD := $(BUILD)/own_selftest
