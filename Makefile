@@ -34,10 +34,13 @@ help:
 	@echo "make early        sign-off's early checks on each placed level"
 	@echo "make ci           what CI runs"
 	@echo "make signoff      every level from a clean checkout to GDS, then sign-off"
+	@echo "make handoff      hand-off views of both levels, IR maps and manifest, each view read back"
+	@echo "make handoff-selftest  bad views, each of which must fail its hand-off check"
 
 -include model/model.mk
 include scripts/checks.mk
 include scripts/own.mk
+include scripts/handoff.mk
 include $(wildcard tools/*.mk)
 
 .PHONY: ci

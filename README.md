@@ -102,6 +102,7 @@ Every result is rebuilt from the committed files by make, in `build/` (a link to
 | `make top` | the top from synthesis to GDS, with the tile's views and GDS |
 | `make gate checks scan equiv` | the flow gate, floorplan and scan targets, chain shifts, equivalence |
 | `make flat-timing ir-sum ir-maps` | the project's own timing and IR checks across both levels |
+| `make handoff` | the views for chip integration in `build/handoff`, each read back, with IR maps and a manifest (runs/router/handoff.rst) |
 | `make ci` | what CI runs (`.ci/run` installs what it needs and calls it) |
 
 The project needs the sign-off command `signoff`, which judges each level against the specification's locked
