@@ -65,4 +65,5 @@ router/placement.rst          the top's first placement and global route
 router/tile_views.rst         the top on the depth-3 tile views
 router/back_end.rst           the spine registers, scan ends, mirrored tile pins and routing
 router/signoff.rst            the top's whole sign-off run and the project's own checks
+router/handoff.rst            the views for chip integration, their checks and manifest
 ============================  ==============================================================

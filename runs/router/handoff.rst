@@ -1,0 +1,171 @@
+Hand-off views
+==============
+
+The router goes to chip integration as eight hardened ``router_tile`` instances inside the ``router`` top.
+``make handoff`` builds the views of both levels from their final databases into ``build/handoff``, reads
+every view back, draws the IR maps of both rails and writes ``build/handoff/MANIFEST.rst``, which lists each
+file with its size and sha256, the commit it was made at, and the sign-off run of its level.
+
+Views
+-----
+
+=========================  ==================================  ==================================================
+view                       tile (``router_tile/``)             top (``router/``)
+=========================  ==================================  ==================================================
+GDS                        copied from the tile's final stage  the top's final stream where its ``router_tile``
+                                                               cell matches the tile's GDS, else the tile's
+                                                               stream merged in by KLayout (a stream older than
+                                                               its DEF fails)
+LEF abstract               copied                              written from the final DEF
+Liberty, SS, TT and FF     copied                              written from the final DEF, one corner a session
+routed netlist             copied                              copied
+SPEF, SS, TT and FF        copied                              extracted from the final DEF, one corner a session
+SDC, ``func`` and          written from the netlist, the SS    written from the netlist, the SS SPEF and the
+``shift``                  SPEF and the mode's constraints     mode's constraints
+IR maps (``ir/``)          the tile alone and each of the      the top alone, VDD and VSS
+                           eight instances with the top's
+                           drop added, VDD and VSS
+=========================  ==================================  ==================================================
+
+The inputs are make variables, with defaults in your own build:
+
+==========================  ================================================
+variable                    default
+==========================  ================================================
+``HANDOFF_TILE_FINAL``      ``build/router_tile/final``
+``HANDOFF_TOP_FINAL``       ``build/router/final``
+``HANDOFF_TILE_SIGNOFF``    ``build/signoff/router_tile`` (``report.json``, ``ir/``)
+``HANDOFF_TOP_SIGNOFF``     ``build/signoff/router``
+==========================  ================================================
+
+Run it after ``make signoff``, with ``-j 4``: each session takes one thread (``HANDOFF_THREADS``).
+
+The SDC files stand alone. The project's constraints source the sign-off command's helper, which places each
+port budget at the register nearest the mean clock arrival. The hand-off session reads them on the routed
+netlist with its extraction at SS, as after the clock tree, and ``write_sdc`` keeps the chosen pin as a
+``-reference_pin``, so the files need no helper. Times are in ps and loads in fF, the units of the ASAP7
+libraries.
+
+The top's timing views come from the functional constraints without their ``set_driving_cell`` lines, as the
+tile's do. A driving cell on the clock port would count its delay in every arc of the view, where the chip's
+own tree drives that pin.
+
+The top's extraction uses the kit's rules and layer resistances (``setRC.tcl``). ASAP7 has one set of
+extraction rules, so the SPEF files of the three corners hold the same values at each level, and only the
+Liberty views differ by corner.
+
+Checks
+------
+
+Each check reads a view back in a session of its own and fails the target when it fails.
+``make handoff-selftest`` feeds each a bad view and passes only where every one fails with its reason.
+
+===========================  ========================================================  =========================
+check                        passes when                                               bad view it fails on
+===========================  ========================================================  =========================
+GDS, each level (KLayout)    one top cell of the level's name, every cell it reaches   seven tiles in the top,
+                             has layout, the top holds exactly eight ``router_tile``   drawn by a case script
+                             instances, and each cell spans its LEF's size
+views, tile (OpenROAD)       the top's netlist links to the tile's LEF and Liberty     the tile's LEF cut in half
+                             at each corner, with as many instances as the netlist
+                             names and eight tiles, the views' pins agree name for
+                             name, and ``report_checks`` times paths through them
+views, top (OpenROAD)        the same on a chip level that places one ``router``       the top's SS Liberty cut
+                             (``scripts/handoff_wrapper.py``, from the netlist's       in half
+                             ports)
+netlist and SPEF (OpenSTA)   ``read_spef`` gives no message, and every driver with a   the tile's SPEF cut after
+                             load is annotated, at each corner                         half its nets
+SDC (OpenSTA)                the file sources nothing, ``read_sdc`` gives no message,  a port that the tile
+                             and ``write_sdc`` writes the same constraints again       lacks; a file that sources
+                                                                                       the helper
+===========================  ========================================================  =========================
+
+The clocks and port delays of the views checks are a harness for the timer (clocks asynchronous to each
+other, ports at 0 ps), so their slack figures are no timing result. Cells without a Liberty view (fill and
+tap cells) link as black boxes in the OpenSTA sessions, which report them and go on.
+
+Development run
+---------------
+
+``make -j 4 handoff`` ran on the build of commit 88ba080 (the tile's final stage of 06:23 UTC and the top's
+of 06:29), with the four inputs pointed at that build and only read. It passed in 152 s of wall time. The
+largest session was the tile's views check on the top's netlist (1,556,403 instances with fill and tap cells)
+at 3.5 GB, and the top's views took 20 s and 1.2 GB a corner. Both levels' sign-off reports said SIGNOFF PASS
+when the manifest was written (the tile's of 07:03, the top's of 07:54). The manifest, in short:
+
+==================================  ============  ==================  ==================================
+file                                bytes         sha256 (start)      signed off
+==================================  ============  ==================  ==================================
+router_tile/router_tile.gds         78,609,240    10b3e588ca15dd75    same as the tile's report
+router_tile/router_tile.lef         303,877       c2325032cc8d8659
+router_tile/router_tile.v           13,619,809    fecc11cebade1558
+router_tile/router_tile_SS.lib      5,212,900     9f88e415496289db
+router_tile/router_tile_SS.spef     61,399,847    7d9045f10277467b
+router_tile/router_tile.func.sdc    970,829       de8c1c7b9b54db9e
+router/router.gds                   263,921,984   17cefab9b0d7fad9    same as the top's report
+router/router.lef                   443,307       354e164b733a560b
+router/router.v                     64,519,908    3e246a5af747ba3c
+router/router_SS.lib                7,063,052     3dca27d0bc952ad2
+router/router_SS.spef               179,130,087   2c7a0216607709cf
+router/router.func.sdc              1,260,720     6215308b5ec94ca6
+ir/ir_maps.rst and 20 pictures      931,375
+==================================  ============  ==================  ==================================
+
+The TT and FF views, the shift constraints and the other SPEF files stand in the manifest alike, 43 files in
+all. Every one of the 18 checks passed:
+
+.. code-block:: text
+
+   check: router, 335 cells, 2197596 instances in the top cell
+   check: 8 instances of router_tile in router
+   check: router spans 542.916 by 325.350 um, its abstract 542.916 by 325.35 um
+   check: router links 1556403 instances, 8 of them router_tile; the netlist names 1556403 and 8
+   check: abstract of router_tile, 1880 signal pins, 118.8 by 118.8 um
+   check: abstract of router, 2601 signal pins, 542.916 by 325.35 um
+   check: 35 drivers unannotated, 35 of them without a load, 0 partly annotated
+   check: 8127 constraints read and written again unchanged, 2 clocks
+
+The drivers without a load are outputs that nothing reads (at the tile, the ``CON`` outputs of two half
+adders), which no SPEF names. ``make handoff-selftest`` passed, each of its six bad views failing its check
+with the reason named.
+
+The top's final stream already held the tile's layout. KLayout compared its ``router_tile`` cell with the
+tile's GDS and found no difference but the names of 70 kit cells, which the top's stream had renamed
+(``OA33x2_ASAP7_75t_L$1``) when it streamed the tile's copies beside its own. The stream is therefore handed
+off byte for byte as sign-off read it.
+
+The first run wrote the top's views and SPEF without the kit's layer resistances, which its technology LEF
+lacks, so the extraction guessed them from the wire sizes. The row buses then read slower, and the top's
+functional constraints, written and read on that SPEF, gave a worst setup slack of -10.8 ps at SS (a row bus
+into ``u_tile7``), where the final stage reports +7.7 ps with both corners loaded. The views session now reads
+``setRC.tcl`` before extracting, as the flow does, and the written constraints then time the same on the
+hand-off SPEF as on the final stage's own.
+
+=================================================  ============  ============
+top, func, SS, worst setup slack (OpenSTA)         first run     this run
+=================================================  ============  ============
+hand-off SPEF, the run's own stand-alone SDC       -10.8 ps      +8.1 ps
+final stage's SPEF, the same SDC                   +8.7 ps       +8.1 ps
+=================================================  ============  ============
+
+IR maps
+-------
+
+The maps in runs/router/ir come from this run's inputs (``make ir-maps``, which writes the same pictures as
+``make handoff``). The worst summed drop is 10.10 mV on VDD at ``u_tile1`` (1.44% of 0.7 V), and ``make
+ir-sum`` on the same drop files passes at every instance. The top alone peaks at 7.15 mV (VDD) in the spine,
+between the tile rows.
+
+Not checked
+-----------
+
+- The timing views were read back and timed, but their arcs were not compared with flat timing of the
+  netlists. The layout tool warns that the top's view leaves out path exceptions with ``-through`` or
+  ``-to``, so the view may be tighter than the layout on the reset and crossing paths, and that the tied
+  ``tile_index`` pins may make gates within a tile switch as one.
+- The abstracts were compared with the Liberty views pin by pin and with the GDS by size, not shape by shape.
+- The reference pins of the stand-alone SDC files were chosen at SS only. Sign-off chooses them again at each
+  corner, so at FF the files may count the port budgets from another register than sign-off does.
+- The top's GDS holds 70 renamed copies of kit cells inside ``router_tile``. An integrator's LVS that
+  matches kit cells by name must map them back.
+- No chip-level tool other than OpenROAD, OpenSTA and KLayout read the views.
