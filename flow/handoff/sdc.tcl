@@ -20,7 +20,7 @@ read_spef $::env(HANDOFF_SPEF)
 
 # Read the mode's constraints as on a layout with its clock tree
 # The port budgets then name the reference pin at the mean clock arrival, which write_sdc keeps, and the
-# written file needs the helper that the constraints source no more.
+# written file no longer needs the sign-off command's procedures that the constraints source.
 set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]

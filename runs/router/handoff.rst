@@ -40,11 +40,11 @@ variable                    default
 
 Run it after ``make signoff``, with ``-j 4``: each session takes one thread (``HANDOFF_THREADS``).
 
-The SDC files stand alone. The project's constraints source the sign-off command's helper, which places each
-port budget at the register nearest the mean clock arrival. The hand-off session reads them on the routed
-netlist with its extraction at SS, as after the clock tree, and ``write_sdc`` keeps the chosen pin as a
-``-reference_pin``, so the files need no helper. Times are in ps and loads in fF, the units of the ASAP7
-libraries.
+The SDC files stand alone. The project's constraints source the sign-off command's procedures, which place
+each port budget at the register nearest the mean clock arrival. The hand-off session reads them on the
+routed netlist with its extraction at SS, as after the clock tree, and ``write_sdc`` keeps the chosen pin as
+a ``-reference_pin``, so the files need none of those procedures. Times are in ps and loads in fF, the units
+of the ASAP7 libraries.
 
 The top's timing views come from the functional constraints without their ``set_driving_cell`` lines, as the
 tile's do. A driving cell on the clock port would count its delay in every arc of the view, where the chip's
@@ -77,7 +77,7 @@ netlist and SPEF (OpenSTA)   ``read_spef`` gives no message, and every driver wi
                              load is annotated, at each corner                         half its nets
 SDC (OpenSTA)                the file sources nothing, ``read_sdc`` gives no message,  a port that the tile
                              and ``write_sdc`` writes the same constraints again       lacks; a file that sources
-                                                                                       the helper
+                                                                                       the sign-off procedures
 ===========================  ========================================================  =========================
 
 The clocks and port delays of the views checks are a harness for the timer (clocks asynchronous to each
