@@ -41,10 +41,13 @@ help:
 	@echo "make ci             what CI runs"
 	@echo "make signoff        every level to GDS, tile first, then sign-off at each level and the own checks"
 	@echo "                    (RELEASE=1: sign-off with the release bars)"
+	@echo "make handoff        hand-off views of both levels, IR maps and manifest, each view read back"
+	@echo "make handoff-selftest  bad views, each of which must fail its hand-off check"
 
 -include model/model.mk
 include scripts/checks.mk
 include scripts/own.mk
+include scripts/handoff.mk
 include $(wildcard tools/*.mk)
 
 .PHONY: ci
