@@ -32,11 +32,12 @@ stage                 WNS (ps)  TNS (ns)  hold (ps)   overflow    DRC     area
 placement, ideal      +30.7     0         +14.9       n/a         n/a     14,249 cells at synthesis
 clock tree            +8.8      0         +5.2        n/a         n/a
 global route          -24.7     -0.24     +5.2        1,202       n/a
-                                                      edges, 0 at
-                                                      the mouths
+                                                      edges, 0
+                                                      at the
+                                                      mouths
 detailed route        n/a       n/a       n/a         n/a         0
-ECO, five rounds,     +4.2      0         +5.1        n/a         0       32,319 cells (``make
-tile clock delays,                                                        checks``)
+ECO, five rounds,     +4.2      0         +5.1        n/a         0       32,319 cells
+tile clock delays,                                                        (``make checks``)
 routed repair
 final, SS             +4.2      0         +5.1        n/a         0       176,638 um2 die
 sign-off run 5        +0.28     0         +2.6        n/a         0       5,349 um2 of the top's

@@ -191,7 +191,8 @@ N: M, the tile's link inputs at a minimum  +9.82       -33.7       +8.25, +7.00 
    of 15 ps (tile rebuilt, top from                                               run 8 failed sdc and
    synthesis)                                                                     electrical
 O: N again, with the tile's slew repair    as N        -35.87      +7.70, +7.35   kept; top sign-off run 7
-   with scan_en free (tile sign-off run 9)
+   with scan_en free (tile sign-off
+   run 9)
 P: O, routed repair aiming at 12 ps of     as N        as O        +10.62, +8.31  kept; a tile clock delay
    setup and 8 ps of hold                                                         wherever inputs had under
                                                                                   10 ps gave +12.28, +7.93 and

@@ -26,9 +26,11 @@ clock tree             -142.3    -13.4     +0.9      8,186              8,934
 global route           -119.5    -13.2     +0.9      1,447              9,087
 detailed route         -113.6    -18.0                          0       9,087
 ECO                    -104.4    -9.5      +0.9      691        0       9,141
-final, SS              -110.8    -14.7     +14.7 (SS)                   9,141
+final, SS              -110.8    -14.7     +14.7                        9,141
+                                           (SS)
 final, FF              +25.9     0         +4.4                         9,141
-final, TT              -21.7     -0.35     +10.0 (TT)                   9,141
+final, TT              -21.7     -0.35     +10.0                        9,141
+                                           (TT)
 first run, final SS    -80.5     -7.8      +0.7                         9,114
 =====================  ========  ========  ========  =========  ======  ==========
 

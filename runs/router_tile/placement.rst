@@ -42,7 +42,8 @@ south  ``col_in0/2_*``, ``col_credit_out0/2_*`` (output unit 0)                 
 south  ``col_in1/3_*``, ``col_credit_out1/3_*`` (output unit 1)                   east half
 south  ``scan_in[c]``, ``scan_out[c]``                                            eighth c
 south  column outputs and credits, congestion, occupancy, configuration,          whole edge
-       counters, ``clk``, ``rst_n``, ``tile_index``, ``port_enable``, ``scan_en``
+       counters, ``clk``, ``rst_n``, ``tile_index``, ``port_enable``,
+       ``scan_en``
 =====  =========================================================================  ===========
 
 The grid has M1 and M2 rails, and M5 and M6 strap pairs every 10.8 um (0.12 um and 0.288 um wide). The

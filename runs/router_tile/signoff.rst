@@ -20,11 +20,12 @@ run    layout                      failed                                       
        (stopped after drc)         ``tile_index[1]`` (5 endpoints)                        minimum of 0
 4      layout of commit ad3ff76    sdc: ``cfg_*`` in the shift constraints also named     inputs named one by
                                    the output ``cfg_table_rdata``                          one
-5      same layout, commit 3bdaf35 none: SIGNOFF PASS
+5      same layout, commit         none: SIGNOFF PASS
+       3bdaf35
 6, 7   GDS without time stamps;    none: SIGNOFF PASS
        new build machine
-8      link inputs at a minimum    sdc: link budget minimum of 0; electrical: 11         budget of 15 ps in
-       of 15 ps (reverted)         ``scan_en`` tree pins at 323.4 ps of slew             both modes, slew
+8      link inputs at a minimum    sdc: link budget minimum of 0; electrical: 11          budget of 15 ps in
+       of 15 ps (reverted)         ``scan_en`` tree pins at 323.4 ps of slew              both modes, slew
                                                                                           repair with scan_en
                                                                                           free
 9      layout of commit 88ba080    none: SIGNOFF PASS
