@@ -4,19 +4,19 @@ router,bench_flits_per_cycle,12.876
 router,bench_latency_cycles,9
 router,bench_window_end_ns,3700.4
 router,bench_window_start_ns,3362.4
-router,cell_area_um2,5332.15
+router,cell_area_um2,5332.5
 router,core_area_um2,174767
 router,die_area_um2,176638
 router,excepted_endpoints,312
 router,exceptions,26
-router,hold_slack_ns,0.00715
+router,hold_slack_ns,0.008091
 router,max_delays_ns,0.676
 router,period_ns,0.676
 router,power_mw,155.161
-router,setup_slack_ns,0.01047
+router,setup_slack_ns,0.013299
 router,synth_cells,14169
 router,timed_endpoints,43644
-router,wire_length_um,1.57622e+06
+router,wire_length_um,1.57623e+06
 router_tile,bench_cycles,9179
 router_tile,bench_flits_per_cycle,12.876
 router_tile,bench_latency_cycles,9
