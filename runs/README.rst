@@ -7,48 +7,44 @@ what changed after it. The table gives the last run of each stage at each level.
 detailed routing. DRC counts the detailed router's violations. Area is the placed standard-cell area, with
 the tiles counted at the top as blocks.
 
-Tile (layout of commit ad3ff76)
+Tile (layout of commit 021d1ae)
 -------------------------------
 
 ====================  ========  ========  ==========  ==========  =====  ==========================
 stage                 WNS (ps)  TNS (ns)  hold (ps)   overflow    DRC    area
 ====================  ========  ========  ==========  ==========  =====  ==========================
 synthesis             n/a       n/a       n/a         n/a         n/a    34,079 cells
-placement, ideal      +33.1     0         +13.9       n/a         n/a
+placement, ideal      +33.1     0         +17.7       n/a         n/a
 clock tree            +2.1      0         +10.0       n/a         n/a
-global route          +3.4      0         +10.0       3 edges     n/a
-detailed route, ECO   +6.4      0         +9.7        n/a         0
-final, SS             +9.4      0         +16.3       n/a         0      8,719 um2, 63.3% of core
-final, FF             +93.5     0         +9.7        n/a         0
-sign-off runs 6, 7    +9.7      0         +9.3        n/a         0      14,113 um2 die
+global route          +4.2      0         +10.0       2 edges     n/a
+detailed route, ECO   +4.4      0         +9.8        n/a         0
+final, SS             +9.2      0         +14.8       n/a         0      8,702 um2, 63.2% of core
+final, FF             +93.6     0         +9.8        n/a         0
+sign-off runs 9, 10   +12.3     0         +9.6        n/a         0      14,113 um2 die
 ====================  ========  ========  ==========  ==========  =====  ==========================
 
-Top (layout that the flow of commit 7cb5865 builds)
----------------------------------------------------
+Top (layout of commit 021d1ae)
+------------------------------
 
 ====================  ========  ========  ==========  ==========  ======  ==========================
 stage                 WNS (ps)  TNS (ns)  hold (ps)   overflow    DRC     area
 ====================  ========  ========  ==========  ==========  ======  ==========================
-placement, ideal      +30.7     0         +14.9       n/a         n/a     14,249 cells at synthesis
-clock tree            +8.8      0         +5.2        n/a         n/a
-global route          -24.7     -0.24     +5.2        1,202       n/a
-                                                      edges, 0
-                                                      at the
-                                                      mouths
+placement, ideal      +22.5     0         +15.8       n/a         n/a     14,169 cells at synthesis
+clock tree            +11.2     0         +5.0        n/a         n/a
+global route          -35.9     -0.19     +5.7        607 edges   n/a
 detailed route        n/a       n/a       n/a         n/a         0
-ECO, five rounds,     +4.2      0         +5.1        n/a         0       32,319 cells
-tile clock delays,                                                        (``make checks``)
-routed repair
-final, SS             +4.2      0         +5.1        n/a         0       176,638 um2 die
-sign-off run 5        +0.28     0         +2.6        n/a         0       5,349 um2 of the top's
+ECO, one round and    +10.6     0         +8.3        n/a         0       32,345 cells placed
+the routed repair
+final, SS             +10.6     0         +8.3        n/a         0       176,638 um2 die
+sign-off run 8        +13.3     0         +8.1        n/a         0       5,332 um2 of the top's
                                                                           own cells
 ====================  ========  ========  ==========  ==========  ======  ==========================
 
-Sign-off run 5 read this layout whole and passed every check (SIGNOFF PASS): setup +0.28 ps on the link
-inputs into tile 7, hold +2.6 ps at FF, 0 router violations, 155.6 mW with the tiles' power and 1.27% static
-IR drop (runs/router/signoff.rst). Flat timing of the same layout misses func SS setup by 3.3 ps on 13 link
-inputs into tiles 7 and 5. The earlier layout of the flow of commit 9fac6b3 ended at -17.2 ps in the flow
-and -18.0 ps in sign-off run 4.
+Both layouts come from ``make signoff`` in a fresh clone of commit 021d1ae (make_signoff.rst), whose two
+sign-off runs passed every check (SIGNOFF PASS). Flat timing of the same layouts passes all four runs (func
+SS setup +7.4 ps, FF hold +8.3 ps). The ECO delays no tile clock. Earlier layouts are in the records below:
+the top of the flow of commit 7cb5865 passed sign-off run 5 at +0.28 ps setup and +2.6 ps hold with three
+tile clocks delayed, and failed flat timing by 3.3 ps.
 
 Records
 -------
@@ -67,4 +63,5 @@ router/tile_views.rst         the top on the depth-3 tile views
 router/back_end.rst           the spine registers, scan ends, mirrored tile pins and routing
 router/signoff.rst            the top's whole sign-off run and the project's own checks
 router/handoff.rst            the views for chip integration, their checks and manifest
+make_signoff.rst              ``make signoff`` from a fresh clone: both levels signed off
 ============================  ==============================================================

@@ -1,5 +1,5 @@
-make signoff from a fresh clone
-===============================
+Sign-off from a fresh clone
+===========================
 
 ``make signoff THREADS=8`` ran from a fresh clone of commit 021d1ae with an empty build folder (a link to a
 folder under /var/cache), from 07:56 to 09:21 on 2026-12-24 (84 minutes on 15 cores). It builds the tile to

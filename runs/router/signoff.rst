@@ -211,6 +211,28 @@ and FF likewise met. Flat timing reads those tile-6 inputs 5.9 ps below sign-off
 the tile's pin with the setup time that the tile's view gives, and flat timing follows the path through the
 tile's input buffer and logic to the register on the tile's own extracted wires and clock tree.
 
+Run 8
+-----
+
+Run 8 is the top's sign-off in ``make signoff`` from a fresh clone of commit 021d1ae (08:34 to 09:21 on
+2026-12-24; Sign-off from a fresh clone). The layout is that of the ECO with the routed repair's margins of
+12 ps and 8 ps (Top scan, clock tree and routing, run P), whose final report read +10.62 ps and +8.31 ps.
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed
+         setup/func/SS   0.013299 ns (at least 0), local0_link_up to u_tile4/link0_link_up
+         hold/func/FF    0.008091 ns (at least 0), ring_in_data[39] to u_ring_stop.ring_out_data[39]$_DFF_P_/D
+   PASS  electrical   13 of 13 items passed    worst slew rebuffer35661/A 0.3006 ns (at most 0.32)
+   PASS  ir           2 of 2 items passed      VDD 1.0216 %, VSS 1.0056 % (at most 1.6)
+   PASS  levels       1 of 1 items passed      build/signoff/router_tile/report.json says PASS
+   SIGNOFF PASS router: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Against run 7, setup rose from +10.5 ps to +13.3 ps and hold from +7.2 ps to +8.1 ps. Both keep more than
+the +5 ps aimed at. The worst setup paths are the link inputs into the tiles of the south row, ending at the
+tile's pin, and the worst hold path is the register ring's feed-through at FF, which lies in the top alone.
+Flat timing of this layout reads func SS setup +7.4 ps and FF hold +8.3 ps.
+
 Own checks
 ----------
 

@@ -189,3 +189,10 @@ power at the workload   16.91 mW        16.90 mW
 Without hold buffers on the link inputs the tile's worst setup moved to a row input (``row_in6_flit[9]``),
 and its worst hold is a scan link inside the output unit at FF. The tile's final report of the flow read
 +9.23 ps setup at SS and +9.80 ps hold at FF.
+
+Run 10
+------
+
+Run 10 is the tile's sign-off in ``make signoff`` from a fresh clone of commit 021d1ae (08:00 to 08:34 on
+2026-12-24; Sign-off from a fresh clone). The tile built there is byte-identical to that of run 9, and run 10
+passed with run 9's figures: setup +12.3 ps, hold +9.6 ps, 16.90 mW, IR 0.496 %, SIGNOFF PASS with 27 checks.
