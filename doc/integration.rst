@@ -107,7 +107,7 @@ ring stop and its reset synchronizer in the top, and no tile.
 
 Every port budget counts from the mean arrival of the clock at the top's registers, not from the ``clk`` pin. If
 you clock a link partner from the chip's tree, balance its clock with the router's registers, which the table
-below puts 473 ps after the pin at SS.
+below puts 469 ps after the pin at SS.
 
 The figures below are from the latest records. They are kept in this one table, so that each can be replaced
 with the run that supersedes it.
@@ -121,56 +121,50 @@ with the run that supersedes it.
      - top ``router``
      - run
    * - clock insertion delay from the tile's clock pin to its registers, SS
-     - 211.5 ps (the view's clock tree path)
+     - 188.9 to 244.1 ps at the registers (the tile's final report at SS)
      -
-     - tile layout of tile sign-off runs 5 to 7
+     - the layout of tile sign-off run 10
    * - mean clock arrival at the top's registers, SS
      -
-     - 473 ps, with the tiles' registers about 16 ps later
-     - top run H (Top scan, clock tree and routing), the tree that top sign-off run 5 judged
+     - 469 ps
+     - top sign-off run 8 (its clock arrival figure)
    * - tile clock delay of the top's ECO
      -
-     - a BUFx4, about 31 ps at SS, on tiles 0, 3 and 5
-     - top run M, the layout of top sign-off run 5
+     - none (the ECO's rule delays a tile's clock pin only where its inputs keep less than 5 ps)
+     - the layout of top sign-off run 8
    * - setup slack, ``func`` at SS
-     - +9.7 ps
-     - +0.28 ps (link inputs into tile 7)
-     - tile sign-off runs 5 to 7, top sign-off run 5
-   * - setup slack of the link outputs, ``func`` at SS
-     -
-     - +49.0 ps
-     - top sign-off run 5
+     - +12.3 ps
+     - +13.3 ps (link inputs into tile 4)
+     - tile sign-off run 10, top sign-off run 8
    * - hold slack
-     - +9.3 ps
-     - +2.6 ps at FF (link inputs into tile 0)
-     - tile sign-off runs 5 to 7, top sign-off run 5
+     - +9.6 ps at FF
+     - +8.1 ps at FF (the register ring's feed-through)
+     - tile sign-off run 10, top sign-off run 8
    * - setup slack, ``shift`` at SS
      -
-     - +452.0 ps
-     - top sign-off run 5
+     - +443.7 ps
+     - top sign-off run 8
    * - flat timing across both levels
      -
-     - ``func`` setup -3.3 ps at SS (open) and +135.8 ps at FF, hold +22.1 ps at SS and +8.9 ps at FF
-     - ``make flat-timing`` on the layout of top sign-off run 5
+     - ``func`` setup +7.4 ps at SS and +137.9 ps at FF, hold +25.1 ps at SS and +8.3 ps at FF
+     - ``make flat-timing`` in ``make signoff`` on the layouts of tile run 10 and top run 8
    * - power at the workload, TT
      - 16.9 mW
-     - 155.6 mW with the eight tiles
-     - tile sign-off runs 5 to 7, top sign-off run 5
+     - 155.2 mW with the eight tiles
+     - tile sign-off run 10, top sign-off run 8
    * - static IR drop at the workload's power, worse rail
-     - 0.49% (3.45 mV)
-     - 1.27% (VSS), 1.18% on VDD
-     - tile sign-off runs 5 to 7, top sign-off run 5
+     - 0.50% (VSS, 3.47 mV)
+     - 1.02% (VDD, 7.15 mV)
+     - tile sign-off run 10, top sign-off run 8
    * - IR drop summed at the tile instances
      -
-     - 1.46% (10.25 mV, VDD at ``u_tile1``)
-     - ``make ir-sum`` on top sign-off run 5 and tile sign-off run 7
+     - 1.44% (10.10 mV, VDD at ``u_tile1``)
+     - ``make ir-sum`` in ``make signoff``
 
-These figures come from the layouts before the tile's link inputs took their minimum input delay of 15 ps (Router
-plan, section Budgets). The top reaches each link pin through a port buffer and a margin wire, about 17 ps at FF
-on the shortest, so the tile no longer pads those inputs with hold buffers. An earlier form of that change,
-without the tile ECO's slew repair of the ``scan_en`` tree, reached +8.25 ps setup and +7.00 ps hold at the top in
-the flow and delayed no tile's clock (top run N), but it failed tile sign-off run 8. The current form has not yet
-been signed off.
+All of these come from one ``make signoff`` run from a fresh clone (run records, Sign-off from a fresh clone).
+The tile's link inputs take a minimum input delay of 15 ps (Router plan, section Budgets), since the top reaches
+each link pin through a port buffer and a margin wire, about 17 ps at FF on the shortest. If your own netlist
+drives a tile pin directly, keep that path above 15 ps at FF.
 
 Port budgets
 ------------
