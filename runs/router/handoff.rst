@@ -156,6 +156,34 @@ The maps in runs/router/ir come from this run's inputs (``make ir-maps``, which 
 ir-sum`` on the same drop files passes at every instance. The top alone peaks at 7.15 mV (VDD) in the spine,
 between the tile rows.
 
+Release build
+-------------
+
+``make handoff -j 4`` ran in the fresh clone of ``make signoff`` (Sign-off from a fresh clone), at commit
+04a8017, which adds only records, documents and the hand-off scripts to commit 021d1ae, from 09:36 to 09:41 on
+2026-12-24, beside the release's tile sign-off run. It rebuilt no stage, wrote 43 files, and passed all 18
+checks. From its manifest:
+
+.. code-block:: text
+
+   Written 2026-12-24 09:40:48 at commit 04a801789f01c9a51c710ccc20d94663bfa1fe61.
+   - router_tile: from build/router_tile/final; sign-off: PASS, signoff 1.6d, report of 2026-12-24 08:31:07
+   - router: from build/router/final; sign-off: PASS, signoff 1.6d, report of 2026-12-24 09:21:17
+   router/router.gds                263,922,272  0d350b09...  router       same
+   router/router.lef                    443,307  354e164b...  router
+   router/router.v                   64,519,660  cb342580...  router
+   router/router_SS.lib               7,061,393  10f7990d...  router
+   router/router.func.sdc             1,300,656  29c3fee0...  router
+   router_tile/router_tile.gds       78,609,240  10b3e588...  router_tile  same
+   router_tile/router_tile.lef          303,877  c2325032...  router_tile
+   router_tile/router_tile.v         13,619,809  fecc11ce...  router_tile
+   router_tile/router_tile_SS.lib     5,212,900  9f88e415...  router_tile
+   router_tile/router_tile.func.sdc     970,829  de8c1c7b...  router_tile
+   - gds_router: PASS ... views_router_tile_TT: PASS (18 checks)
+
+"same" marks a GDS whose hash equals the one that its level's sign-off report lists. The maps and the sum in
+runs/router/ir were copied from this build's ``build/handoff/ir`` and ``build/ir``.
+
 Not checked
 -----------
 
