@@ -1187,12 +1187,14 @@ module router_tb;
     table_groups.delete();
     invalid_groups.delete();
     // Take one group from each block of eight first, each with another low index, so that the tables of a run with
-    // eight entries or more use every line of the predecoded selects
+    // eight entries or more use every line of the predecoded selects. The offset steps past the one that would pick
+    // the own group, whose block would then have no entry.
     offset = $urandom_range(7);
+    if ((own_group / 8 + offset) % 8 == own_group % 8) begin
+      offset = (offset + 1) % 8;
+    end
     for (int block = 0; block < 8; block++) begin
-      if (8 * block + (block + offset) % 8 != own_group) begin
-        spread.push_back(8 * block + (block + offset) % 8);
-      end
+      spread.push_back(8 * block + (block + offset) % 8);
     end
     spread.shuffle();
     for (int g = 0; g < GROUPS; g++) begin
@@ -2071,6 +2073,40 @@ module router_tb;
         end
       end
     end
+
+    // Fill the table, then send one head from every input to every group, as its destination and as its
+    // intermediate group. A wrong or missing term of either lookup in any input unit then discards a head or
+    // sends it to another port.
+    note("fill the table with entries on global ports");
+    for (int g = 0; g < GROUPS; g++) begin
+      if (g != cfg.own_group && !cfg.entry_valid[g]) begin
+        cfg.set_entry(g, 1, global_port($urandom_range(4)));
+        ring_write(g, cfg.entry_word(g));
+      end
+    end
+    board.add_config(cfg, cycle, cycle);
+    note("one-flit packets from every input to every group, as destination and as intermediate group");
+    for (int g = 0; g < GROUPS; g++) begin
+      if (g != cfg.own_group) begin
+        for (int p = 0; p < PORTS; p++) begin
+          header_t header;
+          header.dest_group = g;
+          header.dest_router = $urandom_range(7);
+          header.dest_terminal = $urandom_range(3);
+          header.inter_group = other_group(cfg.own_group, g);
+          header.phase = 0;
+          header.global_hops = 0;
+          header.local_hops = 0;
+          void'(offer(p, (p + g) % VCS, header, 1));
+          header.phase = 1;
+          header.inter_group = g;
+          header.dest_group = other_group(cfg.own_group, g);
+          void'(offer(p, (p + g + 1) % VCS, header, 1));
+        end
+      end
+    end
+    drain();
+    check_credits_home();
   endtask
 
   task automatic run_ring();
