@@ -25,6 +25,7 @@ TOP_RTL := $(call design_files,designs/router.json)
 .PHONY: help
 help:
 	@echo "make model        protocol models and the static path-shape check (outside CI)"
+	@echo "make mutant-proofs  proofs for the surviving mutants that no test can catch (outside CI)"
 	@echo "make bench        every testbench run on the RTL"
 	@echo "make throughput   workload throughput at D = 4 and D = 2"
 	@echo "make xcheck       four-state run: no unknown control output after reset"
@@ -36,6 +37,7 @@ help:
 	@echo "make signoff      every level from a clean checkout to GDS, then sign-off"
 
 -include model/model.mk
+include tests/formal/formal.mk
 include scripts/checks.mk
 include scripts/own.mk
 include $(wildcard tools/*.mk)
