@@ -190,3 +190,66 @@ and one ``local3`` input into tile 5; func FF setup +135.8 ps, shift met at both
 40 ps) and three hold buffers (about 96 ps) behind each of those pins, and reads those paths 3.6 ps slower than
 sign-off does through the tile's view (+0.28 ps). The miss is listed in signoff/pending under the project's own key.
 
+
+Surviving mutants
+-----------------
+
+The mutants check draws the same 30 mutants over all modules and 20 in control logic at every run, because the
+draw follows each expression's own text. It ran twice as ``signoff run signoff/router.toml --only mutants -j 4
+--out build/mut_router`` on 2026-12-24: on commit 88ba080 (06:29 to 06:44) and on the testbench of commit
+ab3969b (07:04 to 07:17).
+
+======  =======  =================================  ===================================================  ==================
+mutant  draw     place                              change                                               answer
+======  =======  =================================  ===================================================  ==================
+16      all      rtl/output_lane.sv:83, lane 6 of   read select of entry 1 stuck at 0, so the lane       equivalent
+                 ``u_tile3.u_output0`` (global2)    shows entry 0 while its read pointer is 1
+21      all      rtl/lfsr.sv:19,                    bit 10 of the generator's seed inverted              open
+                 ``u_tile4.u_input0`` (local0)      (0x8381 for 0x8781)
+28      all      rtl/destination_table.sv:60,       line 14 of the destination select inverted in the    caught by
+                 ``u_tile6.u_input1`` (local5)      term of group 48                                     ``test=tables``
+94      control  rtl/output_unit.sv:261,            a flit sent on VC 2 without a returned credit no     equivalent
+                 ``u_tile0.u_output0`` (global0)    longer lowers that VC's credit count
+======  =======  =================================  ===================================================  ==================
+
+==================================  ================  ==============  ======================
+run                                 over all modules  control logic   survivors
+==================================  ================  ==============  ======================
+06:29, commit 88ba080               27 of 30          19 of 20        16, 21, 28 and 94
+07:04, commit ab3969b               28 of 30          19 of 20        16, 21 and 94
+==================================  ================  ==============  ======================
+
+The figures count hung mutants as caught (two over all modules, one in control logic). Two more control
+mutants were proved equivalent by the check itself and replaced in both runs.
+
+Mutant 28 makes local5's input unit miss group 48, and read group 48's entry together with that of every other
+group whose low index is 0. No run had an entry for group 48 and sent a head to it from local5. The tables run
+now fills the table after its other steps and sends one head from every input to every group, once with the
+group as destination and once as intermediate group (2,016 one-flit packets). A wrong or missing term of either
+table lookup in any input unit then discards a head or sends it to another port. Each run's tables also take
+one group from every block of eight now, since a run whose own group was its block's pick had no entry in that
+block before. The tables run grew from 3 to 7 us of simulated time (3.4 s), most of it the 54 ring writes.
+
+Mutants 16 and 94 sit in output units of global ports and touch only VC 2. A global output carries VC 0 and 1
+alone (Router interface, section Routing): the input unit's route gives a global port VC 0 when
+``global_hops`` is 0 and VC 1 otherwise, a body flit takes its head's route and an aborted tail its packet's,
+and the subswitch writes the route's output VC into the vc field of the column flit. The column buffer lanes of
+VC 2 and 3 (lanes 2, 3, 6 and 7) of a global output unit are therefore never written and never pop. Mutant 16
+changes lane 6's front flit only while its read pointer is 1, and mutant 94 changes VC 2's count only in a cycle
+that sends on VC 2, which needs lane 2 or 6 to hold a flit, so neither can change an output of the router.
+``make mutant-proofs`` (commit ba26d42, 08:11) proves the output unit's part: from a start of zeros, with
+column flits of VC 0 and 1 only, the fill and read pointer of those four lanes stay 0 (PASS); with flits of any
+VC the same property fails at step 1, as it must. A miter of the whole output unit against each mutant was tried
+first and gave no answer in 35 minutes, so it was stopped. The route side of the argument rests on reading the
+RTL and on the bench, which checks the VC of every delivered flit against the reference model.
+
+Mutant 21 moves local0's pseudo-random sequence by a fixed number of steps, so local0 draws other intermediate
+groups. That is a change at the ports, but the specification leaves the generator free: it asks only for a
+legal draw (Router interface, section Routing), and the plan says only that a 16-bit maximal LFSR is seeded from
+the port number. No test written from the specification can catch it. Catching it needs the specification to
+give the taps, each port's seed and the cycle in which a head reads the generator, so that the reference model
+can predict every Valiant choice. It stays open.
+
+``signoff run signoff/router.toml --only lock,design,bench,coverage -j 4 --out build/func_router`` (07:21 to
+07:26) passed on commit ab3969b: bench 16 of 16, lines 100 %, branches 99.293 % (281 of 283, the two that run 5
+missed too), 12.876 flits a cycle and 9 cycles of latency as before. The twelve runs took about 20 s together.

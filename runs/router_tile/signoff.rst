@@ -145,3 +145,45 @@ so the flow times that tree as a constant (52 ps of slew at ``rebuffer5160/A`` i
 same layout) and a 5% slew margin repaired nothing; sign-off times it in both modes. Next fix: the
 configuration's link entry with the constraints, and slew repair in the tile's ECO with ``scan_en`` free,
 then tile and top sign-off again. The figures it wrote to runs/signoff.csv were taken back; those of run 7 stand.
+
+Surviving mutants
+-----------------
+
+The tile's mutants are drawn in ``u_tile0`` (global0 and global1) and judged by the top's bench. The check ran
+twice as ``signoff run signoff/router_tile.toml --only mutants -j 4 --out build/mut_tile`` on 2026-12-24: on
+commit 88ba080 (06:44 to 06:48) and on the testbench of commit ab3969b (07:17 to 07:21).
+
+======  ====  ==================================  ==================================================  ==========
+mutant  draw  place                               change                                              answer
+======  ====  ==================================  ==================================================  ==========
+12      all   rtl/lfsr.sv:19, ``u_input0``        bit 4 of the generator's seed inverted              open
+                                                  (0x0F11 for 0x0F01)
+14      all   rtl/input_unit.sv:57, ``u_input1``  the port-up register loses its reset and loads      equivalent
+                                                  ``port_enable && link_up`` during reset too
+======  ====  ==================================  ==================================================  ==========
+
+======================  ================  ==============  ==========
+run                     over all modules  control logic   survivors
+======================  ================  ==============  ==========
+06:44, commit 88ba080   28 of 30          20 of 20        12 and 14
+07:17, commit ab3969b   28 of 30          20 of 20        12 and 14
+======================  ================  ==============  ==========
+
+Two mutants were proved equivalent by the check itself and one was set aside by its rule, in both runs.
+
+Mutant 14 differs from the RTL only in a cycle in which the tile's reset is asserted and ``port_enable`` is
+high, and in the top that cycle never comes. The tile's reset is the synchronized core reset after two flops
+(the top's tile reset register and the tile's own), and ``port_enable`` is the register file's register of the
+route enable bit, which the same synchronized reset clears. When the tile's reset is low, the synchronized
+reset was low two cycles before, so the route enable bit was cleared a cycle later and ``port_enable`` is low. The mutant's
+port-up register then loads 0 as the RTL's does. ``make mutant-proofs`` (commit ba26d42, 08:11) proves this with
+the top's reset synchronizer and register file from a start of zeros (PASS), and the same check fails at step 6
+when the tile's reset is taken straight from the synchronizer. At the tile's own pins the mutant shows, with
+``port_enable`` high during the tile's reset, but the tile is tested only inside the top.
+
+Mutant 12 changes the seed of global0's generator, as mutant 21 of the top does for local0. The specification
+leaves the generator's sequence free, so no test written from it can catch the change (Top sign-off runs,
+section Surviving mutants). It stays open.
+
+``signoff run signoff/router_tile.toml --only lock,design,bench -j 4 --out build/func_tile`` (07:26 to 07:27)
+passed on commit ab3969b: bench 15 of 15, through all eight tile instances.
