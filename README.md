@@ -10,103 +10,80 @@ It is built in the ASAP7 PDK for a 676 ps clock at the slow corner.
 ![Routed top and tile](doc/images/router.png)
 
 The specification is in [doc/](doc/index.rst): the plan with floorplan and clocking, the interface with every
-port and register, the integration notes, the review table and the protocol models.
+port and register, the integration notes for chip integration, the review table and the protocol models.
 
 ## Targets and results
 
-Figures (as of commit 7cb5865) come from the tile layout of commit ad3ff76 (unchanged since: its DEF and netlist
-are byte-identical in the current build, and tile sign-off run 7 judged it again on a new build machine), the
-top layout that the flow of commit 7cb5865 builds, and the runs named; runs/ holds the records. The top's whole
-sign-off run 5 read that layout (runs/router/signoff.rst).
+Every figure below comes from one `make signoff THREADS=8` run from a fresh clone of commit 021d1ae with an
+empty build folder (84 minutes, 07:56 to 09:21 on 2026-12-24): tile sign-off run 10 and top sign-off run 8, and the own
+checks that ran beside them. The records are in [runs/](runs/README.rst).
 
 | target (specification) | tile `router_tile` | top `router` |
 |---|---|---|
-| clock 676 ps at SS, setup | +9.7 ps (sign-off runs 5 to 7) | +0.28 ps on the link inputs into tile 7 (sign-off run 5; the flow's final report reads +4.22 ps) |
-| hold at SS and FF | +9.3 ps (sign-off runs 5 to 7) | +2.6 ps at FF into tile 0 (sign-off run 5; the flow's final report reads +5.14 ps) |
-| router DRC and shorts | 0 (sign-off drc, lvs, routing pass) | 0 detailed-route violations after the route and every ECO round; sign-off run 5: routing, drc and lvs pass |
-| uniform throughput, 11 flits a cycle at D = 4 | 13.84 at D = 4, 12.88 at D = 3 as built, 9.04 at D = 2 (`make throughput`, bench run in sign-off) | same bench |
+| sign-off (`signoff run`, whole) | SIGNOFF PASS, 27 checks | SIGNOFF PASS, 29 checks |
+| clock 676 ps at SS, setup | +12.3 ps | +13.3 ps (link input `local0_link_up` into tile 4) |
+| hold at SS, TT and FF | +9.6 ps (FF) | +8.1 ps (FF, the register ring's feed-through) |
+| slew, capacitance and fanout in func and shift | met, worst slew 0.238 ns of 0.32 | met, worst slew 0.301 ns of 0.32 |
+| router DRC, shorts and opens | 0 | 0 |
+| uniform throughput, 11 flits a cycle | 12.88 at D = 3 as built (13.84 at D = 4, `make throughput`) | same bench |
 | no-load latency, 10 cycles at most | 9 cycles | same bench |
-| cells, about 38,000 a tile and 25,000 at the top | 34,079 at synthesis (D = 3) | 14,249 at synthesis, 32,319 placed with the repeaters (`make checks`) |
-| tile square at 64% utilization | 118.8 um square, 63.3% of the core | die 542.9 by 325.4 um |
+| outline (goal) | 118.8 um square, 14,113 um2 (at most 14,114) | 542.9 by 325.4 um, 176,638 um2 (at most 176,700) |
+| tile utilization 64% | 63.2% of the core (`make checks`) | |
 | channels 12 um at most | | 11.74 um (`make checks`) |
-| SLVT share 35% at most | 20.1% (`make checks`) | 0.0% |
-| IR drop, 2.4% of 0.7 V summed at each tile | 0.49% on each rail (0.8% share) | 1.27% at the top's worst point with the tiles' currents (sign-off run 5, 1.6% share); summed at each tile instance 1.46% at most (`make ir-sum`, runs/router/ir) |
-| power at the workload | 16.9 mW a tile at TT | 155.6 mW in all at TT, each tile copy at its run's power (sign-off run 5) |
+| SLVT share 35% at most | 20.0% (`make checks`) | 0.0% |
+| static IR drop, 3% of 0.7 V at 1.25 times the peak workload (2.4% at the workload), summed at each tile instance | 0.50% (share 0.8%) | 1.02% at the top's worst point with the tiles' currents (share 1.6%); summed at each tile instance 1.44% at most (VDD at `u_tile1`) (`make ir-sum`) |
+| power at the workload, TT | 16.9 mW | 155.2 mW with the eight tiles |
 | coverage, 90% of lines and branches | 100% lines, 98.96% branches | 100% lines, 99.29% branches |
-| mutants (sign-off draws) | 28 of 30, control 20 of 20 | 27 of 30, control 19 of 20 |
-| equivalence of the routed netlist to the RTL | proved (`make equiv`) | proved, tiles at their pins |
-| scan shift through every chain | 8 chains pass (`make scan`) | 17 chains pass |
-| flat timing across both levels (`make flat-timing`) | | func SS setup -3.3 ps at 13 endpoints (open); func FF +135.8 ps; shift met; hold +22.1 (SS) and +8.9 ps (FF) |
-| sign-off | SIGNOFF PASS (runs 5 to 7) | SIGNOFF PASS (run 5): 29 passed |
-
+| mutants caught, 85% (control 70%) | 28 of 30, control 20 of 20 | 27 of 30, control 19 of 20; 28 of 30 with the table sweep added to the testbench after that run (function-only run of commit 20d9e88, runs/router/signoff.rst) |
+| flat timing across both levels (`make flat-timing`) | | pass in all four runs: func SS setup +7.4 ps, hold +25.1 ps; func FF hold +8.3 ps; shift met |
+| equivalence of the routed netlists to the RTL (`make equiv`) | proved | proved, tiles at their pins |
+| scan shift through every chain (`make scan`) | 8 chains | 17 chains |
+| four-state run from reset (`make xcheck`) | | pass |
 
 ## Closed and open
 
-RTL freeze is declared at commit 3bdaf35, the last RTL that both levels were built from. Later RTL changes need a reason from a report, a review or a
-failing test. At freeze the tile has 34,079 cells and 8,719 um2 of placed cell area in a 118.8 um square
-outline (14,113 um2, 63.3% utilization), and the top has 14,249 cells of its own at synthesis in a die of
-542.9 by 325.4 um (176,638 um2) that holds the eight tiles in two rows with 11.74 um channels and a 61.6 um
-spine. `BUFFER_DEPTH` is 3: it came nearest the 38,000-cell estimate a tile (34,270 against 43,726 at
-D = 4), and the design delivers 12.88 flits a cycle at D = 3 and 13.84 at D = 4, above the 11 that the
-specification asks at D = 4.
+RTL freeze is at commit 3bdaf35: later RTL changes need a reason from a report, a review or a failing test, and
+none has been made.
 
 Closed:
 
-- The specification, interface, review table, protocol models and reference model; the RTL of both levels and
-  the twelve-run testbench, which passes in Verilator in under 40 s with mutants and coverage in CI.
-- The tile through synthesis, scan, clock tree, routing, ECO, views and GDS, signed off by `signoff`
-  (SIGNOFF PASS, runs 5 to 7, runs/router_tile/signoff.rst).
-- The top through routing, ECO and GDS, signed off by `signoff` (SIGNOFF PASS, run 5, runs/router/signoff.rst).
-  Its routing closed with registers beside their sources' channel mouths and planned trunks of BUFx12f
-  repeaters; its link inputs closed with clock wires estimated by the extraction rules at the clock tree, M2
-  withheld in the north and south margins, and the ECO's clock delay on each tile whose link inputs missed
-  (tiles 0, 3 and 5), followed by the tool's routed repair (runs/router/back_end.rst).
-- The routed netlists of both levels are proved equal to the RTL, every chain of both levels shifts, the
-  floorplan targets hold, and the IR drop summed at each tile instance is at most 1.46% (`make gate checks
-  scan equiv ir-sum`).
-- Stages are redone by the content of their committed inputs (content stamps in `build/stamps`), not by dates.
-- CI's steps: `make ci THREADS=8` in a fresh clone of commit 044e78a passed all 14 steps in 25 minutes, the
-  flow of both levels from an empty build included; its top DEF is byte-identical to the signed-off one.
+- Both levels are signed off by the sign-off command from one `make signoff` run from a fresh clone, and the
+  project's own checks pass on the same layouts (table above). Nothing is pending (`signoff/pending` has no
+  rows).
+- The tile's link inputs take a minimum input delay of 15 ps in both modes, since the top reaches each link pin
+  through a port buffer and a margin wire (about 17 ps at FF on the shortest). The tile no longer pads them with
+  hold buffers, flat timing passes, and the top's ECO delays no tile clock (runs/router/back_end.rst).
+- Hand-off: `make handoff` writes and reads back every view of both levels with the IR maps and a manifest
+  (runs/router/handoff.rst).
 
-Open (signoff/pending lists each miss with its figure):
+Open:
 
-- Flat timing across both levels (`make flat-timing`, layout of sign-off run 5) misses func SS setup by
-  3.3 ps over 13 endpoints (26.0 ps in all): the `global4` link inputs into tile 7 and one `local3` input into
-  tile 5. Flat timing sees the tile's input buffer and three hold buffers on each of these pins and reads them
-  3.6 ps slower than sign-off does through the tile's view. A next fix is in the tile: its link inputs keep a
-  minimum input delay of 0, so the tile pads them with about 96 ps of hold buffers, part of which the top's own
-  input path covers: its port buffer and wire take about 17 ps at FF on the shortest link input
-  (`global0_in_flit[70]` into tile 0, read on the final layout in a scratch timing session). A minimum
-  input delay of 15 ps on the tile's link inputs was tried: the flow then reached +8.25 ps setup and +7.00 ps
-  hold at the top and flat timing +9.4 ps (func SS), but tile sign-off run 8 failed sdc (the tile
-  configuration's link budget keeps a minimum of 0) and electrical (11 inputs of the `scan_en` tree at 323.4 ps
-  against 320 ps, which the tile's ECO does not repair since it repairs slew with `scan_en` held at 0), so
-  it was reverted; the next fix changes both and signs both levels off again
-  (runs/router/back_end.rst, run N).
-- The sign-off margins of the top are thin: setup +0.28 ps and hold +2.6 ps (sign-off run 5).
-- The power and IR figures of the top's earlier runs (21.1 mW, 0.92%, sums of 0.52%) left the tiles' currents
-  out, since no tile run had judged the tile GDS that they read; run 5 counts them.
-- `.ci/run` itself (which installs packages and starts from an empty build) was not run here; CI ran it on
-  the landing before this one and passed in 1444 s.
+- Two surviving mutants change the seed of an input unit's random generator (top mutant 21, tile mutant 12).
+  The interface asks only for a legal draw of the intermediate group, and the plan does not give the
+  generator's taps, each port's seed or the cycle in which a head reads it, so no test written from the
+  specification can catch them. They stay open until the specification fixes the sequence
+  (runs/router/signoff.rst, section Surviving mutants).
+- The proof of the top's mutants 16 and 94 is model-checked for the output unit's part only. That a global
+  port's column flits carry only VC 0 and 1 rests on reading the routing logic and on the testbench's check of
+  every delivered flit's VC.
+- The timing views of the top in the hand-off leave out path exceptions given with `-through` or `-to` (a
+  warning of the view writer), so they may be tight on the reset and crossing paths.
 
 ## Building
 
-Every result is rebuilt from the committed files by make, in `build/` (a link to a scratch folder is fine):
+Every result is rebuilt from the committed files by make, in `build/` (a link to a scratch folder is fine).
+`make help` lists every rule.
 
 | command | result |
 |---|---|
-| `make bench` | the twelve testbench runs on the RTL, in Verilator |
-| `make throughput` | workload throughput at D = 4 and D = 2 |
-| `make model` | the protocol models and the path-shape check (outside CI) |
+| `make bench` | the twelve testbench runs on the RTL |
 | `make tile-final tile-gds` | the tile from synthesis to its routed views, netlist, SPEF and GDS |
-| `make top` | the top from synthesis to GDS, with the tile's views and GDS |
-| `make gate checks scan equiv` | the flow gate, floorplan and scan targets, chain shifts, equivalence |
-| `make flat-timing ir-sum ir-maps` | the project's own timing and IR checks across both levels |
-| `make handoff` | the views for chip integration in `build/handoff`, each read back, with IR maps and a manifest (runs/router/handoff.rst) |
+| `make top` | the top from synthesis to GDS, on the tile's views and GDS |
+| `make signoff` | both levels to GDS, each signed off whole, and the own checks (`RELEASE=1`: the release bars) |
+| `make handoff` | the views for chip integration in `build/handoff`, each read back, with IR maps and a manifest |
 | `make ci` | what CI runs (`.ci/run` installs what it needs and calls it) |
 
 The project needs the sign-off command `signoff`, which judges each level against the specification's locked
-limits in `signoff/*.limits.toml`: `signoff run signoff/router_tile.toml` and `signoff run signoff/router.toml`.
-Only its SIGNOFF PASS signs a level off. Synthesis, place and route, simulation and equivalence checking run in
-the tools named in [tools/README.rst](tools/README.rst), which also lists their versions and which tool runs
-each step. Misses that are known stand in `signoff/pending`, a row each with its figure.
+limits in `signoff/*.limits.toml`. Only its SIGNOFF PASS signs a level off. Synthesis, place and route,
+simulation and equivalence checking run in the tools named in [tools/README.rst](tools/README.rst), which also
+lists their versions and which tool runs each step.
