@@ -279,7 +279,13 @@ run                                 over all modules  control logic   survivors
 ==================================  ================  ==============  ======================
 06:29, commit 88ba080               27 of 30          19 of 20        16, 21, 28 and 94
 07:04, commit ab3969b               28 of 30          19 of 20        16, 21 and 94
+10:06, commit 20d9e88               28 of 30          19 of 20        16, 21 and 94
 ==================================  ================  ==============  ======================
+
+The third run (``signoff run signoff/router.toml --only lock,design,bench,coverage,mutants --record -j 4``)
+read the testbench change merged after ``make signoff``, whose top sign-off run 8 had read the testbench
+before it (27 of 30). It recorded no figure that differs from runs/signoff.csv. The tile's run of the same
+kind at 10:21 gave 28 of 30 and control 20 of 20, as before.
 
 The figures count hung mutants as caught (two over all modules, one in control logic). Two more control
 mutants were proved equivalent by the check itself and replaced in both runs.
