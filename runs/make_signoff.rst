@@ -63,3 +63,20 @@ check               result
 
 Not run by ``make signoff``: ``make gate``, the selftests of the own checks, the protocol models and
 ``make throughput``, which CI or their own records cover.
+
+Release runs
+------------
+
+The clone was then brought to commit 04a8017 (records, documents and the hand-off scripts; no input of a
+stage changed, so no stage was redone), and ``signoff run --release -j 8`` ran at each level with its own
+``--out``, the tile first:
+
+.. code-block:: text
+
+   SIGNOFF PASS router_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS router: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The tile ran from 09:36 to 10:14 and the top from 10:14 to 11:13, beside ``make handoff`` and, for the top,
+``make ci`` in another clone. The record check compared the figures of each with runs/signoff.csv and passed.
+Commit 04a8017 is tagged ``v1.0``. ``make ci THREADS=8`` in a fresh clone of commit 0febec0 with an empty
+build folder then passed all 14 steps (10:29 to 11:00).

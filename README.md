@@ -69,6 +69,15 @@ Open:
 - The timing views of the top in the hand-off leave out path exceptions given with `-through` or `-to` (a
   warning of the view writer), so they may be tight on the reset and crossing paths.
 
+## Release 1.0
+
+Release 1.0 is commit 04a8017 (tag `v1.0`), which adds only records, documents and the hand-off scripts to the
+commit of the `make signoff` run above. In the same fresh clone, `signoff run --release` passed at both levels
+(2026-12-24): `router_tile` SIGNOFF PASS with 28 checks (09:36 to 10:14) and `router` SIGNOFF PASS with 30
+checks (10:14 to 11:13), each comparing its figures with the record. `make handoff` in that clone wrote 43 files
+and passed its 18 read-back checks; its manifest is in [runs/router/handoff.rst](runs/router/handoff.rst),
+section Release build. The testbench's table sweep and the mutant proofs came after the release.
+
 ## Building
 
 Every result is rebuilt from the committed files by make, in `build/` (a link to a scratch folder is fine).
