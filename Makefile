@@ -50,6 +50,7 @@ include tests/formal/formal.mk
 include scripts/checks.mk
 include scripts/own.mk
 include scripts/handoff.mk
+include scripts/eco.mk
 include $(wildcard tools/*.mk)
 
 .PHONY: ci

@@ -150,6 +150,47 @@ a port number), the route mode and the congestion vector. The target group is ``
 3. Otherwise the output is the port of table entry ``target``. If that entry is invalid, the packet is discarded
    with all its flits, their credits are returned, and the discard counter counts it once at its tail.
 
+Intermediate group draw
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each input unit has a 16-bit generator ``S``, a Galois shift register with the feedback word ``0xB400``
+(polynomial x^16 + x^14 + x^13 + x^11 + 1, maximal length). The router's identity enters it at every step as a
+word ``C`` with the own group in bits 14:9 and the own router in bits 8:6, and zeros elsewhere:
+
+.. code-block:: text
+
+   C      = {1'b0, own_group[5:0], own_router[2:0], 6'b000000}
+   S_next = {1'b0, S[15:1]} ^ (S[0] ? 16'hB400 : 16'h0000) ^ C
+   seed   = {p[3:0], ~p[3:0], p[3:0], 4'b0001}      for port p
+
+``own_group`` and ``own_router`` in ``C`` are the identity in effect in the cycle of the step, the same value that
+routes the heads of that cycle. The generator of port ``p`` holds ``seed`` while the core is in reset and in the
+first cycle in which a new identity is in effect, and steps once a clock cycle in every other cycle. A write to
+IDENTITY of the value it already holds changes nothing.
+
+- Reset. With ``rst_n`` sampled high at clock edge ``e``, the input units leave reset at edge ``e + 3``, so ``S``
+  holds ``seed`` in the cycle after edge ``e + 3`` and first steps at edge ``e + 4``. IDENTITY is 0 after reset,
+  so ``C`` is 0 until IDENTITY is written.
+- New identity. A write to IDENTITY that changes its value takes effect in all 16 input units in the same cycle
+  (section Ordering and arbitration). In that cycle every generator holds its ``seed`` again, and it steps with the
+  new ``C`` from the next edge on.
+- The draw. A head flit on ``in_flit`` in cycle ``t`` is routed in cycle ``t + 1`` and draws ``I = S[5:0]``, the
+  generator's value in cycle ``t + 1``. The table entry of the draw is entry ``I`` as the head's own lookups see
+  the table in that cycle (section Ordering and arbitration, table writes). In the cycle in which the generator
+  holds its ``seed``, no draw is legal, so every head routed in that cycle keeps the minimal route.
+
+The identity word has no bits in 5:0, so ``S_next[5:0]`` is ``S[6:1]`` and the draw index needs no logic. Because
+the map from ``S`` to ``S_next`` is a permutation for every ``C``, two ports of one router never hold the same
+value. For two routers with different identities, ``C`` differs, so their generators never hold the same value in
+two cycles in a row, whenever each was reset or written. No seed is a fixed point of the map for any identity, so
+no generator stops. After a common restart (two routers reset together, or written in the same cycle), the
+draws of two routers with different identities can agree for at most the first 9 cycles, while the identity
+bits shift down into bits 5:0.
+
+Write IDENTITY before the tables, so that no draw is legal while every router still runs the sequence of
+identity 0. Release 1.0 seeds each generator from the port number alone and ignores the identity, so its routers
+run the same sequences in step; Release 1.1 carries the rule above.
+
 The output VC follows the output port's class and the hops taken before this hop:
 
 ===========  ======================================================================

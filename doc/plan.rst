@@ -90,7 +90,9 @@ Input unit (two a tile)
   Each VC has a FIFO of D flits. A head flit is routed as it is written (stage 2), and its FIFO entry also holds
   the route (destination column, column output and output VC), which the body flits of the packet reuse. A
   round-robin arbiter launches one flit a cycle from a VC whose destination row buffer lane has a credit. A
-  16-bit maximal LFSR, seeded from the port number and stepped every cycle, gives the random intermediate group.
+  16-bit maximal LFSR, seeded from the port number, gives the random intermediate group. From release 1.1 the
+  router's identity is added into each step, and the generator restarts from its seed when the identity changes
+  (Router interface, section Intermediate group draw).
 
 Row buffer (eight a tile)
   One per row input of the row, with a lane of D flits per input VC. Only the tile in the destination column of
@@ -145,6 +147,28 @@ into per-VC lanes, row buffer lanes by input VC and column buffer lanes by outpu
 lane of its own class or a higher one. The order has no cycle, so no deadlock can form while the tables are
 consistent as Router interface, section Routing, defines it. The Murphi models and the static path-shape check of
 ``make model`` cover this rule.
+
+Identity in the draw
+~~~~~~~~~~~~~~~~~~~~
+
+In release 1.0 port ``p`` of every router runs the same generator sequence from reset, so routers that leave
+reset together divert their Valiant packets to the same intermediate group in the same cycle, and the global links
+towards one group take that traffic at once. Release 1.1 adds the identity word into each step of the generator.
+The reasons for this form are:
+
+- The word is added where the generator steps, in bits 14:6 only, so the draw index (bits 5:0 of the next value,
+  which are bits 6:1 of the present one) stays a plain wire into the table's read register, and the path from the
+  generator into the table lookup does not lengthen.
+- For a fixed identity the step is a permutation with one fixed point, and the orbit of every other value has the
+  full length of 65,535. A unit whose identity changes in mid-run could land on the new fixed point and stop, so the
+  generator restarts from its seed when the identity changes. No seed is a fixed point for any of the 512
+  identities, which ``make lfsr-check`` shows by enumeration.
+- The restart is detected by comparing the identity at the tile's pins with the tile's identity register, which
+  holds it one cycle later, so no flip-flop is added and the scan chains stay as they are. The table's draw
+  entry register is cleared in the same cycle, as at reset, so a head never pairs the seed with the entry of the
+  value that the generator would have stepped to.
+- Seeds and the reset sequence stay those of release 1.0, so a router whose IDENTITY is never written behaves as
+  in release 1.0.
 
 Congestion vector
 ~~~~~~~~~~~~~~~~~

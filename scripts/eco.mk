@@ -1,0 +1,27 @@
+# Release 1.1: the functional ECO of the tile on the signed-off 1.0 databases
+
+ECO_BUILD := $(BUILD)/eco
+ECO_SRC := $(ECO_BUILD)/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_COPIED := $(wildcard rtl/*.sv) $(wildcard tb/*.sv) $(wildcard tb/models/*.sv)
+
+.PHONY: eco-src eco-bench
+
+eco-src: $(ECO_SRC)/applied
+
+# Copy the frozen RTL and bench and apply every patch of eco/ in name order
+$(ECO_SRC)/applied: $(call stamp,$(ECO_PATCHES) $(ECO_COPIED))
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do \
+	  echo "eco: applying $$patch"; \
+	  patch --no-backup-if-mismatch -s -d $(ECO_SRC) -p1 < $$patch; \
+	done
+	ls $(ECO_PATCHES) > $@
+
+# Every bench run on the patched RTL, in a folder of its own
+eco-bench: $(ECO_SRC)/applied
+	$(MAKE) --no-print-directory bench SIM_DIR=$(ECO_BUILD)/tb \
+	  SIM_RTL="$(ECO_SRC)/rtl/router_pkg.sv $(filter-out $(ECO_SRC)/rtl/router_pkg.sv,$(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(wildcard rtl/*.sv)))" \
+	  SIM_BENCH="$(ECO_SRC)/tb/models/asap7_cells.sv $(ECO_SRC)/tb/router_ref_pkg.sv $(ECO_SRC)/tb/router_tb.sv"
