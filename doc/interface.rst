@@ -153,43 +153,56 @@ a port number), the route mode and the congestion vector. The target group is ``
 Intermediate group draw
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-Each input unit has a 16-bit generator ``S``, a Galois shift register with the feedback word ``0xB400``
-(polynomial x^16 + x^14 + x^13 + x^11 + 1, maximal length). The router's identity enters it at every step as a
-word ``C`` with the own group in bits 14:9 and the own router in bits 8:6, and zeros elsewhere:
+Each input unit has a 16-bit generator ``S``, a Galois shift register whose feedback word ``T`` is chosen by the
+own router number. The own group enters each step as a word ``C`` in bits 14:9:
 
 .. code-block:: text
 
-   C      = {1'b0, own_group[5:0], own_router[2:0], 6'b000000}
-   S_next = {1'b0, S[15:1]} ^ (S[0] ? 16'hB400 : 16'h0000) ^ C
+   C      = {1'b0, own_group[5:0], 9'b0}
+   step   = {1'b0, S[15:1]} ^ (S[0] ? T[own_router] : 16'h0000) ^ C
+   S_next = step ^ ((step == S) ? 16'h8000 : 16'h0000)
    seed   = {p[3:0], ~p[3:0], p[3:0], 4'b0001}      for port p
 
-``own_group`` and ``own_router`` in ``C`` are the identity in effect in the cycle of the step, the same value that
-routes the heads of that cycle. The generator of port ``p`` holds ``seed`` while the core is in reset and in the
-first cycle in which a new identity is in effect, and steps once a clock cycle in every other cycle. A write to
-IDENTITY of the value it already holds changes nothing.
+=====================  ======  ======  ======  ======  ======  ======  ======  ======
+``own_router``         0       1       2       3       4       5       6       7
+``T``                  0xB400  0x8540  0x8580  0x8940  0x9840  0x9C00  0xA140  0xA440
+=====================  ======  ======  ======  ======  ======  ======  ======  ======
 
-- Reset. With ``rst_n`` sampled high at clock edge ``e``, the input units leave reset at edge ``e + 3``, so ``S``
-  holds ``seed`` in the cycle after edge ``e + 3`` and first steps at edge ``e + 4``. IDENTITY is 0 after reset,
-  so ``C`` is 0 until IDENTITY is written.
-- New identity. A write to IDENTITY that changes its value takes effect in all 16 input units in the same cycle
-  (section Ordering and arbitration). In that cycle every generator holds its ``seed`` again, and it steps with the
-  new ``C`` from the next edge on.
+Every ``T`` is a primitive polynomial of degree 16 (0xB400 is x^16 + x^14 + x^13 + x^11 + 1), with feedback only
+into bits 15:6. ``own_group`` and ``own_router`` are the identity in effect in the cycle of the step, the value
+that routes the heads of that cycle. The last line keeps the generator from stopping: for a given identity the
+step has exactly one fixed point, and a generator that holds it flips bit 15 instead of staying.
+
+- Reset. The generator of port ``p`` holds ``seed`` while the core is in reset. With ``rst_n`` sampled high at
+  clock edge ``e``, the input units leave reset at edge ``e + 3``, so ``S`` holds ``seed`` in the cycle after edge
+  ``e + 3`` and first steps at edge ``e + 4``. IDENTITY is 0 after reset, so until it is written every router
+  steps with ``T = 0xB400`` and ``C = 0``, the sequence of release 1.0.
+- New identity. The generator is never reloaded. A write to IDENTITY takes effect in all 16 input units in the
+  same cycle (section Ordering and arbitration): at a tile, in the cycle after its ``cfg_own_group`` and
+  ``cfg_own_router`` pins change (section Tile ports). From that cycle on the steps use the new ``T`` and ``C``,
+  starting from the value that the generator holds.
 - The draw. A head flit on ``in_flit`` in cycle ``t`` is routed in cycle ``t + 1`` and draws ``I = S[5:0]``, the
-  generator's value in cycle ``t + 1``. The table entry of the draw is entry ``I`` as the head's own lookups see
-  the table in that cycle (section Ordering and arbitration, table writes). In the cycle in which the generator
-  holds its ``seed``, no draw is legal, so every head routed in that cycle keeps the minimal route.
+  generator's value in cycle ``t + 1``. Its table entry is entry ``I`` as the head's own lookups see the table in
+  that cycle (section Ordering and arbitration, table writes).
 
-The identity word has no bits in 5:0, so ``S_next[5:0]`` is ``S[6:1]`` and the draw index needs no logic. Because
-the map from ``S`` to ``S_next`` is a permutation for every ``C``, two ports of one router never hold the same
-value. For two routers with different identities, ``C`` differs, so their generators never hold the same value in
-two cycles in a row, whenever each was reset or written. No seed is a fixed point of the map for any identity, so
-no generator stops. After a common restart (two routers reset together, or written in the same cycle), the
-draws of two routers with different identities can agree for at most the first 9 cycles, while the identity
-bits shift down into bits 5:0.
+Neither ``T`` nor ``C`` has bits in 5:0 and the flip is in bit 15, so ``S_next[5:0]`` is ``S[6:1]`` and the draw
+index needs no logic. The consequences are:
 
-Write IDENTITY before the tables, so that no draw is legal while every router still runs the sequence of
-identity 0. Release 1.0 seeds each generator from the port number alone and ignores the identity, so its routers
-run the same sequences in step; Release 1.1 carries the rule above.
+- Two ports of one router run one map from different values, so they keep apart. Only the flip at a fixed point
+  could join two of them, which needs one unit on its fixed point and another on the value that steps to the
+  flipped one in the same cycle. Until IDENTITY is written, their sequences are those of release 1.0.
+- Two routers of one group have different feedback words, so their draws can agree for at most 32 cycles in a
+  row, however their resets and IDENTITY writes fall: the difference of their bit sequences follows a
+  recurrence of degree 33, and 33 zeros in a row would make it zero for good.
+- Two routers with the same router number in different groups step with different ``C``, so their generators
+  never hold the same value in two cycles in a row. Their draws are the same sequence at a lag that the times of
+  their resets and writes decide, and they run in step only where that lag is zero, a chance of about 1 in 65,535.
+- After a write that reaches two routers in the same cycle, their draws can agree for up to 10 cycles, while the
+  difference shifts down into bits 5:0.
+
+``make lfsr-check`` shows these figures by enumeration. Write IDENTITY before the tables, so that no draw is legal
+while every router still runs the sequence of identity 0. Release 1.0 seeds each generator from the port number
+alone and ignores the identity, so its routers run the same sequences in step.
 
 The output VC follows the output port's class and the hops taken before this hop:
 

@@ -90,9 +90,9 @@ Input unit (two a tile)
   Each VC has a FIFO of D flits. A head flit is routed as it is written (stage 2), and its FIFO entry also holds
   the route (destination column, column output and output VC), which the body flits of the packet reuse. A
   round-robin arbiter launches one flit a cycle from a VC whose destination row buffer lane has a credit. A
-  16-bit maximal LFSR, seeded from the port number, gives the random intermediate group. From release 1.1 the
-  router's identity is added into each step, and the generator restarts from its seed when the identity changes
-  (Router interface, section Intermediate group draw).
+  16-bit maximal LFSR, seeded from the port number, gives the random intermediate group. From release 1.1 its
+  polynomial follows the own router number and the own group is added into each step (Router interface, section
+  Intermediate group draw).
 
 Row buffer (eight a tile)
   One per row input of the row, with a lane of D flits per input VC. Only the tile in the destination column of
@@ -153,22 +153,23 @@ Identity in the draw
 
 In release 1.0 port ``p`` of every router runs the same generator sequence from reset, so routers that leave
 reset together divert their Valiant packets to the same intermediate group in the same cycle, and the global links
-towards one group take that traffic at once. Release 1.1 adds the identity word into each step of the generator.
-The reasons for this form are:
+towards one group take that traffic at once. Release 1.1 gives each router number its own feedback polynomial
+and adds the own group into each step (Router interface, section Intermediate group draw). The reasons for this
+form are:
 
-- The word is added where the generator steps, in bits 14:6 only, so the draw index (bits 5:0 of the next value,
-  which are bits 6:1 of the present one) stays a plain wire into the table's read register, and the path from the
-  generator into the table lookup does not lengthen.
-- For a fixed identity the step is a permutation with one fixed point, and the orbit of every other value has the
-  full length of 65,535. A unit whose identity changes in mid-run could land on the new fixed point and stop, so the
-  generator restarts from its seed when the identity changes. No seed is a fixed point for any of the 512
-  identities, which ``make lfsr-check`` shows by enumeration.
-- The restart is detected by comparing the identity at the tile's pins with the tile's identity register, which
-  holds it one cycle later, so no flip-flop is added and the scan chains stay as they are. The table's draw
-  entry register is cleared in the same cycle, as at reset, so a head never pairs the seed with the entry of the
-  value that the generator would have stepped to.
-- Seeds and the reset sequence stay those of release 1.0, so a router whose IDENTITY is never written behaves as
-  in release 1.0.
+- The draw index is bits 5:0 of the next value, which are bits 6:1 of the present one. The table read behind it
+  had 34 ps of setup slack at SS in the 1.0 layout, so nothing may be added there. Feedback and group word
+  reach only bits 15:6, and the index stays a plain wire into the table's read register.
+- Adding a word into a shift register of one polynomial only moves each router along the same sequence, by a lag
+  that the times of its reset and IDENTITY write decide. Routers of one group, which can share a package reset
+  and be written together, therefore get different primitive polynomials, whose sequences agree over no more than
+  32 cycles in a row. There are 35 primitive polynomials of degree 16 with feedback only into bits 15:6, too few
+  for all 512 identities, so the group enters as the added word.
+- For a fixed identity the step is a permutation with one fixed point. A unit whose identity changes in mid-run
+  could land on it, so a generator that holds its fixed point flips bit 15. The compare is of the generator's own
+  two values, inside the unit, and the flip leaves bits 5:0 alone, so the draw and its table entry stay paired.
+- The generator is never reloaded, so no compare with the tile's configuration pins is needed, no flip-flop is
+  added, and the scan chains stay as they are. Identity 0 steps as release 1.0 does.
 
 Congestion vector
 ~~~~~~~~~~~~~~~~~

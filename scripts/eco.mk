@@ -25,3 +25,15 @@ eco-bench: $(ECO_SRC)/applied
 	$(MAKE) --no-print-directory bench SIM_DIR=$(ECO_BUILD)/tb \
 	  SIM_RTL="$(ECO_SRC)/rtl/router_pkg.sv $(filter-out $(ECO_SRC)/rtl/router_pkg.sv,$(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(wildcard rtl/*.sv)))" \
 	  SIM_BENCH="$(ECO_SRC)/tb/models/asap7_cells.sv $(ECO_SRC)/tb/router_ref_pkg.sv $(ECO_SRC)/tb/router_tb.sv"
+
+# The draw generator's figures, and a bad feedback word that must fail
+.PHONY: lfsr-check lfsr-check-selftest
+lfsr-check:
+	python3 scripts/lfsr_check.py
+
+lfsr-check-selftest:
+	@echo "lfsr-check with a feedback word that is not primitive, expected to fail"
+	@if python3 scripts/lfsr_check.py --samples 10 $$(cat tests/cases/lfsr_not_primitive.args) > $(BUILD)/lfsr_selftest.log 2>&1; then \
+	  echo "lfsr-check-selftest: FAIL, the bad feedback word passed"; exit 1; fi
+	@grep -q 'is not 65,535\|has period' $(BUILD)/lfsr_selftest.log || { cat $(BUILD)/lfsr_selftest.log; exit 1; }
+	@echo "lfsr-check-selftest: PASS, $$(grep FAIL $(BUILD)/lfsr_selftest.log)"
