@@ -159,8 +159,8 @@ own router number. The own group enters each step as a word ``C`` in bits 14:9:
 .. code-block:: text
 
    C      = {1'b0, own_group[5:0], 9'b0}
-   step   = {1'b0, S[15:1]} ^ (S[0] ? T[own_router] : 16'h0000) ^ C
-   S_next = step ^ ((step == S) ? 16'h8000 : 16'h0000)
+   step(X) = {1'b0, X[15:1]} ^ (X[0] ? T[own_router] : 16'h0000) ^ C
+   S_next = step(S) ^ ((step(S) == S) ? 16'h8000 : 16'h0000)
    seed   = {p[3:0], ~p[3:0], p[3:0], 4'b0001}      for port p
 
 =====================  ======  ======  ======  ======  ======  ======  ======  ======
@@ -169,9 +169,9 @@ own router number. The own group enters each step as a word ``C`` in bits 14:9:
 =====================  ======  ======  ======  ======  ======  ======  ======  ======
 
 Every ``T`` is a primitive polynomial of degree 16 (0xB400 is x^16 + x^14 + x^13 + x^11 + 1), with feedback only
-into bits 15:6. ``own_group`` and ``own_router`` are the identity in effect in the cycle of the step, the value
-that routes the heads of that cycle. The last line keeps the generator from stopping: for a given identity the
-step has exactly one fixed point, and a generator that holds it flips bit 15 instead of staying.
+into bits 15:6. For a given identity, ``step`` has one fixed point ``F``, and every other value lies on one cycle
+of 65,535. A generator on ``F`` steps to ``F ^ 0x8000`` instead of stopping. ``own_group`` and ``own_router`` are
+the identity in effect in the cycle of the step, the value that routes the heads of that cycle.
 
 - Reset. The generator of port ``p`` holds ``seed`` while the core is in reset. With ``rst_n`` sampled high at
   clock edge ``e``, the input units leave reset at edge ``e + 3``, so ``S`` holds ``seed`` in the cycle after edge
@@ -180,7 +180,8 @@ step has exactly one fixed point, and a generator that holds it flips bit 15 ins
 - New identity. The generator is never reloaded. A write to IDENTITY takes effect in all 16 input units in the
   same cycle (section Ordering and arbitration): at a tile, in the cycle after its ``cfg_own_group`` and
   ``cfg_own_router`` pins change (section Tile ports). From that cycle on the steps use the new ``T`` and ``C``,
-  starting from the value that the generator holds.
+  starting from the value that the generator holds. The cycle is not fixed against the ring's accept, so a
+  checker at the router's ports takes it from the tile pins.
 - The draw. A head flit on ``in_flit`` in cycle ``t`` is routed in cycle ``t + 1`` and draws ``I = S[5:0]``, the
   generator's value in cycle ``t + 1``. Its table entry is entry ``I`` as the head's own lookups see the table in
   that cycle (section Ordering and arbitration, table writes).
@@ -188,21 +189,25 @@ step has exactly one fixed point, and a generator that holds it flips bit 15 ins
 Neither ``T`` nor ``C`` has bits in 5:0 and the flip is in bit 15, so ``S_next[5:0]`` is ``S[6:1]`` and the draw
 index needs no logic. The consequences are:
 
-- Two ports of one router run one map from different values, so they keep apart. Only the flip at a fixed point
-  could join two of them, which needs one unit on its fixed point and another on the value that steps to the
-  flipped one in the same cycle. Until IDENTITY is written, their sequences are those of release 1.0.
+- Two ports of one router step one map from different values, so they keep apart. The flip alone can join two
+  of them for good: a write must find one port on the new fixed point and another on the value that steps to
+  ``F ^ 0x8000``. Of the 512 identities, only (group, router) = (4, 2), (34, 2), (40, 2), (51, 2), (56, 2) and
+  (60, 2) allow it, each for a write in one cycle out of 65,535.
 - Two routers of one group have different feedback words, so their draws can agree for at most 32 cycles in a
-  row, however their resets and IDENTITY writes fall: the difference of their bit sequences follows a
-  recurrence of degree 33, and 33 zeros in a row would make it zero for good.
+  row, however their IDENTITY writes fall: the difference of their bit sequences follows a recurrence of degree
+  33, and 33 zeros in a row would make it zero for good. Right after a write that reaches both in the same
+  cycle, they start from equal values, and their draws agree until the different feedback reaches bits 5:0.
 - Two routers with the same router number in different groups step with different ``C``, so their generators
-  never hold the same value in two cycles in a row. Their draws are the same sequence at a lag that the times of
-  their resets and writes decide, and they run in step only where that lag is zero, a chance of about 1 in 65,535.
-- After a write that reaches two routers in the same cycle, their draws can agree for up to 10 cycles, while the
-  difference shifts down into bits 5:0.
+  never hold the same value in two cycles in a row. Their draws follow one sequence at a lag that the times of
+  their resets and writes decide. At lag zero, a chance of about 1 in 65,536, their draws are equal in every cycle
+  where the two group numbers differ in an even number of bits, and differ by 63 (all six bits) where they differ
+  in an odd number. After a write that reaches both in the same cycle, their draws agree for at most 10 cycles.
 
-``make lfsr-check`` shows these figures by enumeration. Write IDENTITY before the tables, so that no draw is legal
-while every router still runs the sequence of identity 0. Release 1.0 seeds each generator from the port number
-alone and ignores the identity, so its routers run the same sequences in step.
+``make lfsr-check`` enumerates the fixed points and the identities that can join two ports, and measures the
+agreement figures. Write IDENTITY
+before the tables, so that no draw is legal while every router still runs the sequence of identity 0. Release
+1.0 seeds each generator from the port number alone and ignores the identity, so its routers run the same
+sequences in step.
 
 The output VC follows the output port's class and the hops taken before this hop:
 

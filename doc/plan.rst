@@ -166,8 +166,13 @@ form are:
   32 cycles in a row. There are 35 primitive polynomials of degree 16 with feedback only into bits 15:6, too few
   for all 512 identities, so the group enters as the added word.
 - For a fixed identity the step is a permutation with one fixed point. A unit whose identity changes in mid-run
-  could land on it, so a generator that holds its fixed point flips bit 15. The compare is of the generator's own
-  two values, inside the unit, and the flip leaves bits 5:0 alone, so the draw and its table entry stay paired.
+  could land on it and stop, so a generator that holds its fixed point flips bit 15. The compare is of the
+  generator's own two values, inside the unit, and the flip leaves bits 5:0 alone, so the draw and its table
+  entry stay paired. Taking the fixed point into one cycle of 65,536 values, which would also keep two ports from
+  ever joining, needs a second compare two steps ahead: in the functional ECO that path missed the clock by
+  154 ps at SS, so the flip stays alone and the six identities that allow a join are listed in Router interface.
+- The table's draw read register already takes a write to the same entry in its cycle, as in release 1.0, so
+  the draw sees the table as the head's other lookups do.
 - The generator is never reloaded, so no compare with the tile's configuration pins is needed, no flip-flop is
   added, and the scan chains stay as they are. Identity 0 steps as release 1.0 does.
 

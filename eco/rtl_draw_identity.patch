@@ -43,7 +43,7 @@ diff -ru a/rtl/input_unit.sv b/rtl/input_unit.sv
 diff -ru a/rtl/lfsr.sv b/rtl/lfsr.sv
 --- a/rtl/lfsr.sv
 +++ b/rtl/lfsr.sv
-@@ -1,18 +1,25 @@
+@@ -1,18 +1,36 @@
  // Pseudo-random generator
  
  module lfsr #(
@@ -68,8 +68,19 @@ diff -ru a/rtl/lfsr.sv b/rtl/lfsr.sv
 +  assign stepped = {1'b0, value[WIDTH-1:1]} ^ (value[0] ? feedback : '0) ^ mix;
 +
 +  // Leave the fixed point of the step by flipping the top bit
-+  // A mix word that changes in mid-run can leave the register on the one value that steps to itself.
-+  assign next_value = stepped ^ ((stepped == value) ? {1'b1, {(WIDTH - 1){1'b0}}} : '0);
++  // A mix word that changes in mid-run can leave the register on the one value that steps to itself. The
++  // compare is written per pair of neighbouring bits, which keeps it off the step's own XOR.
++  logic [WIDTH-1:0] same;
++  logic             fixed;
++
++  for (genvar bit_index = 0; bit_index < WIDTH - 1; bit_index++) begin : g_same
++    assign same[bit_index] = (value[bit_index] ^ value[bit_index + 1])
++                          == ((value[0] & feedback[bit_index]) ^ mix[bit_index]);
++  end
++  assign same[WIDTH-1] = value[WIDTH-1] == ((value[0] & feedback[WIDTH-1]) ^ mix[WIDTH-1]);
++  assign fixed = &same;
++
++  assign next_value = stepped ^ (fixed ? {1'b1, {(WIDTH - 1){1'b0}}} : '0);
  
    always_ff @(posedge clk) begin
      if (!rst_n) begin

@@ -8,8 +8,12 @@ import sys
 FEEDBACK = [0xB400, 0x8540, 0x8580, 0x8940, 0x9840, 0x9C00, 0xA140, 0xA440]
 
 
+def plain_step(value, feedback, group):
+    return (value >> 1) ^ (feedback if value & 1 else 0) ^ (group << 9)
+
+
 def step(value, feedback, group):
-    stepped = (value >> 1) ^ (feedback if value & 1 else 0) ^ (group << 9)
+    stepped = plain_step(value, feedback, group)
     return stepped ^ 0x8000 if stepped == value else stepped
 
 
@@ -47,16 +51,32 @@ def main():
             fail(f"feedback 0x{word:04X} of router {router} has period {period}, not 65,535")
     print("lfsr-check: every feedback word is primitive, with feedback into bits 15:6 only")
 
-    # Check one fixed point per identity and that the flip leaves it
+    # Check one fixed point per identity, that the flip leaves it, and where it can join two ports
+    # Ports hold the identity-0 sequence at fixed offsets until the write. Two ports join for good only if the
+    # write finds one on the new fixed point and another on the value that steps to the flipped one.
+    position = {}
+    value = seed(0)
+    for index in range(65535):
+        position[value] = index
+        value = plain_step(value, feedback[0], 0)
+    offsets = [position[seed(port)] for port in range(16)]
+    gaps = {(offsets[second] - offsets[first]) % 65535 for first in range(16) for second in range(16) if first != second}
+    joining = []
     for router in range(8):
         for group in range(64):
-            fixed = [value for value in range(65536)
-                     if ((value >> 1) ^ (feedback[router] if value & 1 else 0) ^ (group << 9)) == value]
+            fixed = [value for value in range(65536) if plain_step(value, feedback[router], group) == value]
             if len(fixed) != 1:
                 fail(f"identity ({group}, {router}) has {len(fixed)} fixed points")
-            if step(fixed[0], feedback[router], group) == fixed[0]:
+            flipped = fixed[0] ^ 0x8000
+            if step(fixed[0], feedback[router], group) != flipped:
                 fail(f"identity ({group}, {router}) stays on its fixed point")
+            before = [value for value in range(65536) if value != fixed[0] and plain_step(value, feedback[router], group) == flipped]
+            if fixed[0] in position and before[0] in position:
+                if (position[before[0]] - position[fixed[0]]) % 65535 in gaps:
+                    joining.append((group, router))
     print("lfsr-check: each of the 512 identities has one fixed point, and the generator leaves it")
+    print(f"lfsr-check: {len(joining)} identities can join two ports, by a write in one cycle of 65,535: "
+          + " ".join(f"({group}, {router})" for group, router in joining))
 
     # Check that the draw index is bits 6:1 of the present value
     for _ in range(args.samples):
@@ -80,7 +100,7 @@ def main():
             value_a = step(value_a, feedback[router_a], group)
             value_b = step(value_b, feedback[router_b], group)
     if longest_group > 32:
-        fail(f"two routers of one group drew alike for {longest_group} cycles in a row")
+        fail(f"two routers of one group drew alike for {longest_group} cycles in a row, over the bound of 32")
     print(f"lfsr-check: two routers of one group drew alike for at most {longest_group} cycles in a row "
           f"({args.samples} samples of 4,000 cycles)")
 
