@@ -42,6 +42,11 @@ help:
 	@echo "make ci             what CI runs"
 	@echo "make signoff        every level to GDS, tile first, then sign-off at each level and the own checks"
 	@echo "                    (RELEASE=1: sign-off with the release bars)"
+	@echo "make eco-src        release 1.1: the RTL and bench with the patches of eco/ applied, in build/eco/src"
+	@echo "make eco-bench      every testbench run on the patched RTL"
+	@echo "make lfsr-check     the draw generator's figures, enumerated"
+	@echo "make eco-signoff    release 1.1: the 1.0 databases where missing, the ECO of both levels, sign-off of"
+	@echo "                    each with its ECO configuration and the own checks of the ECO layouts (RELEASE=1 too)"
 	@echo "make handoff        hand-off views of both levels, IR maps and manifest, each view read back"
 	@echo "make handoff-selftest  bad views, each of which must fail its hand-off check"
 
@@ -65,6 +70,11 @@ early: tile-early top-early
 .PHONY: signoff
 signoff:
 	THREADS=$(THREADS) RELEASE=$(RELEASE) scripts/signoff.sh
+
+# Release 1.1: the ECO on the 1.0 databases, signed off at each level, and the own checks of its layouts
+.PHONY: eco-signoff
+eco-signoff:
+	THREADS=$(THREADS) RELEASE=$(RELEASE) scripts/eco_signoff.sh
 
 # Layout pictures for the documents, generated from the final layouts
 .PHONY: doc-images

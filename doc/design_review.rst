@@ -137,3 +137,79 @@ check, and layout checks are the run records, named by title.
        ``k`` leads to router ``(own + 1 + k) mod 8``.
      - ``router_tb +test=workload`` and ``router_tb +test=latency`` (IDENTITY loaded, routes to every router
        number)
+
+Release 1.1 changes how each input unit draws its Valiant intermediate group (Router interface, section
+Intermediate group draw). The change went through two reviews of the changed plan, each by a reviewer with only
+the requirements and the plan. The third table lists the fault that the change fixes, the findings of both
+reviews and how each was resolved. Runs named ``eco-bench`` are bench runs on the patched RTL (``make
+eco-bench``), and the functional ECO is the tile's layout stage of release 1.1.
+
+.. list-table:: Review of the identity in the draw (release 1.1)
+   :header-rows: 1
+   :widths: 3 30 7 35 25
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - Release 1.0: port ``p`` of every router runs the same generator sequence from reset. Routers that leave
+       reset together divert their Valiant packets to the same intermediate group in the same cycle.
+     - high
+     - The own router number selects one of eight primitive feedback polynomials, and the own group is added
+       into each step.
+     - ``eco-bench +test=draws`` (two identities and a write in mid-traffic, each Valiant head's group checked
+       against the model; fails on the 1.0 RTL), ``make lfsr-check``
+   * - 2
+     - First review: a word added into one polynomial only moves each router along the same sequence. Group
+       39, routers 1 and 2, port 12, written 7 cycles apart, draw alike in all 99,892 cycles simulated.
+     - medium
+     - A polynomial for each router number, so that routers of one group never share a sequence.
+     - ``make lfsr-check`` (routers of one group drew alike for at most 14 cycles in a row in its samples,
+       bound 32)
+   * - 3
+     - First review: "at most the first 9 cycles" of equal draws after a common restart was false (11 cycles
+       at cycle 53,350).
+     - low
+     - The restart was removed, and the figures are now those that ``make lfsr-check`` measures.
+     - ``make lfsr-check``
+   * - 4
+     - First review: the phase after a restart depended on a cycle that is not observable at the ports, so no
+       cycle-accurate model could be built.
+     - medium
+     - No restart. The identity takes effect at a tile in the cycle after its configuration pins change, and a
+       checker at the router's ports takes that cycle from the tile pins.
+     - ``eco-bench +test=draws``
+   * - 5
+     - First review: the restart compare of the configuration pins against the identity register had no
+       timing budget (about 185 to 200 ps against some 200 ps).
+     - medium
+     - No compare on the pins. The fixed-point compare is of the generator's own values inside the unit.
+     - tile ECO sign-off (slack)
+   * - 6
+     - Second review: the model needs the cycle of the identity change, which is not fixed against the ring's
+       accept.
+     - medium
+     - The specification gives the tile pins as the observable point.
+     - ``eco-bench +test=draws``
+   * - 7
+     - Second review: the draw's table entry must see a write of that cycle, which the plan's read register
+       did not show.
+     - medium
+     - The read register's write bypass of release 1.0 already does this; the plan now says so.
+     - ``router_tb +test=tables`` (writes in mid-traffic)
+   * - 8
+     - Second review: the flip at the fixed point is not a permutation. Group 34, router 2, written after
+       42,350 steps: ports 2 and 14 hold the same value from then on.
+     - low
+     - Not fixed. The second compare that takes the fixed point into one cycle of 65,536 values missed the clock
+       by 154 ps in the functional ECO. The six identities that allow a join, each for a write in one cycle of
+       65,535, are listed in Router interface.
+     - ``make lfsr-check`` (enumerates the six identities)
+   * - 9
+     - Second review: some stated figures did not match enumeration (26 cycles of agreement found where 32 was
+       stated as the figure, 23 for two routers of one group written together, the parity case at lag zero).
+     - low
+     - 32 is stated as a bound with its reason, and the lag-zero case gives the parity rule.
+     - ``make lfsr-check``

@@ -132,18 +132,20 @@ foreach inst [$block getInsts] {
 }
 
 # Repair what the new cones miss
-# The signed-off cells are held, so that the placement outside the changed cones stays frozen, and repair
-# only adds buffers, with scan_en free as in the tile's own ECO. The margins are those of the 1.0 flow.
+# The signed-off cells are held, so that the placement outside the changed cones stays frozen. The margins are
+# zero, just under it for hold, since the 1.0 layout meets both and any margin would pad its own paths too: a
+# hold margin of 5 ps put 40 buffers on 1.0 paths, one of them on the link0_in_flit[15] input, whose setup arc
+# in the tile's view then grew by 27 ps and failed the top.
 global_route -start_incremental
 foreach inst [$block getInsts] {
   if {[dict exists $before [$inst getName]]} { set_dont_touch $inst }
 }
 unset_case_analysis [get_ports scan_en]
-repair_design -slew_margin 10 -cap_margin 10
+repair_design
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -setup_margin 12
+repair_timing -setup -setup_margin 0
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin 8
+repair_timing -hold -hold_margin -0.1
 set_case_analysis 0 [get_ports scan_en]
 foreach inst [$block getInsts] {
   if {[dict exists $before [$inst getName]]} { unset_dont_touch $inst }
