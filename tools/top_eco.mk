@@ -8,9 +8,10 @@ TOP_ECO_VIEWS := $(BUILD)/router_tile_eco/final
 top-eco-final: $(TOP_ECO)/final/router.def
 top-eco-gds: $(TOP_ECO)/final/router.gds
 
-# The signed-off top's routed database is the start
+# The signed-off top's routed database and its DEF are the start
 $(TOP_ECO)/eco/router.odb: $(TOP_BUILD)/eco/router.odb
 	@mkdir -p $(@D)
+	cp $(TOP_BUILD)/eco/router.def $(@D)/router.def
 	cp $< $@
 
 # Final timing, netlist and parasitics of the unchanged layout on the new tile's views
