@@ -32,9 +32,19 @@ step function-router signoff run signoff/router.toml --only lock,design,bench,co
   --out "$out/signoff-router"
 step function-tile signoff run signoff/router_tile.toml --only lock,design,bench -j "$threads" --out "$out/signoff-tile"
 
+# Release 1.1: the patched RTL and bench, and the draw generator's figures
+step eco-source make eco-src
+step function-tile-eco signoff run signoff/router_tile_eco.toml --only lock,design,bench -j "$threads" \
+  --out "$out/signoff-tile-eco"
+step lfsr-check make lfsr-check
+step lfsr-check-selftest make lfsr-check-selftest
+
 # Flow at full size through detailed route and GDS, tile first
 step flow-tile make tile-final tile-gds tile-picture THREADS="$threads"
 step flow-top make top THREADS="$threads"
+
+# Release 1.1: the functional ECO on the routed tile, and the top on its views
+step flow-eco make tile-eco-final tile-eco-gds top-eco-final THREADS="$threads"
 
 # Unrouted nets, router DRC and slack that signoff/pending does not list
 step gate make gate
