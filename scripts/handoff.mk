@@ -90,19 +90,22 @@ $(HANDOFF_WORK)/router_chip.v: $(HANDOFF_TOP)/router.v $(call stamp,scripts/hand
 # Check each view by reading it back
 CHECK_SCRIPTS := $(call stamp,flow/handoff/libraries.tcl)
 
+# The DEFs name the vias, which the stream holds as cells of the design
 $(HANDOFF_CHECKS)/gds_router_tile.pass: $(HANDOFF_TILE)/router_tile.gds $(HANDOFF_TILE)/router_tile.lef \
-  $(call stamp,scripts/handoff_check_gds.py)
+  $(HANDOFF_TILE_FINAL)/router_tile.def $(call stamp,scripts/handoff_check_gds.py)
 	@mkdir -p $(@D)
-	/usr/bin/time -f "wall %e s, peak %M kB" -o $(@:.pass=.log).time \
+	FLOW_HOME=$(FLOW_HOME) /usr/bin/time -f "wall %e s, peak %M kB" -o $(@:.pass=.log).time \
 	  klayout -zz -r scripts/handoff_check_gds.py -rd gds_file=$< -rd top=router_tile -rd lef_file=$(HANDOFF_TILE)/router_tile.lef \
+	  -rd def_file=$(HANDOFF_TILE_FINAL)/router_tile.def \
 	  > $(@:.pass=.log) 2>&1 || (tail -5 $(@:.pass=.log); false)
 	@$(handoff_result)
 
 $(HANDOFF_CHECKS)/gds_router.pass: $(HANDOFF_TOP)/router.gds $(HANDOFF_TOP)/router.lef $(HANDOFF_TILE)/router_tile.lef \
-  $(call stamp,scripts/handoff_check_gds.py)
+  $(HANDOFF_TOP_FINAL)/router.def $(HANDOFF_TILE_FINAL)/router_tile.def $(call stamp,scripts/handoff_check_gds.py)
 	@mkdir -p $(@D)
-	/usr/bin/time -f "wall %e s, peak %M kB" -o $(@:.pass=.log).time \
+	FLOW_HOME=$(FLOW_HOME) /usr/bin/time -f "wall %e s, peak %M kB" -o $(@:.pass=.log).time \
 	  klayout -zz -r scripts/handoff_check_gds.py -rd gds_file=$< -rd top=router -rd lef_file=$(HANDOFF_TOP)/router.lef \
+	  -rd def_file=$(HANDOFF_TOP_FINAL)/router.def,$(HANDOFF_TILE_FINAL)/router_tile.def \
 	  -rd macro=router_tile -rd macro_lef=$(HANDOFF_TILE)/router_tile.lef -rd macro_count=8 \
 	  > $(@:.pass=.log) 2>&1 || (tail -5 $(@:.pass=.log); false)
 	@$(handoff_result)
@@ -187,7 +190,12 @@ $(HANDOFF_SELFTEST)/seven_tiles.gds: $(CASES)/handoff_seven_tiles.py
 	@mkdir -p $(@D)
 	klayout -zz -r $< -rd gds_file=$@
 
-HANDOFF_SELFTEST_INPUTS := $(addprefix $(HANDOFF_SELFTEST)/,router_tile.lef router_SS.lib router_tile_SS.spef seven_tiles.gds)
+$(HANDOFF_SELFTEST)/kit_copies.gds: $(CASES)/handoff_kit_copies.py
+	@mkdir -p $(@D)
+	FLOW_HOME=$(FLOW_HOME) klayout -zz -r $< -rd gds_file=$@
+
+HANDOFF_SELFTEST_INPUTS := $(addprefix $(HANDOFF_SELFTEST)/,router_tile.lef router_SS.lib router_tile_SS.spef seven_tiles.gds \
+  kit_copies.gds)
 
 handoff-selftest: $(HANDOFF_SELFTEST_INPUTS) $(HANDOFF_VIEWS) $(HANDOFF_WORK)/router_chip.v
 	@mkdir -p $(SELFTEST_BUILD)
@@ -198,11 +206,15 @@ handoff-selftest: $(HANDOFF_SELFTEST_INPUTS) $(HANDOFF_VIEWS) $(HANDOFF_WORK)/ro
 	@$(call expect_failure,handoff_truncated_lib,\
 	  CHECK_MACRO=router CHECK_MACRO_COUNT=1 CHECK_CORNER=SS CHECK_DESIGN=router_chip CHECK_NETLIST=$(HANDOFF_WORK)/router_chip.v \
 	  CHECK_LEF=$(HANDOFF_TOP)/router.lef CHECK_LIB=$(HANDOFF_SELFTEST)/router_SS.lib CHECK_CLOCKS="clk 676" \
-	  FLOW_HOME=$(FLOW_HOME) openroad -no_init -no_splash -exit flow/handoff/check_views.tcl,STA-[0-9]+. .*router_SS.lib line [0-9]+. syntax error)
+	  FLOW_HOME=$(FLOW_HOME) openroad -no_init -no_splash -exit flow/handoff/check_views.tcl,STA-[0-9]+. .*router_SS.lib line [0-9]+. (syntax error|unterminated string constant))
 	@$(call expect_failure,handoff_seven_tiles,\
-	  klayout -zz -r scripts/handoff_check_gds.py -rd gds_file=$(HANDOFF_SELFTEST)/seven_tiles.gds -rd top=router \
+	  FLOW_HOME=$(FLOW_HOME) klayout -zz -r scripts/handoff_check_gds.py -rd gds_file=$(HANDOFF_SELFTEST)/seven_tiles.gds -rd top=router \
 	  -rd lef_file=$(HANDOFF_TOP)/router.lef -rd macro=router_tile -rd macro_lef=$(HANDOFF_TILE)/router_tile.lef \
 	  -rd macro_count=8,check: FAIL. 7 instances of router_tile. not 8)
+	@$(call expect_failure,handoff_kit_copies,\
+	  FLOW_HOME=$(FLOW_HOME) klayout -zz -r scripts/handoff_check_gds.py -rd gds_file=$(HANDOFF_SELFTEST)/kit_copies.gds -rd top=router \
+	  -rd lef_file=$(HANDOFF_TOP)/router.lef -rd macro=router_tile -rd macro_lef=$(HANDOFF_TILE)/router_tile.lef \
+	  -rd macro_count=8,check: FAIL. 1 renamed cells. 2 duplicate cells)
 	@$(call expect_failure,handoff_truncated_spef,\
 	  CHECK_DESIGN=router_tile CHECK_CORNER=SS CHECK_NETLIST=$(HANDOFF_TILE)/router_tile.v \
 	  CHECK_SPEF=$(HANDOFF_SELFTEST)/router_tile_SS.spef \
