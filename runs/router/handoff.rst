@@ -63,9 +63,11 @@ Each check reads a view back in a session of its own and fails the target when i
 ===========================  ========================================================  =========================
 check                        passes when                                               bad view it fails on
 ===========================  ========================================================  =========================
-GDS, each level (KLayout)    one top cell of the level's name, every cell it reaches   seven tiles in the top,
-                             has layout, the top holds exactly eight ``router_tile``   drawn by a case script
-                             instances, and each cell spans its LEF's size
+GDS, each level (KLayout)    one top cell of the level's name, every cell it reaches   seven tiles in the top;
+                             has layout, no cell is renamed or duplicated (Kit cells   a renamed inverter and an
+                             in the top's GDS), the top holds exactly eight            altered buffer, each
+                             ``router_tile`` instances, and each cell spans its LEF's  drawn by a case script
+                             size
 views, tile (OpenROAD)       the top's netlist links to the tile's LEF and Liberty     the tile's LEF cut in half
                              at each corner, with as many instances as the netlist
                              names and eight tiles, the views' pins agree name for
@@ -184,6 +186,89 @@ checks. From its manifest:
 "same" marks a GDS whose hash equals the one that its level's sign-off report lists. The maps and the sum in
 runs/router/ir were copied from this build's ``build/handoff/ir`` and ``build/ir``.
 
+Kit cells in the top's GDS (release 1.1)
+----------------------------------------
+
+The 1.0 top's stream holds 335 cells, of which 70 are renamed copies inside ``router_tile``: 61 kit cells
+(``OA33x2_ASAP7_75t_L$1``) and 9 vias (``VIA_VIA12$1``). They are exactly the cells whose names both the tile
+and the top place. The copies are not different layouts. Both streams come from ``flow/lib/gds.py`` with the
+same LEF and DEF reader settings. Every kit cell in either stream, renamed or not, has the same shapes,
+layers, text labels and properties as its cell in the kit's GDS (``asap7sc7p5t_28_L_220121a.gds`` for all 61
+renamed ones), and each renamed via has the same layout as the top's via of that name. Byte for byte, 67 of
+the 70 pairs are equal, and the other three (``FAx1``, ``XNOR2x1``, ``SDFHx1``) differ only in the order of
+their elements. The renaming comes from the DEF reader. It takes each block's layout from its stream as a
+whole tree, with the tile's own kit cells and vias, while the top's placements of the same cells come from
+the kit's GDS. Each name that is already taken is given the suffix ``$1``.
+
+``flow/lib/gds_merge.py`` streams the top for release 1.1. It takes the same arguments as ``gds.py``, reads
+the DEF with only the kit's streams, and so leaves ``router_tile`` as an empty placeholder. It then compares
+every cell that the tile's stream shares by name with the top (shapes as polygons, text labels, instances
+and properties), stops on any that differ, and reads the tile's stream into the placeholder while keeping
+the top's copy of each shared cell. The 1.1 top stage calls it as follows:
+
+.. code-block:: text
+
+   klayout -zz -r flow/lib/gds_merge.py -rd def_file=build/router_eco/final/router.def \
+     -rd gds_file=build/router_eco/final/router.gds \
+     -rd macro_lef=build/router_tile_eco/final/router_tile.lef -rd macro_gds=build/router_tile_eco/final/router_tile.gds
+
+``gds.py`` and the 1.0 rules are unchanged. ``gds.py`` run again on the 1.0 DEF gave the signed-off stream's
+sha256 (``0d350b09``). The merge was run on the 1.0 inputs (the release's ``router.def``, ``router_tile.lef``
+and ``router_tile.gds``) into a build folder of its own. Two runs gave the same bytes, in 29 s and 1.7 GB:
+
+.. code-block:: text
+
+   gds: router_tile shares 70 cells with router, each the same
+   gds: merged .../router_tile/final/router_tile.gds into router_tile, 160 cells added
+   gds: wrote .../router.gds, 265 cells
+
+================================================  ===========================  ============================
+the top's stream                                  1.0 (``gds.py``)             merged (``gds_merge.py``)
+================================================  ===========================  ============================
+bytes, sha256 (start)                             263,922,272, ``0d350b09``    262,228,854, ``2dad6427``
+cells                                             335                          265
+cells with a ``$N`` suffix                        70                           0
+cells after ``$N`` is dropped from the names      265                          265, each the same content
+instances in ``router``, in ``router_tile``       2,197,595, 770,888           2,197,595, 770,888
+instances in the whole tree                       8,364,699                    8,364,699
+``router_tile`` flattened, shapes on 37 layers    16,334,305                   16,334,305, each layer equal
+================================================  ===========================  ============================
+
+The flattened layouts were also compared by XOR (``strmxor -u -n 4``, hierarchical mode). It found no
+difference between the two streams' ``router_tile`` cells (42 s), between the merged ``router_tile`` and the
+tile's own GDS (35 s, with layers that only the top uses counted as empty), or between the two ``router``
+cells (7 min). The same command finds 1,972 differences on layer 19/0 (4,716 flat) when one kit cell of the
+tile's GDS lacks a shape.
+
+The hand-off check now counts renamed cells, which are neither the kit's cells nor the design's (the level,
+its blocks and the vias that the tech LEF and the DEFs name), and duplicate cells, which hold the same layout
+as another cell or carry a kit cell's name with other content than the kit's GDS. It fails on either. The
+release's hand-off stream failed, and the merged stream passed, with the views of the release build and
+``make build/handoff_work/checks/gds_router.pass``:
+
+.. code-block:: text
+
+   check: router, 335 cells, 2197595 instances in the top cell
+   check: 636 kit cells, 21 vias named by the LEF and DEF files
+   check: 70 renamed cells, first ['AND2x2_ASAP7_75t_L$1', 'AND3x1_ASAP7_75t_L$1', ...]
+   check: 70 duplicate cells, 70 with the layout of another cell (first ['AND2x2_ASAP7_75t_L$1', ...]), 0 kit cells unlike the kit's GDS (first [])
+   check: FAIL, 70 renamed cells, 70 duplicate cells
+
+   check: router, 265 cells, 2197595 instances in the top cell
+   check: 0 renamed cells, first []
+   check: 0 duplicate cells, 0 with the layout of another cell (first []), 0 kit cells unlike the kit's GDS (first [])
+   check: 8 instances of router_tile in router
+   check: PASS, build/handoff/router/router.gds
+
+The tile's own stream passes with 0 and 0. ``make handoff-selftest`` passed with seven bad views, the new one
+failing with ``check: FAIL, 1 renamed cells, 2 duplicate cells``. Its truncated Liberty case now also accepts
+the parser's ``unterminated string constant``, because the release's ``router_SS.lib``, cut in half, ends
+inside a string. The merge itself stops on a tile stream whose ``BUFx2_ASAP7_75t_L`` lacks one shape
+(``tests/cases/gds_merge_altered_kit_cell.py``).
+
+The 1.1 top stage did not exist yet, so the merge has run on the 1.0 inputs only. Neither ``make signoff``
+nor the whole ``make handoff`` was run for this change, and the merged stream went through no DRC or LVS.
+
 Not checked
 -----------
 
@@ -194,6 +279,6 @@ Not checked
 - The abstracts were compared with the Liberty views pin by pin and with the GDS by size, not shape by shape.
 - The reference pins of the stand-alone SDC files were chosen at SS only. Sign-off chooses them again at each
   corner, so at FF the files may count the port budgets from another register than sign-off does.
-- The top's GDS holds 70 renamed copies of kit cells inside ``router_tile``. An integrator's LVS that
-  matches kit cells by name must map them back.
+- The 1.0 top's GDS holds 70 renamed copies of kit cells and vias inside ``router_tile``. An integrator's LVS
+  that matches kit cells by name must map them back. Release 1.1 streams the top without them.
 - No chip-level tool other than OpenROAD, OpenSTA and KLayout read the views.
