@@ -21,7 +21,7 @@ HANDOFF_MODES := func shift
 HANDOFF_TILE_FILES := router_tile.lef router_tile.gds router_tile.v \
   $(foreach corner,$(HANDOFF_CORNERS),router_tile_$(corner).lib router_tile_$(corner).spef) \
   $(foreach mode,$(HANDOFF_MODES),router_tile.$(mode).sdc)
-HANDOFF_TOP_FILES := router.lef router.gds router.v \
+HANDOFF_TOP_FILES := router.lef router.gds router.v router.chip.sdc \
   $(foreach corner,$(HANDOFF_CORNERS),router_$(corner).lib router_$(corner).spef) \
   $(foreach mode,$(HANDOFF_MODES),router.$(mode).sdc)
 HANDOFF_VIEWS := $(addprefix $(HANDOFF_TILE)/,$(HANDOFF_TILE_FILES)) $(addprefix $(HANDOFF_TOP)/,$(HANDOFF_TOP_FILES))
@@ -116,11 +116,15 @@ $(HANDOFF_CHECKS)/views_router_tile_%.pass: $(HANDOFF_TOP)/router.v $(HANDOFF_TI
 	  $(call handoff_session,openroad,flow/handoff/check_views.tcl,$(@:.pass=.log))
 	@$(handoff_result)
 
+# The top's reset pins must carry no check in its views, and the chip constraints bound them
+HANDOFF_BOUNDED_PINS := rst_n ring_rst_n
+
 $(HANDOFF_CHECKS)/views_router_%.pass: $(HANDOFF_WORK)/router_chip.v $(HANDOFF_TOP)/router.lef $(HANDOFF_TOP)/router_%.lib \
-  $(call stamp,flow/handoff/check_views.tcl) $(CHECK_SCRIPTS)
+  $(HANDOFF_TOP)/router.chip.sdc $(call stamp,flow/handoff/check_views.tcl) $(CHECK_SCRIPTS)
 	@mkdir -p $(@D)
 	CHECK_MACRO=router CHECK_MACRO_COUNT=1 CHECK_CORNER=$* CHECK_DESIGN=router_chip CHECK_NETLIST=$< \
 	  CHECK_LEF=$(HANDOFF_TOP)/router.lef CHECK_LIB=$(HANDOFF_TOP)/router_$*.lib CHECK_CLOCKS="clk 676 ring_clk 8000" \
+	  CHECK_CHIP_SDC=$(HANDOFF_TOP)/router.chip.sdc CHECK_BOUNDED_PINS="$(HANDOFF_BOUNDED_PINS)" \
 	  $(call handoff_session,openroad,flow/handoff/check_views.tcl,$(@:.pass=.log))
 	@$(handoff_result)
 
@@ -215,4 +219,9 @@ handoff-selftest: $(HANDOFF_SELFTEST_INPUTS) $(HANDOFF_VIEWS) $(HANDOFF_WORK)/ro
 	  CHECK_DESIGN=router_tile CHECK_NETLIST=$(HANDOFF_TILE)/router_tile.v CHECK_SDC=$(CASES)/handoff_sourced.sdc \
 	  CHECK_REPORTS=$(HANDOFF_SELFTEST) \
 	  FLOW_HOME=$(FLOW_HOME) sta -no_init -no_splash -exit flow/handoff/check_sdc.tcl,FAIL. .*sources another file)
+	@$(call expect_failure,handoff_reset_unbounded,\
+	  CHECK_MACRO=router CHECK_MACRO_COUNT=1 CHECK_CORNER=SS CHECK_DESIGN=router_chip CHECK_NETLIST=$(HANDOFF_WORK)/router_chip.v \
+	  CHECK_LEF=$(HANDOFF_TOP)/router.lef CHECK_LIB=$(HANDOFF_TOP)/router_SS.lib CHECK_CLOCKS="clk 676 ring_clk 8000" \
+	  CHECK_CHIP_SDC=$(CASES)/handoff_reset_unbounded.sdc CHECK_BOUNDED_PINS="$(HANDOFF_BOUNDED_PINS)" \
+	  FLOW_HOME=$(FLOW_HOME) openroad -no_init -no_splash -exit flow/handoff/check_views.tcl,FAIL. ring_rst_n has no bound)
 	@echo "handoff-selftest: PASS, every bad view failed its check"

@@ -86,4 +86,24 @@ set hold [sta::worst_slack_cmd min]
 if {abs($setup) > 1e20 || abs($hold) > 1e20} { stop "no path through the views is timed" }
 puts [format "check: worst slack through the views at %s, setup %.1f ps, hold %.1f ps" $corner \
   [sta::time_sta_ui $setup] [sta::time_sta_ui $hold]]
+
+# Time the bounded pins with the chip constraints
+# A bounded pin must carry no check in the view, since a setup time there would count against the bound and
+# a hold time would ask for one that the pin does not have.
+if {[info exists ::env(CHECK_CHIP_SDC)]} {
+  show_input $::env(CHECK_CHIP_SDC)
+  set router_instance u_$macro
+  read_sdc $::env(CHECK_CHIP_SDC)
+  foreach pin $::env(CHECK_BOUNDED_PINS) {
+    set target [get_pins -quiet $router_instance/$pin]
+    if {$target eq ""} { stop "no pin $router_instance/$pin" }
+    if {[llength [find_timing_paths -to $target -path_delay min]]} { stop "$pin has a hold check in the view" }
+    set path_end [lindex [find_timing_paths -to $target -path_delay max] 0]
+    if {$path_end eq "" || ![$path_end is_path_delay]} { stop "$pin has no bound in $::env(CHECK_CHIP_SDC)" }
+    set margin [sta::time_sta_ui [$path_end margin]]
+    if {$margin != 0} { stop [format "%s has a setup check of %.1f ps in the view" $pin $margin] }
+    puts [format "check: %s bounded to %.1f ps by the chip constraints, with no check in the view" $pin \
+      [sta::time_sta_ui [$path_end data_required_time]]]
+  }
+}
 puts "check: PASS, $macro views at $corner"
