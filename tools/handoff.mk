@@ -9,18 +9,18 @@ $(HANDOFF_WORK)/router.view.sdc: $(call stamp,constraints/router.func.sdc)
 # Abstract, timing view and extraction of each corner, one corner a session
 $(HANDOFF_TOP)/router_%.lib $(HANDOFF_TOP)/router_%.spef: $(HANDOFF_TOP_FINAL)/router.def $(HANDOFF_TILE)/router_tile.lef \
   $(HANDOFF_TILE)/router_tile_%.lib $(HANDOFF_WORK)/router.view.sdc \
-  $(call stamp,flow/handoff/router_views.tcl flow/handoff/libraries.tcl)
+  $(call stamp,flow/handoff/router_views.tcl flow/handoff/router_view.sdc flow/handoff/libraries.tcl)
 	@mkdir -p $(@D) $(HANDOFF_WORK)
 	@echo "handoff: router views at $*"
 	HANDOFF_CORNER=$* HANDOFF_VIEWS=$(@D) HANDOFF_TOP_DEF=$(HANDOFF_TOP_FINAL)/router.def \
 	  HANDOFF_TILE_LEF=$(HANDOFF_TILE)/router_tile.lef HANDOFF_TILE_LIB=$(HANDOFF_TILE)/router_tile_$*.lib \
-	  HANDOFF_VIEW_SDC=$(HANDOFF_WORK)/router.view.sdc \
+	  HANDOFF_VIEW_SDC=$(HANDOFF_WORK)/router.view.sdc HANDOFF_VIEW_RESETS=flow/handoff/router_view.sdc \
 	  /usr/bin/time -f "views $*: wall %e s, peak %M kB" -o $(HANDOFF_WORK)/views_$*.time \
 	  laypnr -threads $(HANDOFF_THREADS) -no_splash -exit flow/handoff/router_views.tcl > $(HANDOFF_WORK)/views_$*.log 2>&1 || \
 	  (tail -20 $(HANDOFF_WORK)/views_$*.log; false)
-	grep '^views: wrote' $(HANDOFF_WORK)/views_$*.log
+	grep -E '^views: (wrote|rst_n|ring_rst_n)' $(HANDOFF_WORK)/views_$*.log
 	cat $(HANDOFF_WORK)/views_$*.time
 
-# The slow corner's session writes the abstract
-$(HANDOFF_TOP)/router.lef: $(HANDOFF_TOP)/router_SS.lib
+# The slow corner's session writes the abstract and the chip constraints of the reset pins
+$(HANDOFF_TOP)/router.lef $(HANDOFF_TOP)/router.chip.sdc: $(HANDOFF_TOP)/router_SS.lib
 	@test -f $@
