@@ -44,6 +44,7 @@ help:
 	@echo "                    (RELEASE=1: sign-off with the release bars)"
 	@echo "make handoff        hand-off views of both levels, IR maps and manifest, each view read back"
 	@echo "make handoff-selftest  bad views, each of which must fail its hand-off check"
+	@echo "make handoff-arcs   the top's view against flat timing at its reset and ring pins, SS and FF"
 
 -include model/model.mk
 include tests/formal/formal.mk

@@ -160,6 +160,28 @@ $(HANDOFF_CHECKS)/sdc_router_%.pass: $(HANDOFF_TOP)/router.v $(HANDOFF_TOP)/rout
 	  $(call handoff_session,sta,flow/handoff/check_sdc.tcl,$(@:.pass=.log))
 	@$(handoff_result)
 
+# Compare the top's views with flat timing at the reset and ring pins, one session a side and corner
+# The flat sessions take several minutes each, so they run one after another with the full thread count.
+HANDOFF_ARCS := $(HANDOFF_WORK)/arcs
+HANDOFF_ARCS_CORNERS := SS FF
+
+.PHONY: handoff-arcs
+handoff-arcs: $(HANDOFF_WORK)/router_chip.v $(HANDOFF_TOP)/router.chip.sdc \
+  $(foreach corner,$(HANDOFF_ARCS_CORNERS),$(HANDOFF_TOP)/router_$(corner).lib)
+	@mkdir -p $(HANDOFF_ARCS)
+	for corner in $(HANDOFF_ARCS_CORNERS); do \
+	  ARCS_SIDE=view ARCS_CORNER=$$corner ARCS_LIB=$(HANDOFF_TOP)/router_$$corner.lib ARCS_NETLIST=$(HANDOFF_WORK)/router_chip.v \
+	    ARCS_CHIP_SDC=$(HANDOFF_TOP)/router.chip.sdc \
+	    $(call handoff_session,sta,scripts/view_arcs.tcl,$(HANDOFF_ARCS)/view_$$corner.log); \
+	  FLAT_TOP_FINAL=$(HANDOFF_TOP_FINAL) FLAT_TILE_FINAL=$(HANDOFF_TILE_FINAL) ARCS_SIDE=flat ARCS_CORNER=$$corner \
+	    FLOW_HOME=$(FLOW_HOME) sta -no_init -no_splash -threads $(THREADS) -exit scripts/view_arcs.tcl \
+	    > $(HANDOFF_ARCS)/flat_$$corner.log 2>&1 || { tail -20 $(HANDOFF_ARCS)/flat_$$corner.log; exit 1; }; \
+	done
+	for log in $(foreach corner,$(HANDOFF_ARCS_CORNERS),$(HANDOFF_ARCS)/view_$(corner).log $(HANDOFF_ARCS)/flat_$(corner).log); do \
+	  grep -q '^arcs: done' $$log || { echo "handoff-arcs: FAIL, $$log did not finish"; exit 1; }; \
+	  grep -E '^arcs: (view|flat) ' $$log; \
+	done
+
 # IR maps of both rails, with the tile instances' drops summed
 $(HANDOFF_IR)/ir_maps.rst: $(call stamp,scripts/ir_drop.py) FORCE
 	python3 scripts/ir_drop.py maps --top $(HANDOFF_TOP_SIGNOFF)/ir --tile $(HANDOFF_TILE_SIGNOFF)/ir \
