@@ -224,7 +224,7 @@ handoff-selftest: $(HANDOFF_SELFTEST_INPUTS) $(HANDOFF_VIEWS) $(HANDOFF_WORK)/ro
 	@$(call expect_failure,handoff_truncated_lib,\
 	  CHECK_MACRO=router CHECK_MACRO_COUNT=1 CHECK_CORNER=SS CHECK_DESIGN=router_chip CHECK_NETLIST=$(HANDOFF_WORK)/router_chip.v \
 	  CHECK_LEF=$(HANDOFF_TOP)/router.lef CHECK_LIB=$(HANDOFF_SELFTEST)/router_SS.lib CHECK_CLOCKS="clk 676" \
-	  FLOW_HOME=$(FLOW_HOME) openroad -no_init -no_splash -exit flow/handoff/check_views.tcl,STA-[0-9]+. .*router_SS.lib line [0-9]+. syntax error)
+	  FLOW_HOME=$(FLOW_HOME) openroad -no_init -no_splash -exit flow/handoff/check_views.tcl,STA-[0-9]+. .*router_SS.lib line [0-9]+. (syntax error|unterminated string constant))
 	@$(call expect_failure,handoff_seven_tiles,\
 	  klayout -zz -r scripts/handoff_check_gds.py -rd gds_file=$(HANDOFF_SELFTEST)/seven_tiles.gds -rd top=router \
 	  -rd lef_file=$(HANDOFF_TOP)/router.lef -rd macro=router_tile -rd macro_lef=$(HANDOFF_TILE)/router_tile.lef \
