@@ -309,16 +309,50 @@ timing             Liberty at SS, TT and FF                    Liberty at SS, TT
 netlist            routed netlist, scan stitched               routed netlist, the tiles as instances
 parasitics         SPEF of the routed tile                     SPEF of the routed top
 constraints        SDC for ``func`` and ``shift``              SDC for ``func`` and ``shift``
+chip constraints                                               bounds of the reset pins (``router.chip.sdc``)
 IR drop                                                        maps of VDD and VSS at both levels
 =================  ==========================================  ===========================================
 
 A manifest beside the views gives the size and SHA-256 hash of each file, the commit that built them and the
 sign-off run that judged each level. Check the hashes against the manifest when you take the views over.
 
-The tile's Liberty views are written from its extracted final layout, one corner a session, with the functional
-constraints less their driving cells, and they include the clock tree. The SDC files are the project's own
-constraints (``constraints/``). Their port budgets count from the mean clock arrival through a procedure that the
-sign-off command supplies (``at_mean_arrival``), so a flow that reads them must source it too.
+The Liberty views of both levels are written from the extracted final layouts, one corner a session, with the
+functional constraints less their driving cells, and they include the clock tree. The SDC files are written from
+the project's constraints on the routed netlist. Their port budgets count from the register at the mean clock
+arrival, which each file names as its reference pin, so the files stand alone.
+
+Reset pins in the timing view
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The constraints bound ``rst_n`` and ``ring_rst_n`` to one ``clk`` period (676 ps) from the pin to the first stage
+of the pin's synchronizer, without clock latency, and give them no hold requirement. Both modes have the same
+bounds. A Liberty view cannot hold such a bound, and the view writer leaves out every exception that ends inside
+the block. The views of release 1.0 therefore timed each reset pin as a synchronous input of its clock, with a
+hold time and with the clock tree's latency to the synchronizer taken off the setup time. Compared with flat
+timing of both netlists (``make handoff-arcs``), a chip bound of 676 ps on the pin left the chip's path that
+latency more than the block allows, and the hold time asked for a hold that the pin does not need. The table
+gives the chip's share of the bound and the hold time at the pin.
+
+==============  ======================  ============  ========  ============  ========
+pin             figure                  1.0 view, SS  flat, SS  1.0 view, FF  flat, FF
+==============  ======================  ============  ========  ============  ========
+``rst_n``       chip's share of 676 ps  1043.7 ps     628.6 ps  905.0 ps      648.5 ps
+``rst_n``       hold time at the pin    461.4 ps      none      287.4 ps      none
+``ring_rst_n``  chip's share of 676 ps  680.4 ps      637.0 ps  680.3 ps      653.9 ps
+``ring_rst_n``  hold time at the pin    41.3 ps       none      27.9 ps       none
+==============  ======================  ============  ========  ============  ========
+
+The 1.0 bounds were optimistic by 415.1 ps on ``rst_n`` and 43.4 ps on ``ring_rst_n`` at SS, and the hold times
+were pessimistic by their whole value. From release 1.1 the views carry no check on either reset pin, and
+``router.chip.sdc`` bounds your path to each pin by what the block leaves of the period at SS: 628 ps to
+``rst_n`` and 637 ps to ``ring_rst_n``. Set ``router_instance`` to the router's instance name and read the file
+in every analysis of the chip, in both modes. The bounds come from the slow corner, so at FF they are 17 to 21 ps
+tighter than the block needs. The reset pins need no hold check.
+
+The other exceptions of the constraints bound the crossings between ``ring_clk`` and ``clk`` (the request, the
+acknowledge, the core reset state, the access fields and the read data). They start and end at registers inside
+the block, so no arc of the view depends on them. The ring ports' arcs agree with flat timing within 0.4 ps at
+both corners. ``scan_en`` has no arc, because both modes hold it constant.
 
 Checked and not checked
 -----------------------
@@ -339,7 +373,9 @@ Not checked, or not met:
   (signoff/pending). Sign-off through the tile's views passes the same paths with +0.28 ps.
 * The tile's link-input minimum of 15 ps and the tile ECO's slew repair of the ``scan_en`` tree are not yet
   judged by sign-off at either level.
-* No check of the project reads the top's LEF or Liberty views.
+* The hand-off checks read the top's LEF and Liberty views back and time them with a harness only.
+  ``make handoff-arcs`` compares the top's view with flat timing at the reset and ring pins, and no other arc of
+  the view was compared.
 * No test patterns were generated, so fault coverage is not known.
 * The IR analysis is static. The drop outside the bumps and any dynamic drop were not analysed.
 * The block was simulated only with the testbench's own link partners and ring master, which follow the rules of

@@ -25,6 +25,8 @@ SDC, ``func`` and          written from the netlist, the SS    written from the 
 IR maps (``ir/``)          the tile alone and each of the      the top alone, VDD and VSS
                            eight instances with the top's
                            drop added, VDD and VSS
+chip constraints                                               ``router.chip.sdc``, the bounds of the reset pins,
+                                                               written by the SS views session
 =========================  ==================================  ==================================================
 
 The inputs are make variables, with defaults in your own build:
@@ -184,13 +186,151 @@ checks. From its manifest:
 "same" marks a GDS whose hash equals the one that its level's sign-off report lists. The maps and the sum in
 runs/router/ir were copied from this build's ``build/handoff/ir`` and ``build/ir``.
 
+Path exceptions in the top's timing view
+----------------------------------------
+
+The layout tool leaves out of a timing view every path exception that has ``-through`` or ``-to``, and it warned
+so in each of the release's three top views sessions. Each mode of the top has the same six pairs of exceptions,
+a ``set_max_delay 676 -ignore_clock_latency`` with a ``set_false_path -hold`` on the same paths, and every one of
+them ends inside the block. All twelve were therefore dropped from the views:
+
+===========================  ==============================  =============================================  =============================================
+exception pair, both modes   from                            to                                             arcs of the view
+===========================  ==============================  =============================================  =============================================
+reset bound                  ``rst_n``                       ``u_core_reset_sync.stage1`` D                 ``rst_n`` setup and hold to ``clk``
+reset bound                  ``ring_rst_n``                  ``u_ring_reset_sync.stage1`` D                 ``ring_rst_n`` setup and hold to ``ring_clk``
+request crossing             clock ``ring_clk``              ``u_register_file.u_request_sync.stage1`` D    none
+acknowledge and reset state  clock ``clk``                   ``u_ring_stop.u_acknowledge_sync.stage1`` and  none
+crossings                                                    ``u_ring_stop.u_core_reset_sync.stage1`` D
+access fields                ``u_ring_stop.request_*``       ``u_register_file.access_*``                   none
+read data                    ``u_register_file.read_data*``  ``u_ring_stop.read_data_hold*``                none
+===========================  ==============================  =============================================  =============================================
+
+The views session of this run looked up what each port reaches. ``rst_n`` and ``ring_rst_n`` each reach the
+first stage of their synchronizer and nothing else. The ring inputs reach only ``ring_clk`` registers of
+``u_ring_stop``, and the ring outputs come only from its ``ring_out`` registers. No path from a port reaches a
+crossing without a register between, so the four crossing pairs shape no arc of the view, and no port-to-port
+arc exists.
+
+Comparison with flat timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make handoff-arcs`` (``scripts/view_arcs.tcl``) times the ports on both sides with the clocks, derates and
+uncertainty of the functional constraints, propagated clocks and port delays of 0 at undriven pins, as the view
+was written, and reports each arc's value: the setup or hold time at the pin, or the clock-to-output time. The
+flat side links both routed netlists, with the top's SPEF and the tile's SPEF of the corner at each instance, as
+``make flat-timing`` does. It then applies the reset exceptions as the constraints state them, and the view side
+applies them to the pins of a chip level (``router_chip.v``), the 1.0 views as ``set_max_delay 676
+-ignore_clock_latency`` from the chip's reset ports, the 1.1 views through ``router.chip.sdc``.
+
+The figures come from three runs on the same layouts, those of the release (copies in this run's build): the
+1.0 view column from the script's view side on the release's own views (Release build above), the flat column
+from this run's ``make handoff-arcs`` and the 1.1 view column from the same target on the views of the run below.
+
+At SS:
+
+==============================  ================================  =========  ==============================  ========
+arc                             figure                            1.0 view   flat                            1.1 view
+==============================  ================================  =========  ==============================  ========
+``rst_n`` to ``clk``            setup time at the pin             -367.7 ps  -367.7 ps                       no check
+                                hold time at the pin              461.4 ps   461.4 ps, none under the bound  no check
+                                chip's share of the 676 ps bound  1043.7 ps  628.6 ps                        628 ps
+``ring_rst_n`` to ``ring_clk``  setup time at the pin             -4.4 ps    -4.5 ps                         no check
+                                hold time at the pin              41.3 ps    41.3 ps, none under the bound   no check
+                                chip's share of the 676 ps bound  680.4 ps   637.0 ps                        637 ps
+``ring_in_*`` to ``ring_clk``   setup time, worst bit             378.9 ps   378.5 ps                        378.9 ps
+                                hold time, worst bit              9.6 ps     9.6 ps                          9.6 ps
+``ring_clk`` to ``ring_out_*``  clock to output, latest           165.5 ps   165.3 ps                        165.5 ps
+                                clock to output, earliest         140.4 ps   140.4 ps                        140.4 ps
+==============================  ================================  =========  ==============================  ========
+
+At FF:
+
+==============================  ================================  =========  ==============================  ========
+arc                             figure                            1.0 view   flat                            1.1 view
+==============================  ================================  =========  ==============================  ========
+``rst_n`` to ``clk``            setup time at the pin             -229.0 ps  -228.9 ps                       no check
+                                hold time at the pin              287.4 ps   287.3 ps, none under the bound  no check
+                                chip's share of the 676 ps bound  905.0 ps   648.5 ps                        628 ps
+``ring_rst_n`` to ``ring_clk``  setup time at the pin             -4.3 ps    -4.3 ps                         no check
+                                hold time at the pin              27.9 ps    27.9 ps, none under the bound   no check
+                                chip's share of the 676 ps bound  680.3 ps   653.9 ps                        637 ps
+``ring_in_*`` to ``ring_clk``   setup time, worst bit             202.4 ps   202.3 ps                        202.4 ps
+                                hold time, worst bit              11.0 ps    11.0 ps                         11.0 ps
+``ring_clk`` to ``ring_out_*``  clock to output, latest           88.5 ps    88.4 ps                         88.5 ps
+                                clock to output, earliest         75.8 ps    75.8 ps                         75.8 ps
+==============================  ================================  =========  ==============================  ========
+
+``make handoff-arcs`` ran after the hand-off build below, from 17:27 to 17:41, and took 823 s, nearly all of it
+in the two flat sessions. Some of its lines at SS:
+
+.. code-block:: text
+
+   arcs: flat SS rst_n      setup    -367.7 ps at u_core_reset_sync.stage1$_DFF_P_/D (arrival 23.3, check 24.1, clock 415.1)
+   arcs: flat SS rst_n      setup  bound, slack 628.6 ps at u_core_reset_sync.stage1$_DFF_P_/D (required 651.9, arrival 23.3)
+   arcs: view SS rst_n      setup  none
+   arcs: view SS rst_n      setup  bound, slack 628.0 ps at u_router/rst_n (required 628.0, arrival 0.0)
+
+As synchronous arcs the 1.0 views agree with flat timing within 0.4 ps. The fault is in the bounds. The setup
+time at a reset pin has the clock tree's latency to the synchronizer taken off (415.1 ps to
+``u_core_reset_sync`` and 43.4 ps to ``u_ring_reset_sync`` at SS, 256.4 and 26.4 ps at FF), which the bound
+leaves out. A chip bound of 676 ps on the pin then gave the chip 415.1 ps more than the block allows on
+``rst_n`` at SS, and the hold time asked for 461.4 ps of hold where the pin needs none. The ring ports carry no
+exception and match.
+
+Fix
+~~~
+
+A view cannot hold a bound without clock latency, so the reset pins leave the view. The views session first
+checks that each reset pin reaches only its synchronizer, then takes the pin's own path at its corner (47.4 ps
+for ``rst_n`` and 39.0 ps for ``ring_rst_n`` at SS), then reads ``flow/handoff/router_view.sdc``, which false-paths
+both pins, and writes the view. The SS session writes ``router.chip.sdc``, which bounds the chip's path to each
+pin by what is left of the 676 ps at SS, rounded down (628 and 637 ps). At FF the block leaves 648.5 and 653.9
+ps, so the SS bounds are 20.5 and 16.9 ps pessimistic there. A ``set_max_delay -from`` the port alone, tried
+in a session on the release's layout, did not move the setup time in the view, so the pins are cut from the view
+rather than bounded in it. Apart from the two
+reset pins, the new view of each corner has the same arcs and values as the release's (after renumbering their
+table templates, 96 lines differ, the four timing groups of those pins), and the LEF is the same file.
+
+The views check of the top now reads ``router.chip.sdc`` on the chip level and fails where a bounded pin has a
+check in the view or no bound. On the release's SS view it failed with ``rst_n has a hold check in the view``.
+``make handoff-selftest`` keeps a case (``tests/cases/handoff_reset_unbounded.sdc``) whose chip constraints
+leave ``ring_rst_n`` unbounded.
+
+Run
+~~~
+
+``make handoff -j 4`` ran in a clone at commit 290ec37 with only documents changed, on copies of the release's
+final layouts and sign-off reports (``build/v10``, given as the four ``HANDOFF_*`` inputs), from 17:22 to 17:25
+on 2026-12-24. It took 202 s, wrote 44 files (``router.chip.sdc`` is new) and passed all 18 checks:
+
+.. code-block:: text
+
+   views: rst_n takes 47.4 ps to u_core_reset_sync.stage1$_DFF_P_/D at SS, so 628.6 ps of its bound are left
+   views: ring_rst_n takes 39.0 ps to u_ring_reset_sync.stage1$_DFF_P_/D at SS, so 637.0 ps of its bound are left
+   check: rst_n bounded to 628.0 ps by the chip constraints, with no check in the view
+   check: ring_rst_n bounded to 637.0 ps by the chip constraints, with no check in the view
+   manifest: wrote build/handoff/MANIFEST.rst, 44 files, 18 checks, commit 290ec378...
+
+The GDS, LEF, netlists, SPEF and SDC files and the tile's views have the hashes of the release build. The top's
+views sessions still ran one corner each, with that corner's cell libraries and tile view alone (their logs list
+the FF libraries only in the FF session). ``make handoff-selftest`` passed its seven cases after one change: the
+top's SS view, cut in half, now ends inside a string, which the reader reports as an unterminated string
+rather than a syntax error, and the case takes either message.
+
+A first try with the copies in ``build/router/final`` and ``build/router_tile/final`` started to rebuild the
+tile, because those are the flow's own targets, and was stopped before it wrote a final stage. Keep copies of
+layouts in another folder and point the ``HANDOFF_*`` inputs at it.
+
 Not checked
 -----------
 
-- The timing views were read back and timed, but their arcs were not compared with flat timing of the
-  netlists. The layout tool warns that the top's view leaves out path exceptions with ``-through`` or
-  ``-to``, so the view may be tighter than the layout on the reset and crossing paths, and that the tied
-  ``tile_index`` pins may make gates within a tile switch as one.
+- Only the reset and ring pins of the top's view were compared with flat timing, at SS and FF, and not at TT.
+  The link ports' arcs and the tile's views were not compared. The layout tool also warns that the tied
+  ``tile_index`` pins may make gates within a tile switch as one, which no run examined.
+- The views are written with the functional constraints only. The shift constraints have the same exceptions,
+  and the reset bounds of ``router.chip.sdc`` hold in both modes, but no view was written or compared for shift.
+- No chip-level tool other than OpenSTA read ``router.chip.sdc``.
 - The abstracts were compared with the Liberty views pin by pin and with the GDS by size, not shape by shape.
 - The reference pins of the stand-alone SDC files were chosen at SS only. Sign-off chooses them again at each
   corner, so at FF the files may count the port budgets from another register than sign-off does.
