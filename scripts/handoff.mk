@@ -21,7 +21,7 @@ HANDOFF_MODES := func shift
 HANDOFF_TILE_FILES := router_tile.lef router_tile.gds router_tile.v \
   $(foreach corner,$(HANDOFF_CORNERS),router_tile_$(corner).lib router_tile_$(corner).spef) \
   $(foreach mode,$(HANDOFF_MODES),router_tile.$(mode).sdc)
-HANDOFF_TOP_FILES := router.lef router.gds router.v \
+HANDOFF_TOP_FILES := router.lef router.gds router.v router.chip.sdc \
   $(foreach corner,$(HANDOFF_CORNERS),router_$(corner).lib router_$(corner).spef) \
   $(foreach mode,$(HANDOFF_MODES),router.$(mode).sdc)
 HANDOFF_VIEWS := $(addprefix $(HANDOFF_TILE)/,$(HANDOFF_TILE_FILES)) $(addprefix $(HANDOFF_TOP)/,$(HANDOFF_TOP_FILES))
@@ -119,11 +119,15 @@ $(HANDOFF_CHECKS)/views_router_tile_%.pass: $(HANDOFF_TOP)/router.v $(HANDOFF_TI
 	  $(call handoff_session,openroad,flow/handoff/check_views.tcl,$(@:.pass=.log))
 	@$(handoff_result)
 
+# The top's reset pins must carry no check in its views, and the chip constraints bound them
+HANDOFF_BOUNDED_PINS := rst_n ring_rst_n
+
 $(HANDOFF_CHECKS)/views_router_%.pass: $(HANDOFF_WORK)/router_chip.v $(HANDOFF_TOP)/router.lef $(HANDOFF_TOP)/router_%.lib \
-  $(call stamp,flow/handoff/check_views.tcl) $(CHECK_SCRIPTS)
+  $(HANDOFF_TOP)/router.chip.sdc $(call stamp,flow/handoff/check_views.tcl) $(CHECK_SCRIPTS)
 	@mkdir -p $(@D)
 	CHECK_MACRO=router CHECK_MACRO_COUNT=1 CHECK_CORNER=$* CHECK_DESIGN=router_chip CHECK_NETLIST=$< \
 	  CHECK_LEF=$(HANDOFF_TOP)/router.lef CHECK_LIB=$(HANDOFF_TOP)/router_$*.lib CHECK_CLOCKS="clk 676 ring_clk 8000" \
+	  CHECK_CHIP_SDC=$(HANDOFF_TOP)/router.chip.sdc CHECK_BOUNDED_PINS="$(HANDOFF_BOUNDED_PINS)" \
 	  $(call handoff_session,openroad,flow/handoff/check_views.tcl,$(@:.pass=.log))
 	@$(handoff_result)
 
@@ -158,6 +162,28 @@ $(HANDOFF_CHECKS)/sdc_router_%.pass: $(HANDOFF_TOP)/router.v $(HANDOFF_TOP)/rout
 	  CHECK_MACRO_LIBS=$(HANDOFF_TILE)/router_tile_SS.lib \
 	  $(call handoff_session,sta,flow/handoff/check_sdc.tcl,$(@:.pass=.log))
 	@$(handoff_result)
+
+# Compare the top's views with flat timing at the reset and ring pins, one session a side and corner
+# The flat sessions take several minutes each, so they run one after another with the full thread count.
+HANDOFF_ARCS := $(HANDOFF_WORK)/arcs
+HANDOFF_ARCS_CORNERS := SS FF
+
+.PHONY: handoff-arcs
+handoff-arcs: $(HANDOFF_WORK)/router_chip.v $(HANDOFF_TOP)/router.chip.sdc \
+  $(foreach corner,$(HANDOFF_ARCS_CORNERS),$(HANDOFF_TOP)/router_$(corner).lib)
+	@mkdir -p $(HANDOFF_ARCS)
+	for corner in $(HANDOFF_ARCS_CORNERS); do \
+	  ARCS_SIDE=view ARCS_CORNER=$$corner ARCS_LIB=$(HANDOFF_TOP)/router_$$corner.lib ARCS_NETLIST=$(HANDOFF_WORK)/router_chip.v \
+	    ARCS_CHIP_SDC=$(HANDOFF_TOP)/router.chip.sdc \
+	    $(call handoff_session,sta,scripts/view_arcs.tcl,$(HANDOFF_ARCS)/view_$$corner.log); \
+	  FLAT_TOP_FINAL=$(HANDOFF_TOP_FINAL) FLAT_TILE_FINAL=$(HANDOFF_TILE_FINAL) ARCS_SIDE=flat ARCS_CORNER=$$corner \
+	    FLOW_HOME=$(FLOW_HOME) sta -no_init -no_splash -threads $(THREADS) -exit scripts/view_arcs.tcl \
+	    > $(HANDOFF_ARCS)/flat_$$corner.log 2>&1 || { tail -20 $(HANDOFF_ARCS)/flat_$$corner.log; exit 1; }; \
+	done
+	for log in $(foreach corner,$(HANDOFF_ARCS_CORNERS),$(HANDOFF_ARCS)/view_$(corner).log $(HANDOFF_ARCS)/flat_$(corner).log); do \
+	  grep -q '^arcs: done' $$log || { echo "handoff-arcs: FAIL, $$log did not finish"; exit 1; }; \
+	  grep -E '^arcs: (view|flat) ' $$log; \
+	done
 
 # IR maps of both rails, with the tile instances' drops summed
 $(HANDOFF_IR)/ir_maps.rst: $(call stamp,scripts/ir_drop.py) FORCE
@@ -227,4 +253,9 @@ handoff-selftest: $(HANDOFF_SELFTEST_INPUTS) $(HANDOFF_VIEWS) $(HANDOFF_WORK)/ro
 	  CHECK_DESIGN=router_tile CHECK_NETLIST=$(HANDOFF_TILE)/router_tile.v CHECK_SDC=$(CASES)/handoff_sourced.sdc \
 	  CHECK_REPORTS=$(HANDOFF_SELFTEST) \
 	  FLOW_HOME=$(FLOW_HOME) sta -no_init -no_splash -exit flow/handoff/check_sdc.tcl,FAIL. .*sources another file)
+	@$(call expect_failure,handoff_reset_unbounded,\
+	  CHECK_MACRO=router CHECK_MACRO_COUNT=1 CHECK_CORNER=SS CHECK_DESIGN=router_chip CHECK_NETLIST=$(HANDOFF_WORK)/router_chip.v \
+	  CHECK_LEF=$(HANDOFF_TOP)/router.lef CHECK_LIB=$(HANDOFF_TOP)/router_SS.lib CHECK_CLOCKS="clk 676 ring_clk 8000" \
+	  CHECK_CHIP_SDC=$(CASES)/handoff_reset_unbounded.sdc CHECK_BOUNDED_PINS="$(HANDOFF_BOUNDED_PINS)" \
+	  FLOW_HOME=$(FLOW_HOME) openroad -no_init -no_splash -exit flow/handoff/check_views.tcl,FAIL. ring_rst_n has no bound)
 	@echo "handoff-selftest: PASS, every bad view failed its check"
