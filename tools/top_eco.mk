@@ -23,7 +23,7 @@ $(TOP_ECO)/final/router.def: $(TOP_ECO)/eco/router.odb $(TOP_ECO_VIEWS)/router_t
 	  || (tail -20 $(@D)/final.log; false)
 	grep -E '^(final:|worst slack|tns)' $(@D)/final.log
 
-# GDS of the top with the ECO tile's layout streamed in
-$(TOP_ECO)/final/router.gds: $(TOP_ECO)/final/router.def $(TOP_ECO_VIEWS)/router_tile.gds $(call stamp,flow/lib/gds.py)
-	klayout -zz -r flow/lib/gds.py -rd def_file=$(TOP_ECO)/final/router.def -rd gds_file=$@ \
+# GDS of the top with the ECO tile's layout merged in, each kit cell once under its own name
+$(TOP_ECO)/final/router.gds: $(TOP_ECO)/final/router.def $(TOP_ECO_VIEWS)/router_tile.gds $(call stamp,flow/lib/gds_merge.py)
+	klayout -zz -r flow/lib/gds_merge.py -rd def_file=$(TOP_ECO)/final/router.def -rd gds_file=$@ \
 	  -rd macro_lef=$(TOP_ECO_VIEWS)/router_tile.lef -rd macro_gds=$(TOP_ECO_VIEWS)/router_tile.gds
