@@ -10,11 +10,13 @@ HANDOFF_CHECKS := $(HANDOFF_WORK)/checks
 # Each session takes one thread, so that make -j runs the sessions side by side
 HANDOFF_THREADS ?= 1
 
-# The final databases and sign-off runs that the views come from
-HANDOFF_TILE_FINAL ?= $(BUILD)/router_tile/final
-HANDOFF_TOP_FINAL ?= $(BUILD)/router/final
-HANDOFF_TILE_SIGNOFF ?= $(BUILD)/signoff/router_tile
-HANDOFF_TOP_SIGNOFF ?= $(BUILD)/signoff/router
+# The final databases and sign-off runs that the views come from: those of release 1.1, the ECO build
+# Release 1.0 is handed off with HANDOFF_RELEASE=1.0 and the 1.0 folders.
+HANDOFF_RELEASE ?= 1.1
+HANDOFF_TILE_FINAL ?= $(BUILD)/router_tile_eco/final
+HANDOFF_TOP_FINAL ?= $(BUILD)/router_eco/final
+HANDOFF_TILE_SIGNOFF ?= $(BUILD)/signoff/router_tile_eco
+HANDOFF_TOP_SIGNOFF ?= $(BUILD)/signoff/router_eco
 
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES := func shift
@@ -192,7 +194,7 @@ $(HANDOFF_IR)/ir_maps.rst: $(call stamp,scripts/ir_drop.py) FORCE
 
 # List every file with its size and hash, the commit and the sign-off runs
 $(HANDOFF)/MANIFEST.rst: $(HANDOFF_VIEWS) $(HANDOFF_CHECK_RESULTS) $(HANDOFF_IR)/ir_maps.rst $(call stamp,scripts/handoff_manifest.py) FORCE
-	python3 scripts/handoff_manifest.py --handoff $(HANDOFF) --checks $(HANDOFF_CHECKS) \
+	python3 scripts/handoff_manifest.py --release $(HANDOFF_RELEASE) --handoff $(HANDOFF) --checks $(HANDOFF_CHECKS) \
 	  --level router_tile=$(HANDOFF_TILE_FINAL),$(HANDOFF_TILE_SIGNOFF) --level router=$(HANDOFF_TOP_FINAL),$(HANDOFF_TOP_SIGNOFF) \
 	  --out $@
 
