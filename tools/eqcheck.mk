@@ -6,6 +6,10 @@ EQUIV_BUILD := $(BUILD)/eqcheck
 EQUIV_TILE_SYNTH ?= $(BUILD)/router_tile/synth/router_tile.v
 EQUIV_TILE_DB ?= $(BUILD)/router_tile/final/router_tile.odb
 EQUIV_TOP_DB ?= $(BUILD)/router/eco/router.odb
+# RTL of the references, apart from the variables of the flow, so that a check of the ECO build rebuilds no
+# 1.0 stage
+EQUIV_TILE_RTL ?= $(TILE_RTL)
+EQUIV_TOP_RTL ?= $(TOP_RTL)
 
 # Slow corner libraries of every threshold, as in synthesis
 EQUIV_LIBERTY := $(foreach vt,LVT RVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,\
@@ -40,17 +44,17 @@ $(EQUIV_BUILD)/%/job.yaml: tools/eqcheck/%.yaml
 	@sed -e "s|@LIBERTY@|$(EQUIV_LIBERTY_LIST)|" -e "s|@THREADS@|$(THREADS)|" $< >> $@
 
 # Write the references from the RTL without the scan outputs
-$(EQUIV_BUILD)/router_tile/in/ref.v: $(TILE_RTL)
+$(EQUIV_BUILD)/router_tile/in/ref.v: $(EQUIV_TILE_RTL)
 	@mkdir -p $(@D)
-	@echo "equiv: reference of router_tile from $(words $(TILE_RTL)) files"
+	@echo "equiv: reference of router_tile from $(words $(EQUIV_TILE_RTL)) files"
 	@gatesyn ref --top router_tile $(addprefix --lib ,$(EQUIV_LIBERTY)) --remove-port scan_out \
-	  --findings $(EQUIV_BUILD)/router_tile/ref.findings -o $@ $(TILE_RTL)
+	  --findings $(EQUIV_BUILD)/router_tile/ref.findings -o $@ $(EQUIV_TILE_RTL)
 
-$(EQUIV_BUILD)/router/in/ref.v: $(TOP_RTL)
+$(EQUIV_BUILD)/router/in/ref.v: $(EQUIV_TOP_RTL)
 	@mkdir -p $(@D)
-	@echo "equiv: reference of router from $(words $(TOP_RTL)) files, router_tile as a box"
+	@echo "equiv: reference of router from $(words $(EQUIV_TOP_RTL)) files, router_tile as a box"
 	@gatesyn ref --top router --blackbox router_tile $(addprefix --lib ,$(EQUIV_LIBERTY)) --remove-port scan_out \
-	  --findings $(EQUIV_BUILD)/router/ref.findings -o $@ $(TOP_RTL)
+	  --findings $(EQUIV_BUILD)/router/ref.findings -o $@ $(EQUIV_TOP_RTL)
 
 # Write the netlists of the last layouts without the scan outputs
 $(EQUIV_BUILD)/router_tile/in/net.v: $(EQUIV_TILE_DB) tools/eqcheck/netlist.tcl
