@@ -41,7 +41,7 @@ make_step scan scan SCAN_BUILD=build/eco/scan SCAN_TILE_FINAL=build/router_tile_
   SCAN_TILE_NETLIST=build/router_tile_eco/final/router_tile.v SCAN_TOP_NETLIST=build/router_eco/final/router.v
 make_step equiv equiv EQUIV_BUILD=build/eco/eqcheck EQUIV_TILE_SYNTH=build/router_tile_eco/synth/router_tile.v \
   EQUIV_TILE_DB=build/router_tile_eco/final/router_tile.odb EQUIV_TOP_DB=build/router_eco/eco/router.odb \
-  TILE_RTL="$tile_rtl" TOP_RTL="$top_rtl"
+  EQUIV_TILE_RTL="$tile_rtl" EQUIV_TOP_RTL="$top_rtl"
 wait $top_signoff || true
 signoff_passed router_eco
 
