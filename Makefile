@@ -79,11 +79,15 @@ eco-signoff:
 
 # Layout pictures for the documents, generated from the final layouts
 .PHONY: doc-images
-doc-images: doc/images/router.png doc/images/router_tile.png
+doc-images: doc/images/router.png doc/images/router_tile.png doc/images/router_tile_eco.png
 
 doc/images/router.png: $(BUILD)/router/final/router.def flow/router/picture.tcl
 	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_RESOLUTION=0.6 TILE_LEF=$(BUILD)/router_tile/final/router_tile.lef \
 	  FLOW_HOME=/opt/orfs/flow QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/router/picture.tcl
+
+doc/images/router_tile_eco.png: $(BUILD)/router_tile_eco/final/router_tile.def flow/router_tile/eco_picture.tcl
+	TILE_DEF=$< TILE_PICTURE=$@ PICTURE_WIDTH=600 FLOW_HOME=/opt/orfs/flow QT_QPA_PLATFORM=offscreen \
+	  openroad -gui -no_init -no_splash flow/router_tile/eco_picture.tcl
 
 doc/images/router_tile.png: $(BUILD)/router_tile/final/router_tile.def flow/router_tile/picture.tcl
 	TILE_DEF=$< TILE_PICTURE=$@ PICTURE_WIDTH=600 FLOW_HOME=/opt/orfs/flow QT_QPA_PLATFORM=offscreen \
