@@ -215,7 +215,10 @@ Bring the block up in this order.
 2. Release the resets. The stop may still answer busy for a short time after a reset ends (Router interface,
    section Register ring), so retry every word that comes back busy.
 3. Write IDENTITY with the router's group and router number. The local port rule of Router interface, section
-   Port numbers, must hold for the package wiring and the IDENTITY values of all eight routers alike.
+   Port numbers, must hold for the package wiring and the IDENTITY values of all eight routers alike. From
+   release 1.1 the identity also selects the sequence from which each input draws its Valiant intermediate
+   group (Router interface, section Intermediate group draw), so write it before the tables. With release 1.0
+   every router draws the same sequence, whatever its identity.
 4. Write ``TABLE[g]`` for each group that exists, and leave the other entries invalid. The entries must be
    consistent as Router interface, section Routing, states, or routes can deadlock.
 5. If you want to check the load, write TABLE_SELECT, read the entries, and fetch each result.
