@@ -1,0 +1,90 @@
+Release 1.1 functional ECO
+==========================
+
+Release 1.1 changes how each input unit draws its Valiant intermediate group (Router interface, section
+Intermediate group draw): a feedback polynomial for each router number, the own group added into each step and
+a flip of bit 15 at the step's fixed point. The frozen 1.0 RTL, bench and flow stay as they are. The RTL change
+is ``eco/rtl_draw_identity.patch`` (``lfsr.sv`` and ``input_unit.sv``), the bench change
+``eco/tb_draw_identity.patch``, and ``make eco-src`` applies both to a copy in ``build/eco/src``.
+
+How the ECO is made
+-------------------
+
+1. Synthesis of the patched RTL with the 1.0 script and constraints (``build/router_tile_eco/synth``).
+2. ``scripts/eco_cones.py`` copies the fan-in cone of each register that ``eco/tile_registers.txt`` lists (the
+   32 generator bits) from the new netlist into the signed-off tile's netlist. Register and port names match
+   between the two, gate and net names do not. A net of the layout is reused where the new netlist has a net
+   with the same values on 2,048 random patterns of the registers and ports; the equivalence checks prove
+   every reuse. Gates of the layout that fed only the replaced cones are swept.
+3. ``flow/router_tile/functional_eco.tcl`` reads the signed-off routed database, applies the edits, places each
+   new cell at the centre of its placed neighbours and legalizes with every signed-off cell locked, routes the
+   touched nets incrementally, times the result on extracted wires, repairs with the signed-off cells held and
+   zero margins, routes again, and fills.
+4. The 1.0 final stage writes the tile's views and GDS from that database, one corner a session.
+5. The top is the 1.0 database, timed on the new tile's views (``flow/router/final.tcl``), and its GDS is
+   merged with ``flow/lib/gds_merge.py``, which keeps each kit cell once under its own name.
+
+The change
+----------
+
+=====================================  ==================================================================
+figure                                 value
+=====================================  ==================================================================
+registers with a new cone              32 (``u_input0`` and ``u_input1``, ``u_lfsr.value[15:0]``)
+gates copied from the new netlist      107, and 2 repair buffers (109 cells added)
+layout nets reused                     33
+gates swept                            44 (listed under ``[frozen] except``)
+nets routed again                      179 in the first round, 94 in the second (252 by sign-off's count)
+cells moved or resized                 0 of the signed-off cells
+tile abstract (LEF)                    unchanged, byte for byte
+top DEF and netlist                    unchanged, byte for byte
+=====================================  ==================================================================
+
+Timing before and after
+-----------------------
+
+Figures of the flow's final reports at SS on extracted wires, and of sign-off. The 1.0 figures come from the
+1.0 build rebuilt in the same folder, which gave the signed-off DEF and GDS of both levels byte for byte.
+
+=============================  ===========  ===========  ==============================================
+figure                         1.0          1.1          note
+=============================  ===========  ===========  ==============================================
+tile flow, setup SS            +9.2 ps      +3.4 ps      1.1 worst: draw table read, ``value[1]`` to
+                                                         ``draw_entry[1]``, whose start drives the new
+                                                         compare too
+tile flow, hold FF             +9.8 ps      +9.8 ps
+tile sign-off, setup           +12.3 ps     +11.3 ps     partial run (logic, timing, layout, decks, goals)
+tile sign-off, hold            +9.6 ps      +9.6 ps
+top flow, setup SS             +10.6 ps     +10.8 ps
+top flow, hold                 +8.3 ps      +8.3 ps
+flat timing, func SS setup     +7.4 ps      +4.4 ps      ``make flat-timing`` on the ECO layouts
+flat timing, func FF hold      +8.3 ps      +8.3 ps
+tile power, TT workload        16.9 mW      17.1 mW
+tile static IR drop            0.50%        0.48%
+=============================  ===========  ===========  ==============================================
+
+What failed on the way
+----------------------
+
+- The first form of the rule cleared the table's draw entry on a restart. Its cone copy took the whole 64-entry
+  read multiplexer (657 gates added, 498 swept), because synthesis had merged the clear into it. Writing the
+  1.0 read as a kept net of its own cut that to 78 gates. The rule was then changed after its design review
+  (doc/design_review.rst, third table), and the entry needs no clear.
+- A second compare that would have taken the fixed point into one cycle of 65,536 values missed the clock by
+  154 ps at SS after the ECO's repair (own_router through the feedback decode, the step and the compare into
+  ``value[15]``). It was dropped, and Router interface lists the six identities for which a write can join two
+  ports.
+- With the 1.0 tile flow's repair margins (setup 12 ps, hold 5 ps) the ECO padded 40 paths of the 1.0 layout.
+  One buffer on the ``link0_in_flit[15]`` input grew that pin's setup arc in the tile's view by 27 ps, and the
+  top then missed setup by 16.2 ps on ``local6_in_flit[15]`` into tile 7. The ECO now repairs at zero margin
+  (just under it for hold), with the signed-off cells held, and the arcs of the tile's view move by 6.7 ps at
+  most.
+- An equivalence run of the ECO layouts that overrode the flow's ``TILE_RTL`` made make rebuild the 1.0 tile
+  from the patched RTL in the same build folder. The equivalence jobs now take their RTL from variables of their
+  own, and the 1.0 build was rebuilt from the committed sources and compared with the signed-off hashes.
+
+Not checked here
+----------------
+
+The ECO's own sign-off runs and the fresh-clone run of ``make eco-signoff`` are in the sign-off records of each
+level and in the README. Gate-level simulation of the ECO netlist runs inside sign-off only.
