@@ -178,18 +178,19 @@ diff -ru a/tb/router_ref_pkg.sv b/tb/router_ref_pkg.sv
    // Credits that one side of a link holds for the other
  
    class credit_account;
-@@ -519,6 +689,10 @@
+@@ -519,6 +689,11 @@
      longint worst_latency;
      int reset_epoch;
      string error_text[$];
 +    draw_model draws;
 +    int draw_heads;
 +    int draw_valiant;
++    int draw_valiant_port[PORTS];
 +    int draw_restart;
  
      function new();
        errors = 0;
-@@ -528,6 +702,10 @@
+@@ -528,6 +703,13 @@
        aborted_packets = 0;
        worst_latency = 0;
        reset_epoch = 0;
@@ -197,10 +198,13 @@ diff -ru a/tb/router_ref_pkg.sv b/tb/router_ref_pkg.sv
 +      draw_heads = 0;
 +      draw_valiant = 0;
 +      draw_restart = 0;
++      foreach (draw_valiant_port[p]) begin
++        draw_valiant_port[p] = 0;
++      end
        packets.push_back(null);
        foreach (last_serial[i, v, o, w]) begin
          last_serial[i][v][o][w] = -1;
-@@ -684,6 +862,226 @@
+@@ -684,6 +866,227 @@
        return packets[id];
      endfunction
  
@@ -386,6 +390,7 @@ diff -ru a/tb/router_ref_pkg.sv b/tb/router_ref_pkg.sv
 +        draw_heads++;
 +        if (out_header.phase == 1 && header.phase == 0) begin
 +          draw_valiant++;
++          draw_valiant_port[item.input_port]++;
 +        end
 +        if (restart_cycle) begin
 +          draw_restart++;
@@ -427,7 +432,7 @@ diff -ru a/tb/router_ref_pkg.sv b/tb/router_ref_pkg.sv
      // Check one flit that an output delivered to its partner
      function void deliver(int port, flit_t flit, longint cycle);
        packet item;
-@@ -734,6 +1132,8 @@
+@@ -734,6 +1137,8 @@
            error($sformatf("%s: packet %0d from %s vc %0d routed wrongly: sent 0x%018h, got 0x%018h at cycle %0d",
                            port_name(port), item.id, port_name(item.input_port), item.input_vc, item.flits[0],
                            flit, cycle));
@@ -525,7 +530,7 @@ diff -ru a/tb/router_tb.sv b/tb/router_tb.sv
      ring_write(REG_TABLE_SELECT, 32'hffff_ffff);
      ring_write(REG_CONTROL, 32'hffff_fffe);
      ring_write(3, 32'hffff_ffff);
-@@ -2492,6 +2519,54 @@
+@@ -2492,6 +2519,67 @@
      check_credits_home();
    endtask
  
@@ -536,6 +541,7 @@ diff -ru a/tb/router_tb.sv b/tb/router_tb.sv
 +    int third_group;
 +    int third_router;
 +    int port;
++    string counts;
 +
 +    // Keep identity 0 first, so that its write changes nothing and the generators run on from reset
 +    plan_tables(0, 0, MODE_VALIANT, 16);
@@ -548,7 +554,10 @@ diff -ru a/tb/router_tb.sv b/tb/router_tb.sv
 +    table_groups.push_back(0);
 +    configure();
 +    wait_links();
++
++    // Send phase 0 heads without hops from every input, the global ones included, so that every head may divert
 +    note("Valiant traffic under identity 0, on the sequence from reset");
++    simple_headers = 1;
 +    uniform_traffic(0);
 +    settle(300);
 +
@@ -571,16 +580,25 @@ diff -ru a/tb/router_tb.sv b/tb/router_tb.sv
 +    settle(300);
 +    drain();
 +    check_credits_home();
++    // Check that every generator was seen through its Valiant heads
 +    note($sformatf("%0d heads drawn so far, %0d of them Valiant", board.draw_heads, board.draw_valiant));
-+    if (board.draw_valiant < 100) begin
-+      fail($sformatf("only %0d Valiant heads were checked against the draws", board.draw_valiant));
++    counts = "";
++    for (int p = 0; p < PORTS; p++) begin
++      counts = {counts, $sformatf(" %0d", board.draw_valiant_port[p])};
++    end
++    note($sformatf("Valiant heads by input port:%s", counts));
++    for (int p = 0; p < PORTS; p++) begin
++      if (board.draw_valiant_port[p] < 10) begin
++        fail($sformatf("only %0d Valiant heads from %s were checked against its draws", board.draw_valiant_port[p],
++                       port_name(p)));
++      end
 +    end
 +  endtask
 +
    // Hold the design's assertions off until reset has reached every register
    // From a random start the synchronized resets are themselves random for a few edges, so an assertion that is
    // disabled by them can fire on state that the reset is about to clear.
-@@ -2552,6 +2627,7 @@
+@@ -2552,6 +2640,7 @@
        "par": run_par();
        "contention": run_contention();
        "link_up": run_link_up();
