@@ -63,5 +63,6 @@ router/tile_views.rst         the top on the depth-3 tile views
 router/back_end.rst           the spine registers, scan ends, mirrored tile pins and routing
 router/signoff.rst            the top's whole sign-off run and the project's own checks
 router/handoff.rst            the views for chip integration, their checks and manifest
+router/eco_bench.rst          the release 1.1 bench: predicted draws, the draws run, its mutants
 make_signoff.rst              ``make signoff`` from a fresh clone: both levels signed off
 ============================  ==============================================================
