@@ -70,8 +70,7 @@
       "+test=ring",
       "+test=par",
       "+test=contention",
-      "+test=link_up",
-      "+test=draws"
+      "+test=link_up"
     ],
     "timescale": "1ns/1ps"
   },

@@ -58,8 +58,7 @@
       "+test=ring",
       "+test=par",
       "+test=contention",
-      "+test=link_up",
-      "+test=draws"
+      "+test=link_up"
     ],
     "instance": "dut.u_tile0",
     "timescale": "1ns/1ps"

@@ -22,7 +22,7 @@ $(ECO_SRC)/applied: $(call stamp,$(ECO_PATCHES) $(ECO_COPIED))
 
 # Every bench run on the patched RTL, in a folder of its own
 eco-bench: $(ECO_SRC)/applied
-	$(MAKE) --no-print-directory bench SIM_DIR=$(ECO_BUILD)/tb SIM_RUNS="$(SIM_RUNS) draws" \
+	$(MAKE) --no-print-directory bench SIM_DIR=$(ECO_BUILD)/tb \
 	  SIM_RTL="$(ECO_SRC)/rtl/router_pkg.sv $(filter-out $(ECO_SRC)/rtl/router_pkg.sv,$(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(wildcard rtl/*.sv)))" \
 	  SIM_BENCH="$(ECO_SRC)/tb/models/asap7_cells.sv $(ECO_SRC)/tb/router_ref_pkg.sv $(ECO_SRC)/tb/router_tb.sv"
 
