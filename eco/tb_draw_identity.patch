@@ -1,13 +1,11 @@
 diff -ru a/tb/router_ref_pkg.sv b/tb/router_ref_pkg.sv
 --- a/tb/router_ref_pkg.sv
 +++ b/tb/router_ref_pkg.sv
-@@ -382,6 +382,114 @@
+@@ -382,6 +382,227 @@
      endfunction
    endclass
  
 +  // Intermediate group draw
-+
-+  localparam int TILES = PORTS / 2;
 +
 +  // Feedback word of each router number
 +  localparam logic [15:0] DRAW_FEEDBACK [8] = '{16'hb400, 16'h8540, 16'h8580, 16'h8940, 16'h9840, 16'h9c00,
@@ -22,101 +20,216 @@ diff -ru a/tb/router_ref_pkg.sv b/tb/router_ref_pkg.sv
 +    return {number, ~number, number, 4'b0001};
 +  endfunction
 +
-+  // One step of a generator under an identity, before the flip
-+  function automatic logic [15:0] draw_step(logic [15:0] value, int group, int router);
++  // One step of a generator under an identity, and the flip off its fixed point
++  function automatic logic [15:0] draw_shift(logic [15:0] value, int group, int router);
 +    return {1'b0, value[15:1]} ^ (value[0] ? DRAW_FEEDBACK[router] : 16'h0000) ^ {1'b0, 6'(group), 9'b0};
 +  endfunction
 +
-+  // Every generator of the router, cycle by cycle, with the identity that each tile's pins put in effect
++  function automatic logic [15:0] draw_step(logic [15:0] value, int group, int router);
++    logic [15:0] stepped;
++    stepped = draw_shift(value, group, router);
++    return (stepped == value) ? stepped ^ 16'h8000 : stepped;
++  endfunction
++
++  // Generators from an assumed change cycle on
++  class draw_track;
++    longint start;
++    logic [15:0] values[PORTS][$];
++  endclass
++
++  // Every generator of the router, cycle by cycle
++  // The cycle in which a write to IDENTITY takes effect cannot be seen at the router's ports, so each cycle from
++  // the write to 150 cycles after its ring reply is kept as a track, and the heads that could divert drop the
++  // tracks whose draws they contradict. The state after a change depends on its cycle, so the model commits to
++  // a track only when one is left.
 +  class draw_model;
 +    longint first_cycle;
 +    logic [15:0] values[PORTS][$];
-+    int groups[TILES][$];
-+    int routers[TILES][$];
-+    logic [15:0] present[PORTS];
-+    int group_in_effect[TILES];
-+    int router_in_effect[TILES];
++    int groups[$];
++    int routers[$];
++    int group_now;
++    int router_now;
 +    bit reset_samples[$];
-+    int changes;
++    bit unit_reset;
 +    int flips;
++
++    // The write in flight and its tracks
++    bit pending;
++    bit pending_done;
++    bit pending_reset;
++    int pending_group;
++    int pending_router;
++    longint pending_issued;
++    longint window_first;
++    longint window_last;
++    draw_track tracks[$];
++
++    // Set when the state cannot be followed until the next reset
++    bit lost;
++    int writes;
++    int committed;
++    int unchecked;
++    string faults[$];
 +
 +    function new();
 +      first_cycle = -1;
-+      changes = 0;
++      group_now = 0;
++      router_now = 0;
++      unit_reset = 1;
 +      flips = 0;
-+      for (int p = 0; p < PORTS; p++) begin
-+        present[p] = draw_seed(p);
-+      end
-+      for (int t = 0; t < TILES; t++) begin
-+        group_in_effect[t] = 0;
-+        router_in_effect[t] = 0;
-+      end
++      pending = 0;
++      lost = 0;
++      writes = 0;
++      committed = 0;
++      unchecked = 0;
 +      repeat (DRAW_RESET_EDGES) reset_samples.push_back(0);
 +    endfunction
 +
-+    // Take the edge that ends cycle edge_cycle, with rst_n and the tile pins as they were in that cycle
-+    function void clock(longint edge_cycle, logic reset_pin, int tile_groups[TILES], int tile_routers[TILES]);
-+      bit unit_reset;
-+      logic [15:0] next;
++    // Take the edge that ends cycle edge_cycle, with rst_n as it was in that cycle
++    function void clock(longint edge_cycle, logic reset_pin);
++      longint cycle;
++      draw_track track;
++      int last;
++      cycle = edge_cycle + 1;
 +      if (first_cycle < 0) begin
-+        first_cycle = edge_cycle + 1;
++        first_cycle = cycle;
 +      end
 +
 +      // Step every generator with the identity of the cycle that ends, or hold the seed in reset
 +      reset_samples.push_back(reset_pin === 1'b1);
 +      unit_reset = !reset_samples.pop_front();
 +      for (int p = 0; p < PORTS; p++) begin
-+        if (unit_reset) begin
-+          next = draw_seed(p);
++        last = values[p].size() - 1;
++        if (unit_reset || last < 0) begin
++          values[p].push_back(draw_seed(p));
 +        end else begin
-+          next = draw_step(present[p], group_in_effect[p / 2], router_in_effect[p / 2]);
-+          if (next == present[p]) begin
-+            next ^= 16'h8000;
-+            flips++;
-+          end
++          values[p].push_back(draw_step(values[p][last], group_now, router_now));
++          flips += draw_shift(values[p][last], group_now, router_now) == values[p][last];
 +        end
-+        present[p] = next;
-+        values[p].push_back(next);
++        foreach (tracks[k]) begin
++          last = tracks[k].values[p].size() - 1;
++          tracks[k].values[p].push_back(unit_reset ? draw_seed(p)
++                                        : draw_step(tracks[k].values[p][last], pending_group, pending_router));
++        end
 +      end
 +
-+      // Put the pins of the cycle that ends in effect, or identity 0 while the tile is in reset
-+      for (int t = 0; t < TILES; t++) begin
-+        if (unit_reset) begin
-+          group_in_effect[t] = 0;
-+          router_in_effect[t] = 0;
-+        end else begin
-+          if (tile_groups[t] != group_in_effect[t] || tile_routers[t] != router_in_effect[t]) begin
-+            changes++;
-+          end
-+          group_in_effect[t] = tile_groups[t];
-+          router_in_effect[t] = tile_routers[t];
++      // Clear the identity in reset, where a write in flight is either lost or retried after it
++      if (unit_reset) begin
++        group_now = 0;
++        router_now = 0;
++        lost = 0;
++        tracks.delete();
++        if (pending && pending_done) begin
++          pending = 0;
 +        end
-+        groups[t].push_back(group_in_effect[t]);
-+        routers[t].push_back(router_in_effect[t]);
++        pending_reset |= pending;
++      end
++      groups.push_back(group_now);
++      routers.push_back(router_now);
++
++      // Open a track for a change in this cycle
++      if (pending && !unit_reset && cycle >= window_first && cycle <= window_last) begin
++        track = new();
++        track.start = cycle;
++        for (int p = 0; p < PORTS; p++) begin
++          track.values[p].push_back(values[p][cycle - first_cycle]);
++        end
++        tracks.push_back(track);
++      end
++      settle(cycle);
++    endfunction
++
++    // Commit to the one track left once no later cycle can open another
++    function void settle(longint cycle);
++      draw_track track;
++      if (!pending || cycle <= window_last) begin
++        return;
++      end
++      if (tracks.size() == 0) begin
++        pending = 0;
++        if (!pending_reset) begin
++          lost = 1;
++          faults.push_back($sformatf("draws: no cycle from %0d to %0d fits the IDENTITY write of group %0d router %0d",
++                                     window_first, window_last, pending_group, pending_router));
++        end
++        return;
++      end
++      if (tracks.size() > 1) begin
++        return;
++      end
++      track = tracks.pop_front();
++      for (int p = 0; p < PORTS; p++) begin
++        for (int k = 0; k < track.values[p].size(); k++) begin
++          values[p][track.start - first_cycle + k] = track.values[p][k];
++        end
++      end
++      for (longint c = track.start; c < first_cycle + groups.size(); c++) begin
++        groups[c - first_cycle] = pending_group;
++        routers[c - first_cycle] = pending_router;
++      end
++      group_now = pending_group;
++      router_now = pending_router;
++      pending = 0;
++      committed++;
++      $display("draws: IDENTITY write of group %0d router %0d in cycle %0d took effect in cycle %0d", pending_group,
++               pending_router, pending_issued, track.start);
++    endfunction
++
++    // A write to IDENTITY from a cycle on; a write of the value that will be held changes nothing
++    function void identity_write(int group, int router, longint cycle);
++      if (pending ? group == pending_group && router == pending_router : group == group_now && router == router_now) begin
++        return;
++      end
++      writes++;
++      if (pending) begin
++        lost = 1;
++        tracks.delete();
++        $display("draws: IDENTITY written in cycle %0d before the previous write was placed, draws unchecked until reset",
++                 cycle);
++      end
++      pending = 1;
++      pending_done = 0;
++      pending_reset = 0;
++      pending_group = group;
++      pending_router = router;
++      pending_issued = cycle;
++      window_first = cycle;
++      window_last = 64'h7fff_ffff_ffff_ffff;
++    endfunction
++
++    // Bound the change cycle once the ring has replied
++    function void identity_done(longint last_cycle);
++      if (pending) begin
++        pending_done = 1;
++        if (last_cycle < window_last) begin
++          window_last = last_cycle;
++        end
 +      end
 +    endfunction
 +
 +    function bit known(longint cycle);
-+      return first_cycle >= 0 && cycle >= first_cycle && cycle - first_cycle < values[0].size();
++      return !lost && first_cycle >= 0 && cycle >= first_cycle && cycle - first_cycle < values[0].size();
 +    endfunction
 +
-+    function logic [15:0] value_at(int port, longint cycle);
-+      return values[port][cycle - first_cycle];
-+    endfunction
-+
-+    function int group_at(int port, longint cycle);
-+      return groups[port / 2][cycle - first_cycle];
-+    endfunction
-+
-+    function int router_at(int port, longint cycle);
-+      return routers[port / 2][cycle - first_cycle];
++    // The change lies at or before a cycle
++    function void changed_by(longint cycle);
++      draw_track kept[$];
++      if (cycle < window_last) begin
++        window_last = cycle;
++      end
++      foreach (tracks[k]) begin
++        if (tracks[k].start <= cycle) begin
++          kept.push_back(tracks[k]);
++        end
++      end
++      tracks = kept;
 +    endfunction
 +  endclass
 +
    // Credits that one side of a link holds for the other
  
    class credit_account;
-@@ -519,6 +627,11 @@
+@@ -519,6 +740,11 @@
      longint worst_latency;
      int reset_epoch;
      string error_text[$];
@@ -128,7 +241,7 @@ diff -ru a/tb/router_ref_pkg.sv b/tb/router_ref_pkg.sv
  
      function new();
        errors = 0;
-@@ -528,6 +641,13 @@
+@@ -528,6 +754,13 @@
        aborted_packets = 0;
        worst_latency = 0;
        reset_epoch = 0;
@@ -142,56 +255,25 @@ diff -ru a/tb/router_ref_pkg.sv b/tb/router_ref_pkg.sv
        packets.push_back(null);
        foreach (last_serial[i, v, o, w]) begin
          last_serial[i][v][o][w] = -1;
-@@ -684,6 +804,92 @@
+@@ -684,6 +917,131 @@
        return packets[id];
      endfunction
  
-+    // Check a delivered head that could divert against the draw of its input in the cycle it was routed
-+    function void check_draw(packet item, int port, flit_t flit);
-+      longint routed;
++    // Judge a head routed with a given draw and identity, under every configuration it may have seen
++    function bit draw_fits(packet item, int port, flit_t flit, logic [15:0] value, int group, int router,
++                           ref bit decided);
 +      header_t header;
 +      header_t out_header;
 +      route_config rules;
-+      logic [15:0] value;
 +      int draw;
-+      int group;
-+      int router;
-+      bit may_divert;
 +      bit legal;
 +      bit valiant;
 +      bit draw_legal;
 +      bit fit;
-+      bit decided;
-+
-+      routed = item.head_cycle + 1;
 +      header = decode_header(item.flits[0][63:0]);
 +      out_header = decode_header(flit[63:0]);
-+
-+      // Leave out heads that no configuration lets divert
-+      may_divert = 0;
-+      if (header.phase == 0 && header.global_hops == 0 && header.local_hops <= 1) begin
-+        for (int c = item.config_index; c <= item.config_last; c++) begin
-+          if (configs[c].diverts()) begin
-+            may_divert = 1;
-+          end
-+        end
-+      end
-+      if (!may_divert) begin
-+        return;
-+      end
-+      if (!draws.known(routed)) begin
-+        error($sformatf("%s: packet %0d routed in cycle %0d, for which the draw model has no value", port_name(port),
-+                        item.id, routed));
-+        return;
-+      end
-+
-+      // Route the head with the identity in effect and its draw, under every configuration it may have seen
-+      value = draws.value_at(item.input_port, routed);
 +      draw = int'(value[5:0]);
-+      group = draws.group_at(item.input_port, routed);
-+      router = draws.router_at(item.input_port, routed);
 +      fit = 0;
-+      decided = 0;
 +      for (int c = item.config_index; c <= item.config_last; c++) begin
 +        rules = configs[c].copy();
 +        rules.own_group = group;
@@ -212,13 +294,83 @@ diff -ru a/tb/router_ref_pkg.sv b/tb/router_ref_pkg.sv
 +          fit |= !draw_legal || rules.route_mode != MODE_VALIANT;
 +        end
 +      end
-+      if (!fit) begin
-+        error($sformatf("%s: packet %0d from %s routed in cycle %0d %0s, but the model draws %0d (generator 0x%04h, group %0d router %0d)",
-+                        port_name(port), item.id, port_name(item.input_port), routed,
++      return fit;
++    endfunction
++
++    // Check a delivered head that could divert against the draw of its input in the cycle it was routed, and drop
++    // the change cycles that it contradicts
++    function void check_draw(packet item, int port, flit_t flit);
++      longint routed;
++      header_t header;
++      header_t out_header;
++      logic [15:0] value;
++      draw_track kept[$];
++      bit may_divert;
++      bit decided;
++      bit base_fit;
++      bit any_fit;
++      bit fit;
++      int group;
++      int router;
++
++      routed = item.head_cycle + 1;
++      header = decode_header(item.flits[0][63:0]);
++      out_header = decode_header(flit[63:0]);
++
++      // Leave out heads that no configuration lets divert
++      may_divert = 0;
++      if (header.phase == 0 && header.global_hops == 0 && header.local_hops <= 1) begin
++        for (int c = item.config_index; c <= item.config_last; c++) begin
++          if (configs[c].diverts()) begin
++            may_divert = 1;
++          end
++        end
++      end
++      if (!may_divert) begin
++        return;
++      end
++      if (!draws.known(routed)) begin
++        draws.unchecked++;
++        return;
++      end
++
++      // Route the head on the trajectory without a change, then on each track that had changed by then
++      decided = 0;
++      value = draws.values[item.input_port][routed - draws.first_cycle];
++      group = draws.groups[routed - draws.first_cycle];
++      router = draws.routers[routed - draws.first_cycle];
++      base_fit = (!draws.pending || routed < draws.window_last)
++        && draw_fits(item, port, flit, value, group, router, decided);
++      any_fit = base_fit;
++      if (draws.pending) begin
++        foreach (draws.tracks[k]) begin
++          if (draws.tracks[k].start > routed) begin
++            kept.push_back(draws.tracks[k]);
++            continue;
++          end
++          fit = draw_fits(item, port, flit, draws.tracks[k].values[item.input_port][routed - draws.tracks[k].start],
++                          draws.pending_group, draws.pending_router, decided);
++          if (fit) begin
++            kept.push_back(draws.tracks[k]);
++          end
++          any_fit |= fit;
++        end
++      end
++      if (!any_fit) begin
++        error($sformatf({"%s: packet %0d from %s routed in cycle %0d %0s, but the model draws %0d",
++                         " (generator 0x%04h, group %0d router %0d%0s)"}, port_name(port), item.id,
++                        port_name(item.input_port), routed,
 +                        (out_header.phase == 1 && header.phase == 0)
 +                          ? $sformatf("took intermediate group %0d", out_header.inter_group)
-+                          : "kept the minimal route", draw, value, group, router));
++                          : "kept the minimal route", int'(value[5:0]), value, group, router,
++                        draws.pending ? $sformatf(", or one of %0d tracks of a write", draws.tracks.size()) : ""));
 +        return;
++      end
++      if (draws.pending) begin
++        draws.tracks = kept;
++        if (!base_fit) begin
++          draws.changed_by(routed);
++        end
 +      end
 +
 +      // Count the heads that drew, and those whose route the draw alone decides
@@ -235,7 +387,7 @@ diff -ru a/tb/router_ref_pkg.sv b/tb/router_ref_pkg.sv
      // Check one flit that an output delivered to its partner
      function void deliver(int port, flit_t flit, longint cycle);
        packet item;
-@@ -734,6 +940,8 @@
+@@ -734,6 +1092,8 @@
            error($sformatf("%s: packet %0d from %s vc %0d routed wrongly: sent 0x%018h, got 0x%018h at cycle %0d",
                            port_name(port), item.id, port_name(item.input_port), item.input_vc, item.flits[0],
                            flit, cycle));
@@ -247,34 +399,35 @@ diff -ru a/tb/router_ref_pkg.sv b/tb/router_ref_pkg.sv
 diff -ru a/tb/router_tb.sv b/tb/router_tb.sv
 --- a/tb/router_tb.sv
 +++ b/tb/router_tb.sv
-@@ -1067,10 +1067,26 @@
-     end
-   endfunction
- 
-+  // Identity at each tile's configuration pins, where a write takes effect in the next cycle
-+  int pin_groups[TILES];
-+  int pin_routers[TILES];
-+
-+  function automatic void sample_identity_pins();
-+    pin_groups = '{int'(dut.u_tile0.cfg_own_group), int'(dut.u_tile1.cfg_own_group), int'(dut.u_tile2.cfg_own_group),
-+                   int'(dut.u_tile3.cfg_own_group), int'(dut.u_tile4.cfg_own_group), int'(dut.u_tile5.cfg_own_group),
-+                   int'(dut.u_tile6.cfg_own_group), int'(dut.u_tile7.cfg_own_group)};
-+    pin_routers = '{int'(dut.u_tile0.cfg_own_router), int'(dut.u_tile1.cfg_own_router),
-+                    int'(dut.u_tile2.cfg_own_router), int'(dut.u_tile3.cfg_own_router),
-+                    int'(dut.u_tile4.cfg_own_router), int'(dut.u_tile5.cfg_own_router),
-+                    int'(dut.u_tile6.cfg_own_router), int'(dut.u_tile7.cfg_own_router)};
-+  endfunction
-+
-   // Cycle engine
+@@ -1071,6 +1071,7 @@
    always @(posedge clk) begin
      longint now;
      now = cycle;
-+    sample_identity_pins();
-+    board.draws.clock(now, rst_n, pin_groups, pin_routers);
++    board.draws.clock(now, rst_n);
      if (!checks_on && !rst_n) begin
        reset_low_cycles++;
        if (reset_low_cycles >= 12) begin
-@@ -1279,6 +1295,19 @@
+@@ -1239,11 +1240,18 @@
+     end
+   endtask
+ 
++  // Write IDENTITY, and bound the cycle in which the model may find it taking effect
++  task automatic identity_write(logic [31:0] word);
++    board.draws.identity_write(int'(word[5:0]), int'(word[10:8]), cycle);
++    ring_write(REG_IDENTITY, word);
++    board.draws.identity_done(cycle + 150);
++  endtask
++
+   // Load identity, tables and route enable over the ring
+   task automatic configure();
+     note($sformatf("configure: group %0d, router %0d, route mode %0d, %0d table entries", cfg.own_group,
+                    cfg.own_router, cfg.route_mode, table_groups.size()));
+-    ring_write(REG_IDENTITY, cfg.identity_word());
++    identity_write(cfg.identity_word());
+     foreach (table_groups[i]) begin
+       ring_write(table_groups[i], cfg.entry_word(table_groups[i]));
+     end
+@@ -1279,6 +1287,19 @@
      board.config_to[board.config_to.size() - 1] = cycle + 150;
    endtask
  
@@ -287,23 +440,46 @@ diff -ru a/tb/router_tb.sv b/tb/router_tb.sv
 +    note($sformatf("IDENTITY write in traffic: group %0d, router %0d", group, router));
 +    board.add_config(next, cycle, 64'h7fff_ffff_ffff_ffff);
 +    cfg = next;
-+    ring_write(REG_IDENTITY, next.identity_word());
++    identity_write(next.identity_word());
 +    board.config_to[board.config_to.size() - 1] = cycle + 150;
 +  endtask
 +
    // Wait until every port that should be up holds all its credits
    task automatic wait_links();
      bit all_up;
-@@ -1381,6 +1410,8 @@
+@@ -1381,6 +1402,13 @@
      int discarded;
      int missing;
      missing = board.final_check(discarded, 1);
-+    note($sformatf("%0d heads drawn, %0d of them Valiant, %0d decided by a written identity, %0d identity changes at the tiles, %0d fixed-point flips",
-+                   board.draw_heads, board.draw_valiant, board.draw_written, board.draws.changes, board.draws.flips));
++    foreach (board.draws.faults[k]) begin
++      board.error(board.draws.faults[k]);
++    end
++    note($sformatf("%0d heads drawn, %0d of them Valiant, %0d decided by a written identity, %0d unchecked", board.draw_heads,
++                   board.draw_valiant, board.draw_written, board.draws.unchecked));
++    note($sformatf("%0d IDENTITY writes that change the value, %0d placed in one cycle, %0d fixed-point flips",
++                   board.draws.writes, board.draws.committed, board.draws.flips));
      note($sformatf("%0d packets offered, %0d delivered, %0d flits, %0d Valiant, %0d aborted, %0d discarded",
                     board.packets.size() - 1, board.delivered_packets, board.delivered_flits,
                     board.valiant_packets, board.aborted_packets, discarded));
-@@ -2376,6 +2407,7 @@
+@@ -1694,7 +1722,7 @@
+ 
+       // Write route enable with a core reset in ring cycle k of it, the first time after identity and one entry
+       if (step == 0) begin
+-        ring_write(REG_IDENTITY, cfg.identity_word());
++        identity_write(cfg.identity_word());
+         ring_write(table_groups[0], cfg.entry_word(table_groups[0]));
+       end
+       if (step < 9) begin
+@@ -2143,7 +2171,7 @@
+         fail($sformatf("unlisted register 0x%02h reads 0x%08h after a write", unlisted[i], values[i]));
+       end
+     end
+-    ring_write(REG_IDENTITY, 32'hffff_ffff);
++    identity_write(32'hffff_ffff);
+     ring_write(REG_TABLE_SELECT, 32'hffff_ffff);
+     ring_write(REG_CONTROL, 32'hffff_fffe);
+     ring_write(3, 32'hffff_ffff);
+@@ -2376,6 +2404,7 @@
        fail($sformatf("only %0d packets took a Valiant route in route mode 2", diverted));
      end
      check_credits_home();
@@ -311,7 +487,7 @@ diff -ru a/tb/router_tb.sv b/tb/router_tb.sv
    endtask
  
    task automatic run_contention();
-@@ -2492,6 +2524,72 @@
+@@ -2492,6 +2521,72 @@
      check_credits_home();
    endtask
  
@@ -375,9 +551,9 @@ diff -ru a/tb/router_tb.sv b/tb/router_tb.sv
 +                       port_name(p)));
 +      end
 +    end
-+    if (board.draws.changes < 2 * TILES) begin
-+      fail($sformatf("the tile pins showed %0d identity changes, expected %0d or more", board.draws.changes,
-+                     2 * TILES));
++    if (board.draws.committed < 3 || board.draws.unchecked > 0) begin
++      fail($sformatf("%0d IDENTITY writes placed in one cycle, expected 3, and %0d heads unchecked",
++                     board.draws.committed, board.draws.unchecked));
 +    end
 +  endtask
 +
