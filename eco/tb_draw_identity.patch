@@ -1,7 +1,7 @@
 diff -ru a/tb/router_ref_pkg.sv b/tb/router_ref_pkg.sv
 --- a/tb/router_ref_pkg.sv
 +++ b/tb/router_ref_pkg.sv
-@@ -382,6 +382,227 @@
+@@ -382,6 +382,251 @@
      endfunction
    endclass
  
@@ -29,6 +29,23 @@ diff -ru a/tb/router_ref_pkg.sv b/tb/router_ref_pkg.sv
 +    logic [15:0] stepped;
 +    stepped = draw_shift(value, group, router);
 +    return (stepped == value) ? stepped ^ 16'h8000 : stepped;
++  endfunction
++
++  // The value that the shift alone maps to itself, solved from bit 15 down for each value of bit 0
++  function automatic logic [15:0] draw_fixed_point(int group, int router);
++    logic [15:0] mix;
++    logic [15:0] value;
++    mix = DRAW_FEEDBACK[router];
++    for (int low = 0; low < 2; low++) begin
++      value[15] = (low == 1) & mix[15];
++      for (int i = 14; i >= 0; i--) begin
++        value[i] = value[i + 1] ^ ((low == 1) & mix[i]) ^ (i >= 9 && i <= 14 ? group[i - 9] : 1'b0);
++      end
++      if (value[0] == low[0]) begin
++        return value;
++      end
++    end
++    return 16'h0000;
 +  endfunction
 +
 +  // Generators from an assumed change cycle on
@@ -68,6 +85,7 @@ diff -ru a/tb/router_ref_pkg.sv b/tb/router_ref_pkg.sv
 +    bit lost;
 +    int writes;
 +    int committed;
++    longint placed_cycle;
 +    int unchecked;
 +    string faults[$];
 +
@@ -159,6 +177,11 @@ diff -ru a/tb/router_ref_pkg.sv b/tb/router_ref_pkg.sv
 +      end
 +      track = tracks.pop_front();
 +      for (int p = 0; p < PORTS; p++) begin
++        for (int k = 0; k + 1 < track.values[p].size(); k++) begin
++          flips += draw_shift(track.values[p][k], pending_group, pending_router) == track.values[p][k];
++        end
++      end
++      for (int p = 0; p < PORTS; p++) begin
 +        for (int k = 0; k < track.values[p].size(); k++) begin
 +          values[p][track.start - first_cycle + k] = track.values[p][k];
 +        end
@@ -171,6 +194,7 @@ diff -ru a/tb/router_ref_pkg.sv b/tb/router_ref_pkg.sv
 +      router_now = pending_router;
 +      pending = 0;
 +      committed++;
++      placed_cycle = track.start;
 +      $display("draws: IDENTITY write of group %0d router %0d in cycle %0d took effect in cycle %0d", pending_group,
 +               pending_router, pending_issued, track.start);
 +    endfunction
@@ -229,7 +253,7 @@ diff -ru a/tb/router_ref_pkg.sv b/tb/router_ref_pkg.sv
    // Credits that one side of a link holds for the other
  
    class credit_account;
-@@ -519,6 +740,11 @@
+@@ -519,6 +764,11 @@
      longint worst_latency;
      int reset_epoch;
      string error_text[$];
@@ -241,7 +265,7 @@ diff -ru a/tb/router_ref_pkg.sv b/tb/router_ref_pkg.sv
  
      function new();
        errors = 0;
-@@ -528,6 +754,13 @@
+@@ -528,6 +778,13 @@
        aborted_packets = 0;
        worst_latency = 0;
        reset_epoch = 0;
@@ -255,7 +279,7 @@ diff -ru a/tb/router_ref_pkg.sv b/tb/router_ref_pkg.sv
        packets.push_back(null);
        foreach (last_serial[i, v, o, w]) begin
          last_serial[i][v][o][w] = -1;
-@@ -684,6 +917,131 @@
+@@ -684,6 +941,135 @@
        return packets[id];
      endfunction
  
@@ -357,13 +381,17 @@ diff -ru a/tb/router_ref_pkg.sv b/tb/router_ref_pkg.sv
 +        end
 +      end
 +      if (!any_fit) begin
-+        error($sformatf({"%s: packet %0d from %s routed in cycle %0d %0s, but the model draws %0d",
-+                         " (generator 0x%04h, group %0d router %0d%0s)"}, port_name(port), item.id,
++        error($sformatf("%s: packet %0d from %s routed in cycle %0d %0s, which %0s", port_name(port), item.id,
 +                        port_name(item.input_port), routed,
 +                        (out_header.phase == 1 && header.phase == 0)
 +                          ? $sformatf("took intermediate group %0d", out_header.inter_group)
-+                          : "kept the minimal route", int'(value[5:0]), value, group, router,
-+                        draws.pending ? $sformatf(", or one of %0d tracks of a write", draws.tracks.size()) : ""));
++                          : "kept the minimal route",
++                        draws.pending
++                          ? $sformatf({"neither the sequence of group %0d router %0d (draw %0d) nor %0d tracks of",
++                                       " the write of group %0d router %0d give"}, group, router, int'(value[5:0]),
++                                      draws.tracks.size(), draws.pending_group, draws.pending_router)
++                          : $sformatf("the model does not give (draw %0d, generator 0x%04h, group %0d router %0d)",
++                                      int'(value[5:0]), value, group, router)));
 +        return;
 +      end
 +      if (draws.pending) begin
@@ -387,7 +415,7 @@ diff -ru a/tb/router_ref_pkg.sv b/tb/router_ref_pkg.sv
      // Check one flit that an output delivered to its partner
      function void deliver(int port, flit_t flit, longint cycle);
        packet item;
-@@ -734,6 +1092,8 @@
+@@ -734,6 +1120,8 @@
            error($sformatf("%s: packet %0d from %s vc %0d routed wrongly: sent 0x%018h, got 0x%018h at cycle %0d",
                            port_name(port), item.id, port_name(item.input_port), item.input_vc, item.flits[0],
                            flit, cycle));
@@ -487,12 +515,93 @@ diff -ru a/tb/router_tb.sv b/tb/router_tb.sv
    endtask
  
    task automatic run_contention();
-@@ -2492,6 +2521,72 @@
+@@ -2492,6 +2521,175 @@
      check_credits_home();
    endtask
  
++  // Wait until the model has placed the last IDENTITY write in one cycle
++  task automatic wait_placed();
++    for (int waited = 0; waited < 2000 && board.draws.pending; waited++) begin
++      settle(1);
++    end
++    if (board.draws.pending) begin
++      fail($sformatf("IDENTITY write not placed, %0d tracks left", board.draws.tracks.size()));
++    end
++  endtask
++
++  // Write IDENTITY from a ring edge 6 ring cycles after another, with the value whose fixed point a port holds
++  // in the cycle in which the write is to take effect
++  task automatic aim_fixed_point(inout realtime edge_time, inout longint edge_cycle, input longint delay,
++                                 output longint aimed_cycle);
++    logic [15:0] fixed[64][8];
++    logic [15:0] value;
++    longint now;
++    longint target;
++    realtime target_time;
++    int hit_port;
++    int hit_group;
++    int hit_router;
++
++    // Give the present own group an entry, for heads that still carry it once it changes
++    if (!cfg.entry_valid[cfg.own_group]) begin
++      table_write_live(cfg.own_group, 1, global_port($urandom_range(4)));
++    end
++    repeat (12) @(posedge ring_clk);
++    foreach (fixed[g, r]) begin
++      fixed[g][r] = draw_fixed_point(g, r);
++    end
++
++    // Find the first such edge at which some port holds a fixed point of another identity
++    hit_port = -1;
++    for (int step = 1; step < 400 && hit_port < 0; step++) begin
++      target_time = edge_time + step * 48.0;
++      if (target_time < $realtime + 16.0) begin
++        continue;
++      end
++      target = edge_cycle + longint'($floor(target_time / period_ns + 0.5)) - longint'($floor(edge_time / period_ns + 0.5))
++               + delay;
++      for (int p = 0; p < PORTS && hit_port < 0; p++) begin
++        now = board.draws.first_cycle + board.draws.values[p].size() - 1;
++        value = board.draws.values[p][now - board.draws.first_cycle];
++        for (longint c = now; c < target; c++) begin
++          value = draw_step(value, board.draws.group_now, board.draws.router_now);
++        end
++        foreach (fixed[g, r]) begin
++          if (fixed[g][r] == value && (g != cfg.own_group || r != cfg.own_router) && hit_port < 0) begin
++            hit_port = p;
++            hit_group = g;
++            hit_router = r;
++            aimed_cycle = target;
++          end
++        end
++      end
++      if (hit_port >= 0) begin
++        stop_traffic();
++        while ($realtime < target_time - 1.0) begin
++          @(posedge ring_clk);
++        end
++        edge_time = $realtime;
++        edge_cycle = cycle;
++        uniform_traffic(0);
++      end
++    end
++    if (hit_port < 0) begin
++      fail("no ring edge found for a write onto a fixed point");
++      return;
++    end
++    note($sformatf("%s holds 0x%04h in cycle %0d, the fixed point of group %0d router %0d", port_name(hit_port),
++                   fixed[hit_group][hit_router], aimed_cycle, hit_group, hit_router));
++    identity_write_live(hit_group, hit_router);
++    wait_placed();
++  endtask
++
 +  // Valiant traffic across identity changes, each head checked against the predicted draw
 +  task automatic par_identity();
++    realtime edge_time;
++    longint edge_cycle;
++    longint delay;
++    longint aimed_cycle;
++    int flips;
 +    int first_group;
 +    int second_group;
 +    int second_router;
@@ -526,15 +635,37 @@ diff -ru a/tb/router_tb.sv b/tb/router_tb.sv
 +    identity_write_live(second_group, second_router);
 +    settle(150);
 +
-+    // Move to the identity with every group and router bit inverted
++    // Move to the identity with every group and router bit inverted, from a ring edge whose change cycle is measured
 +    if (!cfg.entry_valid[third_group]) begin
 +      table_write_live(third_group, 1, global_port($urandom_range(4)));
 +    end
++    repeat (12) @(posedge ring_clk);
++    edge_time = $realtime;
++    edge_cycle = cycle;
 +    identity_write_live(third_group, third_router);
 +    if (!(second_group inside {via_groups[cfg.entry_port[second_group]]})) begin
 +      via_groups[cfg.entry_port[second_group]].push_back(second_group);
 +    end
-+    settle(200);
++    wait_placed();
++    delay = board.draws.placed_cycle - edge_cycle;
++
++    // Aim a write at the fixed point of a port
++    // Ring edges 6 ring cycles apart lie 1/169 of a core cycle apart in phase, so a write from such an edge
++    // takes effect the measured number of cycles after it, and the new identity is chosen so that one port holds
++    // its fixed point in that cycle.
++    flips = board.draws.flips;
++    for (int attempt = 0; attempt < 3 && board.draws.flips == flips; attempt++) begin
++      aim_fixed_point(edge_time, edge_cycle, delay, aimed_cycle);
++      if (board.draws.placed_cycle != aimed_cycle) begin
++        note($sformatf("the write took effect in cycle %0d, not %0d as aimed", board.draws.placed_cycle, aimed_cycle));
++        delay = board.draws.placed_cycle - edge_cycle;
++      end
++    end
++    if (board.draws.flips == flips) begin
++      fail("no write reached a fixed point");
++    end
++    note($sformatf("%0d generators flipped off a fixed point", board.draws.flips - flips));
++    settle(100);
 +    simple_headers = 0;
 +    drain();
 +    check_credits_home();
