@@ -1,7 +1,7 @@
 diff -ru a/tb/router_ref_pkg.sv b/tb/router_ref_pkg.sv
 --- a/tb/router_ref_pkg.sv
 +++ b/tb/router_ref_pkg.sv
-@@ -382,6 +382,251 @@
+@@ -382,6 +382,252 @@
      endfunction
    endclass
  
@@ -31,15 +31,16 @@ diff -ru a/tb/router_ref_pkg.sv b/tb/router_ref_pkg.sv
 +    return (stepped == value) ? stepped ^ 16'h8000 : stepped;
 +  endfunction
 +
-+  // The value that the shift alone maps to itself, solved from bit 15 down for each value of bit 0
-+  function automatic logic [15:0] draw_fixed_point(int group, int router);
++  // The value that the shift changes by a given word, solved from bit 15 down for each value of bit 0
++  // A zero word gives the fixed point, and a one-hot word a value that the flip's compare misses in one bit only.
++  function automatic logic [15:0] draw_solve(int group, int router, logic [15:0] change);
 +    logic [15:0] mix;
 +    logic [15:0] value;
 +    mix = DRAW_FEEDBACK[router];
 +    for (int low = 0; low < 2; low++) begin
-+      value[15] = (low == 1) & mix[15];
++      value[15] = ((low == 1) & mix[15]) ^ change[15];
 +      for (int i = 14; i >= 0; i--) begin
-+        value[i] = value[i + 1] ^ ((low == 1) & mix[i]) ^ (i >= 9 && i <= 14 ? group[i - 9] : 1'b0);
++        value[i] = value[i + 1] ^ ((low == 1) & mix[i]) ^ (i >= 9 && i <= 14 ? group[i - 9] : 1'b0) ^ change[i];
 +      end
 +      if (value[0] == low[0]) begin
 +        return value;
@@ -253,7 +254,7 @@ diff -ru a/tb/router_ref_pkg.sv b/tb/router_ref_pkg.sv
    // Credits that one side of a link holds for the other
  
    class credit_account;
-@@ -519,6 +764,11 @@
+@@ -519,6 +765,11 @@
      longint worst_latency;
      int reset_epoch;
      string error_text[$];
@@ -265,7 +266,7 @@ diff -ru a/tb/router_ref_pkg.sv b/tb/router_ref_pkg.sv
  
      function new();
        errors = 0;
-@@ -528,6 +778,13 @@
+@@ -528,6 +779,13 @@
        aborted_packets = 0;
        worst_latency = 0;
        reset_epoch = 0;
@@ -279,7 +280,7 @@ diff -ru a/tb/router_ref_pkg.sv b/tb/router_ref_pkg.sv
        packets.push_back(null);
        foreach (last_serial[i, v, o, w]) begin
          last_serial[i][v][o][w] = -1;
-@@ -684,6 +941,135 @@
+@@ -684,6 +942,135 @@
        return packets[id];
      endfunction
  
@@ -415,7 +416,7 @@ diff -ru a/tb/router_ref_pkg.sv b/tb/router_ref_pkg.sv
      // Check one flit that an output delivered to its partner
      function void deliver(int port, flit_t flit, longint cycle);
        packet item;
-@@ -734,6 +1120,8 @@
+@@ -734,6 +1121,8 @@
            error($sformatf("%s: packet %0d from %s vc %0d routed wrongly: sent 0x%018h, got 0x%018h at cycle %0d",
                            port_name(port), item.id, port_name(item.input_port), item.input_vc, item.flits[0],
                            flit, cycle));
@@ -515,7 +516,7 @@ diff -ru a/tb/router_tb.sv b/tb/router_tb.sv
    endtask
  
    task automatic run_contention();
-@@ -2492,6 +2521,175 @@
+@@ -2492,6 +2521,195 @@
      check_credits_home();
    endtask
  
@@ -529,29 +530,36 @@ diff -ru a/tb/router_tb.sv b/tb/router_tb.sv
 +    end
 +  endtask
 +
-+  // Write IDENTITY from a ring edge 6 ring cycles after another, with the value whose fixed point a port holds
-+  // in the cycle in which the write is to take effect
-+  task automatic aim_fixed_point(inout realtime edge_time, inout longint edge_cycle, input longint delay,
-+                                 output longint aimed_cycle);
-+    logic [15:0] fixed[64][8];
++  // Write IDENTITY from a ring edge 6 ring cycles after another, with a value for which a port holds, in the cycle
++  // in which the write is to take effect, a value that the step changes by one of the wanted words
++  task automatic aim_write(inout realtime edge_time, inout longint edge_cycle, input longint delay,
++                           input logic [15:0] wanted[$], output longint aimed_cycle, output logic [15:0] aimed_word);
++    int identity_of[logic [15:0]];
++    logic [15:0] word_of[logic [15:0]];
++    logic [15:0] solved;
 +    logic [15:0] value;
 +    longint now;
 +    longint target;
 +    realtime target_time;
 +    int hit_port;
-+    int hit_group;
-+    int hit_router;
++    int hit;
 +
 +    // Give the present own group an entry, for heads that still carry it once it changes
 +    if (!cfg.entry_valid[cfg.own_group]) begin
 +      table_write_live(cfg.own_group, 1, global_port($urandom_range(4)));
 +    end
 +    repeat (12) @(posedge ring_clk);
-+    foreach (fixed[g, r]) begin
-+      fixed[g][r] = draw_fixed_point(g, r);
++    foreach (wanted[k]) begin
++      for (int identity = 0; identity < 512; identity++) begin
++        solved = draw_solve(identity / 8, identity % 8, wanted[k]);
++        if (identity != 8 * cfg.own_group + cfg.own_router && !identity_of.exists(solved)) begin
++          identity_of[solved] = identity;
++          word_of[solved] = wanted[k];
++        end
++      end
 +    end
 +
-+    // Find the first such edge at which some port holds a fixed point of another identity
++    // Find the first such edge at which some port holds one of those values
 +    hit_port = -1;
 +    for (int step = 1; step < 400 && hit_port < 0; step++) begin
 +      target_time = edge_time + step * 48.0;
@@ -566,13 +574,11 @@ diff -ru a/tb/router_tb.sv b/tb/router_tb.sv
 +        for (longint c = now; c < target; c++) begin
 +          value = draw_step(value, board.draws.group_now, board.draws.router_now);
 +        end
-+        foreach (fixed[g, r]) begin
-+          if (fixed[g][r] == value && (g != cfg.own_group || r != cfg.own_router) && hit_port < 0) begin
-+            hit_port = p;
-+            hit_group = g;
-+            hit_router = r;
-+            aimed_cycle = target;
-+          end
++        if (identity_of.exists(value)) begin
++          hit_port = p;
++          hit = identity_of[value];
++          aimed_word = word_of[value];
++          aimed_cycle = target;
 +        end
 +      end
 +      if (hit_port >= 0) begin
@@ -583,16 +589,15 @@ diff -ru a/tb/router_tb.sv b/tb/router_tb.sv
 +        edge_time = $realtime;
 +        edge_cycle = cycle;
 +        uniform_traffic(0);
++        note($sformatf("%s holds 0x%04h in cycle %0d, which group %0d router %0d steps by 0x%04h", port_name(hit_port),
++                       value, aimed_cycle, hit / 8, hit % 8, aimed_word));
++        identity_write_live(hit / 8, hit % 8);
++        wait_placed();
 +      end
 +    end
 +    if (hit_port < 0) begin
-+      fail("no ring edge found for a write onto a fixed point");
-+      return;
++      fail("no ring edge found for an aimed IDENTITY write");
 +    end
-+    note($sformatf("%s holds 0x%04h in cycle %0d, the fixed point of group %0d router %0d", port_name(hit_port),
-+                   fixed[hit_group][hit_router], aimed_cycle, hit_group, hit_router));
-+    identity_write_live(hit_group, hit_router);
-+    wait_placed();
 +  endtask
 +
 +  // Valiant traffic across identity changes, each head checked against the predicted draw
@@ -601,6 +606,8 @@ diff -ru a/tb/router_tb.sv b/tb/router_tb.sv
 +    longint edge_cycle;
 +    longint delay;
 +    longint aimed_cycle;
++    logic [15:0] aimed_word;
++    logic [15:0] wanted[$];
 +    int flips;
 +    int first_group;
 +    int second_group;
@@ -649,22 +656,36 @@ diff -ru a/tb/router_tb.sv b/tb/router_tb.sv
 +    wait_placed();
 +    delay = board.draws.placed_cycle - edge_cycle;
 +
-+    // Aim a write at the fixed point of a port
++    // Aim writes at the fixed point of a port, then at values that each bit of the flip's compare alone tells apart
 +    // Ring edges 6 ring cycles apart lie 1/169 of a core cycle apart in phase, so a write from such an edge
-+    // takes effect the measured number of cycles after it, and the new identity is chosen so that one port holds
-+    // its fixed point in that cycle.
++    // takes effect the measured number of cycles after it. A write that lands one cycle off measures again.
 +    flips = board.draws.flips;
-+    for (int attempt = 0; attempt < 3 && board.draws.flips == flips; attempt++) begin
-+      aim_fixed_point(edge_time, edge_cycle, delay, aimed_cycle);
++    wanted = '{16'h0000};
++    for (int attempt = 0; attempt < 40 && wanted.size() > 0; attempt++) begin
++      aim_write(edge_time, edge_cycle, delay, wanted, aimed_cycle, aimed_word);
 +      if (board.draws.placed_cycle != aimed_cycle) begin
 +        note($sformatf("the write took effect in cycle %0d, not %0d as aimed", board.draws.placed_cycle, aimed_cycle));
 +        delay = board.draws.placed_cycle - edge_cycle;
++        continue;
++      end
++      foreach (wanted[k]) begin
++        if (wanted[k] == aimed_word) begin
++          wanted.delete(k);
++          break;
++        end
++      end
++      if (aimed_word == 0) begin
++        for (int i = 0; i < 16; i++) begin
++          wanted.push_back(16'h0001 << i);
++        end
 +      end
 +    end
-+    if (board.draws.flips == flips) begin
-+      fail("no write reached a fixed point");
++    if (board.draws.flips == flips || wanted.size() > 0) begin
++      fail($sformatf("%0d flips off a fixed point, and %0d step words not reached", board.draws.flips - flips,
++                     wanted.size()));
 +    end
-+    note($sformatf("%0d generators flipped off a fixed point", board.draws.flips - flips));
++    note($sformatf("%0d generators flipped off a fixed point, and one landed on a value of each one-bit step word",
++                   board.draws.flips - flips));
 +    settle(100);
 +    simple_headers = 0;
 +    drain();
