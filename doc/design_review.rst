@@ -159,8 +159,9 @@ eco-bench``), and the functional ECO is the tile's layout stage of release 1.1.
      - high
      - The own router number selects one of eight primitive feedback polynomials, and the own group is added
        into each step.
-     - ``eco-bench +test=draws`` (two identities and a write in mid-traffic, each Valiant head's group checked
-       against the model; fails on the 1.0 RTL), ``make lfsr-check``
+     - ``eco-bench +test=par`` (its release 1.1 part: IDENTITY writes in mid-traffic, each head that could
+       divert checked against the model; fails on the 1.0 RTL at the first Valiant heads after the write),
+       ``make lfsr-check``
    * - 2
      - First review: a word added into one polynomial only moves each router along the same sequence. Group
        39, routers 1 and 2, port 12, written 7 cycles apart, draw alike in all 99,892 cycles simulated.
@@ -178,9 +179,9 @@ eco-bench``), and the functional ECO is the tile's layout stage of release 1.1.
      - First review: the phase after a restart depended on a cycle that is not observable at the ports, so no
        cycle-accurate model could be built.
      - medium
-     - No restart. The identity takes effect at a tile in the cycle after its configuration pins change, and a
-       checker at the router's ports takes that cycle from the tile pins.
-     - ``eco-bench +test=draws``
+     - No restart. The generator goes on from the value it holds, and the identity takes effect at a tile in the
+       cycle after its configuration pins change.
+     - ``eco-bench +test=par``
    * - 5
      - First review: the restart compare of the configuration pins against the identity register had no
        timing budget (about 185 to 200 ps against some 200 ps).
@@ -191,8 +192,10 @@ eco-bench``), and the functional ECO is the tile's layout stage of release 1.1.
      - Second review: the model needs the cycle of the identity change, which is not fixed against the ring's
        accept.
      - medium
-     - The specification gives the tile pins as the observable point.
-     - ``eco-bench +test=draws``
+     - The specification states that the cycle is free within the access, so a checker at the ports keeps each
+       possible cycle as a candidate and drops those that later heads contradict. Sign-off refuses a bench that
+       reads the tile pins, so the bench does this.
+     - ``eco-bench +test=par`` (every IDENTITY write placed to one cycle)
    * - 7
      - Second review: the draw's table entry must see a write of that cycle, which the plan's read register
        did not show.
@@ -204,8 +207,8 @@ eco-bench``), and the functional ECO is the tile's layout stage of release 1.1.
        42,350 steps: ports 2 and 14 hold the same value from then on.
      - low
      - Not fixed. The second compare that takes the fixed point into one cycle of 65,536 values missed the clock
-       by 154 ps in the functional ECO. The six identities that allow a join, each for a write in one cycle of
-       65,535, are listed in Router interface.
+       by 154 ps in the functional ECO. The six identities that allow a join in a first write after reset, each
+       for a write in one cycle of 65,535, are listed in Router interface; after earlier writes any identity can.
      - ``make lfsr-check`` (enumerates the six identities)
    * - 9
      - Second review: some stated figures did not match enumeration (26 cycles of agreement found where 32 was

@@ -181,7 +181,8 @@ the identity in effect in the cycle of the step, the value that routes the heads
   same cycle (section Ordering and arbitration): at a tile, in the cycle after its ``cfg_own_group`` and
   ``cfg_own_router`` pins change (section Tile ports). From that cycle on the steps use the new ``T`` and ``C``,
   starting from the value that the generator holds. The cycle is not fixed against the ring's accept, so a
-  checker at the router's ports takes it from the tile pins.
+  checker at the router's ports keeps every cycle of the access as a candidate, with the generator values that
+  each gives, and drops the candidates that later heads contradict.
 - The draw. A head flit on ``in_flit`` in cycle ``t`` is routed in cycle ``t + 1`` and draws ``I = S[5:0]``, the
   generator's value in cycle ``t + 1``. Its table entry is entry ``I`` as the head's own lookups see the table in
   that cycle (section Ordering and arbitration, table writes).
@@ -191,8 +192,9 @@ index needs no logic. The consequences are:
 
 - Two ports of one router step one map from different values, so they keep apart. The flip alone can join two
   of them for good: a write must find one port on the new fixed point and another on the value that steps to
-  ``F ^ 0x8000``. Of the 512 identities, only (group, router) = (4, 2), (34, 2), (40, 2), (51, 2), (56, 2) and
-  (60, 2) allow it, each for a write in one cycle out of 65,535.
+  ``F ^ 0x8000``. In a first write after reset, only (group, router) = (4, 2), (34, 2), (40, 2), (51, 2),
+  (56, 2) and (60, 2) allow it, each for a write in one cycle out of 65,535. After earlier writes the ports no
+  longer hold the identity-0 offsets, and any identity can, with the same chance.
 - Two routers of one group have different feedback words, so their draws can agree for at most 32 cycles in a
   row, however their IDENTITY writes fall: the difference of their bit sequences follows a recurrence of degree
   33, and 33 zeros in a row would make it zero for good. Right after a write that reaches both in the same

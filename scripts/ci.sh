@@ -45,6 +45,8 @@ step flow-top make top THREADS="$threads"
 
 # Release 1.1: the functional ECO on the routed tile, and the top on its views
 step flow-eco make tile-eco-final tile-eco-gds top-eco-final THREADS="$threads"
+step eco-top-unchanged make eco-top-unchanged
+step eco-top-unchanged-selftest make eco-top-unchanged-selftest
 
 # Unrouted nets, router DRC and slack that signoff/pending does not list
 step gate make gate

@@ -37,3 +37,26 @@ lfsr-check-selftest:
 	  echo "lfsr-check-selftest: FAIL, the bad feedback word passed"; exit 1; fi
 	@grep -q 'is not 65,535\|has period' $(BUILD)/lfsr_selftest.log || { cat $(BUILD)/lfsr_selftest.log; exit 1; }
 	@echo "lfsr-check-selftest: PASS, $$(grep FAIL $(BUILD)/lfsr_selftest.log)"
+
+# The 1.1 top's own layout and netlist are those of 1.0, byte for byte
+# Sign-off's frozen check takes the 1.0 netlist as its start, since it refuses a DEF that equals the final one.
+ECO_TOP_SAME := router.def router.v
+.PHONY: eco-top-unchanged eco-top-unchanged-selftest
+eco-top-unchanged:
+	@for file in $(ECO_TOP_SAME); do \
+	  cmp -s $(BUILD)/router/final/$$file $(BUILD)/router_eco/final/$$file \
+	    || { echo "eco-top-unchanged: FAIL, $$file of the 1.1 top differs from 1.0's"; exit 1; }; \
+	  echo "eco-top-unchanged: $$file equals 1.0's, sha256 $$(sha256sum < $(BUILD)/router_eco/final/$$file | cut -c1-16)"; \
+	done
+
+# A 1.1 DEF with one component moved must fail
+eco-top-unchanged-selftest:
+	@mkdir -p $(BUILD)/eco/selftest/router_eco/final $(BUILD)/eco/selftest/router/final
+	@cp $(BUILD)/router/final/router.v $(BUILD)/eco/selftest/router/final/
+	@cp $(BUILD)/router/final/router.v $(BUILD)/eco/selftest/router_eco/final/
+	@cp $(BUILD)/router/final/router.def $(BUILD)/eco/selftest/router/final/
+	@python3 tests/cases/eco_move_component.py $(BUILD)/router/final/router.def $(BUILD)/eco/selftest/router_eco/final/router.def
+	@if $(MAKE) --no-print-directory eco-top-unchanged BUILD=$(BUILD)/eco/selftest > $(BUILD)/eco/selftest/log 2>&1; then \
+	  echo "eco-top-unchanged-selftest: FAIL, a moved component passed"; exit 1; fi
+	@grep -q 'router.def of the 1.1 top differs' $(BUILD)/eco/selftest/log || { cat $(BUILD)/eco/selftest/log; exit 1; }
+	@echo "eco-top-unchanged-selftest: PASS, $$(grep FAIL $(BUILD)/eco/selftest/log)"

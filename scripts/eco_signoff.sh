@@ -19,6 +19,7 @@ tile_rtl=$(design_files designs/router_tile_eco.json)
 top_rtl=$(design_files designs/router_eco.json)
 make_step eco-tile tile-eco-final tile-eco-gds
 make_step eco-top top-eco-final top-eco-gds
+make_step eco-top-unchanged eco-top-unchanged
 
 # Tile sign-off beside the bench runs on the patched RTL and the generator's check
 signoff_level router_tile_eco &

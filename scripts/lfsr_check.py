@@ -75,7 +75,7 @@ def main():
                 if (position[before[0]] - position[fixed[0]]) % 65535 in gaps:
                     joining.append((group, router))
     print("lfsr-check: each of the 512 identities has one fixed point, and the generator leaves it")
-    print(f"lfsr-check: {len(joining)} identities can join two ports, by a write in one cycle of 65,535: "
+    print(f"lfsr-check: {len(joining)} identities can join two ports in a first write after reset, each in one cycle of 65,535: "
           + " ".join(f"({group}, {router})" for group, router in joining))
 
     # Check that the draw index is bits 6:1 of the present value
