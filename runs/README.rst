@@ -46,6 +46,24 @@ SS setup +7.4 ps, FF hold +8.3 ps). The ECO delays no tile clock. Earlier layout
 the top of the flow of commit 7cb5865 passed sign-off run 5 at +0.28 ps setup and +2.6 ps hold with three
 tile clocks delayed, and failed flat timing by 3.3 ps.
 
+Tile ECO, release 1.1 (commit 0671274)
+--------------------------------------
+
+The functional ECO starts from the signed-off 1.0 tile (eco_1.1.rst). The top's own layout is that of 1.0,
+timed on the new tile's views.
+
+====================  ========  ========  ==========  ==========  =====  ==========================
+stage                 WNS (ps)  TNS (ns)  hold (ps)   overflow    DRC    area
+====================  ========  ========  ==========  ==========  =====  ==========================
+synthesis of the      n/a       n/a       n/a         n/a         n/a    34,252 cells
+patched RTL
+cones copied, routed  -175.6    -0.48     +9.8        n/a         0      107 gates added, 44 swept
+repair, routed again  +3.4      0         +9.8        n/a         0      109 cells added
+tile final, SS        +3.4      0         +13.6       n/a         0      8,779 um2
+tile final, FF        +93.2     0         +9.8        n/a         0
+top final, SS         +10.8     0         +8.3        n/a         0      DEF unchanged
+====================  ========  ========  ==========  ==========  =====  ==========================
+
 Records
 -------
 
@@ -63,6 +81,7 @@ router/tile_views.rst         the top on the depth-3 tile views
 router/back_end.rst           the spine registers, scan ends, mirrored tile pins and routing
 router/signoff.rst            the top's whole sign-off run and the project's own checks
 router/handoff.rst            the views for chip integration, their checks and manifest
-router/eco_bench.rst          the release 1.1 bench: predicted draws, the draws run, its mutants
+router/eco_bench.rst          the release 1.1 bench: predicted draws, the par run, its mutants
+eco_1.1.rst                   the release 1.1 functional ECO: method, size, timing before and after
 make_signoff.rst              ``make signoff`` from a fresh clone: both levels signed off
 ============================  ==============================================================
