@@ -238,3 +238,42 @@ section Surviving mutants). It stays open.
 
 ``signoff run signoff/router_tile.toml --only lock,design,bench -j 4 --out build/func_tile`` (07:26 to 07:27)
 passed on commit ab3969b: bench 15 of 15, through all eight tile instances.
+
+Release 1.1: the ECO tile
+-------------------------
+
+``make eco-signoff THREADS=8`` in a fresh clone of commit 0671274, with an empty build folder, rebuilt the 1.0
+tile (its DEF and GDS equal those of run 10 byte for byte), applied the functional ECO (runs/eco_1.1.rst) and
+ran ``signoff run signoff/router_tile_eco.toml --record`` whole (20:15 to 21:02 on 2026-12-24). The
+configuration includes the same locked limits and port budgets as 1.0, with a ``[frozen]`` table that starts
+from the 1.0 tile's DEF and the ECO's size as goals.
+
+.. code-block:: text
+
+   PASS  frozen       7 of 7 items passed
+           note: placement: frozen.except allows 44 changes
+   PASS  bench        15 of 15 items passed
+           note: the runs took 48 s in all; over 40 s makes gatesim and mutants slow
+   PASS  mutants      2 of 2 items passed
+           note: survivor 14 (all): .../eco/src/rtl/input_unit.sv:57: ... stuck at 1 in 'if (!rst_n) begin'
+   PASS  goals        ...
+   figures: ... bench_flits_per_cycle=12.322 ... power_mw=17.097 ... setup_slack_ns=0.011297 hold_slack_ns=0.009584
+   SIGNOFF PASS router_tile_eco: 28 passed; not applicable: macros, antenna, rebuilt, levels, faults, record
+
+=====================  ==============  ==============
+figure                 run 10 (1.0)    1.1 ECO
+=====================  ==============  ==============
+setup                  +12.3 ps        +11.3 ps
+hold                   +9.6 ps         +9.6 ps
+cells added / removed  n/a             109 / 44, none moved or resized
+nets routed again      n/a             252
+power, TT workload     16.9 mW         17.1 mW
+static IR drop         0.50%           0.48%
+mutants                28 of 30        29 of 30 (control 20 of 20)
+branch coverage        98.96%          99.00%
+throughput (workload)  12.88           12.32 flits a cycle
+=====================  ==============  ==============
+
+The seed mutant (12 in 1.0) is caught now that the specification fixes the sequence; survivor 14 is the 1.0
+mutant of the port-up register, proved equivalent as above. The workload's throughput changes with the draws,
+since its Valiant packets now go to other intermediate groups, and stays above the limit of 11.
