@@ -321,3 +321,46 @@ can predict every Valiant choice. It stays open.
 ``signoff run signoff/router.toml --only lock,design,bench,coverage -j 4 --out build/func_router`` (07:21 to
 07:26) passed on commit ab3969b: bench 16 of 16, lines 100 %, branches 99.293 % (281 of 283, the two that run 5
 missed too), 12.876 flits a cycle and 9 cycles of latency as before. The twelve runs took about 20 s together.
+
+Release 1.1: the top on the ECO tile
+------------------------------------
+
+The same ``make eco-signoff THREADS=8`` run from a fresh clone of commit 0671274 (runs/router_tile/signoff.rst,
+section Release 1.1) rebuilt the 1.0 top, whose DEF and GDS equal those of run 8 byte for byte, timed it on the
+ECO tile's views, merged the ECO tile's GDS into it, and ran ``signoff run signoff/router_eco.toml --record``
+whole (21:01 to 21:54 on 2026-12-24). Beside it, flat timing, the floorplan and scan targets, the scan shifts,
+equivalence of both ECO netlists with the patched RTL and the four-state run passed on the ECO layouts, and
+``make eco-top-unchanged`` found the top's DEF and netlist equal to 1.0's. The whole run took 109 minutes.
+
+.. code-block:: text
+
+   PASS  frozen       3 of 3 items passed
+   PASS  slack        36 of 36 items passed
+           note: timed by the project's Liberty views as given, not flat: router_tile
+   PASS  mutants      2 of 2 items passed
+           note: survivor 17 (all): .../eco/src/rtl/output_lane.sv:83: ... stuck at 0, in the logic of u_tile3.u_output0...
+           note: survivor 94 (control): .../eco/src/rtl/output_unit.sv:261: ... stuck at 0 in 'credit_count[w] <= '0;' ...
+   PASS  ir           2 of 2 items passed
+   PASS  levels       1 of 1 items passed
+   PASS  goals        3 of 3 items passed
+   figures: ... power_mw=156.57 period_ns=0.676 setup_slack_ns=0.013145 hold_slack_ns=0.008091 ...
+   SIGNOFF PASS router_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+==========================  ==============  ==============
+figure                      run 8 (1.0)     1.1 ECO tile
+==========================  ==============  ==============
+setup                       +13.3 ps        +13.1 ps
+hold                        +8.1 ps         +8.1 ps
+power with the eight tiles  155.2 mW        156.6 mW
+static IR drop              1.02%           1.03%
+summed at a tile instance   1.44%           1.41% (VSS at ``u_tile1``)
+flat timing, func SS setup  +7.4 ps         +4.4 ps
+flat timing, func FF hold   +8.3 ps         +8.3 ps
+mutants                     27 of 30        29 of 30 (control 19 of 20)
+==========================  ==============  ==============
+
+The frozen table starts from the 1.0 netlist and keeps ports, netlist and logic. Its DEF could not be the start,
+since it equals the 1.1 DEF and sign-off refuses a start that is the final layout itself (a partial run said
+``error run: frozen.start is the final layout itself``). Survivor 17 is mutant 16 of 1.0 under a new number.
+``runs/router/ir_eco`` holds the maps and sums that ``make ir-sum`` and ``make ir-maps`` wrote in this run, as
+generated files.

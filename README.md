@@ -14,60 +14,76 @@ port and register, the integration notes for chip integration, the review table 
 
 ## Targets and results
 
-Every figure below comes from one `make signoff THREADS=8` run from a fresh clone of commit 021d1ae with an
-empty build folder (84 minutes, 07:56 to 09:21 on 2026-12-24): tile sign-off run 10 and top sign-off run 8, and the own
-checks that ran beside them. The records are in [runs/](runs/README.rst).
+Release 1.0 figures come from one `make signoff THREADS=8` run from a fresh clone of commit 021d1ae with an
+empty build folder (84 minutes, 07:56 to 09:21 on 2026-12-24): tile sign-off run 10 and top sign-off run 8.
+Release 1.1 figures come from one `make eco-signoff THREADS=8` run from a fresh clone of commit 0671274 with an
+empty build folder (20:07 to 21:54 on 2026-12-24), which rebuilt the 1.0 databases, applied the functional
+ECO and signed off `router_tile_eco` and `router_eco` whole. The records are in [runs/](runs/README.rst).
 
-| target (specification) | tile `router_tile` | top `router` |
-|---|---|---|
-| sign-off (`signoff run`, whole) | SIGNOFF PASS, 27 checks | SIGNOFF PASS, 29 checks |
-| clock 676 ps at SS, setup | +12.3 ps | +13.3 ps (link input `local0_link_up` into tile 4) |
-| hold at SS, TT and FF | +9.6 ps (FF) | +8.1 ps (FF, the register ring's feed-through) |
-| slew, capacitance and fanout in func and shift | met, worst slew 0.238 ns of 0.32 | met, worst slew 0.301 ns of 0.32 |
-| router DRC, shorts and opens | 0 | 0 |
-| uniform throughput, 11 flits a cycle | 12.88 at D = 3 as built (13.84 at D = 4, `make throughput`) | same bench |
-| no-load latency, 10 cycles at most | 9 cycles | same bench |
-| outline (goal) | 118.8 um square, 14,113 um2 (at most 14,114) | 542.9 by 325.4 um, 176,638 um2 (at most 176,700) |
-| tile utilization 64% | 63.2% of the core (`make checks`) | |
-| channels 12 um at most | | 11.74 um (`make checks`) |
-| SLVT share 35% at most | 20.0% (`make checks`) | 0.0% |
-| static IR drop, 3% of 0.7 V at 1.25 times the peak workload (2.4% at the workload), summed at each tile instance | 0.50% (share 0.8%) | 1.02% at the top's worst point with the tiles' currents (share 1.6%); summed at each tile instance 1.44% at most (VDD at `u_tile1`) (`make ir-sum`) |
-| power at the workload, TT | 16.9 mW | 155.2 mW with the eight tiles |
-| coverage, 90% of lines and branches | 100% lines, 98.96% branches | 100% lines, 99.29% branches |
-| mutants caught, 85% (control 70%) | 28 of 30, control 20 of 20 | 27 of 30, control 19 of 20; 28 of 30 with the table sweep added to the testbench after that run (function-only run of commit 20d9e88, runs/router/signoff.rst) |
-| flat timing across both levels (`make flat-timing`) | | pass in all four runs: func SS setup +7.4 ps, hold +25.1 ps; func FF hold +8.3 ps; shift met |
-| equivalence of the routed netlists to the RTL (`make equiv`) | proved | proved, tiles at their pins |
-| scan shift through every chain (`make scan`) | 8 chains | 17 chains |
-| four-state run from reset (`make xcheck`) | | pass |
+| target (specification) | tile 1.0 | tile 1.1 (ECO) | top 1.0 | top 1.1 (ECO tile) |
+|---|---|---|---|---|
+| sign-off (`signoff run`, whole) | SIGNOFF PASS, 27 checks | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks |
+| clock 676 ps at SS, setup | +12.3 ps | +11.3 ps | +13.3 ps | +13.1 ps |
+| hold at SS, TT and FF | +9.6 ps | +9.6 ps | +8.1 ps | +8.1 ps |
+| slew, capacitance and fanout in func and shift | met | met | met | met |
+| router DRC, shorts and opens | 0 | 0 | 0 | 0 (layout of 1.0) |
+| uniform throughput, 11 flits a cycle | 12.88 at D = 3 | 12.32 | same bench | same bench |
+| no-load latency, 10 cycles at most | 9 cycles | 9 cycles | same bench | same bench |
+| outline (goal) | 14,113 um2 (at most 14,114) | 14,113 um2 | 176,638 um2 (at most 176,700) | 176,638 um2 |
+| static IR drop, 3% of 0.7 V at 1.25 times the workload (2.4% at it) | 0.50% | 0.48% | 1.02%; 1.44% summed at a tile | 1.03%; 1.41% summed at a tile |
+| power at the workload, TT | 16.9 mW | 17.1 mW | 155.2 mW | 156.6 mW |
+| coverage, 90% of lines and branches | 100%, 98.96% | 100%, 99.00% | 100%, 99.29% | 100%, 99.31% |
+| mutants caught, 85% (control 70%) | 28 of 30, 20 of 20 | 29 of 30, 20 of 20 | 27 of 30, 19 of 20 | 29 of 30, 19 of 20 |
+| ECO size (goals): cells added, removed, nets routed again | | 109, 44, 252 (at most 250, 100, 1,000) | | layout unchanged (`make eco-top-unchanged`) |
+| flat timing across both levels (`make flat-timing`) | | | func SS setup +7.4 ps, FF hold +8.3 ps | func SS setup +4.4 ps, FF hold +8.3 ps, shift met |
+| equivalence of the routed netlists to the RTL (`make equiv`) | proved | proved (patched RTL) | proved | proved (patched RTL) |
+| scan shift through every chain (`make scan`) | 8 chains | 8 chains | 17 chains | 17 chains |
+| floorplan and scan targets (`make checks`) | pass | pass | pass | pass |
+| four-state run from reset (`make xcheck`) | | | pass | pass (patched RTL) |
 
 ## Closed and open
 
-RTL freeze is at commit 3bdaf35: later RTL changes need a reason from a report, a review or a failing test, and
-none has been made.
+RTL freeze is at commit 3bdaf35. Release 1.1 changes the RTL only through the patch in `eco/`, applied to a copy.
 
 Closed:
 
-- Both levels are signed off by the sign-off command from one `make signoff` run from a fresh clone, and the
-  project's own checks pass on the same layouts (table above). Nothing is pending (`signoff/pending` has no
-  rows).
-- The tile's link inputs take a minimum input delay of 15 ps in both modes, since the top reaches each link pin
-  through a port buffer and a margin wire (about 17 ps at FF on the shortest). The tile no longer pads them with
-  hold buffers, flat timing passes, and the top's ECO delays no tile clock (runs/router/back_end.rst).
-- Hand-off: `make handoff` writes and reads back every view of both levels with the IR maps and a manifest
-  (runs/router/handoff.rst).
+- Release 1.0 is signed off at both levels (table above). In the fresh clone of the 1.1 run, `make tile-final
+  tile-gds top` rebuilt the 1.0 tile and top, whose DEF and GDS equal the signed-off ones byte for byte.
+- Release 1.1 specification: each router number has its own primitive polynomial for the intermediate group
+  draw, the own group is added into each step, and the fixed point is left by a flip of bit 15 (Router
+  interface, section Intermediate group draw). Two design reviews of the changed plan found nine faults, all
+  in doc/design_review.rst, third table, with their fix or reason and the test or run that covers each.
+- The reference model predicts every draw, and the patched `par` run checks every head that could divert
+  across IDENTITY writes in mid-traffic. It fails on the 1.0 RTL at the first Valiant heads after a write. The
+  seed mutants of 1.0 are caught (runs/router/eco_bench.rst).
+- The functional ECO copies the generators' cones from the resynthesized netlist into the signed-off tile (109
+  cells added, 44 removed, none of the rest moved or resized, 252 nets routed again), and the top keeps its 1.0
+  layout on the new tile's views. Both ECO configurations pass sign-off whole, with their `[frozen]` tables and
+  goals, and every own check passes on the ECO layouts (runs/eco_1.1.rst).
+- The 1.1 top's GDS holds each kit cell once under its own name (`flow/lib/gds_merge.py`), and the hand-off GDS
+  check counts renamed and duplicate cells; it fails on the 1.0 stream with 70 of each (runs/router/handoff.rst).
+- The top's timing views no longer time the reset pins against their clocks, where the 1.0 views were
+  optimistic by 415.1 ps on `rst_n` at SS; the bounds go to the integrator in `router.chip.sdc`
+  (doc/integration.rst, section Reset pins in the timing view).
 
 Open:
 
-- Two surviving mutants change the seed of an input unit's random generator (top mutant 21, tile mutant 12).
-  The interface asks only for a legal draw of the intermediate group, and the plan does not give the
-  generator's taps, each port's seed or the cycle in which a head reads it, so no test written from the
-  specification can catch them. They stay open until the specification fixes the sequence
-  (runs/router/signoff.rst, section Surviving mutants).
-- The proof of the top's mutants 16 and 94 is model-checked for the output unit's part only. That a global
-  port's column flits carry only VC 0 and 1 rests on reading the routing logic and on the testbench's check of
-  every delivered flit's VC.
-- The timing views of the top in the hand-off leave out path exceptions given with `-through` or `-to` (a
-  warning of the view writer), so they may be tight on the reset and crossing paths.
+- Release 1.1 itself: `signoff run --release` on both ECO configurations, `make handoff` from the ECO build in
+  the same fresh clone, and the tag `v1.1` have not been run or made yet. The record of both ECO configurations
+  is in runs/signoff.csv from the run above.
+- The top's `[frozen]` table starts from the 1.0 netlist (ports, netlist, logic), because sign-off refuses a
+  start DEF that equals the final one, which the 1.1 top's DEF does. Placement, pins, outline and wiring rest on
+  `make eco-top-unchanged`, which compares the two DEFs byte for byte.
+- The flip alone cannot keep two ports of one router apart in every case: a first IDENTITY write after reset
+  can join two ports for six identities, in one cycle out of 65,535, and later writes for any identity. The
+  second compare that would close this missed the clock by 154 ps in the ECO.
+- The cycle in which an IDENTITY write takes effect is not bounded by the specification. The bench keeps every
+  cycle up to 150 cycles after the ring reply as a candidate, which is its own assumption.
+- Surviving mutants: tile 14, and top 17 and 94 (17 is 1.0's mutant 16 under a new number), argued in the 1.0
+  records; the proof of 16 and 94 covers the output unit's part only.
+- The hand-off SDC reference pins are chosen at SS only, and the three SPEF corners are equal (one set of
+  extraction rules).
+- Not run this session: `.ci/run` and `make ci`; the CI steps added for 1.1 ran one by one only.
 
 ## Release 1.0
 
@@ -85,11 +101,12 @@ Every result is rebuilt from the committed files by make, in `build/` (a link to
 
 | command | result |
 |---|---|
-| `make bench` | the twelve testbench runs on the RTL |
+| `make bench` | the twelve testbench runs on the RTL (`make eco-bench`: on the patched RTL of release 1.1) |
 | `make tile-final tile-gds` | the tile from synthesis to its routed views, netlist, SPEF and GDS |
 | `make top` | the top from synthesis to GDS, on the tile's views and GDS |
-| `make signoff` | both levels to GDS, each signed off whole, and the own checks (`RELEASE=1`: the release bars) |
-| `make handoff` | the views for chip integration in `build/handoff`, each read back, with IR maps and a manifest |
+| `make signoff` | release 1.0: both levels to GDS, each signed off whole, and the own checks (`RELEASE=1`: the release bars) |
+| `make eco-signoff` | release 1.1: the 1.0 databases where missing, the ECO of both levels, their sign-off and the own checks |
+| `make handoff` | the release 1.1 views for chip integration in `build/handoff`, each read back, with IR maps and a manifest |
 | `make ci` | what CI runs (`.ci/run` installs what it needs and calls it) |
 
 The project needs the sign-off command `signoff`, which judges each level against the specification's locked
