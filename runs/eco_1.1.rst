@@ -53,10 +53,12 @@ tile flow, setup SS            +9.2 ps      +3.4 ps      1.1 worst: draw table r
                                                          ``draw_entry[1]``, whose start drives the new
                                                          compare too
 tile flow, hold FF             +9.8 ps      +9.8 ps
-tile sign-off, setup           +12.3 ps     +11.3 ps     partial run (logic, timing, layout, decks, goals)
+tile sign-off, setup           +12.3 ps     +11.3 ps     whole runs: 1.0 run 10, 1.1 ``make eco-signoff``
 tile sign-off, hold            +9.6 ps      +9.6 ps
 top flow, setup SS             +10.6 ps     +10.8 ps
 top flow, hold                 +8.3 ps      +8.3 ps
+top sign-off, setup            +13.3 ps     +13.1 ps     whole runs: 1.0 run 8, 1.1 ``make eco-signoff``
+top sign-off, hold             +8.1 ps      +8.1 ps
 flat timing, func SS setup     +7.4 ps      +4.4 ps      ``make flat-timing`` on the ECO layouts
 flat timing, func FF hold      +8.3 ps      +8.3 ps
 tile power, TT workload        16.9 mW      17.1 mW
@@ -83,8 +85,15 @@ What failed on the way
   from the patched RTL in the same build folder. The equivalence jobs now take their RTL from variables of their
   own, and the 1.0 build was rebuilt from the committed sources and compared with the signed-off hashes.
 
-Not checked here
-----------------
+Sign-off
+--------
 
-The ECO's own sign-off runs and the fresh-clone run of ``make eco-signoff`` are in the sign-off records of each
-level and in the README. Gate-level simulation of the ECO netlist runs inside sign-off only.
+One ``make eco-signoff THREADS=8`` run from a fresh clone of commit 0671274 with an empty build folder (20:05
+to 21:54 on 2026-12-24) passed every step: the 1.0 databases (equal to the signed-off ones byte for byte), the
+ECO, ``router_tile_eco`` SIGNOFF PASS (28 checks) and ``router_eco`` SIGNOFF PASS (30 checks), the patched
+bench, ``make lfsr-check``, the four-state run, flat timing, the floorplan and scan targets, the scan shifts,
+equivalence, ``make eco-top-unchanged`` and the IR sums and maps. The sign-off records of each level hold the
+report lines.
+
+Not run: ``signoff run --release`` on the ECO configurations. Gate-level simulation of the ECO netlist runs
+inside sign-off only.
