@@ -422,3 +422,19 @@ Not checked
 - The 1.0 top's GDS holds 70 renamed copies of kit cells and vias inside ``router_tile``. An integrator's LVS
   that matches kit cells by name must map them back. Release 1.1 streams the top without them.
 - No chip-level tool other than OpenROAD, OpenSTA and KLayout read the views.
+
+Release 1.1 build (not yet released)
+------------------------------------
+
+``make handoff -j 4`` ran in the fresh clone of commit 0671274 right after its ``make eco-signoff`` run
+(22:00 to 22:03 on 2026-12-24). It wrote 44 files from the ECO build and passed all 18 read-back checks; the
+manifest names release 1.1 and both ECO sign-off reports as PASS, and no file differs from its final stage's.
+The clone was dirty only by the record that the sign-off runs wrote (runs/signoff.csv). The top's GDS check:
+
+.. code-block:: text
+
+   check: router, 266 cells, 2197595 instances in the top cell
+   check: 0 renamed cells, first []
+   check: 0 duplicate cells, 0 with the layout of another cell (first []), 0 kit cells unlike the kit's GDS (first [])
+
+These views are not a release: ``signoff run --release`` on the ECO configurations has not run.
