@@ -2,6 +2,8 @@
 
 include = ["signoff/router.limits.toml", "signoff/router_power.toml", "signoff/router.shared.toml"]
 design = "designs/router_eco.json"
+# The top holds about three times the cells that one level of sign-off is sized for, so every tool gets three
+# times its time-out
 patience = 3
 
 [files]
@@ -24,3 +26,17 @@ report = "build/signoff/router_tile_eco/report.json"
 start = "build/router/final/router.v"
 keep = ["ports", "netlist", "logic"]
 reason = "the top's own netlist and layout are those of release 1.0; only the tile changes, inside its outline and pins"
+
+# Size of the ECO at the top: the netlist stays that of release 1.0
+# Nets routed again have no figure with a netlist start; make eco-top-unchanged holds the wiring byte for byte.
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
