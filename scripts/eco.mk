@@ -26,6 +26,27 @@ eco-bench: $(ECO_SRC)/applied
 	  SIM_RTL="$(ECO_SRC)/rtl/router_pkg.sv $(filter-out $(ECO_SRC)/rtl/router_pkg.sv,$(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(wildcard rtl/*.sv)))" \
 	  SIM_BENCH="$(ECO_SRC)/tb/models/asap7_cells.sv $(ECO_SRC)/tb/router_ref_pkg.sv $(ECO_SRC)/tb/router_tb.sv"
 
+# Seed mutants of release 1.0 on the patched RTL, each of which the bench must catch
+# The mutant draw of 1.1 holds no seed mutant, so the two that survived in 1.0 are applied by hand.
+ECO_SEED_MUTANTS := $(sort $(wildcard tests/cases/seed_mutant_*.patch))
+
+.PHONY: eco-seed-mutants
+eco-seed-mutants: $(ECO_SRC)/applied
+	@for mutant in $(ECO_SEED_MUTANTS); do \
+	  name=$$(basename $$mutant .patch); \
+	  rm -rf $(ECO_BUILD)/$$name; mkdir -p $(ECO_BUILD)/$$name; \
+	  cp -r $(ECO_SRC)/rtl $(ECO_SRC)/tb $(ECO_BUILD)/$$name/; \
+	  patch --no-backup-if-mismatch -s -d $(ECO_BUILD)/$$name -p1 < $$mutant || exit 1; \
+	  echo "eco-seed-mutants: $$name, every bench run on the mutated RTL"; \
+	  if $(MAKE) --no-print-directory bench SIM_DIR=$(ECO_BUILD)/$$name/tb \
+	    SIM_RTL="$(ECO_BUILD)/$$name/rtl/router_pkg.sv $(filter-out $(ECO_BUILD)/%/rtl/router_pkg.sv,$(patsubst rtl/%,$(ECO_BUILD)/$$name/rtl/%,$(wildcard rtl/*.sv)))" \
+	    SIM_BENCH="$(ECO_SRC)/tb/models/asap7_cells.sv $(ECO_SRC)/tb/router_ref_pkg.sv $(ECO_SRC)/tb/router_tb.sv" \
+	    > $(ECO_BUILD)/$$name/bench.log 2>&1; then \
+	    echo "eco-seed-mutants: FAIL, $$name survived every run"; exit 1; fi; \
+	  grep -q 'FAIL' $(ECO_BUILD)/$$name/bench.log || { tail -n 20 $(ECO_BUILD)/$$name/bench.log; exit 1; }; \
+	  echo "eco-seed-mutants: $$name caught by $$(grep -c ' FAIL ' $(ECO_BUILD)/$$name/bench.log) runs: $$(grep ' FAIL ' $(ECO_BUILD)/$$name/bench.log | cut -d' ' -f1 | tr '\n' ' ')"; \
+	done
+
 # The draw generator's figures, and a bad feedback word that must fail
 .PHONY: lfsr-check lfsr-check-selftest
 lfsr-check:
