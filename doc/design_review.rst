@@ -167,8 +167,8 @@ eco-bench``), and the functional ECO is the tile's layout stage of release 1.1.
        39, routers 1 and 2, port 12, written 7 cycles apart, draw alike in all 99,892 cycles simulated.
      - medium
      - A polynomial for each router number, so that routers of one group never share a sequence.
-     - ``make lfsr-check`` (routers of one group drew alike for at most 14 cycles in a row in its samples,
-       bound 32)
+     - ``make lfsr-check`` (routers of one group drew alike for at most 17 cycles in a row in its 2,000
+       samples in ``make eco-signoff`` at commit 0671274, bound 32)
    * - 3
      - First review: "at most the first 9 cycles" of equal draws after a common restart was false (11 cycles
        at cycle 53,350).

@@ -158,7 +158,9 @@ and adds the own group into each step (Router interface, section Intermediate gr
 form are:
 
 - The draw index is bits 5:0 of the next value, which are bits 6:1 of the present one. The table read behind it
-  had 34 ps of setup slack at SS in the 1.0 layout, so nothing may be added there. Feedback and group word
+  had 34 ps of setup slack at SS in the 1.0 layout, so nothing may be added there. In the 1.1 layout it is the
+  tile's worst path in the flow's final report, at +3.4 ps, because the index bits now also drive the flip's
+  compare (Release 1.1 functional ECO). Feedback and group word
   reach only bits 15:6, and the index stays a plain wire into the table's read register.
 - Adding a word into a shift register of one polynomial only moves each router along the same sequence, by a lag
   that the times of its reset and IDENTITY write decide. Routers of one group, which can share a package reset

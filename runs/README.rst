@@ -50,18 +50,22 @@ Tile ECO, release 1.1 (commit 0671274)
 --------------------------------------
 
 The functional ECO starts from the signed-off 1.0 tile (eco_1.1.rst). The top's own layout is that of 1.0,
-timed on the new tile's views.
+timed on the new tile's views. All rows come from ``make eco-signoff`` in a fresh clone of commit 0671274; the
+sign-off rows are its whole runs of ``router_tile_eco`` and ``router_eco``. The flow's final report gives a design
+area of 8,762 um2, and sign-off's figure ``cell_area_um2`` reads 8,711 um2.
 
 ====================  ========  ========  ==========  ==========  =====  ==========================
 stage                 WNS (ps)  TNS (ns)  hold (ps)   overflow    DRC    area
 ====================  ========  ========  ==========  ==========  =====  ==========================
-synthesis of the      n/a       n/a       n/a         n/a         n/a    34,252 cells
+synthesis of the      n/a       n/a       n/a         n/a         n/a    34,166 cells
 patched RTL
 cones copied, routed  -175.6    -0.48     +9.8        n/a         0      107 gates added, 44 swept
 repair, routed again  +3.4      0         +9.8        n/a         0      109 cells added
-tile final, SS        +3.4      0         +13.6       n/a         0      8,779 um2
+tile final, SS        +3.4      0         +13.6       n/a         0      8,762 um2 (flow)
 tile final, FF        +93.2     0         +9.8        n/a         0
 top final, SS         +10.8     0         +8.3        n/a         0      DEF unchanged
+tile sign-off         +11.3     0         +9.6        n/a         0      8,711 um2 of cells
+top sign-off          +13.1     0         +8.1        n/a         0      176,638 um2 die
 ====================  ========  ========  ==========  ==========  =====  ==========================
 
 Records

@@ -133,12 +133,33 @@ alone. The aimed fixed point does not reach that value, so the par run now also 
 value of each of the 16 bits, and the mutant is caught (``1,all,caught,test=par``). At the tile two mutants
 were proved equivalent (10 and 30) and one was set aside by its rule (12, a clock gate's test pin).
 
-The remaining survivors are those of release 1.0, in modules or lines that the ECO does not change, and no test
-can catch them. Tile mutant 14 (the port-up register of ``u_input1`` loses its reset) differs only while the
+The remaining survivors are those of release 1.0, in modules or lines that the ECO does not change. They are
+argued equivalent, and partly proved (``make mutant-proofs`` ran on the 1.0 RTL and was not run again for 1.1). Tile mutant 14 (the port-up register of ``u_input1`` loses its reset) differs only while the
 tile's reset is asserted with ``port_enable`` high, which the top never does. Top mutant 17 (numbered 16 in
 release 1.0, the read select of lane 6 in ``u_tile3.u_output0``) and top mutant 94 touch only the VC 2 lanes
 of a global output unit, which a global port never uses. The reasons are given in Tile sign-off
 runs and Top sign-off runs, sections Surviving mutants.
+
+Seed mutants
+~~~~~~~~~~~~
+
+The mutant draw of 1.1 holds neither seed mutant of release 1.0, so ``make eco-seed-mutants`` applies both by
+hand to a copy of the patched RTL (``tests/cases/seed_mutant_tile12.patch`` and
+``tests/cases/seed_mutant_top21.patch``) and runs all twelve bench runs on each. Tile mutant 12 inverts bit 4
+of the seed of port 0 (``u_tile0.u_input0``), top mutant 21 bit 10 of the seed of port 8
+(``u_tile4.u_input0``). The par run catches both at its first checked heads from that port, and the other
+eleven runs pass (commit d275732, 2 minutes 25 seconds):
+
+.. code-block:: text
+
+   eco-seed-mutants: seed_mutant_tile12 caught by 1 runs: par
+   eco-seed-mutants: seed_mutant_top21 caught by 1 runs: par
+
+   ERROR global3: packet 116 from global0 routed in cycle 4640 kept the minimal route, which the model does not give (draw 10, generator 0xe4ca, group 23 router 1)
+   ERROR global4: packet 114 from local0 routed in cycle 4598 took intermediate group 9, which the model does not give (draw 6, generator 0xa6c6, group 23 router 1)
+
+A patch that changes no function (``tests/cases/mutant_no_change.patch``, ``4'b0001`` written as ``4'h1``)
+makes the target fail with ``FAIL, mutant_no_change survived every run``.
 
 The bench check of the tile configuration notes that the runs took 43 s in all (48 s in the function sign-off
 run), above the 40 s that keeps gate simulation and mutants fast, because of the longer par run.
@@ -154,13 +175,15 @@ run                                             tree                    result
 par on the frozen RTL                           frozen RTL, new bench   fails, 41 errors
 par, seeds 2 and 3                              patched RTL and bench   2 of 2 pass
 tile ECO sign-off, lock, design and bench       patched RTL and bench   3 pass (SIGNOFF PARTIAL)
+``make eco-seed-mutants``                       patched RTL, mutated    both seed mutants caught by par
 ==============================================  ======================  ===============================
 
 The sign-off line is ``signoff run signoff/router_tile_eco.toml --only lock,design,bench -j 4 --out
 build/func_tile_eco``, run after ``make eco-src``.
 
-Not run: gate-level simulation, coverage and the layout checks of the ECO configurations, and the other eleven
-runs with seeds other than 1.
+Gate-level simulation, coverage and mutants of the ECO configurations ran later, in the whole sign-off runs of
+``make eco-signoff`` (Tile sign-off runs and Top sign-off runs, sections Release 1.1). Not run: the other eleven
+bench runs with seeds other than 1.
 
 Earlier form of the rule
 ------------------------

@@ -268,8 +268,9 @@ the parser's ``unterminated string constant``, because the release's ``router_SS
 inside a string. The merge itself stops on a tile stream whose ``BUFx2_ASAP7_75t_L`` lacks one shape
 (``tests/cases/gds_merge_altered_kit_cell.py``).
 
-The 1.1 top stage did not exist yet, so the merge has run on the 1.0 inputs only. Neither ``make signoff``
-nor the whole ``make handoff`` was run for this change, and the merged stream went through no DRC or LVS.
+When this change was made, the 1.1 top stage did not exist yet, so the merge ran on the 1.0 inputs only.
+The merged 1.1 stream later passed sign-off's drc and lvs checks in the whole ``router_eco`` run of ``make
+eco-signoff`` (section Release 1.1 build).
 
 Path exceptions in the top's timing view
 ----------------------------------------
@@ -428,7 +429,8 @@ Release 1.1 build (not yet released)
 
 ``make handoff -j 4`` ran in the fresh clone of commit 0671274 right after its ``make eco-signoff`` run
 (22:00 to 22:03 on 2026-12-24). It wrote 44 files from the ECO build and passed all 18 read-back checks; the
-manifest names release 1.1 and both ECO sign-off reports as PASS, and no file differs from its final stage's.
+manifest names release 1.1 and both ECO sign-off reports as PASS, and the three files that the sign-off reports list by hash
+(``router.gds``, ``router.v`` and ``router_tile.gds``) equal those that sign-off judged.
 The clone was dirty only by the record that the sign-off runs wrote (runs/signoff.csv). The top's GDS check:
 
 .. code-block:: text

@@ -325,10 +325,10 @@ missed too), 12.876 flits a cycle and 9 cycles of latency as before. The twelve 
 Release 1.1: the top on the ECO tile
 ------------------------------------
 
-The same ``make eco-signoff THREADS=8`` run from a fresh clone of commit 0671274 (runs/router_tile/signoff.rst,
+The same ``make eco-signoff THREADS=8`` run from a fresh clone of commit 0671274 (Tile sign-off runs,
 section Release 1.1) rebuilt the 1.0 top, whose DEF and GDS equal those of run 8 byte for byte, timed it on the
 ECO tile's views, merged the ECO tile's GDS into it, and ran ``signoff run signoff/router_eco.toml --record``
-whole (21:01 to 21:54 on 2026-12-24). Beside it, flat timing, the floorplan and scan targets, the scan shifts,
+whole (20:53 to 21:54 on 2026-12-24). Beside it, flat timing, the floorplan and scan targets, the scan shifts,
 equivalence of both ECO netlists with the patched RTL and the four-state run passed on the ECO layouts, and
 ``make eco-top-unchanged`` found the top's DEF and netlist equal to 1.0's. The whole run took 109 minutes.
 

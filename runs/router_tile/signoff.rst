@@ -243,8 +243,8 @@ Release 1.1: the ECO tile
 -------------------------
 
 ``make eco-signoff THREADS=8`` in a fresh clone of commit 0671274, with an empty build folder, rebuilt the 1.0
-tile (its DEF and GDS equal those of run 10 byte for byte), applied the functional ECO (runs/eco_1.1.rst) and
-ran ``signoff run signoff/router_tile_eco.toml --record`` whole (20:15 to 21:02 on 2026-12-24). The
+tile (its DEF and GDS equal those of run 10 byte for byte), applied the functional ECO (Release 1.1 functional ECO) and
+ran ``signoff run signoff/router_tile_eco.toml --record`` whole (20:14 to 20:52 on 2026-12-24). The
 configuration includes the same locked limits and port budgets as 1.0, with a ``[frozen]`` table that starts
 from the 1.0 tile's DEF and the ECO's size as goals.
 

@@ -9,7 +9,7 @@ It is built in the ASAP7 PDK for a 676 ps clock at the slow corner.
 
 ![Routed top and tile](doc/images/router.png)
 
-The specification is in [doc/](doc/index.rst): the plan with floorplan and clocking, the interface with every
+The specification is in the [Ironbridge-RTR group router](doc/index.rst) documents: the plan with floorplan and clocking, the interface with every
 port and register, the integration notes for chip integration, the review table and the protocol models.
 
 ## Targets and results
@@ -17,8 +17,8 @@ port and register, the integration notes for chip integration, the review table 
 Release 1.0 figures come from one `make signoff THREADS=8` run from a fresh clone of commit 021d1ae with an
 empty build folder (84 minutes, 07:56 to 09:21 on 2026-12-24): tile sign-off run 10 and top sign-off run 8.
 Release 1.1 figures come from one `make eco-signoff THREADS=8` run from a fresh clone of commit 0671274 with an
-empty build folder (20:07 to 21:54 on 2026-12-24), which rebuilt the 1.0 databases, applied the functional
-ECO and signed off `router_tile_eco` and `router_eco` whole. The records are in [runs/](runs/README.rst).
+empty build folder (20:05 to 21:54 on 2026-12-24), which rebuilt the 1.0 databases, applied the functional
+ECO and signed off `router_tile_eco` and `router_eco` whole. The records are in [Run records](runs/README.rst).
 
 | target (specification) | tile 1.0 | tile 1.1 (ECO) | top 1.0 | top 1.1 (ECO tile) |
 |---|---|---|---|---|
@@ -51,20 +51,26 @@ Closed:
   tile-gds top` rebuilt the 1.0 tile and top, whose DEF and GDS equal the signed-off ones byte for byte.
 - Release 1.1 specification: each router number has its own primitive polynomial for the intermediate group
   draw, the own group is added into each step, and the fixed point is left by a flip of bit 15 (Router
-  interface, section Intermediate group draw). Two design reviews of the changed plan found nine faults, all
-  in doc/design_review.rst, third table, with their fix or reason and the test or run that covers each.
-- The reference model predicts every draw, and the patched `par` run checks every head that could divert
-  across IDENTITY writes in mid-traffic. It fails on the 1.0 RTL at the first Valiant heads after a write. The
-  seed mutants of 1.0 are caught (runs/router/eco_bench.rst).
+  interface, section Intermediate group draw). Two design reviews of the changed plan found eight faults. They
+  and the 1.0 fault are in [Design review](doc/design_review.rst), table Review of the identity in the draw,
+  with their fix or reason and the test or run that covers each.
+- The reference model steps every port's generator as the specification states. The patched `par` run places
+  each of its 20 IDENTITY writes in mid-traffic to one cycle and checks every head that could divert against the
+  model (10,274 heads, 0 unchecked, seed 1). It fails on the 1.0 RTL at the first Valiant heads after a write.
+  The other eleven runs leave their writes unplaced and check little. The two seed mutants of 1.0, applied by
+  hand to the patched RTL (`make eco-seed-mutants`), are both caught by the `par` run, since the mutant draw of
+  1.1 holds neither ([Release 1.1 testbench: predicted draws](runs/router/eco_bench.rst)).
 - The functional ECO copies the generators' cones from the resynthesized netlist into the signed-off tile (109
   cells added, 44 removed, none of the rest moved or resized, 252 nets routed again), and the top keeps its 1.0
   layout on the new tile's views. Both ECO configurations pass sign-off whole, with their `[frozen]` tables and
-  goals, and every own check passes on the ECO layouts (runs/eco_1.1.rst).
+  goals. On the ECO layouts, `make eco-signoff` also ran flat timing, the IR sums and maps, scan shift,
+  equivalence, the four-state run and the floorplan and scan targets, and all passed ([Release 1.1 functional
+  ECO](runs/eco_1.1.rst)).
 - The 1.1 top's GDS holds each kit cell once under its own name (`flow/lib/gds_merge.py`), and the hand-off GDS
-  check counts renamed and duplicate cells; it fails on the 1.0 stream with 70 of each (runs/router/handoff.rst).
+  check counts renamed and duplicate cells; it fails on the 1.0 stream with 70 of each ([Hand-off views](runs/router/handoff.rst)).
 - The top's timing views no longer time the reset pins against their clocks, where the 1.0 views were
   optimistic by 415.1 ps on `rst_n` at SS; the bounds go to the integrator in `router.chip.sdc`
-  (doc/integration.rst, section Reset pins in the timing view).
+  ([Integration notes](doc/integration.rst), section Reset pins in the timing view).
 
 Open:
 
@@ -80,10 +86,14 @@ Open:
 - The cycle in which an IDENTITY write takes effect is not bounded by the specification. The bench keeps every
   cycle up to 150 cycles after the ring reply as a candidate, which is its own assumption.
 - Surviving mutants: tile 14, and top 17 and 94 (17 is 1.0's mutant 16 under a new number), argued in the 1.0
-  records; the proof of 16 and 94 covers the output unit's part only.
+  records and partly proved (`make mutant-proofs`, not run again for 1.1); the proof of 16 and 94 covers the
+  output unit's part only. Sign-off set tile mutant 12 of 1.1 (a clock gate's test pin) aside by its own rule,
+  without a proof.
 - The hand-off SDC reference pins are chosen at SS only, and the three SPEF corners are equal (one set of
   extraction rules).
-- Not run this session: `.ci/run` and `make ci`; the CI steps added for 1.1 ran one by one only.
+- Not run for release 1.1: `.ci/run` and `make ci` here (CI itself ran them on landing), `make handoff-arcs`
+  on the 1.1 views (it ran on the 1.0 layouts), `make mutant-proofs`, and the whole `make signoff` of release
+  1.0 (only its layouts were rebuilt and compared).
 
 ## Release 1.0
 
@@ -111,5 +121,5 @@ Every result is rebuilt from the committed files by make, in `build/` (a link to
 
 The project needs the sign-off command `signoff`, which judges each level against the specification's locked
 limits in `signoff/*.limits.toml`. Only its SIGNOFF PASS signs a level off. Synthesis, place and route,
-simulation and equivalence checking run in the tools named in [tools/README.rst](tools/README.rst), which also
+simulation and equivalence checking run in the tools named in [Tools](tools/README.rst), which also
 lists their versions and which tool runs each step.
