@@ -67,20 +67,20 @@ The tile pitch is 130.536 um across (118.8 um of tile and an 11.736 um channel) 
 (118.8 um of tile and a 61.56 um spine). Neither is a multiple of 50 um, so each instance sits at its own offset
 against the bump grid and is fed by a different number of bumps. The table gives each tile's lower left corner,
 that corner's position modulo the bump pitch (``x mod 50`` and ``y mod 50``), the bumps whose centres lie over the
-tile, and the top's worst drop at that instance from the IR sum of top sign-off run 5 (Static IR drop at the
-tile instances).
+tile, and the top's worst drop at that instance in release 1.1. The drops come from the IR sum of the ``make
+eco-signoff`` run (Top sign-off runs, section Release 1.1: the top on the ECO tile).
 
 ====  ==========  ==================  =============  =================  =========================
 tile  orient.     corner (um)         offset (um)    bumps VDD, VSS     top's drop VDD, VSS (mV)
 ====  ==========  ==================  =============  =================  =========================
-0     R0          16.272, 194.400     16.3, 44.4     3, 3               4.65, 5.40
-1     MY          146.808, 194.400    46.8, 44.4     2, 2               6.80, 6.48
-2     R0          277.344, 194.400    27.3, 44.4     2, 2               6.78, 5.05
-3     MY          407.880, 194.400    7.9, 44.4      3, 3               4.69, 5.85
-4     MX          16.272, 14.040      16.3, 14.0     5, 4               4.62, 4.36
-5     R180        146.808, 14.040     46.8, 14.0     3, 3               5.98, 6.28
-6     MX          277.344, 14.040     27.3, 14.0     3, 3               5.96, 5.01
-7     R180        407.880, 14.040     7.9, 14.0      5, 4               4.65, 4.94
+0     R0          16.272, 194.400     16.3, 44.4     3, 3               4.70, 5.47
+1     MY          146.808, 194.400    46.8, 44.4     2, 2               6.87, 6.55
+2     R0          277.344, 194.400    27.3, 44.4     2, 2               6.85, 5.11
+3     MY          407.880, 194.400    7.9, 44.4      3, 3               4.73, 5.90
+4     MX          16.272, 14.040      16.3, 14.0     5, 4               4.67, 4.41
+5     R180        146.808, 14.040     46.8, 14.0     3, 3               6.05, 6.35
+6     MX          277.344, 14.040     27.3, 14.0     3, 3               6.02, 5.06
+7     R180        407.880, 14.040     7.9, 14.0      5, 4               4.70, 4.98
 ====  ==========  ==================  =============  =================  =========================
 
 The two middle tiles of the north row have the fewest bumps over them and the largest drop on VDD. Every
@@ -109,59 +109,82 @@ Every port budget counts from the mean arrival of the clock at the top's registe
 you clock a link partner from the chip's tree, balance its clock with the router's registers, which the table
 below puts 469 ps after the pin at SS.
 
-The figures below are from the latest records. They are kept in this one table, so that each can be replaced
-with the run that supersedes it.
+The table gives the figures of release 1.1 beside those of release 1.0. The 1.1 figures come from one ``make
+eco-signoff THREADS=8`` run from a fresh clone of commit 0671274, on 2026-12-24 from 20:05 to 21:54 (Release 1.1
+functional ECO, section Sign-off). Its sign-off runs are the tile's ``router_tile_eco`` (Tile sign-off runs,
+section Release 1.1: the ECO tile) and the top's ``router_eco`` (Top sign-off runs, section Release 1.1: the top
+on the ECO tile). The 1.0 figures come from one ``make signoff`` run from a fresh clone of commit 021d1ae, whose
+sign-off runs are tile run 10 and top run 8 (Sign-off from a fresh clone).
 
-.. list-table:: Figures of the latest sign-off records
+.. list-table:: Figures of the sign-off runs of both releases
    :header-rows: 1
-   :widths: 30 20 25 25
+   :widths: 28 26 22 24
 
    * - figure
-     - tile ``router_tile``
-     - top ``router``
-     - run
-   * - clock insertion delay from the tile's clock pin to its registers, SS
-     - 188.9 to 244.1 ps at the registers (the tile's final report at SS)
-     -
-     - the layout of tile sign-off run 10
-   * - mean clock arrival at the top's registers, SS
-     -
-     - 469 ps
-     - top sign-off run 8 (its clock arrival figure)
-   * - tile clock delay of the top's ECO
-     -
-     - none (the ECO's rule delays a tile's clock pin only where its inputs keep less than 5 ps)
-     - the layout of top sign-off run 8
-   * - setup slack, ``func`` at SS
+     - release 1.1
+     - release 1.0
+     - source in each run
+   * - tile, clock insertion delay from its clock pin to its registers, SS
+     - 189.3 to 244.3 ps
+     - 188.9 to 244.1 ps
+     - the tile's final report at SS, on the layout that each sign-off run judged
+   * - tile, setup slack, ``func`` at SS
+     - +11.3 ps
      - +12.3 ps
-     - +13.3 ps (link inputs into tile 4)
-     - tile sign-off run 10, top sign-off run 8
-   * - hold slack
-     - +9.6 ps at FF
-     - +8.1 ps at FF (the register ring's feed-through)
-     - tile sign-off run 10, top sign-off run 8
-   * - setup slack, ``shift`` at SS
-     -
-     - +443.7 ps
-     - top sign-off run 8
-   * - flat timing across both levels
-     -
-     - ``func`` setup +7.4 ps at SS and +137.9 ps at FF, hold +25.1 ps at SS and +8.3 ps at FF
-     - ``make flat-timing`` in ``make signoff`` on the layouts of tile run 10 and top run 8
-   * - power at the workload, TT
+     - tile sign-off
+   * - tile, hold slack at FF
+     - +9.6 ps
+     - +9.6 ps
+     - tile sign-off
+   * - tile, power at the workload, TT
+     - 17.1 mW
      - 16.9 mW
-     - 155.2 mW with the eight tiles
-     - tile sign-off run 10, top sign-off run 8
-   * - static IR drop at the workload's power, worse rail
+     - tile sign-off
+   * - tile, static IR drop at the workload's power, worse rail
+     - 0.48% (VSS, 3.35 mV)
      - 0.50% (VSS, 3.47 mV)
+     - tile sign-off
+   * - top, mean clock arrival at its registers, SS
+     - 469 ps
+     - 469 ps
+     - top sign-off (its clock arrival figure)
+   * - top, tile clock delay of the top's ECO
+     - none
+     - none (the ECO's rule delays a tile's clock pin only where its inputs keep less than 5 ps)
+     - the top's layout, which 1.1 keeps byte for byte
+   * - top, setup slack, ``func`` at SS
+     - +13.1 ps (``global3_link_up`` into tile 3)
+     - +13.3 ps (link inputs into tile 4)
+     - top sign-off
+   * - top, hold slack at FF
+     - +8.1 ps (the register ring's feed-through)
+     - +8.1 ps (the same path)
+     - top sign-off
+   * - top, setup slack, ``shift`` at SS
+     - +443.7 ps
+     - +443.7 ps
+     - top sign-off
+   * - top, power at the workload with the eight tiles, TT
+     - 156.6 mW
+     - 155.2 mW
+     - top sign-off
+   * - top, static IR drop at the workload's power, worse rail
+     - 1.03% (VDD, 7.21 mV)
      - 1.02% (VDD, 7.15 mV)
-     - tile sign-off run 10, top sign-off run 8
+     - top sign-off
+   * - flat timing across both levels, ``func``
+     - setup +4.4 ps at SS and +137.7 ps at FF, hold +25.1 ps at SS and +8.3 ps at FF
+     - setup +7.4 ps at SS and +137.9 ps at FF, hold +25.1 ps at SS and +8.3 ps at FF
+     - ``make flat-timing`` in the same run
    * - IR drop summed at the tile instances
-     -
+     - 1.41% (9.90 mV, VSS at ``u_tile1``)
      - 1.44% (10.10 mV, VDD at ``u_tile1``)
-     - ``make ir-sum`` in ``make signoff``
+     - ``make ir-sum`` in the same run
 
-All of these come from one ``make signoff`` run from a fresh clone (run records, Sign-off from a fresh clone).
+The top's own layout and netlist are the same in both releases, so its clock tree and the path of its worst hold
+are too. In 1.1 the worst flat setup path lies inside a tile. It is the draw table read from the generator's
+``value[1]``, which also drives the ECO's new compare, to ``u_table.draw_entry[1]`` in ``u_tile0``.
+
 The tile's link inputs take a minimum input delay of 15 ps (Router plan, section Budgets), since the top reaches
 each link pin through a port buffer and a margin wire, about 17 ps at FF on the shortest. If your own netlist
 drives a tile pin directly, keep that path above 15 ps at FF.
@@ -238,6 +261,13 @@ reset alone leaves the block routing with its tables. Fetch the access status af
 whose answer was lost. You may rewrite table entries during traffic. Ordering and arbitration in Router
 interface gives the outcome when a head flit reads an entry in the cycle of its write.
 
+You may also rewrite IDENTITY during traffic, and each head is routed wholly with the old or the new value. In
+release 1.1 the generators are not reloaded, so a write can leave two inputs of the router drawing alike from
+then on, with a chance of about 1 in 65,535 (Router interface, section Intermediate group draw). The first write
+after a core reset allows that for six identities only, and a later write for any, so write IDENTITY once after
+each core reset. A chip-level model that predicts the Valiant choices must follow the 1.1 draw, which differs
+from that of 1.0 for every identity but 0.
+
 Register access
 ---------------
 
@@ -268,7 +298,8 @@ Each tile copy is counted at the tile run's power.
 Router plan, section Power, scales the specification's static IR limit to the workload's power and shares it
 between the levels. The top's share runs from the bumps to the tile's M6 pins, and the tile's share from those
 pins to its cells. The two drops add at each tile instance, and ``make ir-sum`` holds their sum to the whole
-budget at all eight instances. The run record IR drop maps shows both rails at both levels.
+budget at all eight instances. The run records IR drop maps, one for each release, show both rails at both
+levels.
 
 The analysis holds each bump at the nominal voltage. Any drop in the bumps, the package or the chip's own
 supply comes on top of these figures and is not part of the block's budget.
@@ -292,15 +323,20 @@ To shift the chains:
 
 The chains are stitched through the flops' inverting outputs, so a chain can invert what it carries.
 ``make scan`` lists each chain's length and inversion from the final netlists
-(``build/scan/router/chains.log``) and shifts random bits through every chain of both levels in the simulator.
+(``build/scan/router/chains.log``, and ``build/eco/scan/router/chains.log`` for release 1.1 in ``make
+eco-signoff``) and shifts random bits through every chain of both levels in the simulator.
 The project writes no test patterns.
 
 Hand-off views
 --------------
 
-``make handoff`` builds every view into ``build/handoff/``, from the final layouts of both levels that ``make
-tile-final tile-gds`` and ``make top`` build. The timing views cover the corners SS (0.63 V, 100 C), TT and FF
-(0.77 V, 0 C).
+``make handoff`` builds the views of release 1.1 into ``build/handoff/`` from the ECO build. It takes the tile's
+final stage from ``build/router_tile_eco/final``, the top's from ``build/router_eco/final``, and the IR drops and
+verdicts from the sign-off runs ``router_tile_eco`` and ``router_eco``. Run it after ``make eco-signoff``, which
+builds those stages and runs both sign-offs. For the views of release 1.0, set ``HANDOFF_RELEASE=1.0`` and point
+``HANDOFF_TILE_FINAL``, ``HANDOFF_TOP_FINAL``, ``HANDOFF_TILE_SIGNOFF`` and ``HANDOFF_TOP_SIGNOFF`` at the 1.0
+folders (``build/router_tile/final``, ``build/router/final``, ``build/signoff/router_tile`` and
+``build/signoff/router``). The timing views cover the corners SS (0.63 V, 100 C), TT and FF (0.77 V, 0 C).
 
 =================  ==========================================  ===========================================
 view               tile ``router_tile``                        top ``router``
@@ -316,8 +352,17 @@ chip constraints                                               bounds of the res
 IR drop                                                        maps of VDD and VSS at both levels
 =================  ==========================================  ===========================================
 
-A manifest beside the views gives the size and SHA-256 hash of each file, the commit that built them and the
-sign-off run that judged each level. Check the hashes against the manifest when you take the views over.
+The tile's views, the top's netlist and the top's GDS, which holds the tile's layout, are copied from the final
+stages. A manifest beside the views gives the size and SHA-256 hash of each file, the release, the commit that
+built them and the sign-off run that judged each level. Check the hashes against the manifest when you take the
+views over.
+
+Against release 1.0, the tile's LEF, the top's LEF and netlist, and the ``func`` SDC files of both levels are the
+same files. The tile's GDS, netlist, Liberty and SPEF are new. The top's GDS holds each kit cell once under its
+own name, where the 1.0 stream held 70 renamed copies of kit cells and vias inside ``router_tile`` (run record
+Hand-off views, section Kit cells in the top's GDS). If your LVS mapped those copies back to the kit's names, it
+no longer needs to. The top's Liberty views time the new tile and carry no check on the reset pins (section
+Reset pins in the timing view).
 
 The Liberty views of both levels are written from the extracted final layouts, one corner a session, with the
 functional constraints less their driving cells, and they include the clock tree. The SDC files are written from
@@ -360,25 +405,42 @@ both corners. ``scan_en`` has no arc, because both modes hold it constant.
 Checked and not checked
 -----------------------
 
-Checked, on the layouts of the figures above:
+The ``make eco-signoff`` run that gave the 1.1 figures above built the 1.0 databases (equal to the signed-off
+ones byte for byte) and the ECO of both levels, and checked the 1.1 layouts as follows (Release 1.1 functional
+ECO, section Sign-off):
 
-* Both levels pass the sign-off command whole (SIGNOFF PASS in tile sign-off runs 5 to 7 and top sign-off run 5).
-  It covers the testbench on RTL and netlists, coverage, mutants, equivalence, clock-domain crossings, setup
-  and hold in both modes at SS and FF on extracted parasitics with 5% OCV, the port budgets, slew, capacitance and
-  fanout, placement, routing, the power grid, static IR drop, DRC and LVS.
-* The project's own checks pass on the layout of top run 5: the floorplan and scan targets (``make checks``,
-  35 of 35), a shift through every chain of both levels (``make scan``), equivalence of both routed netlists to
-  the RTL (``make equiv``) and the IR drop summed at each tile instance (``make ir-sum``).
+* Both levels pass the sign-off command whole with their ECO configurations (``router_tile_eco``, 28 checks,
+  and ``router_eco``, 30 checks, SIGNOFF PASS). It covers the testbench on RTL and netlists, coverage, mutants,
+  equivalence, clock-domain crossings, setup and hold in both modes at SS, TT and FF on extracted parasitics
+  with 5% OCV, the port budgets, slew, capacitance and fanout, placement, routing, the power grid, static IR
+  drop, DRC and LVS. Its frozen table and goals hold each level to the 1.0 design that it starts from, with the
+  ECO's size bounded at the tile and no cell added, removed or resized at the top.
+* The project's own checks pass: the twelve testbench runs on the patched RTL (``make eco-bench``), the draw
+  generator's figures (``make lfsr-check``), the four-state run from reset (``make xcheck``), flat timing of
+  both levels in both modes at SS and FF (``make flat-timing``), the floorplan and scan targets (``make checks``,
+  35 of 35), a shift through all 8 tile chains and all 17 top chains (``make scan``), equivalence of both routed
+  netlists to the patched RTL (``make equiv``), the top's DEF and netlist equal to 1.0's byte for byte (``make
+  eco-top-unchanged``), and the IR drop summed at each tile instance with its maps (``make ir-sum`` and ``make
+  ir-maps``).
+* ``make handoff`` in the same clone right after that run wrote 44 files from the ECO build and passed all 18
+  of its read-back checks (run record Hand-off views, section Release 1.1 build).
 
 Not checked, or not met:
 
-* Flat timing across both levels misses ``func`` setup at SS by 3.3 ps on 13 link inputs into tiles 7 and 5
-  (signoff/pending). Sign-off through the tile's views passes the same paths with +0.28 ps.
-* The tile's link-input minimum of 15 ps and the tile ECO's slew repair of the ``scan_en`` tree are not yet
-  judged by sign-off at either level.
-* The hand-off checks read the top's LEF and Liberty views back and time them with a harness only.
-  ``make handoff-arcs`` compares the top's view with flat timing at the reset and ring pins, and no other arc of
-  the view was compared.
+* ``signoff run --release`` has not run on the ECO configurations.
+* ``make handoff-arcs`` ran only on the 1.0 layouts. The reset and ring pins that it compares connect only to
+  registers of the top, whose layout 1.1 keeps. Only those pins of the top's view were compared with flat timing,
+  at SS and FF. No arc of the link ports or of the tile's views was compared, and the other hand-off checks time
+  the views with a harness only.
+* ``make mutant-proofs`` was not run again for 1.1. The survivors of the 1.1 sign-off runs (tile mutant 14,
+  top mutants 17 and 94) are the 1.0 mutants 14, 16 and 94, whose equivalence it proved on the 1.0 RTL, for
+  the top's two only within the output unit.
+* The reference pins of the hand-off SDC files were chosen at SS only. Sign-off chooses them again at each
+  corner, so at FF the files may count a port budget from another register than sign-off does.
+* The three SPEF files of each level hold the same values, because the kit has one set of extraction rules.
+  Only the Liberty views differ by corner.
+* Sign-off's DRC deck ran on 36 of the tile's 144 windows and 363 of the top's 1,815. Its LVS traced the
+  metal and vias to the cells' pins and extracted no device, because the kit has no LVS deck.
 * No test patterns were generated, so fault coverage is not known.
 * The IR analysis is static. The drop outside the bumps and any dynamic drop were not analysed.
 * The block was simulated only with the testbench's own link partners and ring master, which follow the rules of
