@@ -45,6 +45,7 @@ help:
 	@echo "make eco-src        release 1.1: the RTL and bench with the patches of eco/ applied, in build/eco/src"
 	@echo "make eco-bench      every testbench run on the patched RTL"
 	@echo "make lfsr-check     the draw generator's figures, enumerated"
+	@echo "make release-1.0-check  the rebuilt 1.0 layouts and netlists against the release's hashes"
 	@echo "make eco-seed-mutants  the seed mutants of release 1.0 on the patched RTL, each to be caught by the bench"
 	@echo "make eco-signoff    release 1.1: the 1.0 databases where missing, the ECO of both levels, sign-off of"
 	@echo "                    each with its ECO configuration and the own checks of the ECO layouts (RELEASE=1 too)"

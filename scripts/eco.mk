@@ -81,3 +81,30 @@ eco-top-unchanged-selftest:
 	  echo "eco-top-unchanged-selftest: FAIL, a moved component passed"; exit 1; fi
 	@grep -q 'router.def of the 1.1 top differs' $(BUILD)/eco/selftest/log || { cat $(BUILD)/eco/selftest/log; exit 1; }
 	@echo "eco-top-unchanged-selftest: PASS, $$(grep FAIL $(BUILD)/eco/selftest/log)"
+
+# Release 1.0 as signed off: the SHA-256 of its layouts and netlists, as the release's hand-off manifest lists them
+RELEASE_1_0_FILES := \
+  65f2135cb07a1d6cefaa6d145c2f589f179b2a4e9449c53ff3fb0e8771af686e router_tile/final/router_tile.def \
+  10b3e588ca15dd75ee22f310a603b455e387bdbf29b94e07e987cf56b803e7b9 router_tile/final/router_tile.gds \
+  fecc11cebade1558a1874f88d2deb0f0f0c714e11eebe87731bcdaea211874f6 router_tile/final/router_tile.v \
+  e9920222ece7f05054ed65aab6e3a9f97f948ac9c8b88a57bbcf4cca36fb5e12 router/final/router.def \
+  0d350b091f29f9b5847fa673bc68ba562b8f3554898881592318b6d9546ef7df router/final/router.gds \
+  cb3425807b850fd31b1db53d191b0ef5e5f0acab813efd221a2ff9738ba68911 router/final/router.v
+
+# The rebuilt 1.0 layouts must equal the released ones byte for byte
+.PHONY: release-1.0-check release-1.0-check-selftest
+release-1.0-check:
+	@printf '%s  $(BUILD)/%s\n' $(RELEASE_1_0_FILES) | sha256sum --strict -c - \
+	  || { echo "release-1.0-check: FAIL, the 1.0 build differs from the release"; exit 1; }
+	@echo "release-1.0-check: PASS, all $$(( $(words $(RELEASE_1_0_FILES)) / 2 )) files equal the release's"
+
+# A build whose tile DEF is cut short must fail
+release-1.0-check-selftest:
+	@rm -rf $(BUILD)/selftest/release_1.0 && mkdir -p $(BUILD)/selftest/release_1.0/router_tile/final $(BUILD)/selftest/release_1.0/router/final
+	@for file in $(filter router%,$(RELEASE_1_0_FILES)); do ln -s $(abspath $(BUILD))/$$file $(BUILD)/selftest/release_1.0/$$file; done
+	@rm $(BUILD)/selftest/release_1.0/router_tile/final/router_tile.def
+	@head -c 100000 $(BUILD)/router_tile/final/router_tile.def > $(BUILD)/selftest/release_1.0/router_tile/final/router_tile.def
+	@if $(MAKE) --no-print-directory release-1.0-check BUILD=$(BUILD)/selftest/release_1.0 > $(BUILD)/selftest/release_1.0.log 2>&1; then \
+	  echo "release-1.0-check-selftest: FAIL, a cut DEF passed"; exit 1; fi
+	@grep -q 'router_tile.def: FAILED' $(BUILD)/selftest/release_1.0.log || { cat $(BUILD)/selftest/release_1.0.log; exit 1; }
+	@echo "release-1.0-check-selftest: PASS, $$(grep FAILED $(BUILD)/selftest/release_1.0.log | head -1)"

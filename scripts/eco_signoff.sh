@@ -14,6 +14,7 @@ design_files() {
 
 # The 1.0 databases where they are missing, then the ECO of the tile and the top on it
 make_step flow-1.0 tile-final tile-gds top
+make_step release-1.0 release-1.0-check
 make_step eco-source eco-src
 tile_rtl=$(design_files designs/router_tile_eco.json)
 top_rtl=$(design_files designs/router_eco.json)
@@ -26,6 +27,7 @@ signoff_level router_tile_eco &
 tile_signoff=$!
 make_step eco-bench eco-bench
 make_step lfsr-check lfsr-check
+make_step eco-seed-mutants eco-seed-mutants
 make_step xcheck xcheck SIM_DIR=build/eco/tb \
   SIM_RTL="build/eco/src/rtl/router_pkg.sv $(ls build/eco/src/rtl/*.sv | grep -v router_pkg.sv | tr '\n' ' ')"
 wait $tile_signoff || true

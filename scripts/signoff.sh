@@ -12,6 +12,7 @@ make_step flow-tile tile-final tile-gds tile-picture
 signoff_level router_tile &
 tile_signoff=$!
 make_step flow-top top
+make_step release-1.0 release-1.0-check
 wait $tile_signoff || true
 signoff_passed router_tile
 
