@@ -116,6 +116,8 @@ Every result is rebuilt from the committed files by make, in `build/` (a link to
 | `make top` | the top from synthesis to GDS, on the tile's views and GDS |
 | `make signoff` | release 1.0: both levels to GDS, each signed off whole, and the own checks (`RELEASE=1`: the release bars) |
 | `make eco-signoff` | release 1.1: the 1.0 databases where missing, the ECO of both levels, their sign-off and the own checks |
+| `make release-1.0-check` | the rebuilt 1.0 layouts and netlists compared with the hashes of release 1.0 |
+| `make eco-seed-mutants` | the two seed mutants of 1.0 on the patched RTL, each of which the bench must catch |
 | `make handoff` | the release 1.1 views for chip integration in `build/handoff`, each read back, with IR maps and a manifest |
 | `make ci` | what CI runs (`.ci/run` installs what it needs and calls it) |
 
