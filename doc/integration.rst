@@ -423,15 +423,18 @@ ECO, section Sign-off):
   eco-top-unchanged``), and the IR drop summed at each tile instance with its maps (``make ir-sum`` and ``make
   ir-maps``).
 * ``make handoff`` in the same clone right after that run wrote 44 files from the ECO build and passed all 18
-  of its read-back checks (run record Hand-off views, section Release 1.1 build).
+  of its read-back checks (run record Hand-off views, section Release 1.1 build (development)).
+* Release 1.1 (commit 1555272, tag ``v1.1``): ``make eco-signoff RELEASE=1`` in a fresh clone passed every
+  step above again, with both sign-off runs under the release bars (``router_tile_eco``, 29 checks, and
+  ``router_eco``, 31 checks, SIGNOFF PASS, each figure within the record). ``make handoff`` in that clone wrote
+  the same views, and ``make handoff-arcs`` compared the 1.1 top's view with flat timing of the 1.1 layouts at
+  its reset and ring pins (run record Hand-off views, section Release 1.1).
 
 Not checked, or not met:
 
-* ``signoff run --release`` has not run on the ECO configurations.
-* ``make handoff-arcs`` ran only on the 1.0 layouts. The reset and ring pins that it compares connect only to
-  registers of the top, whose layout 1.1 keeps. Only those pins of the top's view were compared with flat timing,
-  at SS and FF. No arc of the link ports or of the tile's views was compared, and the other hand-off checks time
-  the views with a harness only.
+* ``make handoff-arcs`` compares only the reset and ring pins of the top's view with flat timing, at SS and FF.
+  No arc of the link ports or of the tile's views was compared, and the other hand-off checks time the views
+  with a harness only.
 * ``make mutant-proofs`` was not run again for 1.1. The survivors of the 1.1 sign-off runs (tile mutant 14,
   top mutants 17 and 94) are the 1.0 mutants 14, 16 and 94, whose equivalence it proved on the 1.0 RTL, for
   the top's two only within the output unit.

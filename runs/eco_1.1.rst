@@ -95,5 +95,53 @@ bench, ``make lfsr-check``, the four-state run, flat timing, the floorplan and s
 equivalence, ``make eco-top-unchanged`` and the IR sums and maps. The sign-off records of each level hold the
 report lines.
 
-Not run: ``signoff run --release`` on the ECO configurations. Gate-level simulation of the ECO netlist runs
-inside sign-off only.
+Gate-level simulation of the ECO netlist runs inside sign-off only.
+
+Release runs
+------------
+
+Release 1.1 is commit 1555272 (tag ``v1.1``). It adds to the commit of the run above only records, the README
+and the top configuration's goals of no cell added, removed or resized. ``make eco-signoff RELEASE=1 THREADS=8``
+ran from a fresh clone of commit 3e1d29e with an empty build folder, from 22:39 on 2026-12-24 to 00:24 on
+2026-12-25 (105 minutes), and passes ``--release`` to both sign-off runs. The clone was brought to commit
+1555272 while the tile's sign-off ran, before the top's sign-off started; that commit changes only
+``signoff/router_eco.toml``, so no stage was redone. Every step passed:
+
+.. code-block:: text
+
+   signoff: flow-1.0               PASS make tile-final tile-gds top (7 min)
+   signoff: eco-source             PASS make eco-src (7 min)
+   signoff: eco-tile               PASS make tile-eco-final tile-eco-gds (8 min)
+   signoff: eco-top                PASS make top-eco-final top-eco-gds (9 min)
+   signoff: eco-top-unchanged      PASS make eco-top-unchanged (9 min)
+   signoff: eco-bench              PASS make eco-bench (10 min)
+   signoff: lfsr-check             PASS make lfsr-check (11 min)
+   signoff: xcheck                 PASS make xcheck ... (11 min)
+   signoff: signoff-router_tile_eco PASS SIGNOFF PASS router_tile_eco: 29 passed; not applicable: macros,
+                                   antenna, rebuilt, levels, faults (44 min)
+   signoff: flat-timing            PASS make flat-timing ... (77 min)
+   signoff: checks                 PASS make checks ...
+   signoff: scan                   PASS make scan ...
+   signoff: equiv                  PASS make equiv ...
+   signoff: signoff-router_eco     PASS SIGNOFF PASS router_eco: 31 passed; not applicable: antenna, rebuilt,
+                                   faults (105 min)
+   signoff: ir-sum                 PASS make ir-sum ... (105 min)
+   signoff: ir-maps                PASS make ir-maps ... (105 min)
+   signoff: commit 1555272d303a650079e5617361b51d9af3e640f9
+   signoff: every step passed in 105 min
+
+The record check of each run compared its figures with runs/signoff.csv and passed. The figures equal those of
+the run above: tile setup +11.3 ps, hold +9.6 ps, 109 cells added, 44 removed, 252 nets routed again, 17.1 mW,
+IR 0.48%; top setup +13.1 ps, hold +8.1 ps, 156.6 mW, IR 1.03%, mutants 29 of 30 and 19 of 20. The top's new
+goals read:
+
+.. code-block:: text
+
+   goals pass: bench_flits_per_cycle 12.322 (at least 11), bench_latency_cycles 9 (at most 10),
+               die_area_um2 1.7664e+05 (at most 1.767e+05), cells_added 0 (at most 0),
+               cells_removed 0 (at most 0), cells_resized 0 (at most 0)
+   frozen pass: ports 0 changes, netlist 0 changes, logic 0 changes
+
+``make handoff -j 4`` then ran in the same clone (00:30 to 00:33, 44 files, 18 checks pass), and ``make
+handoff-arcs`` compared the 1.1 top's view with flat timing of the 1.1 layouts (00:33 to 00:42, section
+Release 1.1 of the run record Hand-off views).

@@ -270,7 +270,7 @@ inside a string. The merge itself stops on a tile stream whose ``BUFx2_ASAP7_75t
 
 When this change was made, the 1.1 top stage did not exist yet, so the merge ran on the 1.0 inputs only.
 The merged 1.1 stream later passed sign-off's drc and lvs checks in the whole ``router_eco`` run of ``make
-eco-signoff`` (section Release 1.1 build).
+eco-signoff`` (section Release 1.1 build (development)).
 
 Path exceptions in the top's timing view
 ----------------------------------------
@@ -424,8 +424,8 @@ Not checked
   that matches kit cells by name must map them back. Release 1.1 streams the top without them.
 - No chip-level tool other than OpenROAD, OpenSTA and KLayout read the views.
 
-Release 1.1 build (not yet released)
-------------------------------------
+Release 1.1 build (development)
+-------------------------------
 
 ``make handoff -j 4`` ran in the fresh clone of commit 0671274 right after its ``make eco-signoff`` run
 (22:00 to 22:03 on 2026-12-24). It wrote 44 files from the ECO build and passed all 18 read-back checks; the
@@ -439,4 +439,48 @@ The clone was dirty only by the record that the sign-off runs wrote (runs/signof
    check: 0 renamed cells, first []
    check: 0 duplicate cells, 0 with the layout of another cell (first []), 0 kit cells unlike the kit's GDS (first [])
 
-These views are not a release: ``signoff run --release`` on the ECO configurations has not run.
+These views were built before the release runs. The views of release 1.1 are those of the next section, and
+equal these byte for byte apart from the manifest's header and ``ir/ir_maps.rst``.
+
+Release 1.1
+-----------
+
+``make handoff -j 4`` ran in the fresh clone of the release (commit 1555272, tag ``v1.1``) right after its
+``make eco-signoff RELEASE=1`` run, whose two sign-off runs passed with the release bars (Release 1.1
+functional ECO, section Release runs), from 00:30 to 00:33 on 2026-12-25. It rebuilt no stage, wrote 44
+files and passed all 18 read-back checks. From its manifest:
+
+.. code-block:: text
+
+   Written 2026-12-25 00:33:38 at commit 1555272d303a650079e5617361b51d9af3e640f9.
+   - router_tile: from build/router_tile_eco/final; sign-off: PASS, signoff 1.6d, report of 2026-12-24 23:22:58
+   - router: from build/router_eco/final; sign-off: PASS, signoff 1.6d, report of 2026-12-25 00:24:23
+
+   router/router.gds                  262,417,930  52d90e34...  router       same
+   router/router.v                     64,519,660  cb342580...  router       same
+   router/router.lef                      443,307  354e164b...  router
+   router_tile/router_tile.gds         78,806,570  ea37ebac...  router_tile  same
+   router_tile/router_tile.v           13,616,881  4c47d1ef...  router_tile
+   router_tile/router_tile.lef            303,877  c2325032...  router_tile
+
+   check: router, 266 cells, 2197595 instances in the top cell
+   check: 0 renamed cells, first []
+   check: 0 duplicate cells, 0 with the layout of another cell (first []), 0 kit cells unlike the kit's GDS (first [])
+
+Every file's hash equals that of the development build above, apart from ``ir/ir_maps.rst``. The top's
+netlist equals release 1.0's (``cb342580``), as does the tile's LEF.
+
+``make handoff-arcs`` then ran on these views and the 1.1 layouts (00:33 to 00:42). Every figure equals the 1.1
+view column and the flat column of the tables above within 0.4 ps, since the top's own layout is that of 1.0 and
+the reset and ring pins reach only its registers:
+
+.. code-block:: text
+
+   arcs: view SS ring_in    setup     378.9 ps at u_router/ring_in_data[46]
+   arcs: flat SS ring_in    setup     378.5 ps at u_ring_stop.request_address[7]$_DFFE_PP_/D
+   arcs: view SS ring_in    hold        9.6 ps at u_router/ring_in_data[39]
+   arcs: flat SS ring_in    hold        9.6 ps at u_ring_stop.ring_out_data[39]$_DFF_P_/D
+   arcs: view SS rst_n      setup  bound, slack 628.0 ps at u_router/rst_n
+   arcs: flat SS rst_n      setup  bound, slack 628.6 ps at u_core_reset_sync.stage1$_DFF_P_/D
+   arcs: view FF rst_n      setup  bound, slack 628.0 ps at u_router/rst_n
+   arcs: flat FF rst_n      setup  bound, slack 648.5 ps at u_core_reset_sync.stage1$_DFF_P_/D

@@ -47,6 +47,8 @@ RTL freeze is at commit 3bdaf35. Release 1.1 changes the RTL only through the pa
 
 Closed:
 
+- Release 1.1 is released: both ECO configurations pass sign-off with the release bars in one fresh clone, and
+  `make handoff` there built the 1.1 views (section Release 1.1, tag `v1.1`).
 - Release 1.0 is signed off at both levels (table above). In the fresh clone of the 1.1 run, `make tile-final
   tile-gds top` rebuilt the 1.0 tile and top, whose DEF and GDS equal the signed-off ones byte for byte.
 - Release 1.1 specification: each router number has its own primitive polynomial for the intermediate group
@@ -74,9 +76,6 @@ Closed:
 
 Open:
 
-- Release 1.1 itself: `signoff run --release` on both ECO configurations, `make handoff` from the ECO build in
-  the same fresh clone, and the tag `v1.1` have not been run or made yet. The record of both ECO configurations
-  is in runs/signoff.csv from the run above.
 - The top's `[frozen]` table starts from the 1.0 netlist (ports, netlist, logic), because sign-off refuses a
   start DEF that equals the final one, which the 1.1 top's DEF does. Placement, pins, outline and wiring rest on
   `make eco-top-unchanged`, which compares the two DEFs byte for byte.
@@ -91,9 +90,38 @@ Open:
   without a proof.
 - The hand-off SDC reference pins are chosen at SS only, and the three SPEF corners are equal (one set of
   extraction rules).
-- Not run for release 1.1: `.ci/run` and `make ci` here (CI itself ran them on landing), `make handoff-arcs`
-  on the 1.1 views (it ran on the 1.0 layouts), `make mutant-proofs`, and the whole `make signoff` of release
-  1.0 (only its layouts were rebuilt and compared).
+- Not run for release 1.1: `.ci/run` and `make ci` here (CI itself ran them on landing), and `make
+  mutant-proofs`.
+
+## Release 1.1
+
+Release 1.1 is commit 1555272 (tag `v1.1`). Against the commit of the `make eco-signoff` run above it adds only
+records, documents and the top configuration's goals of no cell added, removed or resized. `make eco-signoff
+RELEASE=1 THREADS=8` ran from a fresh clone with an empty build folder (22:39 on 2026-12-24 to 00:24 on
+2026-12-25) and passed every step, with both sign-off runs under the release bars:
+
+```
+SIGNOFF PASS router_tile_eco: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+SIGNOFF PASS router_eco: 31 passed; not applicable: antenna, rebuilt, faults
+```
+
+Each run's record check found its figures equal to the committed record, so the table above holds for the
+release. In the same clone `make handoff` wrote 44 files and passed its 18 read-back checks, and `make
+handoff-arcs` compared the 1.1 top's view with flat timing at its reset and ring pins
+([Release 1.1 functional ECO](runs/eco_1.1.rst), section Release runs, and [Hand-off views](runs/router/handoff.rst),
+section Release 1.1).
+
+What changed since 1.0:
+
+- The intermediate group draw depends on IDENTITY: each router number has its own feedback word, the own group
+  is added into each step, and the fixed point is left by a flip (Router interface, section Intermediate group
+  draw). Write IDENTITY before the tables after each core reset.
+- The tile's netlist, GDS, Liberty views and SPEF are new (109 cells added and 44 removed by the functional
+  ECO). Its LEF, pins, outline, clock tree and the placement of every other cell are those of 1.0.
+- The top's netlist, DEF and LEF are those of 1.0 byte for byte. Its GDS holds each kit cell once under its own
+  name, and its timing views carry no check on the reset pins; `router.chip.sdc` gives their bounds.
+- Sign-off configurations `router_tile_eco` and `router_eco` include the same locked limits as 1.0, with
+  `[frozen]` tables and the ECO's size as goals.
 
 ## Release 1.0
 
