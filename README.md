@@ -83,7 +83,10 @@ Open:
   can join two ports for six identities, in one cycle out of 65,535, and later writes for any identity. The
   second compare that would close this missed the clock by 154 ps in the ECO.
 - The cycle in which an IDENTITY write takes effect is not bounded by the specification. The bench keeps every
-  cycle up to 150 cycles after the ring reply as a candidate, which is its own assumption.
+  cycle up to 150 core cycles after the accepted word as a candidate, which is its own assumption. Read from the
+  RTL and checked by no test: the tiles take the new identity one core cycle after the register is written, the
+  register and the acknowledge are written on the same edge, and the stop ends the access only after that
+  acknowledge has crossed its two-stage synchronizer, so the change lands before the stop accepts another word.
 - Surviving mutants: tile 14, and top 17 and 94 (17 is 1.0's mutant 16 under a new number), argued in the 1.0
   records and partly proved (`make mutant-proofs`, not run again for 1.1); the proof of 16 and 94 covers the
   output unit's part only. Sign-off set tile mutant 12 of 1.1 (a clock gate's test pin) aside by its own rule,
