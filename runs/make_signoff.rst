@@ -80,3 +80,31 @@ The tile ran from 09:36 to 10:14 and the top from 10:14 to 11:13, beside ``make 
 ``make ci`` in another clone. The record check compared the figures of each with runs/signoff.csv and passed.
 Commit 04a8017 is tagged ``v1.0``. ``make ci THREADS=8`` in a fresh clone of commit 0febec0 with an empty
 build folder then passed all 14 steps (10:29 to 11:00).
+
+Release 1.0 rebuilt after release 1.1
+-------------------------------------
+
+``make signoff RELEASE=1 THREADS=8`` ran in the release 1.1 clone, brought to commit 8c0af8b, from 00:43 to
+02:14 on 2026-12-25 (91 minutes), right after that clone's ``make eco-signoff RELEASE=1`` and ``make handoff``.
+The 1.0 stages built there by ``make eco-signoff`` were not redone, and ``make release-1.0-check`` found the 1.0
+layouts and netlists equal to the release's hashes. Both 1.0 configurations passed with the release bars, each
+record check equal to the committed record, and every own check passed:
+
+.. code-block:: text
+
+   signoff: release-1.0            PASS make release-1.0-check (0 min)
+   signoff: signoff-router_tile    PASS SIGNOFF PASS router_tile: 28 passed; not applicable: frozen, macros,
+                                   antenna, rebuilt, levels, faults (36 min)
+   signoff: flat-timing            PASS make flat-timing (66 min)
+   signoff: checks                 PASS make checks (67 min)
+   signoff: scan                   PASS make scan (68 min)
+   signoff: equiv                  PASS make equiv (69 min)
+   signoff: xcheck                 PASS make xcheck (69 min)
+   signoff: signoff-router         PASS SIGNOFF PASS router: 30 passed; not applicable: frozen, antenna,
+                                   rebuilt, faults (91 min)
+   signoff: ir-sum                 PASS make ir-sum (91 min)
+   signoff: ir-maps                PASS make ir-maps (91 min)
+   signoff: every step passed in 91 min
+
+The figures equal those of runs 10 and 8: tile setup +12.3 ps, hold +9.6 ps, 16.9 mW, IR 0.496%; top setup
++13.3 ps, hold +8.1 ps, 155.16 mW, IR 1.022%.

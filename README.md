@@ -49,8 +49,10 @@ Closed:
 
 - Release 1.1 is released: both ECO configurations pass sign-off with the release bars in one fresh clone, and
   `make handoff` there built the 1.1 views (section Release 1.1, tag `v1.1`).
-- Release 1.0 is signed off at both levels (table above). In the fresh clone of the 1.1 run, `make tile-final
-  tile-gds top` rebuilt the 1.0 tile and top, whose DEF and GDS equal the signed-off ones byte for byte.
+- Release 1.0 is signed off at both levels (table above), and `make signoff` still gives it: in the release 1.1
+  clone at commit 8c0af8b, `make signoff RELEASE=1` found the rebuilt layouts and netlists equal to the
+  release's hashes (`make release-1.0-check`) and passed both levels with the release bars and every own check
+  ([Sign-off from a fresh clone](runs/make_signoff.rst), section Release 1.0 rebuilt after release 1.1).
 - Release 1.1 specification: each router number has its own primitive polynomial for the intermediate group
   draw, the own group is added into each step, and the fixed point is left by a flip of bit 15 (Router
   interface, section Intermediate group draw). Two design reviews of the changed plan found eight faults. They
