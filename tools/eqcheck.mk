@@ -47,13 +47,13 @@ $(EQUIV_BUILD)/%/job.yaml: tools/eqcheck/%.yaml
 $(EQUIV_BUILD)/router_tile/in/ref.v: $(EQUIV_TILE_RTL)
 	@mkdir -p $(@D)
 	@echo "equiv: reference of router_tile from $(words $(EQUIV_TILE_RTL)) files"
-	@gatesyn ref --top router_tile $(addprefix --lib ,$(EQUIV_LIBERTY)) --remove-port scan_out \
+	@gatesyn ref --top router_tile $(addprefix -D ,$(RTL_DEFINES)) $(addprefix --lib ,$(EQUIV_LIBERTY)) --remove-port scan_out \
 	  --findings $(EQUIV_BUILD)/router_tile/ref.findings -o $@ $(EQUIV_TILE_RTL)
 
 $(EQUIV_BUILD)/router/in/ref.v: $(EQUIV_TOP_RTL)
 	@mkdir -p $(@D)
 	@echo "equiv: reference of router from $(words $(EQUIV_TOP_RTL)) files, router_tile as a box"
-	@gatesyn ref --top router --blackbox router_tile $(addprefix --lib ,$(EQUIV_LIBERTY)) --remove-port scan_out \
+	@gatesyn ref --top router --blackbox router_tile $(addprefix -D ,$(RTL_DEFINES)) $(addprefix --lib ,$(EQUIV_LIBERTY)) --remove-port scan_out \
 	  --findings $(EQUIV_BUILD)/router/ref.findings -o $@ $(EQUIV_TOP_RTL)
 
 # Write the netlists of the last layouts without the scan outputs

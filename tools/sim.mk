@@ -7,6 +7,7 @@ SIM_BENCH := tb/models/asap7_cells.sv tb/router_ref_pkg.sv tb/router_tb.sv
 SIM_RUNS := workload latency core_reset ring_reset reset_min ring_handshake link_drop tables ring par contention link_up
 SIM_PERIOD := 0.676
 SIM_MAKEFILE := $(firstword $(MAKEFILE_LIST))
+SIM_DEFINES = $(addprefix -D,$(RTL_DEFINES))
 
 # Two-state builds start from random flop values, as sign-off's runs do
 SIM_FLAGS := --binary --timing -j $(SIM_THREADS) --top-module router_tb \
@@ -25,7 +26,7 @@ endef
 $(SIM_DIR)/built/router_tb: $(SIM_RTL) $(SIM_BENCH)
 	@echo "build bench"
 	@mkdir -p $(@D)
-	poppy verilate $(SIM_FLAGS) -Mdir $(@D) -o router_tb $(SIM_RTL) $(SIM_BENCH) > $(@D)/build.log 2>&1 \
+	poppy verilate $(SIM_FLAGS) $(SIM_DEFINES) -Mdir $(@D) -o router_tb $(SIM_RTL) $(SIM_BENCH) > $(@D)/build.log 2>&1 \
 	  || { tail -n 20 $(@D)/build.log; exit 1; }
 
 # Bench at a chosen depth, for the throughput limits
@@ -69,7 +70,7 @@ SIM_XCHECK := tb/models/asap7_cells.sv tb/router_ref_pkg.sv tb/router_xcheck_tb.
 xcheck:
 	@mkdir -p $(SIM_DIR)/xcheck
 	@echo "four-state run of the router from reset"
-	poppy sim $(SIM_RTL) $(SIM_XCHECK) --top router_xcheck_tb --seed 1 --threads $(SIM_THREADS) \
+	poppy sim $(SIM_DEFINES) $(SIM_RTL) $(SIM_XCHECK) --top router_xcheck_tb --seed 1 --threads $(SIM_THREADS) \
 	  > $(SIM_DIR)/xcheck/xcheck.log 2>&1 || { tail -n 20 $(SIM_DIR)/xcheck/xcheck.log; exit 1; }
 	@$(call sim_judge,$(SIM_DIR)/xcheck/xcheck.log) || { tail -n 20 $(SIM_DIR)/xcheck/xcheck.log; exit 1; }
 	@tail -n 3 $(SIM_DIR)/xcheck/xcheck.log
@@ -78,6 +79,6 @@ xcheck:
 xcheck-fail:
 	@mkdir -p $(SIM_DIR)/xcheck
 	@echo "four-state run with reset never asserted, expected to fail"
-	! poppy sim $(SIM_RTL) $(SIM_XCHECK) --top router_xcheck_tb --seed 1 --threads $(SIM_THREADS) +no_reset \
+	! poppy sim $(SIM_DEFINES) $(SIM_RTL) $(SIM_XCHECK) --top router_xcheck_tb --seed 1 --threads $(SIM_THREADS) +no_reset \
 	  > $(SIM_DIR)/xcheck/xcheck_fail.log 2>&1
 	@grep -m 3 'BENCH FAIL\|unknown' $(SIM_DIR)/xcheck/xcheck_fail.log

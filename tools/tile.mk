@@ -6,8 +6,13 @@ export FLOW_HOME
 TILE_BUILD := $(BUILD)/router_tile
 export TILE_BUILD
 TILE_SDC := constraints/router_tile.func.sdc
-TILE_FLOW := flow/router_tile/setup.tcl flow/lib/scan.tcl $(TILE_SDC)
+TILE_FLOW = flow/router_tile/setup.tcl flow/lib/scan.tcl $(TILE_SDC) $(TILE_SETTINGS)
 TILE_PNR = laypnr -threads $(THREADS) -no_splash -exit -log $(@D)/$(notdir $(@D)).log
+# Macros of the RTL and the sign-off configuration, which a derivative sets
+RTL_DEFINES ?=
+TILE_SIGNOFF ?= router_tile
+TILE_SETTINGS ?=
+export TILE_SETTINGS
 
 .PHONY: tile tile-synth tile-floorplan tile-place tile-picture tile-views tile-depths tile-early tile-clock
 .PHONY: tile-route tile-eco tile-final tile-gds
@@ -23,8 +28,8 @@ tile-views: $(TILE_BUILD)/views/router_tile_SS.lib $(TILE_BUILD)/views/router_ti
 # Synthesis
 $(TILE_BUILD)/synth/router_tile.v: $(call stamp,$(TILE_RTL) tools/synth.tcl $(TILE_SDC))
 	@mkdir -p $(@D)
-	gatesyn lint --top router_tile --ours tb/models/asap7_cells.sv $(TILE_RTL)
-	SYNTH_TOP=router_tile SYNTH_OUT=$(@D) SYNTH_SDC=$(TILE_SDC) SYNTH_SOURCES="$(TILE_RTL)" \
+	gatesyn lint --top router_tile $(addprefix -D ,$(RTL_DEFINES)) --ours tb/models/asap7_cells.sv $(TILE_RTL)
+	SYNTH_TOP=router_tile SYNTH_OUT=$(@D) SYNTH_SDC=$(TILE_SDC) SYNTH_SOURCES="$(TILE_RTL)" SYNTH_DEFINES="$(RTL_DEFINES)" \
 	  gatesyn --run-record $(@D)/run.json tools/synth.tcl 2>&1 | tee $(@D)/synth.log
 
 # Cell counts at each accepted buffer depth
@@ -80,7 +85,7 @@ $(TILE_BUILD)/views/router_tile_%.lib: $(TILE_BUILD)/place/router_tile.odb $(TIL
 
 # Sign-off's early checks on the placed tile
 tile-early: $(TILE_BUILD)/place/router_tile.odb
-	signoff run signoff/router_tile.toml --early $(TILE_BUILD)/place/router_tile.def --out $(TILE_BUILD)/early
+	signoff run signoff/$(TILE_SIGNOFF).toml --early $(TILE_BUILD)/place/router_tile.def --out $(TILE_BUILD)/early
 
 # Clock tree, ahead of routing
 tile-clock: $(TILE_BUILD)/clock/router_tile.odb

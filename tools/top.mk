@@ -5,7 +5,7 @@ export FLOW_HOME
 
 TOP_BUILD ?= $(BUILD)/router
 TOP_VIEWS ?= $(BUILD)/router_tile/final
-TOP_FLOW := flow/router/setup.tcl tools/router_pnr.tcl constraints/router.func.sdc
+TOP_FLOW = flow/router/setup.tcl tools/router_pnr.tcl constraints/router.func.sdc $(ROUTER_SETTINGS)
 TOP_PNR = laypnr -threads $(THREADS) -no_splash -exit
 
 # Every stage reads its inputs from these
@@ -22,6 +22,11 @@ export TILE_LIB_FAST := $(TOP_VIEWS)/router_tile_FF.lib
 TOP_LIBERTY_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 export ROUTER_LIBERTY := $(foreach group,SEQ INVBUF SIMPLE AO OA,$(wildcard $(TOP_LIBERTY_DIR)/asap7sc7p5t_$(group)_LVT_SS_nldm_2*)) $(TILE_LIB)
 export ROUTER_RTL := $(TOP_RTL)
+TOP_SIGNOFF ?= router
+ROUTER_SETTINGS ?=
+export ROUTER_SETTINGS
+# The 1.0 top streams its GDS by the first script; later builds merge each kit cell once under its own name
+TOP_GDS_SCRIPT ?= flow/lib/gds.py
 
 # Run a layout stage with its log beside its results, and show the lines that it reports
 define top_stage
@@ -115,9 +120,9 @@ $(TOP_BUILD)/router_routed.png: $(TOP_BUILD)/detail_route/router.odb $(call stam
 
 # Sign-off's early checks on the placed top
 top-early: $(TOP_BUILD)/place/router.odb
-	signoff run signoff/router.toml --early $(TOP_BUILD)/place/router.def --out $(TOP_BUILD)/early
+	signoff run signoff/$(TOP_SIGNOFF).toml --early $(TOP_BUILD)/place/router.def --out $(TOP_BUILD)/early
 
 # GDS of the final top, with the tile's layout streamed in
-$(TOP_BUILD)/final/router.gds: $(TOP_BUILD)/final/router.def $(TILE_BUILD)/final/router_tile.gds $(call stamp,flow/lib/gds.py)
-	klayout -zz -r flow/lib/gds.py -rd def_file=$(TOP_BUILD)/final/router.def -rd gds_file=$@ \
+$(TOP_BUILD)/final/router.gds: $(TOP_BUILD)/final/router.def $(TILE_BUILD)/final/router_tile.gds $(call stamp,$(TOP_GDS_SCRIPT))
+	klayout -zz -r $(TOP_GDS_SCRIPT) -rd def_file=$(TOP_BUILD)/final/router.def -rd gds_file=$@ \
 	  -rd macro_lef=$(TILE_LEF) -rd macro_gds=$(TILE_BUILD)/final/router_tile.gds
