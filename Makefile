@@ -52,6 +52,11 @@ help:
 	@echo "make handoff        hand-off views of both levels, IR maps and manifest, each view read back"
 	@echo "make handoff-selftest  bad views, each of which must fail its hand-off check"
 	@echo "make handoff-arcs   the top's view against flat timing at its reset and ring pins, SS and FF"
+	@echo "make d4-src         derivative at D = 4: release 1.1's RTL and bench with the patches of d4/, in build/d4/src"
+	@echo "make d4-TARGET      any target above on the derivative, in build/d4 (d4-tile-final, d4-top, d4-bench, ...)"
+	@echo "make identity-cycle the cycle in which an IDENTITY write takes effect, checked by the bench at D = 3 and 4"
+	@echo "                    (identity-cycle-selftest: a copy that takes it one cycle late, which must fail)"
+	@echo "make signoff-d4     the derivative's two levels to GDS, sign-off at each and the own checks of its layouts"
 
 -include model/model.mk
 include tests/formal/formal.mk
@@ -59,6 +64,8 @@ include scripts/checks.mk
 include scripts/own.mk
 include scripts/handoff.mk
 include scripts/eco.mk
+include scripts/d4.mk
+include scripts/identity.mk
 include $(wildcard tools/*.mk)
 
 .PHONY: ci

@@ -180,9 +180,13 @@ the identity in effect in the cycle of the step, the value that routes the heads
 - New identity. The generator is never reloaded. A write to IDENTITY takes effect in all 16 input units in the
   same cycle (section Ordering and arbitration): at a tile, in the cycle after its ``cfg_own_group`` and
   ``cfg_own_router`` pins change (section Tile ports). From that cycle on the steps use the new ``T`` and ``C``,
-  starting from the value that the generator holds. The cycle is not fixed against the ring's accept, so a
-  checker at the router's ports keeps every cycle of the access as a candidate, with the generator values that
-  each gives, and drops the candidates that later heads contradict.
+  starting from the value that the generator holds. Take ``r`` as the ``ring_clk`` edge at which the stop
+  accepts the write, the edge that puts its accepted reply on ``ring_out_data``. The new identity is in effect
+  from the cycle after the fifth ``clk`` edge after ``r``, at any ``D``, or after the sixth when the request
+  reaches its first synchronizer flop too late for the first edge. At the functional clock periods (Router plan,
+  section Clocks and modes) that is before the next ``ring_clk`` edge, while the accepted reply is still on
+  ``ring_out_data`` and long before the stop can accept another word. A simulation without metastability or wire
+  delay always gives the fifth edge.
 - The draw. A head flit on ``in_flit`` in cycle ``t`` is routed in cycle ``t + 1`` and draws ``I = S[5:0]``, the
   generator's value in cycle ``t + 1``. Its table entry is entry ``I`` as the head's own lookups see the table in
   that cycle (section Ordering and arbitration, table writes).

@@ -42,11 +42,11 @@ GATE := python3 scripts/flow_gate.py
 gate: gate-tile gate-top
 
 gate-tile:
-	$(GATE) --level router_tile --def $(BUILD)/router_tile/final/router_tile.def --drc $(BUILD)/router_tile/eco/drc.rpt \
+	$(GATE) --level $(TILE_SIGNOFF) --def $(BUILD)/router_tile/final/router_tile.def --drc $(BUILD)/router_tile/eco/drc.rpt \
 	  --log $(BUILD)/router_tile/final/final_SS.log $(BUILD)/router_tile/final/final_FF.log
 
 gate-top:
-	$(GATE) --level router --def $(BUILD)/router/final/router.def --drc $(BUILD)/router/eco/drc.rpt \
+	$(GATE) --level $(TOP_SIGNOFF) --def $(BUILD)/router/final/router.def --drc $(BUILD)/router/eco/drc.rpt \
 	  --log $(BUILD)/router/final/final.log
 
 # A clean case passes; an unrouted net, an unlisted miss and an unlisted router DRC violation each fail;

@@ -6,26 +6,42 @@ set -uo pipefail
 threads=${THREADS:-8}
 out=build/ci
 mkdir -p "$out"
-passed=0
-failed=0
-failures=()
+results=$out/results.txt
+: > "$results"
 
-# Run one step and count it
+# Run one step and note its result, so that steps in a second lane count too
 step() {
   local name=$1
   shift
   echo "ci: step $name: $*"
   local start=$SECONDS
   if "$@" > "$out/$name.log" 2>&1; then
-    passed=$((passed + 1))
+    echo "PASS $name" >> "$results"
     echo "ci: step $name passed in $((SECONDS - start)) s"
   else
-    failed=$((failed + 1))
-    failures+=("$name")
+    echo "FAIL $name" >> "$results"
     echo "ci: step $name FAILED in $((SECONDS - start)) s; last lines of $out/$name.log:"
     tail -25 "$out/$name.log"
   fi
 }
+
+# Release 1.1's patched sources, which the derivative copies
+step eco-source make eco-src
+
+# Derivative at D = 4, in a lane of its own beside the 1.x flow: its function, the bound on the IDENTITY
+# change, and the early checks on its placed tile; its layouts and sign-off are left to make signoff-d4
+derivative_lane() {
+  step d4-source make d4-src
+  step function-tile-d4 signoff run signoff/router_tile_d4.toml --only lock,design,bench -j 4 --out "$out/signoff-tile-d4"
+  step function-router-d4 signoff run signoff/router_d4.toml --only lock,design,bench -j 4 --out "$out/signoff-router-d4"
+  step identity-cycle make identity-cycle
+  step identity-cycle-selftest make identity-cycle-selftest
+  step place-tile-d4 make d4-tile THREADS=4
+  step early-tile-d4 signoff run signoff/router_tile_d4.toml --early build/d4/router_tile/place/router_tile.def -j 4 \
+    --out "$out/early-tile-d4"
+}
+derivative_lane > "$out/derivative_lane.log" 2>&1 &
+lane=$!
 
 # Function at both levels, with coverage from RTL freeze on
 step function-router signoff run signoff/router.toml --only lock,design,bench,coverage,mutants -j "$threads" \
@@ -33,7 +49,6 @@ step function-router signoff run signoff/router.toml --only lock,design,bench,co
 step function-tile signoff run signoff/router_tile.toml --only lock,design,bench -j "$threads" --out "$out/signoff-tile"
 
 # Release 1.1: the patched RTL and bench, and the draw generator's figures
-step eco-source make eco-src
 step function-tile-eco signoff run signoff/router_tile_eco.toml --only lock,design,bench -j "$threads" \
   --out "$out/signoff-tile-eco"
 step lfsr-check make lfsr-check
@@ -68,6 +83,11 @@ step checks-selftest make checks-selftest
 step scan make scan THREADS="$threads"
 step scan-selftest make scan-selftest THREADS="$threads"
 
-echo "ci: failed steps: ${failures[*]:-none}"
+# Join the derivative's lane and count every step
+wait $lane || true
+cat "$out/derivative_lane.log"
+passed=$(grep -c '^PASS ' "$results")
+failed=$(grep -c '^FAIL ' "$results")
+echo "ci: failed steps: $(grep '^FAIL ' "$results" | cut -d' ' -f2 | tr '\n' ' ')"
 echo "ci: $passed passed, $failed failed"
-[[ $failed -eq 0 ]]
+[[ $failed -eq 0 && $passed -gt 0 ]]

@@ -61,7 +61,14 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Join the M7 straps to the tiles' M6 pins
-define_pdn_grid -name tile -macro -cells router_tile -voltage_domains CORE
+# A build's settings may keep the core grid a halo away from the tiles, so that no margin strap ends just short
+# of a tile's edge.
+set tile_halo {}
+if {[info exists ::env(ROUTER_SETTINGS)]} {
+  source $::env(ROUTER_SETTINGS)
+}
+define_pdn_grid -name tile -macro -cells router_tile -voltage_domains CORE \
+  {*}[expr {[llength $tile_halo] ? [list -halo $tile_halo] : {}}]
 add_pdn_connect -grid tile -layers {M6 M7} -cut_pitch 0.078
 
 pdngen

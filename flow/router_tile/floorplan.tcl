@@ -26,15 +26,20 @@ foreach inst [$block getInsts] {
 # Derive the side at 64% of the final area
 # The die side is rounded up to 2.16 um, on which rows, sites and the pin layers' tracks all repeat, so that
 # mirrored copies at the top keep their pins on the top's tracks.
-# The allowance of 12% over the scan netlist covers the clock tree, taps, hold buffers and timing repair.
-set final_area [expr {($synth_area + $scan_growth) * 1.12}]
+# The allowance over the scan netlist covers the clock tree, taps, hold buffers and timing repair. A derivative
+# may set its own in its settings.
+set allowance 1.12
+if {[info exists ::env(TILE_SETTINGS)]} {
+  source $::env(TILE_SETTINGS)
+}
+set final_area [expr {($synth_area + $scan_growth) * $allowance}]
 set row 0.27
 set margin 0.54
 set mirror_pitch 2.16
 set die_side [expr {ceil((sqrt($final_area / 0.64) + 2 * $margin) / $mirror_pitch) * $mirror_pitch}]
 set core_side [expr {$die_side - 2 * $margin}]
-puts [format "floorplan: synthesized %.0f um2, scan twins +%.0f um2, final estimate %.0f um2" \
-  $synth_area $scan_growth $final_area]
+puts [format "floorplan: synthesized %.0f um2, scan twins +%.0f um2, final estimate %.0f um2 (x %.2f)" \
+  $synth_area $scan_growth $final_area $allowance]
 puts [format "floorplan: core %.2f um square, die %.2f um square" $core_side $die_side]
 
 initialize_floorplan -site asap7sc7p5t \

@@ -1,0 +1,104 @@
+{
+  "top": "router",
+  "files": [
+    "build/d4/src/rtl/router_pkg.sv",
+    "build/d4/src/rtl/clock_gate.sv",
+    "build/d4/src/rtl/flit_fifo.sv",
+    "build/d4/src/rtl/rr_arbiter.sv",
+    "build/d4/src/rtl/lfsr.sv",
+    "build/d4/src/rtl/destination_table.sv",
+    "build/d4/src/rtl/route_head.sv",
+    "build/d4/src/rtl/input_unit.sv",
+    "build/d4/src/rtl/row_lane.sv",
+    "build/d4/src/rtl/row_buffer.sv",
+    "build/d4/src/rtl/subswitch.sv",
+    "build/d4/src/rtl/output_lane.sv",
+    "build/d4/src/rtl/output_unit.sv",
+    "build/d4/src/rtl/router_tile.sv",
+    "build/d4/src/rtl/reset_sync.sv",
+    "build/d4/src/rtl/synchronizer.sv",
+    "build/d4/src/rtl/spine_register.sv",
+    "build/d4/src/rtl/congestion_fold.sv",
+    "build/d4/src/rtl/flit_counter.sv",
+    "build/d4/src/rtl/register_file.sv",
+    "build/d4/src/rtl/ring_stop.sv",
+    "build/d4/src/rtl/router.sv"
+  ],
+  "inc": [],
+  "defines": [
+    "ROUTER_BUFFER_DEPTH=4"
+  ],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.676,
+      "target_ns": 0.676
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 8.0,
+      "target_ns": 8.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "router_tb",
+    "files": [
+      "build/d4/src/tb/router_ref_pkg.sv",
+      "build/d4/src/tb/router_tb.sv"
+    ],
+    "inc": [],
+    "defines": [
+      "ROUTER_BUFFER_DEPTH=4"
+    ],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=core_reset",
+      "+test=ring_reset",
+      "+test=reset_min",
+      "+test=ring_handshake",
+      "+test=link_drop",
+      "+test=tables",
+      "+test=ring",
+      "+test=par",
+      "+test=contention",
+      "+test=link_up"
+    ],
+    "timescale": "1ns/1ps"
+  },
+  "spec": "doc/plan.rst",
+  "model": "build/d4/src/tb/router_ref_pkg.sv",
+  "macros": [
+    "router_tile"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/router/setup.tcl",
+    "sdc": [
+      "constraints/router.func.sdc",
+      "constraints/router.shift.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_flits_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,38 @@
+# Derivative at D = 4
+
+D4_BUILD := $(BUILD)/d4
+D4_SRC := $(D4_BUILD)/src
+D4_PATCHES := $(sort $(wildcard d4/*.patch))
+D4_DEFINES := ROUTER_BUFFER_DEPTH=4
+
+.PHONY: d4-src signoff-d4
+
+d4-src: $(D4_SRC)/applied
+
+# Copy release 1.1's RTL and bench, then apply the derivative's own patches in name order
+$(D4_SRC)/applied: $(ECO_SRC)/applied $(call stamp,$(D4_PATCHES))
+	rm -rf $(D4_SRC)
+	mkdir -p $(D4_SRC)
+	cp -r $(ECO_SRC)/rtl $(ECO_SRC)/tb $(D4_SRC)/
+	for patch in $(D4_PATCHES); do \
+	  echo "d4: applying $$patch"; \
+	  patch --no-backup-if-mismatch -s -d $(D4_SRC) -p1 < $$patch; \
+	done
+	printf '%s\n' $(ECO_PATCHES) $(D4_PATCHES) > $@
+
+# Any target of the 1.x flow and checks, run on the derivative in its own build folder: d4-tile-final, d4-top,
+# d4-bench, d4-checks and so on
+D4_SIM_RTL = $(D4_SRC)/rtl/router_pkg.sv $(filter-out $(D4_SRC)/rtl/router_pkg.sv,$(patsubst rtl/%,$(D4_SRC)/rtl/%,$(wildcard rtl/*.sv)))
+D4_MAKE = $(MAKE) --no-print-directory BUILD=$(D4_BUILD) RTL_DEFINES=$(D4_DEFINES) \
+  TILE_RTL="$(call design_files,designs/router_tile_d4.json)" TOP_RTL="$(call design_files,designs/router_d4.json)" \
+  TILE_SIGNOFF=router_tile_d4 TOP_SIGNOFF=router_d4 ROUTER_POWER_SOURCES=signoff/router_d4_power.toml \
+  TOP_GDS_SCRIPT=flow/lib/gds_merge.py TILE_SETTINGS=d4/tile.tcl ROUTER_SETTINGS=d4/top.tcl SIM_DIR=$(D4_BUILD)/tb SIM_RTL="$(D4_SIM_RTL)" \
+  SIM_BENCH="$(D4_SRC)/tb/models/asap7_cells.sv $(D4_SRC)/tb/router_ref_pkg.sv $(D4_SRC)/tb/router_tb.sv" \
+  IR_TOP=$(BUILD)/signoff/router_d4/ir IR_TILE=$(BUILD)/signoff/router_tile_d4/ir
+
+d4-%: $(D4_SRC)/applied
+	$(D4_MAKE) $*
+
+# Both levels of the derivative to GDS, each signed off whole, and the own checks of its layouts
+signoff-d4:
+	THREADS=$(THREADS) scripts/d4_signoff.sh

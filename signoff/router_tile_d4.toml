@@ -1,0 +1,17 @@
+# Router tile sign-off, derivative at D = 4
+
+include = ["signoff/router_tile_d4.limits.toml", "signoff/router_tile.ports.toml"]
+design = "designs/router_tile_d4.json"
+
+[files]
+synth = "build/d4/router_tile/synth/router_tile.v"
+def = "build/d4/router_tile/final/router_tile.def"
+gds = "build/d4/router_tile/final/router_tile.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/router_tile.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/router_tile.shift.sdc"]
