@@ -64,7 +64,7 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # A build's settings may keep the core grid a halo away from the tiles, so that no margin strap ends just short
 # of a tile's edge.
 set tile_halo {}
-if {[info exists ::env(ROUTER_SETTINGS)]} {
+if {[info exists ::env(ROUTER_SETTINGS)] && $::env(ROUTER_SETTINGS) ne ""} {
   source $::env(ROUTER_SETTINGS)
 }
 define_pdn_grid -name tile -macro -cells router_tile -voltage_domains CORE \

@@ -26,12 +26,7 @@ foreach inst [$block getInsts] {
 # Derive the side at 64% of the final area
 # The die side is rounded up to 2.16 um, on which rows, sites and the pin layers' tracks all repeat, so that
 # mirrored copies at the top keep their pins on the top's tracks.
-# The allowance over the scan netlist covers the clock tree, taps, hold buffers and timing repair. A derivative
-# may set its own in its settings.
-set allowance 1.12
-if {[info exists ::env(TILE_SETTINGS)]} {
-  source $::env(TILE_SETTINGS)
-}
+# The allowance over the scan netlist covers the clock tree, taps, hold buffers and timing repair.
 set final_area [expr {($synth_area + $scan_growth) * $allowance}]
 set row 0.27
 set margin 0.54
