@@ -348,7 +348,7 @@ The top's ``clk`` flops, about 5,300 (mostly the spine registers and the counter
 chain. A top chain therefore holds about 4 x 2,300 + 330 = 9,500 flops, and one load takes about 95 us at the
 10 ns shift clock. As built at D = 3 the tile has 15,715 flops, about 1,960 a chain, and the top 5,454 scan flops
 in all, so a top chain holds about 4 x 1,960 + 340 = 8,200 flops and one load takes about 82 us. ``make scan``
-prints the exact length of each chain.
+prints the exact length of each chain. Section Derivative at D = 4 gives the chains at D = 4.
 
 Floorplan
 ---------
@@ -364,6 +364,8 @@ about 19,500 logic cells. With the SDFHx1 scan flop (1.35 by 0.27 um, 0.3645 um2
 * 18,500 x 0.3645 + 19,500 x 0.1 = about 8,700 um2 of cells,
 * 8,700 / 0.64 = about 13,600 um2 of outline,
 * a side of about 117 um, planned as 120 um.
+
+Synthesis at D = 4 gives more cells and area than this estimate (section Derivative at D = 4).
 
 As built at D = 3 the tile synthesizes to 34,079 cells, 15,715 of them flops, and places 8,719 um2 of cells after
 scan, clock tree and repair. At 64% that needs 13,620 um2, and the side is rounded up to 118.8 um, a multiple of
@@ -536,3 +538,159 @@ traffic with random payloads and packets of 1 to 8 flits on all 16 links, and pr
 Its latency run (``router_tb +test=latency``) sends one head flit through an idle router for every input and
 output pair and prints the worst as ``FIGURE latency_cycles``. The workload run also gives the switching
 activity for the power and IR analysis.
+
+Derivative at D = 4
+-------------------
+
+The derivative is release 1.1 at the planned buffer depth. The macro ``ROUTER_BUFFER_DEPTH`` sets ``BUFFER_DEPTH``
+to 4 in the RTL of release 1.1, as in the depth sweeps of the record Tile synthesis and buffer depth. Clocks,
+modes, port budgets, edges, layers and the IR limit are those above, and the same floorplan scripts derive the
+outline. Only two settings differ. The tile allows 10% instead of 12% for growth in layout, and the top keeps its
+core grid 0.3 um from the tiles. Releases 1.0 and 1.1 stay unchanged at D = 3. The 1.x targets prefixed ``d4-``
+(``make d4-top``, for example) build the derivative in its own folder. The derivative's workload run delivers
+13.60 flits a cycle, against the specification's 11 at D = 4.
+
+Tile at D = 4
+~~~~~~~~~~~~~
+
+The derivative's tile synthesis gives 43,839 cells, 15% over the specification's estimate of 38,000 and close to
+the depth sweep. Against the estimate of section Floorplan it has 8% more registers and 22% more other cells, and
+these average 0.120 um2, not 0.1 um2. The registers take 7,288 um2 as scan flops and the other cells 2,857 um2,
+so the scan netlist is 10,145 um2 and not the planned 8,700 um2.
+
+=========================  ==============  ===================  ======================
+figure                     plan at D = 4   depth sweep, third   derivative's synthesis
+=========================  ==============  ===================  ======================
+cells                      38,000          43,726               43,839
+registers                  18,500          19,975               19,981
+other cells                19,500          23,751               23,858
+area as synthesized                        8,660 um2            8,688 um2
+area with scan flops       8,700 um2                            10,145 um2
+=========================  ==============  ===================  ======================
+
+The tile floorplan script derives the side as in section Floorplan, with the derivative's allowance:
+
+* 8,688 um2 as synthesized + 1,457 um2 for the scan twins = 10,145 um2,
+* 10,145 x 1.10 = 11,160 um2 of final cells, and 11,160 / 0.64 = 17,438 um2, a side of 132.05 um,
+* 132.05 + 2 x 0.54 um of margin = 133.13 um, rounded up to 62 x 2.16 = 133.92 um (17,935 um2).
+
+The derivative's tile layout places 11,269 um2 of cells, 11.1% over the scan netlist and 63.9% of the 132.84 um
+core, and its final report at SS gives a worst setup slack of -0.79 ps. The allowance comes from the first
+tile layout. With the 1.x allowance of 12% the side rounded up one more step of the pin grid, to 136.08 um, and the
+cells grew by only 10.1% (10,145 to 11,169 um2), which left the tile at 61% utilization.
+
+Top outline
+~~~~~~~~~~~
+
+The tile keeps its 1.x pins on every edge, so the top floorplan script derives the bands of section Die again.
+
+=======================  =======================  ========================================
+band                     derived at 70%           as built
+=======================  =======================  ========================================
+channel                  11.61 um                 11.736 um
+spine                    60.21 um                 61.56 um
+north and south margins  12.15 um                 12.15 and 14.04 um
+west and east margins    16.20 um                 16.272 and 16.236 um
+die                      602.910 by 352.350 um    603.396 by 355.590 um (214,562 um2)
+=======================  =======================  ========================================
+
+The derived die is 4 x 133.92 + 3 x 11.61 + 2 x 16.20 um wide and 2 x 133.92 + 60.21 + 2 x 12.15 um high. The
+die is 43 um wider and 36 um higher than section Die plans, and 21% larger than the 1.x die (176,638 um2). The
+tile pitch is 145.656 um across and 195.48 um between the rows. The halo is needed because an M7 strap of the
+east margin lay 48 nm from the tiles of column 3, and its via drew the margin's M6 straps to 48 nm from the
+tiles' M6 obstruction. The first top layout had 50 spacing violations there after detailed routing, and the
+second, with the halo, has none.
+
+Bumps at each tile
+~~~~~~~~~~~~~~~~~~
+
+The rule of section Power gives 12 columns and 7 rows, 84 bumps, 42 on each rail, as the bump script counts.
+Row ``j`` = 3 lies over the spine. A bump counts for a tile when its centre lies over it, as in Integration notes,
+section Bump map, and the offset is the tile's lower left corner modulo 50 um.
+
+====  ===========  ====================  =============  ==============
+tile  orientation  corner (um)           offset (um)    bumps VDD, VSS
+====  ===========  ====================  =============  ==============
+0     R0           16.272, 209.520       16.3, 9.5      5, 4
+1     MY           161.928, 209.520      11.9, 9.5      4, 5
+2     R0           307.584, 209.520      7.6, 9.5       5, 4
+3     MY           453.240, 209.520      3.2, 9.5       4, 5
+4     MX           16.272, 14.040        16.3, 14.0     5, 4
+5     R180         161.928, 14.040       11.9, 14.0     4, 5
+6     MX           307.584, 14.040       7.6, 14.0      5, 4
+7     R180         453.240, 14.040       3.2, 14.0      4, 5
+====  ===========  ====================  =============  ==============
+
+The pitch across is 4.344 um short of three bump pitches, so each column sits 4.3 um further west on the grid,
+with the other rail at its corners. Every instance still sees its own pattern, but the patterns now differ by a
+shift and by the rail and not by the count, which is nine at every tile against four to nine in release 1.1.
+
+IR drop at D = 4
+~~~~~~~~~~~~~~~~
+
+The derivative's tile sign-off run gives the tile's power at the workload and its drop. Scaled by the registers,
+release 1.1's tile power would give 17.1 x 19,981 / 15,715 = 21.7 mW. That estimate is 15% high, because the
+added buffer flops are clock gated. Against release 1.0 the flops' own power grows by 3% and the clock tree's
+by 21%, in the power per instance of the two sign-off runs. The top's own power is not measured yet, so the table
+takes release 1.1's 19.8 mW for it, which the longer spine raises a little.
+
+===================================  ======================  ==================================
+figure                               release 1.1             derivative
+===================================  ======================  ==================================
+tile power at the workload, TT       17.1 mW                 18.8 mW
+tile power per area                  1.21 uW/um2             1.05 uW/um2
+tile drop, worse rail                3.35 mV (0.48%, VSS)    3.38 mV (0.48%, VDD)
+top power with the tiles, TT         156.6 mW                about 170 mW, estimated
+power per bump of a rail             4.7 mW                  about 4.1 mW, estimated
+bumps of each rail over a tile       2 to 5                  4 or 5
+top drop, worse rail                 7.21 mV (1.03%, VDD)    not measured
+===================================  ======================  ==================================
+
+The tile's grid is fed at its M6 straps over its whole area, so its own drop follows the current density, which
+falls by 13%. The tile's drop is 0.48%, as in 1.1 and well inside its 0.8%. The top's drop follows the current in
+each bump and its path to the tile pins. That current falls by about 14%, and no tile has fewer than four bumps
+of a rail, against two at ``u_tile1`` and ``u_tile2``, the worst instances of 1.1. The split of 0.8% for the tile
+and 1.6% for the top is therefore kept at D = 4, and the derivative's top sign-off and ``make d4-ir-sum`` must
+confirm it at all eight instances.
+
+Scan at D = 4
+~~~~~~~~~~~~~
+
+The chains are those of section Scan. The top's RTL does not use the depth, so its 5,454 scan flops are those
+of 1.x, 5,319 of them on ``clk``. The lengths come from the stitching logs of the derivative's tile and top
+layouts, since the scan shift simulation (``make d4-scan``) has not run on the derivative. One load of a top
+chain takes 10,324 x 10 ns = 103 us, against 82 us at D = 3.
+
+=============  ======  ===========================================================  ================
+level          chains  contents                                                     flops a chain
+=============  ======  ===========================================================  ================
+tile           8       19,981 flops                                                 2,497 or 2,498
+top, ``clk``   16      four tile chains (9,990 or 9,991) and 332 to 334 top flops   10,322 to 10,324
+top, ring      1       the ``ring_clk`` flops                                       135
+=============  ======  ===========================================================  ================
+
+Row buses at D = 4
+~~~~~~~~~~~~~~~~~~
+
+Three tile pitches now span 437 um instead of 392 um. In the top's placement the register of a bus whose source
+lies at a die margin stands at x 197.9 to 217.9 um (source at 16.3 um) or 385.5 to 405.5 um (source at 587.1 um),
+369 to 389 um from its farthest sink, against about 334 um in 1.x. That wire needs four 120 um BUFx12f stages
+instead of three, 260 to 300 ps at 65 to 75 ps a stage, within the top's 450 ps. The plan therefore expects the
+buses to close with about one stage less margin, and, as in 1.x, only after the top's ECO.
+
+=========================================  ==========  =============  ==============
+worst setup slack at SS (ps)               1.x top     first layout   second layout
+=========================================  ==========  =============  ==============
+placement, into the tiles' row_bus pins    +37.9       +50.8          +40.3
+clock tree, after repair                   +11.2       -17.3          -4.8
+global route, end of stage                 -35.9       -29.4          -39.5
+ECO start (rounds)                         -70.3 (1)   not run        -48.7 (4)
+final                                      +10.6       -26.1          +0.2
+=========================================  ==========  =============  ==============
+
+The first layout had no ECO because of its spacing violations, and its worst final paths ran from ``u_tile7``
+into the row bus 7 register (-26.1 ps) and from the row bus 4 register into ``u_tile7`` (-24.5 ps). On the
+second the register and its wire took 488 ps, with BUFx12f stages of up to 131 ps. The second layout's ECO took
+four rounds where the 1.x top took one, and it delayed the clock pin of ``u_tile6``. Its 20 worst final ``clk``
+paths are link ports of the corner tiles (+0.2 to +6.5 ps). The row buses close at D = 4, but only through the
+ECO, and with routed stages slower than the plan's 65 to 75 ps.

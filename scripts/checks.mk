@@ -62,4 +62,8 @@ gate-selftest:
 	  --log tests/cases/flow_gate_met.log --pending tests/cases/none
 	$(GATE) --level gate_case --def tests/cases/flow_gate_routed.def --drc tests/cases/flow_gate_violations.drc \
 	  --log tests/cases/flow_gate_met.log --pending tests/cases/flow_gate_pending
-	@echo "gate-selftest: PASS, the three bad cases failed and the listed violation passed"
+	$(GATE) --level gate_case --def tests/cases/flow_gate_routed.def --drc tests/cases/flow_gate_clean.drc \
+	  --log tests/cases/flow_gate_missed.log --pending tests/cases/flow_gate_pending_flow_slack
+	! $(GATE) --level other_case --def tests/cases/flow_gate_routed.def --drc tests/cases/flow_gate_clean.drc \
+	  --log tests/cases/flow_gate_missed.log --pending tests/cases/flow_gate_pending_flow_slack
+	@echo "gate-selftest: PASS, the four bad cases failed and the listed violation and flow-only miss passed"

@@ -102,8 +102,11 @@ def main():
             return fail(str(error))
         print(f"gate: {log}: setup {setup:.2f} ps, hold {hold:.2f} ps")
         if min(setup, hold) < 0:
-            if f"{args.level}:slack" in pending:
-                print(f"gate: negative slack listed as {args.level}:slack in {args.pending}")
+            # A miss that sign-off also finds stands under its own slack row, one that only the flow's report
+            # shows under the gate's own key
+            listed = [key for key in (f"{args.level}:slack", f"{args.level}-flow-slack") if key in pending]
+            if listed:
+                print(f"gate: negative slack listed as {listed[0]} in {args.pending}")
             else:
                 failures += fail(f"negative slack in {log} that {args.pending} does not list")
 

@@ -49,7 +49,7 @@ unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports scan_en]
 repair_design
-repair_timing -setup {*}[expr {$eco_setup_margin > 0 ? [list -setup_margin $eco_setup_margin] : {}}]
+repair_timing -setup
 # Free scan shift for hold repair, which then also pads the chains
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 5

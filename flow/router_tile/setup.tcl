@@ -30,10 +30,8 @@ set_dont_use {
 source $platform/setRC.tcl
 
 # Settings that a derivative may change in its own file
-# The floorplan allows 12% over the scan netlist for the clock tree, taps, hold buffers and repair, and the ECO
-# repairs setup to zero slack.
+# The floorplan allows 12% over the scan netlist for the clock tree, taps, hold buffers and repair.
 set allowance 1.12
-set eco_setup_margin 0
 if {[info exists ::env(TILE_SETTINGS)] && $::env(TILE_SETTINGS) ne ""} {
   source $::env(TILE_SETTINGS)
 }
