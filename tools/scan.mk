@@ -8,9 +8,10 @@ SCAN_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 SCAN_MODELS := $(wildcard $(SCAN_CELLS)/asap7sc7p5t_*.v) $(SCAN_CELLS)/empty.v
 SCAN_OWN_MODELS := tb/models/asap7_cells.sv
 SCAN_BENCH := tests/scan/scan_shift_tb.sv
-SCAN_TILE_FINAL := $(or $(TILE_BUILD),$(BUILD)/router_tile)/final
+# Paths from the build folder alone, since a make of the derivative inherits the parent's TILE_BUILD
+SCAN_TILE_FINAL := $(BUILD)/router_tile/final
 SCAN_TILE_NETLIST ?= $(SCAN_TILE_FINAL)/router_tile.v
-SCAN_TOP_NETLIST ?= $(or $(TOP_BUILD),$(BUILD)/router)/final/router.v
+SCAN_TOP_NETLIST ?= $(BUILD)/router/final/router.v
 SCAN_CASES := $(wildcard tests/cases/scan_*.txt)
 
 .PHONY: scan scan-tile scan-top scan-selftest scan-run
