@@ -57,6 +57,7 @@ help:
 	@echo "make identity-cycle the cycle in which an IDENTITY write takes effect, checked by the bench at D = 3 and 4"
 	@echo "                    (identity-cycle-selftest: a copy that takes it one cycle late, which must fail)"
 	@echo "make signoff-d4     the derivative's two levels to GDS, sign-off at each and the own checks of its layouts"
+	@echo "make handoff-d4     the derivative's hand-off views and manifest, from its layouts and sign-off runs"
 
 -include model/model.mk
 include tests/formal/formal.mk

@@ -216,3 +216,83 @@ eco-bench``), and the functional ECO is the tile's layout stage of release 1.1.
      - low
      - 32 is stated as a bound with its reason, and the lag-zero case gives the parity rule.
      - ``make lfsr-check``
+
+The derivative at D = 4 (Router plan, section Derivative at D = 4) was reviewed by one reviewer with only the
+requirements and the changed plan. The fourth table lists its findings. Runs named ``d4-`` are the 1.x targets
+on the derivative (``make d4-bench`` and so on), and the two sign-off configurations are ``router_tile_d4`` and
+``router_d4``, run whole by ``make signoff-d4``.
+
+.. list-table:: Review of the derivative at D = 4
+   :header-rows: 1
+   :widths: 3 30 7 35 25
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - The tile's final report reads -0.79 ps at SS, and the 10% allowance is below the 11.1% that the chosen
+       side grew; 25 um2 remain below 64%.
+     - high
+     - The plan names the path (a tile output from a register clocked 47 ps after the budgets' reference), why a
+       setup margin in the ECO did not move it, where the 10% came from and that a closure which adds cells
+       takes the next side.
+     - ``router_tile_d4`` sign-off (slack, placement), ``make d4-checks`` (utilization); the flow's reading
+       stands in ``signoff/pending``
+   * - 2
+     - The top's row bus register and wire took 488 ps against the 450 ps share, with stages of up to 131 ps,
+       and the plan's 260 to 300 ps left out the register and the taps.
+     - medium
+     - The estimate includes both (350 to 400 ps). The plan states that the 450 ps is the tiles' budget
+       split, not a limit of the top, and that flat timing decides whether both parts fit.
+     - ``make d4-flat-timing`` (row buses, row credits and links through both netlists), ``router_d4``
+       sign-off
+   * - 3
+     - The corner tiles' link pins lie about 140 um from their ports, and the margin wire is not derived
+       against the 340 ps port budget.
+     - medium
+     - The plan gives the longer wire. The top's port budgets are the specification's locked limits and are
+       not changed.
+     - ``router_d4`` sign-off (slack and port budgets), ``make d4-flat-timing``
+   * - 4
+     - Counts that reach D, 4D and 8D wrap at a power-of-two depth if sized ``$clog2(max)``, and no width is
+       given.
+     - medium
+     - The plan's table Counts at D = 4 gives each range and width (``$clog2(max + 1)``, levels held at 7).
+       No directed test of a full output unit's level was added.
+     - ``d4-bench`` (all twelve runs at D = 4), ``router_tile_d4`` and ``router_d4`` coverage and mutants
+   * - 5
+     - The top's ECO delays the clock pin of ``u_tile6``, which takes hold margin from that tile's spine and
+       column inputs, and no hold figure is given.
+     - medium
+     - The plan gives the final report's FF hold after the delay (+6.0 ps).
+     - ``router_d4`` sign-off (hold at SS and FF), ``make d4-flat-timing`` (FF hold)
+   * - 6
+     - The tile's drop did not fall with its current density (3.35 to 3.38 mV), and the top's share was argued
+       from a die average.
+     - low
+     - The density argument is gone. The top's share is argued from the worst instance's current a bump
+       and stated as an estimate until measured.
+     - ``router_d4`` sign-off (ir), ``make d4-ir-sum`` and ``make d4-ir-maps``
+   * - 7
+     - The halo does not say which layers it clears; on M7 it would leave the tiles unfed.
+     - low
+     - The plan states that it clears M1 to M6 and that the M7 straps still cross every tile.
+     - ``router_d4`` sign-off (grid, ir, drc)
+   * - 8
+     - A D = 3 router facing a D = 4 router receives four credits a lane, and the credit assertion fires.
+     - low
+     - The plan states how each side behaves and that the derivative is tested with one depth at both ends
+       of every link.
+     - none (the bench has one depth)
+   * - 9
+     - The area split does not follow from 19,981 flops of 0.3645 um2 (7,283 against 7,288 um2).
+     - low
+     - The plan gives the netlist's own flop area (5,831 um2, 7,288 as scan flops).
+     - tile synthesis and floorplan logs of ``make signoff-d4``
+   * - 10
+     - The 1.x plan gave 63.3% for 8,719 um2 of cells in a 13,858 um2 core, which is 62.9%.
+     - low
+     - The plan gives the final report's 8,753 um2, 63.2%.
+     - 1.0 tile final report

@@ -367,9 +367,9 @@ about 19,500 logic cells. With the SDFHx1 scan flop (1.35 by 0.27 um, 0.3645 um2
 
 Synthesis at D = 4 gives more cells and area than this estimate (section Derivative at D = 4).
 
-As built at D = 3 the tile synthesizes to 34,079 cells, 15,715 of them flops, and places 8,719 um2 of cells after
-scan, clock tree and repair. At 64% that needs 13,620 um2, and the side is rounded up to 118.8 um, a multiple of
-2.16 um (rows and the M2 and M4 pitches), for 63.3% utilization of the 13,858 um2 core. The side is derived again
+As built at D = 3 the tile synthesizes to 34,079 cells, 15,715 of them flops, and places 8,753 um2 of cells after
+scan, clock tree and repair (the final report). At 64% that needs 13,677 um2, and the side is rounded up to
+118.8 um, a multiple of 2.16 um (rows and the M2 and M4 pitches), for 63.2% utilization of the 13,858 um2 core. The side is derived again
 from each synthesis, which the record Tile synthesis and buffer depth keeps. The input and output units lie along
 the outer edge, and the row buffers, the subswitch and the column buffers lie on the spine side near their pins.
 Row bus pins sit on the east and west edges within about 30 um of the spine corner.
@@ -545,18 +545,41 @@ Derivative at D = 4
 The derivative is release 1.1 at the planned buffer depth. The macro ``ROUTER_BUFFER_DEPTH`` sets ``BUFFER_DEPTH``
 to 4 in the RTL of release 1.1, as in the depth sweeps of the record Tile synthesis and buffer depth. Clocks,
 modes, port budgets, edges, layers and the IR limit are those above, and the same floorplan scripts derive the
-outline. Only two settings differ. The tile allows 10% instead of 12% for growth in layout, and the top keeps its
-core grid 0.3 um from the tiles. Releases 1.0 and 1.1 stay unchanged at D = 3. The 1.x targets prefixed ``d4-``
-(``make d4-top``, for example) build the derivative in its own folder. The derivative's workload run delivers
-13.60 flits a cycle, against the specification's 11 at D = 4.
+outline. Two settings differ: the tile allows 10% instead of 12% for growth in layout, and the top keeps its core
+grid 0.3 um from the tiles. Releases 1.0 and 1.1 stay unchanged at D = 3. The 1.x targets prefixed ``d4-``
+(``make d4-top``, for example) build the derivative in its own folder.
+
+An output unit counts the credits that the downstream router returns after link-up, up to its own D. A
+router that faces a deeper one keeps D of the credits of each lane and drops the rest, and one that faces a
+shallower one never receives more than the far lane holds, so links between depths are safe but not tested.
+The RTL's assertion that no credit comes beyond D fires in the shallower router, so the derivative is tested
+with the same depth at both ends of every link.
+
+Counts at D = 4
+~~~~~~~~~~~~~~~
+
+Every count is sized for its largest value plus one, so a power-of-two depth does not wrap one.
+
+================================================  ===========  ======================  ============
+count                                             range        width                   at D = 4
+================================================  ===========  ======================  ============
+credits of a downstream VC, row and column lanes  0 to D       ``$clog2(D + 1)``       3 bits
+flits held in an output unit (two sources)        0 to 8D      ``$clog2(8D + 1)``      6 bits
+credits missing at an output unit                 0 to 4D      the same width          6 bits
+buffer pointers                                   0 to D - 1   ``$clog2(D)``           2 bits
+congestion levels                                 0 to 7       3 bits, held at 7       3 bits
+================================================  ===========  ======================  ============
+
+The levels divide the flits held and twice the credits missing by D, so a full output unit reads level 7 at
+either depth. ``PAR_THRESHOLD`` compares levels and does not change.
 
 Tile at D = 4
 ~~~~~~~~~~~~~
 
 The derivative's tile synthesis gives 43,839 cells, 15% over the specification's estimate of 38,000 and close to
-the depth sweep. Against the estimate of section Floorplan it has 8% more registers and 22% more other cells, and
-these average 0.120 um2, not 0.1 um2. The registers take 7,288 um2 as scan flops and the other cells 2,857 um2,
-so the scan netlist is 10,145 um2 and not the planned 8,700 um2.
+the depth sweep. The flops of the netlist take 5,831 um2 and 7,288 um2 as scan flops, and the other 23,858 cells
+2,857 um2 (0.120 um2 each, not the 0.1 um2 of the estimate), so the scan netlist is 10,145 um2 and not the
+planned 8,700 um2. The estimate of section Floorplan is corrected by this table.
 
 =========================  ==============  ===================  ======================
 figure                     plan at D = 4   depth sweep, third   derivative's synthesis
@@ -574,10 +597,17 @@ The tile floorplan script derives the side as in section Floorplan, with the der
 * 10,145 x 1.10 = 11,160 um2 of final cells, and 11,160 / 0.64 = 17,438 um2, a side of 132.05 um,
 * 132.05 + 2 x 0.54 um of margin = 133.13 um, rounded up to 62 x 2.16 = 133.92 um (17,935 um2).
 
-The derivative's tile layout places 11,269 um2 of cells, 11.1% over the scan netlist and 63.9% of the 132.84 um
-core, and its final report at SS gives a worst setup slack of -0.79 ps. The allowance comes from the first
-tile layout. With the 1.x allowance of 12% the side rounded up one more step of the pin grid, to 136.08 um, and the
-cells grew by only 10.1% (10,145 to 11,169 um2), which left the tile at 61% utilization.
+The allowance comes from the first tile layout, on the 1.x allowance of 12%: its side rounded up one more step of
+the pin grid, to 136.08 um, and its cells grew 10.1% (10,145 to 11,169 um2) to 61% utilization. On the 133.92 um
+side the cells grow 11.1%, to 11,269 um2 and 63.9% of the 132.84 um core, because the denser layout needs more
+repair. That leaves 25 um2 below 64%, about 200 average cells, so a closure that adds more must take the next
+side of 136.08 um. Any allowance from 7.8% to 11.3% gives the same 133.92 um side, the measured 11.1% included. The tile's port budgets are those of section Tile port budgets.
+
+The flow's final report at SS reads -0.79 ps on ``row_credit_out3_valid``, a tile output from a register that the
+tree clocks 299 ps after the edge, 47 ps after the register that the port budgets count from. That report times
+the slow corner alone and the ECO before it both corners together, and the ECO's session read the path above its
+margin, so neither a 7 nor a 12 ps setup margin in the ECO changed it. Sign-off times the tile on its own
+extraction and decides.
 
 Top outline
 ~~~~~~~~~~~
@@ -594,12 +624,14 @@ west and east margins    16.20 um                 16.272 and 16.236 um
 die                      602.910 by 352.350 um    603.396 by 355.590 um (214,562 um2)
 =======================  =======================  ========================================
 
-The derived die is 4 x 133.92 + 3 x 11.61 + 2 x 16.20 um wide and 2 x 133.92 + 60.21 + 2 x 12.15 um high. The
-die is 43 um wider and 36 um higher than section Die plans, and 21% larger than the 1.x die (176,638 um2). The
-tile pitch is 145.656 um across and 195.48 um between the rows. The halo is needed because an M7 strap of the
-east margin lay 48 nm from the tiles of column 3, and its via drew the margin's M6 straps to 48 nm from the
-tiles' M6 obstruction. The first top layout had 50 spacing violations there after detailed routing, and the
-second, with the halo, has none.
+The derived die is 4 x 133.92 + 3 x 11.61 + 2 x 16.20 um wide and 2 x 133.92 + 60.21 + 2 x 12.15 um high, 21%
+larger than the 1.x die (176,638 um2). The tile pitch is 145.656 um across and 195.48 um between the rows.
+
+The halo keeps the core grid's straps and rails on M1 to M6 0.3 um clear of each tile, where the tile has its
+obstruction. The M7 straps are not cut, since the tile has no M7, and they still cross every tile to land on its
+M6 supply pins. Without the halo an M7 strap of the east margin lay 48 nm from the tiles of column 3, and its via
+drew the margin's M6 straps to 48 nm from the tiles' M6 obstruction: 50 spacing violations at the first detailed
+route of the top, and none with the halo.
 
 Bumps at each tile
 ~~~~~~~~~~~~~~~~~~
@@ -628,38 +660,20 @@ shift and by the rail and not by the count, which is nine at every tile against 
 IR drop at D = 4
 ~~~~~~~~~~~~~~~~
 
-The derivative's tile sign-off run gives the tile's power at the workload and its drop. Scaled by the registers,
-release 1.1's tile power would give 17.1 x 19,981 / 15,715 = 21.7 mW. That estimate is 15% high, because the
-added buffer flops are clock gated. Against release 1.0 the flops' own power grows by 3% and the clock tree's
-by 21%, in the power per instance of the two sign-off runs. The top's own power is not measured yet, so the table
-takes release 1.1's 19.8 mW for it, which the longer spine raises a little.
-
-===================================  ======================  ==================================
-figure                               release 1.1             derivative
-===================================  ======================  ==================================
-tile power at the workload, TT       17.1 mW                 18.8 mW
-tile power per area                  1.21 uW/um2             1.05 uW/um2
-tile drop, worse rail                3.35 mV (0.48%, VSS)    3.38 mV (0.48%, VDD)
-top power with the tiles, TT         156.6 mW                about 170 mW, estimated
-power per bump of a rail             4.7 mW                  about 4.1 mW, estimated
-bumps of each rail over a tile       2 to 5                  4 or 5
-top drop, worse rail                 7.21 mV (1.03%, VDD)    not measured
-===================================  ======================  ==================================
-
-The tile's grid is fed at its M6 straps over its whole area, so its own drop follows the current density, which
-falls by 13%. The tile's drop is 0.48%, as in 1.1 and well inside its 0.8%. The top's drop follows the current in
-each bump and its path to the tile pins. That current falls by about 14%, and no tile has fewer than four bumps
-of a rail, against two at ``u_tile1`` and ``u_tile2``, the worst instances of 1.1. The split of 0.8% for the tile
-and 1.6% for the top is therefore kept at D = 4, and the derivative's top sign-off and ``make d4-ir-sum`` must
-confirm it at all eight instances.
+The split of section Power, 0.8% for the tile and 1.6% for the top at the workload's power, is kept. The tile's
+drop is measured by its sign-off, and the top's and the sum at each instance by the top's sign-off and ``make
+d4-ir-sum``; until those run, the top's share rests on the estimate below. The tile's power at the workload rises
+from 17.1 to about 18.8 mW (the derivative's first tile sign-off, which is not the release run), less than the
+22% rise in registers, because the added buffer flops are clock gated. At the worst instance of release 1.1,
+``u_tile1`` with two bumps of a rail over it, 8.6 mW came through each bump. At D = 4 every tile has at least
+four bumps of each rail, so the worst instance draws 18.8 / 4 = 4.7 mW a bump, and the top's drop should stay
+near its 1.1 figure of 1.03% even with its own power raised by the fourth repeater stage of each row bus.
 
 Scan at D = 4
 ~~~~~~~~~~~~~
 
 The chains are those of section Scan. The top's RTL does not use the depth, so its 5,454 scan flops are those
-of 1.x, 5,319 of them on ``clk``. The lengths come from the stitching logs of the derivative's tile and top
-layouts, since the scan shift simulation (``make d4-scan``) has not run on the derivative. One load of a top
-chain takes 10,324 x 10 ns = 103 us, against 82 us at D = 3.
+of 1.x, 5,319 of them on ``clk``. One load of a top chain takes 10,324 x 10 ns = 103 us, against 82 us at D = 3.
 
 =============  ======  ===========================================================  ================
 level          chains  contents                                                     flops a chain
@@ -669,14 +683,22 @@ top, ``clk``   16      four tile chains (9,990 or 9,991) and 332 to 334 top flop
 top, ring      1       the ``ring_clk`` flops                                       135
 =============  ======  ===========================================================  ================
 
-Row buses at D = 4
-~~~~~~~~~~~~~~~~~~
+Row buses and links at D = 4
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Three tile pitches now span 437 um instead of 392 um. In the top's placement the register of a bus whose source
-lies at a die margin stands at x 197.9 to 217.9 um (source at 16.3 um) or 385.5 to 405.5 um (source at 587.1 um),
-369 to 389 um from its farthest sink, against about 334 um in 1.x. That wire needs four 120 um BUFx12f stages
-instead of three, 260 to 300 ps at 65 to 75 ps a stage, within the top's 450 ps. The plan therefore expects the
-buses to close with about one stage less margin, and, as in 1.x, only after the top's ECO.
+lies at a die margin stands 369 to 389 um from its farthest sink, against about 334 um in 1.x, which needs four
+120 um stages instead of three. Four stages of 65 to 75 ps, with the register's clock-to-output of about 80 ps
+and the taps' loads, come to 350 to 400 ps, within the top's 450 ps but with one stage less margin than 1.x.
+
+The 450 ps is the share of the cycle that the tile's port budgets leave the top, not a limit of the top's own
+timing. The top is timed through the tile's Liberty view, so a top path that takes more than 450 ps passes where
+the tile's own part of it is faster than its 226 ps. ``make d4-flat-timing`` times the row buses, row credits and
+links through both netlists, and it decides whether the two parts fit in one cycle together.
+
+The global links of the corner tiles also grow: the second unit's pins of tiles 0, 3 and 7 lie about 140 um from
+their ports along the north and south margins, against 125 um in 1.x, at about 120 to 135 ps of wire for the
+340 ps of the top's port budget. The top's sign-off judges those ports against the specification's budgets.
 
 =========================================  ==========  =============  ==============
 worst setup slack at SS (ps)               1.x top     first layout   second layout
@@ -688,9 +710,10 @@ ECO start (rounds)                         -70.3 (1)   not run        -48.7 (4)
 final                                      +10.6       -26.1          +0.2
 =========================================  ==========  =============  ==============
 
-The first layout had no ECO because of its spacing violations, and its worst final paths ran from ``u_tile7``
-into the row bus 7 register (-26.1 ps) and from the row bus 4 register into ``u_tile7`` (-24.5 ps). On the
-second the register and its wire took 488 ps, with BUFx12f stages of up to 131 ps. The second layout's ECO took
-four rounds where the 1.x top took one, and it delayed the clock pin of ``u_tile6``. Its 20 worst final ``clk``
-paths are link ports of the corner tiles (+0.2 to +6.5 ps). The row buses close at D = 4, but only through the
-ECO, and with routed stages slower than the plan's 65 to 75 ps.
+The first layout had no ECO because of its spacing violations. Its worst final paths ran from ``u_tile7`` into
+the row bus 7 register (-26.1 ps) and from the row bus 4 register into ``u_tile7`` (-24.5 ps), and on one of them
+the register and its wire took 488 ps with stages of up to 131 ps, as on M2. The second layout's ECO took four
+rounds where the 1.x top took one, and it delayed the clock pin of ``u_tile6`` by one buffer, which takes the
+buffer's delay from the hold margin of that tile's spine and column inputs. The final report gives +6.0 ps of
+hold at FF over all paths after that delay. The 20 worst final ``clk`` paths are link ports of the corner tiles
+(+0.2 to +6.5 ps).

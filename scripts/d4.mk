@@ -36,3 +36,11 @@ d4-%: $(D4_SRC)/applied
 # Both levels of the derivative to GDS, each signed off whole, and the own checks of its layouts
 signoff-d4:
 	THREADS=$(THREADS) scripts/d4_signoff.sh
+
+# Hand-off views of the derivative from its final layouts and sign-off runs, with a manifest that names it
+.PHONY: handoff-d4
+handoff-d4:
+	$(MAKE) --no-print-directory handoff HANDOFF=$(D4_BUILD)/handoff HANDOFF_WORK=$(D4_BUILD)/handoff_work \
+	  HANDOFF_RELEASE=derivative-d4 HANDOFF_TILE_FINAL=$(D4_BUILD)/router_tile/final \
+	  HANDOFF_TOP_FINAL=$(D4_BUILD)/router/final HANDOFF_TILE_SIGNOFF=$(BUILD)/signoff/router_tile_d4 \
+	  HANDOFF_TOP_SIGNOFF=$(BUILD)/signoff/router_d4
