@@ -44,3 +44,15 @@ handoff-d4:
 	  HANDOFF_RELEASE=derivative-d4 HANDOFF_TILE_FINAL=$(D4_BUILD)/router_tile/final \
 	  HANDOFF_TOP_FINAL=$(D4_BUILD)/router/final HANDOFF_TILE_SIGNOFF=$(BUILD)/signoff/router_tile_d4 \
 	  HANDOFF_TOP_SIGNOFF=$(BUILD)/signoff/router_d4
+
+# Layout pictures of the derivative for the documents, generated from its final layouts
+.PHONY: doc-images-d4
+doc-images-d4: doc/images/router_d4.png doc/images/router_tile_d4.png
+
+doc/images/router_d4.png: $(D4_BUILD)/router/final/router.def flow/router/picture.tcl
+	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_RESOLUTION=0.6 TILE_LEF=$(D4_BUILD)/router_tile/final/router_tile.lef \
+	  FLOW_HOME=/opt/orfs/flow QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/router/picture.tcl
+
+doc/images/router_tile_d4.png: $(D4_BUILD)/router_tile/final/router_tile.def flow/router_tile/picture.tcl
+	TILE_DEF=$< TILE_PICTURE=$@ PICTURE_WIDTH=600 FLOW_HOME=/opt/orfs/flow QT_QPA_PLATFORM=offscreen \
+	  openroad -gui -no_init -no_splash flow/router_tile/picture.tcl

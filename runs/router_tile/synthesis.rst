@@ -36,6 +36,9 @@ The testbench's workload run gave 12.78 flits a cycle at D = 3 and 13.91 at D = 
 +test=workload`` built with ``-DROUTER_BUFFER_DEPTH``, assertions off, on the RTL of the third sweep),
 both above the specification's 11 at D = 4.
 
+The derivative at D = 4 synthesizes release 1.1's RTL to 43,839 cells, 19,981 registers and 8,688 um2, 113
+cells over the third sweep (its run record, Derivative at D = 4: first layouts and sign-off).
+
 Timing seen at synthesis
 ------------------------
 
