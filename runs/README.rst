@@ -68,6 +68,43 @@ tile sign-off         +11.3     0         +9.6        n/a         0      8,711 u
 top sign-off          +13.1     0         +8.1        n/a         0      176,638 um2 die
 ====================  ========  ========  ==========  ==========  =====  ==========================
 
+Derivative at D = 4 (commit 3df0267)
+------------------------------------
+
+Release 1.1's function at ``BUFFER_DEPTH`` = 4 on a new outline (d4.rst). Every row comes from ``make
+signoff-d4`` in a fresh clone of commit 3df0267, whose layouts equal the development build's byte for byte. Area
+is the flow's final report; the sign-off rows are its whole runs of ``router_tile_d4`` and ``router_d4``.
+
+Tile:
+
+====================  ========  ========  ==========  ==========  =====  ==========================
+stage                 WNS (ps)  TNS (ns)  hold (ps)   overflow    DRC    area
+====================  ========  ========  ==========  ==========  =====  ==========================
+synthesis             n/a       n/a       n/a         n/a         n/a    43,839 cells
+placement, ideal      +13.5     0         +19.2       n/a         n/a
+clock tree            +0.2      0         +10.0       n/a         n/a
+global route          +0.9      0         +10.1       9 edges     n/a
+detailed route        +0.8      0         +13.3       n/a         0
+ECO                   +3.1      0         +9.9        n/a         0
+final, SS             -0.8      -0.001    +15.2       n/a         0      11,269 um2, 63.9% of core
+final, FF             +85.5     0         +9.9        n/a         0
+sign-off              +6.4      0         +9.7        n/a         0      17,935 um2 die
+====================  ========  ========  ==========  ==========  =====  ==========================
+
+Top:
+
+====================  ========  ========  ==========  ==========  ======  ==========================
+stage                 WNS (ps)  TNS (ns)  hold (ps)   overflow    DRC     area
+====================  ========  ========  ==========  ==========  ======  ==========================
+placement, ideal      +25.8     0         +14.8       n/a         n/a
+clock tree            -4.8      -0.01     +5.3        n/a         n/a
+global route          -39.5     -0.41     +5.6        867 edges   n/a
+detailed route        n/a       n/a       n/a         n/a         0
+ECO, four rounds      +0.2      0         +6.0        n/a         0       u_tile6 clock delayed
+final                 +0.2      0         +6.0        n/a         0       214,562 um2 die
+sign-off              -4.0      -0.005    +3.1        n/a         0       5,742 um2 of the top's cells
+====================  ========  ========  ==========  ==========  ======  ==========================
+
 Records
 -------
 
@@ -88,4 +125,5 @@ router/handoff.rst            the views for chip integration, their checks and m
 router/eco_bench.rst          the release 1.1 bench: predicted draws, the par run, its mutants
 eco_1.1.rst                   the release 1.1 functional ECO: method, size, timing before and after
 make_signoff.rst              ``make signoff`` from a fresh clone: both levels signed off
+d4.rst                        the derivative at D = 4: outline, top grid halo, first whole sign-off
 ============================  ==============================================================

@@ -17,6 +17,24 @@ router,setup_slack_ns,0.013299
 router,synth_cells,14169
 router,timed_endpoints,43644
 router,wire_length_um,1.57623e+06
+router_d4,bench_cycles,9156
+router_d4,bench_flits_per_cycle,13.844
+router_d4,bench_latency_cycles,9
+router_d4,bench_window_end_ns,3700.4
+router_d4,bench_window_start_ns,3362.4
+router_d4,cell_area_um2,5741.75
+router_d4,core_area_um2,212495
+router_d4,die_area_um2,214562
+router_d4,excepted_endpoints,312
+router_d4,exceptions,26
+router_d4,hold_slack_ns,0.003055
+router_d4,max_delays_ns,0.676
+router_d4,period_ns,0.676
+router_d4,power_mw,172.441
+router_d4,setup_slack_ns,-0.00401
+router_d4,synth_cells,14201
+router_d4,timed_endpoints,43644
+router_d4,wire_length_um,1.70859e+06
 router_eco,bench_cycles,9203
 router_eco,bench_flits_per_cycle,12.322
 router_eco,bench_latency_cycles,9
@@ -52,6 +70,23 @@ router_tile,setup_slack_ns,0.012304
 router_tile,synth_cells,34079
 router_tile,timed_endpoints,64710
 router_tile,wire_length_um,351914
+router_tile_d4,bench_cycles,9156
+router_tile_d4,bench_flits_per_cycle,13.844
+router_tile_d4,bench_latency_cycles,9
+router_tile_d4,bench_window_end_ns,3700.4
+router_tile_d4,bench_window_start_ns,3362.4
+router_tile_d4,cell_area_um2,11204.7
+router_tile_d4,core_area_um2,17646.5
+router_tile_d4,die_area_um2,17934.6
+router_tile_d4,excepted_endpoints,0
+router_tile_d4,exceptions,2
+router_tile_d4,hold_slack_ns,0.009746
+router_tile_d4,period_ns,0.676
+router_tile_d4,power_mw,18.8299
+router_tile_d4,setup_slack_ns,0.006405
+router_tile_d4,synth_cells,43839
+router_tile_d4,timed_endpoints,81854
+router_tile_d4,wire_length_um,473280
 router_tile_eco,bench_cycles,9203
 router_tile_eco,bench_flits_per_cycle,12.322
 router_tile_eco,bench_latency_cycles,9

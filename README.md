@@ -18,28 +18,32 @@ Release 1.0 figures come from one `make signoff THREADS=8` run from a fresh clon
 empty build folder (84 minutes, 07:56 to 09:21 on 2026-12-24): tile sign-off run 10 and top sign-off run 8.
 Release 1.1 figures come from one `make eco-signoff THREADS=8` run from a fresh clone of commit 0671274 with an
 empty build folder (20:05 to 21:54 on 2026-12-24), which rebuilt the 1.0 databases, applied the functional
-ECO and signed off `router_tile_eco` and `router_eco` whole. The records are in [Run records](runs/README.rst).
+ECO and signed off `router_tile_eco` and `router_eco` whole. The derivative at D = 4 (columns D = 4) comes from
+one `make signoff-d4 THREADS=8` run from a fresh clone of commit 3df0267 with an empty build folder (04:30 to
+06:25 on 2026-12-25), moved to commit f358064 (a fix of the scan shift's netlist paths) while its tile was
+signed off: `router_tile_d4` and `router_d4` whole, and the own checks of its layouts. The derivative is not
+released, and not signed off: the top misses setup by 4.0 ps at sign-off and flat timing misses by 20.1 ps, both listed in `signoff/pending`. The records are in [Run records](runs/README.rst).
 
-| target (specification) | tile 1.0 | tile 1.1 (ECO) | top 1.0 | top 1.1 (ECO tile) |
-|---|---|---|---|---|
-| sign-off (`signoff run`, whole) | SIGNOFF PASS, 27 checks | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks |
-| clock 676 ps at SS, setup | +12.3 ps | +11.3 ps | +13.3 ps | +13.1 ps |
-| hold at SS, TT and FF | +9.6 ps | +9.6 ps | +8.1 ps | +8.1 ps |
-| slew, capacitance and fanout in func and shift | met | met | met | met |
-| router DRC, shorts and opens | 0 | 0 | 0 | 0 (layout of 1.0) |
-| uniform throughput, 11 flits a cycle | 12.88 at D = 3 | 12.32 | same bench | same bench |
-| no-load latency, 10 cycles at most | 9 cycles | 9 cycles | same bench | same bench |
-| outline (goal) | 14,113 um2 (at most 14,114) | 14,113 um2 | 176,638 um2 (at most 176,700) | 176,638 um2 |
-| static IR drop, 3% of 0.7 V at 1.25 times the workload (2.4% at it) | 0.50% | 0.48% | 1.02%; 1.44% summed at a tile | 1.03%; 1.41% summed at a tile |
-| power at the workload, TT | 16.9 mW | 17.1 mW | 155.2 mW | 156.6 mW |
-| coverage, 90% of lines and branches | 100%, 98.96% | 100%, 99.00% | 100%, 99.29% | 100%, 99.31% |
-| mutants caught, 85% (control 70%) | 28 of 30, 20 of 20 | 29 of 30, 20 of 20 | 27 of 30, 19 of 20 | 29 of 30, 19 of 20 |
-| ECO size (goals): cells added, removed, nets routed again | | 109, 44, 252 (at most 250, 100, 1,000) | | layout unchanged (`make eco-top-unchanged`) |
-| flat timing across both levels (`make flat-timing`) | | | func SS setup +7.4 ps, FF hold +8.3 ps | func SS setup +4.4 ps, FF hold +8.3 ps, shift met |
-| equivalence of the routed netlists to the RTL (`make equiv`) | proved | proved (patched RTL) | proved | proved (patched RTL) |
-| scan shift through every chain (`make scan`) | 8 chains | 8 chains | 17 chains | 17 chains |
-| floorplan and scan targets (`make checks`) | pass | pass | pass | pass |
-| four-state run from reset (`make xcheck`) | | | pass | pass (patched RTL) |
+| target (specification) | tile 1.0 | tile 1.1 (ECO) | top 1.0 | top 1.1 (ECO tile) | tile D = 4 | top D = 4 |
+|---|---|---|---|---|---|---|
+| sign-off (`signoff run`, whole) | SIGNOFF PASS, 27 checks | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 26 checks | SIGNOFF FAIL, 28 passed, slack failed (listed) |
+| clock 676 ps at SS, setup | +12.3 ps | +11.3 ps | +13.3 ps | +13.1 ps | +6.4 ps | -4.0 ps (3 link inputs of `u_tile0`) |
+| hold at SS, TT and FF | +9.6 ps | +9.6 ps | +8.1 ps | +8.1 ps | +9.7 ps | +3.1 ps |
+| slew, capacitance and fanout in func and shift | met | met | met | met | met | met |
+| router DRC, shorts and opens | 0 | 0 | 0 | 0 (layout of 1.0) | 0 | 0 |
+| uniform throughput, 11 flits a cycle | 12.88 at D = 3 | 12.32 | same bench | same bench | 13.84 at D = 4 | 13.84 at D = 4 (goal met) |
+| no-load latency, 10 cycles at most | 9 cycles | 9 cycles | same bench | same bench | 9 cycles | same bench |
+| outline (goal) | 14,113 um2 (at most 14,114) | 14,113 um2 | 176,638 um2 (at most 176,700) | 176,638 um2 | 17,935 um2 (no goal yet) | 214,562 um2 (no goal yet) |
+| static IR drop, 3% of 0.7 V at 1.25 times the workload (2.4% at it) | 0.50% | 0.48% | 1.02%; 1.44% summed at a tile | 1.03%; 1.41% summed at a tile | 0.48% | 1.07%; 1.34% summed at a tile |
+| power at the workload, TT | 16.9 mW | 17.1 mW | 155.2 mW | 156.6 mW | 18.8 mW | 172.4 mW |
+| coverage, 90% of lines and branches | 100%, 98.96% | 100%, 99.00% | 100%, 99.29% | 100%, 99.31% | 100%, 99.00% | 100%, 99.31% |
+| mutants caught, 85% (control 70%) | 28 of 30, 20 of 20 | 29 of 30, 20 of 20 | 27 of 30, 19 of 20 | 29 of 30, 19 of 20 | 29 of 30, 20 of 20 | 29 of 30, 19 of 20 |
+| ECO size (goals): cells added, removed, nets routed again | | 109, 44, 252 (at most 250, 100, 1,000) | | layout unchanged (`make eco-top-unchanged`) | | |
+| flat timing across both levels (`make flat-timing`) | | | func SS setup +7.4 ps, FF hold +8.3 ps | func SS setup +4.4 ps, FF hold +8.3 ps, shift met | | func SS setup -20.1 ps over 483 endpoints (listed), FF hold +9.8 ps, shift met |
+| equivalence of the routed netlists to the RTL (`make equiv`) | proved | proved (patched RTL) | proved | proved (patched RTL) | proved (D = 4 RTL) | proved (D = 4 RTL) |
+| scan shift through every chain (`make scan`) | 8 chains | 8 chains | 17 chains | 17 chains | 8 chains | 17 chains |
+| floorplan and scan targets (`make checks`) | pass | pass | pass | pass | pass | pass |
+| four-state run from reset (`make xcheck`) | | | pass | pass (patched RTL) | | pass (D = 4 RTL) |
 
 ## Closed and open
 
@@ -75,20 +79,42 @@ Closed:
 - The top's timing views no longer time the reset pins against their clocks, where the 1.0 views were
   optimistic by 415.1 ps on `rst_n` at SS; the bounds go to the integrator in `router.chip.sdc`
   ([Integration notes](doc/integration.rst), section Reset pins in the timing view).
+- The IDENTITY change cycle is bounded from the RTL against the ring access and written into Router
+  interface. The derivative's patched bench checks it in the `par` run at D = 3 and D = 4 on release 1.1's RTL
+  (`make identity-cycle`: 20 of 20 placed writes at the fifth `clk` edge after their accept at both depths),
+  and a copy of the RTL that takes the identity one cycle late fails it at both depths
+  (`make identity-cycle-selftest`: 23 and 24 writes off). Release 1.1's bench and everything that its ECO reads
+  are unchanged.
+- Derivative at D = 4 (section Derivative at D = 4): both levels laid out by the 1.x scripts from release 1.1's
+  function with `BUFFER_DEPTH` = 4, the outline fixed (tile 133.92 um square, 17,935 um2, 63.9% of its core;
+  top 603.396 by 355.590 um, 214,562 um2, channels 11.736 um), and a first whole sign-off of each level in one
+  `make signoff-d4` from a fresh clone (table above). The plan's derivative section had a design review of its
+  own, whose ten findings are in [Design review](doc/design_review.rst), table Review of the derivative at D = 4.
+- Releases 1.0 and 1.1 still build unchanged: in a fresh clone of commit 7345a52 the 1.0 rebuild passed `make
+  release-1.0-check`, and the 1.1 ECO rebuilt on it gave the release 1.1 build's tile DEF, GDS, netlist, LEF,
+  Liberty and SPEF and top DEF, netlist, GDS and SPEF byte for byte ([Derivative at D = 4](runs/d4.rst),
+  section Releases 1.0 and 1.1).
 
 Open:
 
+- The derivative is not released. Its outline goals join its locked limits first, and its closure follows in
+  a later release. Its first whole sign-off leaves three misses, each in `signoff/pending` with its
+  figure ([Derivative at D = 4](runs/d4.rst)): the top's setup at func SS, -4.0 ps on three link inputs of
+  `u_tile0` (the flow read +0.22 ps); flat timing at func SS, -20.1 ps over 483 endpoints on the corner tiles'
+  link inputs, which the flat analysis counts from the mean of all registers; and the tile's own final report at
+  SS, -0.79 ps on one tile output, which the tile's sign-off reads at +6.4 ps. The tile's utilization leaves
+  25 um2 below 64%, so a closure that adds cells takes the next side of 136.08 um.
 - The top's `[frozen]` table starts from the 1.0 netlist (ports, netlist, logic), because sign-off refuses a
   start DEF that equals the final one, which the 1.1 top's DEF does. Placement, pins, outline and wiring rest on
   `make eco-top-unchanged`, which compares the two DEFs byte for byte.
 - The flip alone cannot keep two ports of one router apart in every case: a first IDENTITY write after reset
   can join two ports for six identities, in one cycle out of 65,535, and later writes for any identity. The
   second compare that would close this missed the clock by 154 ps in the ECO.
-- The cycle in which an IDENTITY write takes effect is not bounded by the specification. The bench keeps every
-  cycle up to 150 core cycles after the accepted word as a candidate, which is its own assumption. Read from the
-  RTL and checked by no test: the tiles take the new identity one core cycle after the register is written, the
-  register and the acknowledge are written on the same edge, and the stop ends the access only after that
-  acknowledge has crossed its two-stage synchronizer, so the change lands before the stop accepts another word.
+- Release 1.1's own bench still keeps every cycle up to 150 core cycles after an accepted IDENTITY word as a
+  candidate. The bound is now in Router interface (section Intermediate group draw: in effect from the cycle
+  after the fifth `clk` edge after the `ring_clk` edge that accepts the write, or the sixth when the request
+  meets its first synchronizer flop too late) and the derivative's bench checks it (closed list), but the
+  sixth-edge case is read from the RTL only, since simulation has no metastability or wire delay.
 - Surviving mutants: tile 14, and top 17 and 94 (17 is 1.0's mutant 16 under a new number), argued in the 1.0
   records and partly proved (`make mutant-proofs`, not run again for 1.1); the proof of 16 and 94 covers the
   output unit's part only. Sign-off set tile mutant 12 of 1.1 (a clock gate's test pin) aside by its own rule,
@@ -152,7 +178,19 @@ Every result is rebuilt from the committed files by make, in `build/` (a link to
 | `make release-1.0-check` | the rebuilt 1.0 layouts and netlists compared with the hashes of release 1.0 |
 | `make eco-seed-mutants` | the two seed mutants of 1.0 on the patched RTL, each of which the bench must catch |
 | `make handoff` | the release 1.1 views for chip integration in `build/handoff`, each read back, with IR maps and a manifest |
+| `make signoff-d4` | the derivative at D = 4: both levels to GDS in `build/d4`, each signed off whole, and the own checks |
+| `make d4-TARGET` | any target above on the derivative, in `build/d4` (`make d4-top`, `make d4-flat-timing`) |
+| `make identity-cycle` | the IDENTITY change cycle checked by the derivative's bench at D = 3 and D = 4 |
+| `make handoff-d4` | the derivative's views and manifest in `build/d4/handoff`, from its layouts and sign-off runs |
 | `make ci` | what CI runs (`.ci/run` installs what it needs and calls it) |
+
+CI runs sign-off's lock, design and bench checks of every configuration (coverage and mutants at the 1.x top),
+the 1.x flow through detailed routing, GDS and the 1.1 ECO, the early checks, the flow gate, equivalence, the
+floorplan and scan targets and scan shift of the 1.x layouts. For the derivative it runs, in a lane of its own,
+the lock, design and bench checks of `router_tile_d4` and `router_d4`, `make identity-cycle` and its self-test,
+and the early check of its placed tile. It leaves to `make signoff-d4` the derivative's routed layouts, their
+whole sign-off at both levels, the early check of its top, flat timing, IR sums and maps, scan shift,
+equivalence, the four-state run and the floorplan and scan targets.
 
 The project needs the sign-off command `signoff`, which judges each level against the specification's locked
 limits in `signoff/*.limits.toml`. Only its SIGNOFF PASS signs a level off. Synthesis, place and route,
