@@ -233,9 +233,41 @@ and SPEF equal those of the release 1.1 build byte for byte (12 of 12). The same
 too. A first try at commit 3727848 stopped the 1.0 floorplan, because an empty settings name was read as a file;
 the fix is in commit 0214bac. Later commits change only documents, records, ``scripts/d4.mk`` and the pictures.
 
+Hand-off views
+--------------
+
+``make handoff-d4 -j 4`` ran in the same clone after the sign-off runs, at commit f511dd4 (06:30 to 06:33). It
+wrote 44 files and passed its 18 read-back checks, and its manifest is titled for the derivative and gives each
+level's sign-off verdict:
+
+.. code-block:: text
+
+   Hand-off manifest, release derivative-d4
+   - router_tile: from build/d4/router_tile/final; sign-off: PASS, signoff 1.6d, report of 2026-12-25 05:23:34
+   - router: from build/d4/router/final; sign-off: FAIL, signoff 1.6d, report of 2026-12-25 06:24:46
+
+The views carry the cells ``router_tile`` and ``router``. ``make handoff-arcs`` was not run on them.
+
 Not run
 -------
 
-- ``make handoff-d4`` and the hand-off checks on the derivative's views: see below if run.
 - The derivative's release bars (``--release``); the outline goals are not in its locked limits yet.
 - ``make mutant-proofs`` on the derivative; ``make eco-bench`` (release 1.1's own bench is unchanged).
+
+CI
+--
+
+``make ci THREADS=8`` with an empty ``HOME`` ran in a fresh clone of commit f511dd4 with an empty build folder,
+from 06:08 to 06:34 (26 minutes), and passed all 28 steps. The derivative's lane ran beside the 1.x steps:
+
+.. code-block:: text
+
+   ci: step function-tile-d4 passed in 99 s
+   ci: step function-router-d4 passed in 102 s
+   ci: step identity-cycle passed in 52 s
+   ci: step identity-cycle-selftest passed in 71 s
+   ci: step place-tile-d4 passed in 44 s
+   ci: step early-tile-d4 passed in 214 s
+   ci: 28 passed, 0 failed
+
+``.ci/run`` itself, whose first step installs packages, was not run here.

@@ -115,14 +115,15 @@ Open:
   after the fifth `clk` edge after the `ring_clk` edge that accepts the write, or the sixth when the request
   meets its first synchronizer flop too late) and the derivative's bench checks it (closed list), but the
   sixth-edge case is read from the RTL only, since simulation has no metastability or wire delay.
-- Surviving mutants: tile 14, and top 17 and 94 (17 is 1.0's mutant 16 under a new number), argued in the 1.0
-  records and partly proved (`make mutant-proofs`, not run again for 1.1); the proof of 16 and 94 covers the
-  output unit's part only. Sign-off set tile mutant 12 of 1.1 (a clock gate's test pin) aside by its own rule,
+- Surviving mutants: tile 14, and top 17 and 94 (17 is 1.0's mutant 16 under a new number; the same three at
+  D = 4), argued in the 1.0 records and partly proved (`make mutant-proofs`, not run again for 1.1 or D = 4);
+  the proof of 16 and 94 covers the output unit's part only. Sign-off set tile mutant 12 of 1.1 (a clock gate's test pin) aside by its own rule,
   without a proof.
 - The hand-off SDC reference pins are chosen at SS only, and the three SPEF corners are equal (one set of
   extraction rules).
-- Not run for release 1.1: `.ci/run` and `make ci` here (CI itself ran them on landing), and `make
-  mutant-proofs`.
+- Not run for release 1.1 and the derivative: `.ci/run` itself (its package install) and `make
+  mutant-proofs`. `make ci THREADS=8` with an empty `HOME` ran here in a fresh clone of commit f511dd4 and passed
+  all 28 steps in 26 minutes, the derivative's lane included (06:08 to 06:34 on 2026-12-25).
 
 ## Release 1.1
 
