@@ -607,7 +607,7 @@ The flow's final report at SS reads -0.79 ps on ``row_credit_out3_valid``, a til
 tree clocks 299 ps after the edge, 47 ps after the register that the port budgets count from. That report times
 the slow corner alone and the ECO before it both corners together, and the ECO's session read the path above its
 margin, so neither a 7 nor a 12 ps setup margin in the ECO changed it. Sign-off times the tile on its own
-extraction and decides.
+extraction and decides, and it reads the tile at +6.4 ps.
 
 Top outline
 ~~~~~~~~~~~
@@ -661,13 +661,21 @@ IR drop at D = 4
 ~~~~~~~~~~~~~~~~
 
 The split of section Power, 0.8% for the tile and 1.6% for the top at the workload's power, is kept. The tile's
-drop is measured by its sign-off, and the top's and the sum at each instance by the top's sign-off and ``make
-d4-ir-sum``; until those run, the top's share rests on the estimate below. The tile's power at the workload rises
-from 17.1 to about 18.8 mW (the derivative's first tile sign-off, which is not the release run), less than the
-22% rise in registers, because the added buffer flops are clock gated. At the worst instance of release 1.1,
-``u_tile1`` with two bumps of a rail over it, 8.6 mW came through each bump. At D = 4 every tile has at least
-four bumps of each rail, so the worst instance draws 18.8 / 4 = 4.7 mW a bump, and the top's drop should stay
-near its 1.1 figure of 1.03% even with its own power raised by the fourth repeater stage of each row bus.
+power at the workload rises from 17.1 to 18.8 mW, less than the 27% rise in registers, because the added buffer
+flops are clock gated. At the worst instance of release 1.1, ``u_tile1`` with two bumps of a rail over it, 8.6 mW
+came through each bump. At D = 4 every tile has at least four bumps of each rail, so the worst instance draws
+18.8 / 4 = 4.7 mW a bump, and the top's drop was expected near its 1.1 figure of 1.03% even with its own power
+raised by the fourth repeater stage of each row bus. The derivative's first sign-off measured it:
+
+=================================  ======================  ==============================
+figure                             release 1.1             derivative
+=================================  ======================  ==============================
+tile power at the workload, TT     17.1 mW                 18.8 mW
+top power with the tiles, TT       156.6 mW                172.4 mW
+tile drop, worse rail              0.48%                   0.48% (3.38 mV), within 0.8%
+top drop, worse rail               1.03%                   1.07% (7.52 mV), within 1.6%
+sum at the worst instance          1.41%                   1.34% (``u_tile0``, VDD)
+=================================  ======================  ==============================
 
 Scan at D = 4
 ~~~~~~~~~~~~~
@@ -715,5 +723,9 @@ the row bus 7 register (-26.1 ps) and from the row bus 4 register into ``u_tile7
 the register and its wire took 488 ps with stages of up to 131 ps, as on M2. The second layout's ECO took four
 rounds where the 1.x top took one, and it delayed the clock pin of ``u_tile6`` by one buffer, which takes the
 buffer's delay from the hold margin of that tile's spine and column inputs. The final report gives +6.0 ps of
-hold at FF over all paths after that delay. The 20 worst final ``clk`` paths are link ports of the corner tiles
-(+0.2 to +6.5 ps).
+hold at FF over all paths after that delay, the top's sign-off +3.1 ps and flat timing +9.8 ps. The 20 worst final ``clk`` paths are link ports of the corner tiles
+(+0.2 to +6.5 ps). The derivative's first sign-off of the top misses setup only on three link
+inputs of ``u_tile0`` (-4.0 ps), and flat timing misses by 20.1 ps over 483 endpoints, of which the ten worst
+that it reports are link inputs of the corner tiles' second units, where the tile pads each input with up to
+three hold buffers (run record Derivative at D = 4: first layouts and sign-off). Flat timing was not read for
+the row buses one by one. Those link inputs are the derivative's closure work.
