@@ -58,6 +58,7 @@ help:
 	@echo "                    (identity-cycle-selftest: a copy that takes it one cycle late, which must fail)"
 	@echo "make signoff-d4     the derivative's two levels to GDS, sign-off at each and the own checks of its layouts"
 	@echo "make handoff-d4     the derivative's hand-off views and manifest, from its layouts and sign-off runs"
+	@echo "make doc-images-d4  the derivative's layout pictures in doc/images"
 
 -include model/model.mk
 include tests/formal/formal.mk

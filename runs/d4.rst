@@ -8,6 +8,14 @@ The derivative is release 1.1's function with ``BUFFER_DEPTH`` = 4 (Router plan,
 (``d4/tile.tcl``, ``d4/top.tcl``). These runs fixed the outline and took both levels through a first whole
 sign-off.
 
+The pictures of the final layouts are made by ``make doc-images-d4``:
+
+.. image:: ../doc/images/router_d4.png
+   :width: 600
+
+.. image:: ../doc/images/router_tile_d4.png
+   :width: 300
+
 Tile outline
 ------------
 
