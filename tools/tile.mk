@@ -6,7 +6,7 @@ export FLOW_HOME
 TILE_BUILD := $(BUILD)/router_tile
 export TILE_BUILD
 TILE_SDC := constraints/router_tile.func.sdc
-TILE_FLOW = flow/router_tile/setup.tcl flow/lib/scan.tcl $(TILE_SDC) $(TILE_SETTINGS)
+TILE_FLOW = flow/router_tile/setup.tcl flow/lib/scan.tcl flow/lib/extract.tcl $(TILE_SDC) $(TILE_SETTINGS)
 TILE_PNR = laypnr -threads $(THREADS) -no_splash -exit -log $(@D)/$(notdir $(@D)).log
 # Macros of the RTL and the sign-off configuration, which a derivative sets
 RTL_DEFINES ?=
@@ -113,10 +113,13 @@ $(TILE_BUILD)/route/router_tile.odb: $(TILE_BUILD)/groute/router_tile.odb $(call
 	@mkdir -p $(@D)
 	$(TILE_PNR) flow/router_tile/detail_route.tcl
 
-# Timing ECO on the routed tile
+# Timing ECO on the routed tile, with a routed repair of the place-and-route tool's own where the tile's
+# settings give it margins
+export TILE_ECO_SETTINGS := tools/tile_eco.tcl
 tile-eco: $(TILE_BUILD)/eco/router_tile.odb
 
-$(TILE_BUILD)/eco/router_tile.odb: $(TILE_BUILD)/route/router_tile.odb $(call stamp,flow/router_tile/eco.tcl $(TILE_FLOW))
+$(TILE_BUILD)/eco/router_tile.odb: $(TILE_BUILD)/route/router_tile.odb \
+  $(call stamp,flow/router_tile/eco.tcl $(TILE_ECO_SETTINGS) $(TILE_FLOW))
 	@mkdir -p $(@D)
 	$(TILE_PNR) flow/router_tile/eco.tcl
 

@@ -5,7 +5,7 @@ export FLOW_HOME
 
 TOP_BUILD ?= $(BUILD)/router
 TOP_VIEWS ?= $(BUILD)/router_tile/final
-TOP_FLOW = flow/router/setup.tcl tools/router_pnr.tcl constraints/router.func.sdc $(ROUTER_SETTINGS)
+TOP_FLOW = flow/router/setup.tcl flow/lib/extract.tcl tools/router_pnr.tcl constraints/router.func.sdc $(ROUTER_SETTINGS)
 TOP_PNR = laypnr -threads $(THREADS) -no_splash -exit
 
 # Every stage reads its inputs from these
