@@ -128,6 +128,17 @@ proc worst_through {kind args} {
   return [get_property [lindex $paths 0] slack]
 }
 
+# Settings that a derivative may change in its own file
+# The rounds repair at margins of 5 ps and stop once setup and hold are met. With a hold floor set, a tile's
+# clock is delayed only where the hold slack into the tile is at least that figure, so that the delay does not
+# take the hold that the tile's inputs need.
+set round_margins {5 5}
+set round_stop {0 0}
+set skew_hold_floor {}
+if {[info exists ::env(ROUTER_SETTINGS)] && $::env(ROUTER_SETTINGS) ne ""} {
+  source $::env(ROUTER_SETTINGS)
+}
+
 # Repair on the extracted wires in rounds, until timing is met, a round leaves routing violations, or five
 # rounds are done. Each round extracts the routed layout, repairs slew, setup and hold, and routes the changed
 # nets again.
@@ -145,7 +156,7 @@ for {set round 1} {$round <= 5} {incr round} {
   unset_case_analysis [get_ports scan_en]
   set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
   puts [format "eco: round %d starts at setup %.2f ps, hold %.2f ps" $round $setup $hold]
-  if {$setup >= 0 && $hold >= 0} {
+  if {$setup >= [lindex $round_stop 0] && $hold >= [lindex $round_stop 1]} {
     puts "eco: timing met, no round $round"
     break
   }
@@ -157,9 +168,9 @@ for {set round 1} {$round <= 5} {incr round} {
   global_route -start_incremental
   repair_design
   set_case_analysis 0 [get_ports scan_en]
-  repair_timing -setup -setup_margin 5
+  repair_timing -setup -setup_margin [lindex $round_margins 0]
   unset_case_analysis [get_ports scan_en]
-  repair_timing -hold -hold_margin 5
+  repair_timing -hold -hold_margin [lindex $round_margins 1]
   set changed [legalize_changes $before]
   set violations [route_changes $before $changed $reports]
   if {$violations > 0} {
@@ -179,6 +190,7 @@ for {set round 1} {$round <= 5} {incr round} {
 # falls by up to about 16 ps at FF, is repaired after, on inputs that the delay has given setup slack.
 set skew_cell BUFx4_ASAP7_75t_L
 set skew_setup 31.0
+
 if {$violations == 0} {
   time_extracted $reports
   set_case_analysis 0 [get_ports scan_en]
@@ -192,7 +204,7 @@ if {$violations == 0} {
     set hold_in [worst_through min -to $into]
     set_case_analysis 0 [get_ports scan_en]
     set gain [expr {min($in + $skew_setup, $out - $skew_setup) - min($in, $out)}]
-    set take [expr {$in < 5.0 && $gain > 0}]
+    set take [expr {$in < 5.0 && $gain > 0 && ($skew_hold_floor eq "" || $hold_in >= $skew_hold_floor)}]
     puts [format "eco: %s setup in %.1f ps, out %.1f ps, hold in %.1f ps: %s" $tile $in $out $hold_in \
       [expr {$take ? "clock delayed" : "clock kept"}]]
     if {$take} { lappend delayed $tile }

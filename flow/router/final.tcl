@@ -16,8 +16,24 @@ if {[info exists ::env(ROUTER_TOOL_SETTINGS)]} {
 write_def $reports/router.def
 write_verilog $reports/router.v
 
+# Settings that a derivative may change in its own file
+# The final timing extracts with the router's own extraction, unless the settings name openroad.
+set final_extractor {}
+if {[info exists ::env(ROUTER_SETTINGS)] && $::env(ROUTER_SETTINGS) ne ""} {
+  source $::env(ROUTER_SETTINGS)
+}
+
 # Extract the wires, or fall back on the global routes where shorts stop extraction
-if {[catch {extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules} message]} {
+# With openroad named, the DEF of the layout is extracted as sign-off extracts it. The router's own extraction
+# read the clock trunk with up to 11% less capacitance than sign-off, so this report read +0.22 ps where
+# sign-off read -4.0 ps (the derivative's first sign-off).
+if {$final_extractor eq "openroad"} {
+  set ::env(EXTRACT_DEF) $reports/router.def
+  set ::env(EXTRACT_LEFS) [list $::env(TILE_LEF)]
+  set ::env(EXTRACT_SPEF) $reports/router.spef
+  exec openroad -no_init -no_splash -threads 4 -exit flow/lib/extract.tcl > $reports/extract.log 2>@1
+  read_spef $reports/router.spef
+} elseif {[catch {extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules} message]} {
   puts "final: no extraction ($message), timing on the global routes"
   estimate_parasitics -global_routing
 } else {

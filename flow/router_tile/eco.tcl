@@ -95,6 +95,13 @@ puts "eco: [llength $changed] cells new or resized, [dict size $touched] nets to
 # Route the changes
 global_route -end_incremental -congestion_report_file $reports/congestion.rpt
 detailed_route -bottom_routing_layer M2 -top_routing_layer M6 -output_drc $reports/drc.rpt -verbose 1
+
+# Repair once more by the tool's routed repair, where the settings give its margins
+if {[llength $eco_routed_margins]} {
+  source $::env(TILE_ECO_SETTINGS)
+  puts "eco: routed repair at setup and hold margins of [join $eco_routed_margins { and }] ps"
+  repair_routed $reports {*}$eco_routed_margins
+}
 filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 global_connect
 check_placement -verbose

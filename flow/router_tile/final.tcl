@@ -15,8 +15,20 @@ if {$corner eq "SS"} {
 }
 
 # Extract the wires
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $final/router_tile_$corner.spef
+if {$final_extractor eq "openroad"} {
+  # Extract as sign-off does, from a DEF of the layout
+  # The router's own extraction read the top's clock trunk with up to 11% less capacitance than sign-off,
+  # and this tile's worst output at -0.8 ps where sign-off's parasitics gave +3.4 ps in the same timer.
+  write_def $final/extract_$corner.def
+  set ::env(EXTRACT_DEF) $final/extract_$corner.def
+  set ::env(EXTRACT_LEFS) {}
+  set ::env(EXTRACT_SPEF) $final/router_tile_$corner.spef
+  exec openroad -no_init -no_splash -threads 4 -exit flow/lib/extract.tcl > $final/extract_$corner.log 2>@1
+  file delete $final/extract_$corner.def
+} else {
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $final/router_tile_$corner.spef
+}
 read_spef $final/router_tile_$corner.spef
 
 # Write the views from the constraints without driving cells

@@ -21,9 +21,18 @@ proc tile_ports {args} {
   return $names
 }
 
-# Outer edge, one half for each link
-set_io_pin_constraint -region top:0-$half -pin_names [tile_ports link0_*]
-set_io_pin_constraint -region top:$half-$side -pin_names [tile_ports link1_*]
+# Outer edge, one half for each link, or the regions that the settings give
+if {[llength $link_pin_regions]} {
+  foreach {pattern first last} $link_pin_regions {
+    set begin [expr {$first * $side}]
+    set end [expr {$last * $side}]
+    puts [format "pins: %s on the outer edge from %.2f to %.2f um" $pattern $begin $end]
+    set_io_pin_constraint -region top:$begin-$end -pin_names [tile_ports $pattern]
+  }
+} else {
+  set_io_pin_constraint -region top:0-$half -pin_names [tile_ports link0_*]
+  set_io_pin_constraint -region top:$half-$side -pin_names [tile_ports link1_*]
+}
 
 # Row buses, within about 30 um of the spine corner
 set_io_pin_constraint -region left:0-36 -pin_names [tile_ports \

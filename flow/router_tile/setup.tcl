@@ -32,6 +32,14 @@ source $platform/setRC.tcl
 # Settings that a derivative may change in its own file
 # The floorplan allows 12% over the scan netlist for the clock tree, taps, hold buffers and repair.
 set allowance 1.12
+# The link pins take one half of the outer edge each, unless the settings give regions as
+# {pattern first last ...}, in shares of the side.
+set link_pin_regions {}
+# The final stage extracts with the router's own extraction, unless the settings name openroad.
+set final_extractor {}
+# The ECO ends with its own repair, unless the settings give setup and hold margins for the tool's routed
+# repair after it.
+set eco_routed_margins {}
 if {[info exists ::env(TILE_SETTINGS)] && $::env(TILE_SETTINGS) ne ""} {
   source $::env(TILE_SETTINGS)
 }
