@@ -45,6 +45,16 @@ handoff-d4:
 	  HANDOFF_TOP_FINAL=$(D4_BUILD)/router/final HANDOFF_TILE_SIGNOFF=$(BUILD)/signoff/router_tile_d4 \
 	  HANDOFF_TOP_SIGNOFF=$(BUILD)/signoff/router_d4
 
+# The derivative's top view against flat timing of its layouts at the reset and ring pins, on the views of
+# handoff-d4 (D4_HANDOFF and D4_HANDOFF_WORK point at views built elsewhere)
+D4_HANDOFF ?= $(D4_BUILD)/handoff
+D4_HANDOFF_WORK ?= $(D4_BUILD)/handoff_work
+
+.PHONY: handoff-arcs-d4
+handoff-arcs-d4:
+	$(MAKE) --no-print-directory handoff-arcs HANDOFF=$(D4_HANDOFF) HANDOFF_WORK=$(D4_HANDOFF_WORK) \
+	  HANDOFF_TILE_FINAL=$(D4_BUILD)/router_tile/final HANDOFF_TOP_FINAL=$(D4_BUILD)/router/final
+
 # Layout pictures of the derivative for the documents, generated from its final layouts
 .PHONY: doc-images-d4
 doc-images-d4: doc/images/router_d4.png doc/images/router_tile_d4.png
