@@ -29,13 +29,18 @@ step() {
 step eco-source make eco-src
 
 # Derivative at D = 4, in a lane of its own beside the 1.x flow: its function, the bound on the IDENTITY
-# change, and the early checks on its placed tile; its layouts and sign-off are left to make signoff-d4
+# change, the bench at both ends of the depth range and against far ends of another depth, and the early
+# checks on its placed tile; its layouts and sign-off are left to make signoff-d4
 derivative_lane() {
   step d4-source make d4-src
   step function-tile-d4 signoff run signoff/router_tile_d4.toml --only lock,design,bench -j 4 --out "$out/signoff-tile-d4"
   step function-router-d4 signoff run signoff/router_d4.toml --only lock,design,bench -j 4 --out "$out/signoff-router-d4"
   step identity-cycle make identity-cycle
   step identity-cycle-selftest make identity-cycle-selftest
+  step depth-range make depth-range
+  step depth-range-selftest make depth-range-selftest
+  step link-depth make link-depth
+  step link-depth-selftest make link-depth-selftest
   step place-tile-d4 make d4-tile THREADS=4
   step early-tile-d4 signoff run signoff/router_tile_d4.toml --early build/d4/router_tile/place/router_tile.def -j 4 \
     --out "$out/early-tile-d4"
