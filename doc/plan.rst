@@ -551,9 +551,11 @@ grid 0.3 um from the tiles. Releases 1.0 and 1.1 stay unchanged at D = 3. The 1.
 
 An output unit counts the credits that the downstream router returns after link-up, up to its own D. A
 router that faces a deeper one keeps D of the credits of each lane and drops the rest, and one that faces a
-shallower one never receives more than the far lane holds, so links between depths are safe but not tested.
-The RTL's assertion that no credit comes beyond D fires in the shallower router, so the derivative is tested
-with the same depth at both ends of every link.
+shallower one never receives more than the far lane holds. The bench checks both with far ends of the other
+depth on the global links (``make link-depth``). Release 1.1's assertion that no credit comes beyond D fires in
+the shallower router, where the count drops the credit as Router interface, section Credits, states, so the
+derivative's patch ``d4/rtl_credit_assertion.patch`` makes it a cover. Synthesis gives the same netlist with and
+without it.
 
 Counts at D = 4
 ~~~~~~~~~~~~~~~
@@ -600,14 +602,9 @@ The tile floorplan script derives the side as in section Floorplan, with the der
 The allowance comes from the first tile layout, on the 1.x allowance of 12%: its side rounded up one more step of
 the pin grid, to 136.08 um, and its cells grew 10.1% (10,145 to 11,169 um2) to 61% utilization. On the 133.92 um
 side the cells grow 11.1%, to 11,269 um2 and 63.9% of the 132.84 um core, because the denser layout needs more
-repair. That leaves 25 um2 below 64%, about 200 average cells, so a closure that adds more must take the next
-side of 136.08 um. Any allowance from 7.8% to 11.3% gives the same 133.92 um side, the measured 11.1% included. The tile's port budgets are those of section Tile port budgets.
-
-The flow's final report at SS reads -0.79 ps on ``row_credit_out3_valid``, a tile output from a register that the
-tree clocks 299 ps after the edge, 47 ps after the register that the port budgets count from. That report times
-the slow corner alone and the ECO before it both corners together, and the ECO's session read the path above its
-margin, so neither a 7 nor a 12 ps setup margin in the ECO changed it. Sign-off times the tile on its own
-extraction and decides, and it reads the tile at +6.4 ps.
+repair. Any allowance from 7.8% to 11.3% gives the same 133.92 um side, the measured 11.1% included. The
+closure layout of section Closure at D = 4 ends at 11,226 um2 of cells, 63.6% of the core, on the same side.
+The tile's port budgets are those of section Tile port budgets.
 
 Top outline
 ~~~~~~~~~~~
@@ -704,9 +701,9 @@ timing. The top is timed through the tile's Liberty view, so a top path that tak
 the tile's own part of it is faster than its 226 ps. ``make d4-flat-timing`` times the row buses, row credits and
 links through both netlists, and it decides whether the two parts fit in one cycle together.
 
-The global links of the corner tiles also grow: the second unit's pins of tiles 0, 3 and 7 lie about 140 um from
-their ports along the north and south margins, against 125 um in 1.x, at about 120 to 135 ps of wire for the
-340 ps of the top's port budget. The top's sign-off judges those ports against the specification's budgets.
+The global links of the corner tiles also grow: with the 1.x pin order the second unit's pins of tiles 0, 3
+and 7 lie about 140 um from their ports along the north and south margins, against 125 um in 1.x, at about 120
+to 135 ps of wire for the 340 ps of the top's port budget. Section Closure at D = 4 moves them.
 
 =========================================  ==========  =============  ==============
 worst setup slack at SS (ps)               1.x top     first layout   second layout
@@ -728,4 +725,43 @@ hold at FF over all paths after that delay, the top's sign-off +3.1 ps and flat 
 inputs of ``u_tile0`` (-4.0 ps), and flat timing misses by 20.1 ps over 483 endpoints, of which the ten worst
 that it reports are link inputs of the corner tiles' second units, where the tile pads each input with up to
 three hold buffers (run record Derivative at D = 4: first layouts and sign-off). Flat timing was not read for
-the row buses one by one. Those link inputs are the derivative's closure work.
+the row buses one by one.
+
+Closure at D = 4
+~~~~~~~~~~~~~~~~
+
+The closure keeps the outline, the function and the budgets, and changes four settings of the derivative's
+flow (run record Derivative at D = 4: closure).
+
+==================================  ===============================================================================
+setting                             reason
+==================================  ===============================================================================
+link pins in the first 60% of the   In every orientation the start of the tile's outer edge faces the die edge of
+outer edge, link 0 first            the corner tiles' global ports, so their margin wires shrink from up to 150 um
+(``link_pin_regions``)              to about 96 um. With link 1 in the first quarter, its output unit stretched to
+                                    its column pins on the spine edge's other half, and the tile missed by 12.5 ps.
+final timing on sign-off's          The router's own extraction read up to 11% less capacitance on the top's clock
+extraction (``final_extractor``)    trunk, so the flow read +0.22 ps where sign-off read -4.0 ps. The final stage
+                                    now extracts the DEF with OpenROAD and the kit's via resistances, and its
+                                    reports, SPEF and views agree with sign-off within 2 ps.
+ECO margins (``round_margins``,     The ECOs time on the router's own extraction, which read the worst setup from
+``round_stop``,                     2.2 ps above to 4.4 ps below sign-off's parasitics. The top's rounds repair at
+``eco_routed_margins``)             8 and 5 ps until 5 and 3 ps, and the tile's ECO ends with a routed repair at
+                                    10 and 5 ps.
+no tile clock delay below 21 ps of  The delay buffer takes about 16 ps of hold at FF from every input of the tile,
+hold (``skew_hold_floor``)          and the link inputs of tiles 5 to 7 had 5 to 6 ps.
+==================================  ===============================================================================
+
+The margins stay thinner than those of release 1.x, +2.0 ps of setup at the top and +6.4 ps at the tile on the
+closure layouts. Setup and hold of each link input add up to a window of 9 to 19 ps at the outer and corner
+tiles. The port budgets count from a reference register of the top, and the timer credits no clock path that it
+shares with the capturing register, so the 5% derates take about 80 ps of the window on a tree of about 520 ps
+at SS and 320 ps at FF. The hold buffers that close the fast corner cost two to three times their delay at SS.
+The top's worst setup path is ``u_register_file.discard_tile_sum`` to ``discard_amount``, through two of the kit's
+full adders, between registers clocked 76 ps apart, late against early.
+
+Flat timing counts the port budgets from the mean of all registers, which the tiles' dominate. The top's tree
+puts the tiles' registers 34 to 45 ps after the top's at SS, so flat timing counts from about 29 ps later than
+sign-off and the hand-off constraints, and it misses by 28.5 ps on the tiles' link inputs. A tree that lifted the
+tiles by one level took the same 40 ps from the top's inputs into the tiles, and the top missed by 12.6 ps. Flat
+timing stays open with its figure.

@@ -1,0 +1,141 @@
+Derivative at D = 4: closure
+============================
+
+The derivative's first whole sign-off left the top at -4.0 ps of setup on three link inputs of ``u_tile0``, flat
+timing at -20.1 ps, and the tile's flow report at -0.79 ps where sign-off read +6.4 ps (run record Derivative at
+D = 4). These runs found the causes and fixed what the layouts allowed. They ran on 2026-12-25 in the work tree
+from commit 450f850 to 4bb3f47, at 8 threads unless noted, each in a build folder of its own, and were judged on
+the flow's final reports and on ``signoff run --only slack``.
+
+Flow against sign-off
+---------------------
+
+On the layouts of the first sign-off, the top's flow read +0.22 ps and sign-off -4.0 ps. Sign-off extracts the
+DEF again with OpenROAD and times it in its own session. Its extraction, read into a session of the flow, gave
+-3.56 ps setup and +2.90 ps hold (sign-off -4.0 and +3.1 ps), so the timers agree and the extractions do not.
+The resistance of each net was the same in both files, and the capacitance was not:
+
+====================  ================  ================
+clock net             flow's SPEF       sign-off's SPEF
+====================  ================  ================
+``clknet_0_clk``      15.6 fF           17.4 fF
+``clknet_2_0_0_clk``  21.3 fF           22.5 fF
+``clknet_1_0_0_clk``  9.91 fF           9.65 fF
+====================  ================  ================
+
+The top's reference register then arrives at 540.9 ps in the flow and at 554.7 ps in sign-off. Setting the cut
+layers' resistance in the router's own extraction changed no figure. The tile showed the same cause: its final
+report read -0.79 ps, and the same session on sign-off's extraction read +3.43 ps (sign-off +6.4 ps).
+
+The final stage of each level of the derivative therefore writes the DEF of the layout and extracts it with
+OpenROAD as sign-off does, with the kit's via resistances (``flow/lib/extract.tcl``; ``final_extractor`` in
+``d4/tile.tcl`` and ``d4/top.tcl``). The views, the SPEF files and the flow gate's reading then come from that
+extraction. On the closure layouts the two agree:
+
+======================  ==========================  ==========================
+level                   flow's final report         ``signoff run --only slack``
+======================  ==========================  ==========================
+tile, setup and hold    +4.66 ps, +6.91 ps (SS)     +6.44 ps, +7.43 ps
+top, setup and hold     +1.92 ps, +5.33 ps          +2.01 ps, +5.28 ps
+======================  ==========================  ==========================
+
+The ECOs still time on the router's own extraction, which read the top's worst setup from 2.2 ps above to 4.4
+ps below sign-off's parasitics on the same layouts, and hold up to 2.9 ps above. The top's ECO rounds therefore
+repair at 8 and 5 ps and go on until 5 ps of setup and 3 ps of hold (``round_margins``, ``round_stop``), and
+the tile's ECO ends with the tool's routed repair at 10 and 5 ps (``eco_routed_margins``), where the gap was
+-1.3 to +5.7 ps.
+
+Link inputs and outputs of the corner tiles
+-------------------------------------------
+
+The failing path ran from ``global1_in_flit[36]`` at the west die edge (x = 0.04 um, y = 348.5 um) to the pin
+``link1_in_flit[36]`` of ``u_tile0`` at x = 139.1 um on the tile's north edge: a margin wire of 140 um through
+the port buffer and two repeaters, 92 ps at SS. Each corner tile's second link goes to a global port on the
+nearer die edge, and the tile put that link's pins on the half of its outer edge away from it. The same held
+for the outputs of ``u_tile3`` and ``u_tile7`` (``global3_in_credit_valid`` at -1.2 ps and ``global4_out_flit``
+at -1.7 ps on sign-off's extraction).
+
+In every orientation of the tiles the start of the outer edge faces the die edge of the corner tiles' global
+ports, so ``link_pin_regions`` in ``d4/tile.tcl`` puts both links there:
+
+====================================  ==================  ==================  ================================
+layout                                tile, final SS      top, final          cause
+====================================  ==================  ==================  ================================
+1.x pins (first sign-off)             -0.79 ps            +0.22 ps (own       margin wires to 150 um
+                                                          extraction)
+link 1 first, then link 0, each in    -12.54 ps           +4.65 ps, +1.95 ps  ``link1_link_up`` to the credit
+a quarter of the edge                                     hold                counts of ``u_output1``, whose
+                                                                              column pins stayed on the other
+                                                                              half of the spine edge
+link 0 in the first 30%, link 1 in    +4.49 ps            +0.03 ps, -0.80 ps  the ECO delayed the clocks of
+the next 30%                                              hold                tiles 5 to 7
+====================================  ==================  ==================  ================================
+
+The last line is the layout kept. Its margin wires to the global ports are at most about 96 um.
+
+The top's ECO then delayed the clock pins of ``u_tile5`` to ``u_tile7``, whose link inputs had 0.1 to 0.5 ps of
+setup and 5 to 6 ps of hold. The delay takes about 16 ps of hold at FF, and the final report read -0.80 ps of
+hold into ``u_tile7`` from ``local6_in_flit[4]``, behind four hold buffers of the top and three of the tile. A
+tile's clock is now delayed only where its inputs keep 21 ps of hold (``skew_hold_floor``), and on the closure
+layouts none is.
+
+What limits the margins
+-----------------------
+
+Setup and hold slack of each link input add up to a window that no placement of the clock moves much. Port
+budgets count from a reference register of the top, and the timer gives no credit for the clock path that the
+reference register shares with the capturing register. On a tree of about 520 ps at SS and 320 ps at FF, the
+5% derates then take about 80 ps of the window at the two corners. The hold buffers that close the fast corner
+cost twice to three times their delay at SS. On the closure layouts the windows of the inputs into the tiles
+with local and global links are 9 to 19 ps (the ECO's figures on its own extraction, before its routed repair):
+
+====  ================  ===============  =================
+tile  setup into (ps)   hold into (ps)   setup out of (ps)
+====  ================  ===============  =================
+0     +0.8              +10.8            +7.7
+1     +19.8             +29.7            +32.5
+2     +10.9             +29.1            +31.5
+3     +2.0              +10.2            +17.6
+4     +3.0              +16.1            +7.5
+5     +2.5              +10.1            +24.8
+6     +2.4              +7.3             +24.3
+7     +2.3              +6.5             +11.8
+====  ================  ===============  =================
+
+The top's worst setup path on the closure layouts is not a link: ``u_register_file.discard_tile_sum[23]`` to
+``discard_amount[4]``, +1.2 ps in the final report, through two full adders of the kit (FAx1) and a capture
+register clocked 76 ps earlier than the launching one, late against early.
+
+Flat timing
+-----------
+
+``make d4-flat-timing`` on the closure layouts read func SS setup -28.5 ps over 1,236 endpoints (-18.0 ns in
+all), hold +25.2 ps:
+
+.. code-block:: text
+
+   flat: port budgets of clk count from u_tile2/u_output0.g_lane[0].u_lane.g_entry[0].entry_data[45]$_DFF_P_/CLK
+     604.83  604.83   clock network delay (propagated)
+     340.00  944.83 v input external delay
+      30.40  976.49 v hold33557/Y (BUFx4_ASAP7_75t_L)
+      31.41 1007.90 v hold33558/Y (BUFx4_ASAP7_75t_L)
+      28.37 1036.27 v hold29387/Y (BUFx6f_ASAP7_75t_L)
+      59.29 1095.56 v u_tile0/input4726/Y (BUFx2_ASAP7_75t_SL)
+     519.76 1195.76   clock network delay (propagated)
+             -28.53   slack (VIOLATED)
+
+Flat timing counts the port budgets from the mean of all registers, which the tiles' dominate. The top's tree
+puts the tiles' registers 34 to 45 ps after the top's at SS (24 to 35 ps at FF) at the clock stage, so that mean
+lies about 29 ps after the top's reference register (575.9 ps late), from which sign-off and the hand-off
+constraints count. The shorter margin wires also gave the top's hold repair three buffers on this input.
+
+A tree that lifted six of the tiles by one level, over their own leaf buffers, put their registers 5 to 15 ps
+after the top's, and the top's ECO ended at -12.6 ps of setup, since the inputs into the tiles lost the delay
+that had served them. It was not kept. Flat timing stays listed in ``signoff/pending`` with its figure.
+
+Not run
+-------
+
+- A tree built with the tiles balanced on the top's registers from the start, or with less insertion delay.
+- Flat timing at func FF and in the shift mode on the closure layouts before the release run.
+- A 1.x pin order with both links compressed toward the die edges (first 30% and 60% only were tried).
