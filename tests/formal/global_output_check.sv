@@ -41,10 +41,12 @@ module global_output_check (
     .count_discard   (count_discard)
   );
 
-  // Fill and read pointer of the VC 2 and VC 3 lanes of both source rows, lanes 2, 3, 6 and 7
+  // Fill and read pointer of the VC 2 and VC 3 lanes of both source rows, lanes 2, 3, 6 and 7, and the send
+  // grant of every lane
   // The proof script connects these to the unit's own registers after flattening.
-  (* keep *) logic [11:0] filled;
+  (* keep *) logic [15:0] filled;
   (* keep *) logic [7:0]  read_pointer;
+  (* keep *) logic [7:0]  send_grant;
 
   // Limit the column channels to VC 0 and 1, as at a global output
   // Bit 65 is the upper bit of the vc field of each 72-bit flit.
@@ -55,10 +57,15 @@ module global_output_check (
   end
 `endif
 
-  // Check that those lanes stay empty and never move their read pointer
+  // Check that those lanes stay empty, never move their read pointer and are never granted a send
+  // A send on VC 2 needs a grant of lane 2 or 6, and lane 6's front entry is chosen by its read pointer.
   always @* begin
     assert (filled == '0);
     assert (read_pointer == '0);
+    assert (send_grant[2] == 1'b0);
+    assert (send_grant[3] == 1'b0);
+    assert (send_grant[6] == 1'b0);
+    assert (send_grant[7] == 1'b0);
   end
 
 endmodule
