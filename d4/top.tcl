@@ -16,7 +16,7 @@ set final_extractor openroad
 set skew_hold_floor 21.0
 
 # Repair in the ECO's rounds at 8 ps of setup and 5 ps of hold, and go on until 5 and 3 ps are reached
-# On the same layouts the ECO's extraction read the worst setup from 2.2 ps above to 4.4 ps below sign-off's
+# On the same layouts the ECO's extraction read the worst setup from 1.7 ps below to 4.4 ps above sign-off's
 # parasitics and hold up to 2.9 ps above, so that a round that stops at 0 left sign-off negative.
 set round_margins {8 5}
 set round_stop {5 3}

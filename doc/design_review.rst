@@ -296,3 +296,66 @@ on the derivative (``make d4-bench`` and so on), and the two sign-off configurat
      - low
      - The plan gives the final report's 8,753 um2, 63.2%.
      - 1.0 tile final report
+
+The closure of the derivative (Router plan, section Closure at D = 4) was reviewed by one reviewer with only
+the requirements and the plan. The fifth table lists its findings.
+
+.. list-table:: Review of the derivative's closure
+   :header-rows: 1
+   :widths: 3 30 7 35 25
+
+   * - #
+     - failing case
+     - severity
+     - fix or reason for none
+     - test or run that covers it
+   * - 1
+     - The rule that delays no tile clock below 21 ps of hold is judged with the buffer's delay at FF, while
+       hold is also signed off at SS, where the buffer takes about 31 ps. A tile with 21 ps of hold at FF and
+       less than 31 ps at SS would be delayed and fail.
+     - high
+     - None in the layout: on the closure layouts the rule delays no tile clock, since every tile's inputs
+       keep less than 21 ps of hold at FF. The ECO's routed repair and sign-off judge hold at SS, TT and FF.
+     - ``router_d4`` sign-off (hold at every corner)
+   * - 2
+     - An idle global port facing a D = 3 router holds 3 credits a VC and reads credit level 2 against its own
+       D = 4, so at zero load a head whose minimal port is that link can take the Valiant route.
+     - high
+     - No fix: the derivative keeps release 1.1's function, and the effect is performance only. The
+       integration notes state it and that route mode 1 avoids the detours.
+     - ``make link-depth`` (6 of 40 single heads took the Valiant route)
+   * - 3
+     - The assertion turned into a cover no longer flags an extra credit from an equal-depth partner.
+     - medium
+     - The count saturates at D, and the bench's own far ends check the router's side: no lane has more than
+       D unused credits out, and every flit arrives on a credit (``link_depth`` run). A partner that returns
+       too many credits is outside the block.
+     - ``make link-depth`` and its self-test (preset counts overrun the far lanes)
+   * - 4
+     - The plan gave the router's extraction as reading setup from 2.2 ps above to 4.4 ps below sign-off,
+       while its own case (+0.22 ps against -4.0 ps) reads 4.2 ps above.
+     - medium
+     - Corrected: the router's extraction read the worst setup from 1.7 ps below to 4.4 ps above sign-off's
+       parasitics, and hold up to 2.9 ps above, so the stop at 5 ps of setup and 3 ps of hold covers the
+       largest optimism.
+     - Run record Derivative at D = 4: closure, section Flow against sign-off
+   * - 5
+     - The plan did not say whether the closure margins are the flow's or sign-off's figures.
+     - medium
+     - The plan and the run record give sign-off's figures (``signoff run --only slack`` on the closure
+       layouts, and the release run) beside the flow's.
+     - ``router_tile_d4`` and ``router_d4`` sign-off
+   * - 6
+     - With 96.7% of the flops in the tiles, tiles 34 to 45 ps late would move the flat mean by 33 to 44 ps,
+       not about 29 ps.
+     - medium
+     - The 34 to 45 ps are the clock stage's estimate. On the final layout flat timing's reference register
+       arrives 28.9 ps after the top's (604.8 against 575.9 ps, late), and the plan says so. Flat timing with
+       its budgets counted from the top's reference register was not run.
+     - ``make d4-flat-timing`` (listed in ``signoff/pending``)
+   * - 7
+     - The plan does not say that the top's terminal and local pins follow the tiles' moved link pins.
+     - low
+     - The top's pin script places each class's pins along the edge span of its tiles by wire length, so each
+       lies near its tile's pin region. The longest terminal and local margin wire was not measured.
+     - ``make d4-checks`` (pin sides only)

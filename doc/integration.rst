@@ -402,6 +402,57 @@ acknowledge, the core reset state, the access fields and the read data). They st
 the block, so no arc of the view depends on them. The ring ports' arcs agree with flat timing within 0.4 ps at
 both corners. ``scan_en`` has no arc, because both modes hold it constant.
 
+Derivative at D = 4
+-------------------
+
+The derivative (release 2.0) is release 1.1's function with ``BUFFER_DEPTH`` = 4 (Router plan, section
+Derivative at D = 4). You integrate it as you integrate release 1.1, with the differences below.
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+The block is 603.396 by 355.590 um (214,562 um2), with tiles of 133.92 um in two rows of four, channels of
+11.736 um and a spine of 61.56 um. The top's ports keep their edges. In each tile the link pins lie in the
+first 60% of the outer edge, link 0 in the first 30% and link 1 in the next, counted from the corner that
+faces the die's west edge in tiles 0 and 4 and its east edge in tiles 3 and 7 (the tiles are mirrored). The
+corner tiles' global ports therefore reach their pins over margin wires of at most about 96 um, where the 1.x
+pin order left up to 150 um.
+
+Links between depths
+~~~~~~~~~~~~~~~~~~~~
+
+A global link can join a router of release 1.x (D = 3) to the derivative (D = 4). The link layer needs nothing
+new, because each side follows Router interface, section Credits, at its own depth. While a port is down its
+input holds D credits on every VC, and after link-up it returns them, ``4 * D`` in all. An output's count starts
+at zero at link-up and counts the credits that the far end returns, up to its own D. Each lane therefore starts
+with the smaller of the two depths, and neither router sends more flits into a lane than the far buffer holds.
+
+The derivative facing a 1.x router receives three credits a lane and uses all three. Its credit level on that
+port then reads 2 with no traffic (12 of its 16 credits held), so in route mode 0 a head whose minimal port is
+that link takes the Valiant route whenever the Valiant port reads 0. Route mode 1 avoids these detours, but it
+also turns off every adaptive choice of that router.
+
+A 1.x router facing the derivative receives four credits a lane. Its count saturates at 3 and drops the fourth,
+which leaves one slot of each lane in the derivative's buffer unused until the link comes up again. The 1.x
+output unit's assertion ``no_credit_beyond_depth`` fires on every dropped credit, at most once a lane at each
+link-up, so expect it, and only it, on the output units of such ports when you simulate a 1.x router in the
+chip. The derivative's RTL has a cover there instead, so it reports nothing when it faces a deeper partner.
+
+The testbench checked both cases with far ends of the other depth on the five global links (``make
+link-depth``, run record Derivative: depth range and links between depths). Neither case was run against a
+second router's RTL, a netlist or a link layer.
+
+Reference pins of the constraints
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each SDC file of the hand-off counts its port budgets from one register clock pin per clock, named with
+``-reference_pin``, which stands for the mean clock arrival at the level's registers. The hand-off session picks
+that register at SS. Use the same file of a mode at every corner: on the derivative's views the SS pins lie
+0.57 and 0.88 ps from the tile's mean at TT and FF, and 1.69 and 2.49 ps from the top's, against sign-off's
+window for port registers of 5% of the period (33.8 ps). A session that chose at all three corners together
+moved the pins by at most 2.5 ps, and it was not kept, so that releases 1.0 and 1.1 keep their files (run
+record Hand-off views of the derivative at D = 4).
+
 Checked and not checked
 -----------------------
 
@@ -438,8 +489,10 @@ Not checked, or not met:
 * ``make mutant-proofs`` was not run again for 1.1. The survivors of the 1.1 sign-off runs (tile mutant 14,
   top mutants 17 and 94) are the 1.0 mutants 14, 16 and 94, whose equivalence it proved on the 1.0 RTL, for
   the top's two only within the output unit.
-* The reference pins of the hand-off SDC files were chosen at SS only. Sign-off chooses them again at each
-  corner, so at FF the files may count a port budget from another register than sign-off does.
+* The reference pins of the hand-off SDC files are chosen at SS only. Sign-off chooses them again at each
+  corner, so at FF the files may count a port budget from another register than sign-off does. On the
+  derivative's views the SS pins lie at most 2.49 ps from the mean at FF, against a window of 33.8 ps (section
+  Reference pins of the constraints).
 * The three SPEF files of each level hold the same values, because the kit has one set of extraction rules.
   Only the Liberty views differ by corner.
 * Sign-off's DRC deck ran on 36 of the tile's 144 windows and 363 of the top's 1,815. Its LVS traced the

@@ -743,17 +743,18 @@ outer edge, link 0 first            the corner tiles' global ports, so their mar
 final timing on sign-off's          The router's own extraction read up to 11% less capacitance on the top's clock
 extraction (``final_extractor``)    trunk, so the flow read +0.22 ps where sign-off read -4.0 ps. The final stage
                                     now extracts the DEF with OpenROAD and the kit's via resistances, and its
-                                    reports, SPEF and views agree with sign-off within 2 ps.
+                                    reports, SPEF and views agree with sign-off's (top +1.92 against +2.01 ps,
+                                    tile +4.66 against +6.44 ps of setup).
 ECO margins (``round_margins``,     The ECOs time on the router's own extraction, which read the worst setup from
-``round_stop``,                     2.2 ps above to 4.4 ps below sign-off's parasitics. The top's rounds repair at
-``eco_routed_margins``)             8 and 5 ps until 5 and 3 ps, and the tile's ECO ends with a routed repair at
-                                    10 and 5 ps.
+``round_stop``,                     1.7 ps below to 4.4 ps above sign-off's parasitics and hold up to 2.9 ps
+``eco_routed_margins``)             above. The top's rounds repair at 8 and 5 ps until 5 and 3 ps, and the
+                                    tile's ECO ends with a routed repair at 10 and 5 ps.
 no tile clock delay below 21 ps of  The delay buffer takes about 16 ps of hold at FF from every input of the tile,
 hold (``skew_hold_floor``)          and the link inputs of tiles 5 to 7 had 5 to 6 ps.
 ==================================  ===============================================================================
 
-The margins stay thinner than those of release 1.x, +2.0 ps of setup at the top and +6.4 ps at the tile on the
-closure layouts. Setup and hold of each link input add up to a window of 9 to 19 ps at the outer and corner
+The margins stay thinner than those of release 1.x: sign-off read +2.0 ps of setup and +5.3 ps of hold at the
+top and +6.4 ps and +7.4 ps at the tile on the closure layouts. Setup and hold of each link input add up to a window of 9 to 19 ps at the outer and corner
 tiles. The port budgets count from a reference register of the top, and the timer credits no clock path that it
 shares with the capturing register, so the 5% derates take about 80 ps of the window on a tree of about 520 ps
 at SS and 320 ps at FF. The hold buffers that close the fast corner cost two to three times their delay at SS.
@@ -761,7 +762,8 @@ The top's worst setup path is ``u_register_file.discard_tile_sum`` to ``discard_
 full adders, between registers clocked 76 ps apart, late against early.
 
 Flat timing counts the port budgets from the mean of all registers, which the tiles' dominate. The top's tree
-puts the tiles' registers 34 to 45 ps after the top's at SS, so flat timing counts from about 29 ps later than
-sign-off and the hand-off constraints, and it misses by 28.5 ps on the tiles' link inputs. A tree that lifted the
+puts the tiles' registers 34 to 45 ps after the top's at SS at the clock stage, and on the final layout flat
+timing's reference register arrives 28.9 ps after the top's, from which sign-off and the hand-off constraints
+count, and it misses by 28.5 ps on the tiles' link inputs. A tree that lifted the
 tiles by one level took the same 40 ps from the top's inputs into the tiles, and the top missed by 12.6 ps. Flat
 timing stays open with its figure.

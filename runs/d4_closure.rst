@@ -39,8 +39,8 @@ tile, setup and hold    +4.66 ps, +6.91 ps (SS)     +6.44 ps, +7.43 ps
 top, setup and hold     +1.92 ps, +5.33 ps          +2.01 ps, +5.28 ps
 ======================  ==========================  ==========================
 
-The ECOs still time on the router's own extraction, which read the top's worst setup from 2.2 ps above to 4.4
-ps below sign-off's parasitics on the same layouts, and hold up to 2.9 ps above. The top's ECO rounds therefore
+The ECOs still time on the router's own extraction, which read the top's worst setup from 1.7 ps below to 4.4
+ps above sign-off's parasitics on the same layouts, and hold up to 2.9 ps above. The top's ECO rounds therefore
 repair at 8 and 5 ps and go on until 5 ps of setup and 3 ps of hold (``round_margins``, ``round_stop``), and
 the tile's ECO ends with the tool's routed repair at 10 and 5 ps (``eco_routed_margins``), where the gap was
 -1.3 to +5.7 ps.
