@@ -23,3 +23,8 @@ set final_extractor openroad
 # On the same layouts the ECO's own reading and the final one, extracted as sign-off extracts, differed by
 # -1.3 to +5.7 ps on the worst path, and sign-off's timer read about 3 ps above the final report.
 set eco_routed_margins {10 5}
+
+# Put back a port buffer that repair took out
+# The repair before routing took the buffer off col_in1_flit[64], which sign-off failed (a port that meets
+# logic with no buffer between). The tool's routed repair keeps the port buffers as they are.
+set keep_port_buffers 1

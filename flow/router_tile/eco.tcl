@@ -56,6 +56,34 @@ repair_timing -hold -hold_margin 5
 repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports scan_en]
 
+# Put a buffer back on each port that meets logic directly, where the settings ask for it
+# Setup repair may take out a port's buffer, and sign-off fails a port that meets logic with no buffer
+# between. On the derivative the repair before routing took the buffer off col_in1_flit[64].
+if {$keep_port_buffers} {
+  set restored 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ne "SIGNAL"} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL"} continue
+    set logic 0
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {![string match BUF* [$master getName]] && ![string match INV* [$master getName]]} { incr logic }
+    }
+    if {$logic == 0} continue
+    set port [get_ports [$bterm getName]]
+    if {[$bterm getIoType] eq "INPUT"} {
+      insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets -of_objects $port] \
+        -buffer_name input_kept -net_name input_kept
+    } else {
+      insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $port -buffer_name output_kept -net_name output_kept
+    }
+    puts "eco: buffer put back on [$bterm getName]"
+    incr restored
+  }
+  puts "eco: $restored port buffers put back"
+}
+
 # Legalize only new and resized cells
 set changed {}
 foreach inst [$block getInsts] {

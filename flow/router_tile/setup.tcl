@@ -40,6 +40,8 @@ set final_extractor {}
 # The ECO ends with its own repair, unless the settings give setup and hold margins for the tool's routed
 # repair after it.
 set eco_routed_margins {}
+# The ECO leaves the port buffers to repair, unless the settings ask it to put back one that repair took out.
+set keep_port_buffers 0
 if {[info exists ::env(TILE_SETTINGS)] && $::env(TILE_SETTINGS) ne ""} {
   source $::env(TILE_SETTINGS)
 }
