@@ -20,8 +20,3 @@ set skew_hold_floor 21.0
 # parasitics and hold up to 2.9 ps above, so that a round that stops at 0 left sign-off negative.
 set round_margins {8 5}
 set round_stop {5 3}
-
-# Undo an ECO round that leaves routing violations
-# After the tile's port buffer was put back, the fourth round's routing left 74 shorts, and extraction refuses
-# a layout with shorts, so the ECO stopped with no final timing.
-set round_undo 1

@@ -134,9 +134,6 @@ proc worst_through {kind args} {
 # take the hold that the tile's inputs need.
 set round_margins {5 5}
 set round_stop {0 0}
-# With round_undo set, a round that leaves routing violations is undone, and the ECO goes on from the layout
-# before it.
-set round_undo 0
 set skew_hold_floor {}
 if {[info exists ::env(ROUTER_SETTINGS)] && $::env(ROUTER_SETTINGS) ne ""} {
   source $::env(ROUTER_SETTINGS)
@@ -164,13 +161,6 @@ for {set round 1} {$round <= 5} {incr round} {
     break
   }
 
-  # Keep the layout and its routing report, where a round that leaves violations is to be undone
-  if {$round_undo} {
-    eco_keep
-    file copy -force [expr {[file exists $reports/drc.rpt] ? "$reports/drc.rpt" : "$::env(ROUTER_BUILD)/detail_route/drc.rpt"}] \
-      $reports/drc_kept.rpt
-  }
-
   # Repair slew, setup with scan shift off, and hold
   set before [snapshot]
   puts "eco: repairing"
@@ -183,13 +173,6 @@ for {set round 1} {$round <= 5} {incr round} {
   repair_timing -hold -hold_margin [lindex $round_margins 1]
   set changed [legalize_changes $before]
   set violations [route_changes $before $changed $reports]
-  if {$violations > 0 && $round_undo} {
-    eco_undo
-    file copy -force $reports/drc_kept.rpt $reports/drc.rpt
-    set violations 0
-    puts "eco: round $round left routing violations and was undone, so no further round"
-    break
-  }
   if {$violations > 0} {
     puts "eco: round $round left routing violations, so no further round"
     break
