@@ -38,11 +38,3 @@ proc repair_routed {reports} {
     -route_args [list -bottom_routing_layer M2 -top_routing_layer M7]
   unset_case_analysis [get_ports scan_en]
 }
-
-# Keep the layout before an ECO round, and take it back where the round leaves routing violations
-proc eco_keep {} {
-  save_snapshot -replace eco_round
-}
-proc eco_undo {} {
-  restore_snapshot eco_round
-}
