@@ -26,5 +26,7 @@ set eco_routed_margins {10 5}
 
 # Put back a port buffer that repair took out
 # The repair before routing took the buffer off col_in1_flit[64], which sign-off failed (a port that meets
-# logic with no buffer between). The tool's routed repair keeps the port buffers as they are.
+# logic with no buffer between). The ECO puts it back after its routed repair, so that the layout changes by
+# that buffer and its nets alone. Put back before the routed repair, with the port buffers held fixed there,
+# it changed the tile enough that the top's ECO stalled at -27.6 ps.
 set keep_port_buffers 1
