@@ -24,9 +24,9 @@ set final_extractor openroad
 # -1.3 to +5.7 ps on the worst path, and sign-off's timer read about 3 ps above the final report.
 set eco_routed_margins {10 5}
 
-# Put back a port buffer that repair took out
-# The repair before routing took the buffer off col_in1_flit[64], which sign-off failed (a port that meets
-# logic with no buffer between). The ECO puts it back after its routed repair, so that the layout changes by
-# that buffer and its nets alone. Put back before the routed repair, with the port buffers held fixed there,
-# it changed the tile enough that the top's ECO stalled at -27.6 ps.
-set keep_port_buffers 1
+# Leave the port buffers to repair
+# The repair before routing takes the buffer off col_in1_flit[64], which sign-off fails (a port that meets logic
+# with no buffer between). Put back after the routed repair, the buffer changed the tile's views enough that the
+# top's ECO ended at -28.1 ps (row bus 4 into u_tile6), and put back before it at -27.6 ps, against +1.18 ps on
+# the tile without it. The miss stays listed in signoff/pending.
+set keep_port_buffers 0

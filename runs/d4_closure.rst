@@ -79,6 +79,37 @@ hold into ``u_tile7`` from ``local6_in_flit[4]``, behind four hold buffers of th
 tile's clock is now delayed only where its inputs keep 21 ps of hold (``skew_hold_floor``), and on the closure
 layouts none is.
 
+Port buffer of the tile
+-----------------------
+
+The whole sign-off of the closure tile (``signoff run --record``, 09:18 to 10:20) passed every check but one:
+
+.. code-block:: text
+
+   FAIL  electrical   12 of 13 items passed, 509 s
+           fail port_buffers: 1 ports meet logic with no buffer or pad between: col_in1_flit[64]
+
+Setup repair before routing had taken out that port's buffer (the routed tile already drove four gates and a
+repeater from the pin). ``make checks`` holds no such rule, and ``signoff run --only slack`` had not shown it.
+The ECO now puts a buffer back on every port that meets logic (``keep_port_buffers``):
+
+==============================================  =================  ==================================
+where the buffer is put back                    tile, final SS     top
+==============================================  =================  ==================================
+before the routed repair, which then held the   +5.61 ps           ECO stalled at -27.6 ps, its fourth
+port buffers fixed                                                 round left 74 shorts
+after the routed repair                         +2.65 ps, on       see section Release 2.0
+                                                col_in1_flit[64]
+==============================================  =================  ==================================
+
+In the first way the routed repair took another course and the tile's views changed enough that the top's
+ECO, which had closed at +1.18 ps on the earlier tile, stalled: its fourth round changed 5,583 cells and left 74
+shorts, and the extraction after it refused the layout. An undo of such a round (a snapshot before each round,
+restored on violations) was tried, and the place-and-route tool then stopped without a message in the routed
+repair after the undo; it was taken out again. The buffer now goes back after the routed repair, so that the
+tile differs from the closure tile by that buffer and its two nets: its worst path is the new buffer's input,
++2.65 ps in the final report, and every other path reads as before.
+
 What limits the margins
 -----------------------
 
