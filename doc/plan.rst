@@ -767,3 +767,9 @@ timing's reference register arrives 28.9 ps after the top's, from which sign-off
 count, and it misses by 28.5 ps on the tiles' link inputs. A tree that lifted the
 tiles by one level took the same 40 ps from the top's inputs into the tiles, and the top missed by 12.6 ps. Flat
 timing stays open with its figure.
+
+The tile's setup repair takes the buffer off one port, ``col_in1_flit[64]``, which then meets four gates and a
+repeater directly, and sign-off fails that port. A buffer put back after the routed repair changed the tile only
+by that buffer and its nets, and yet the top's layout came out so differently that its ECO ended at -28.1 ps. The
+top's layout moves far on a small change of the tile's views, so the derivative keeps the tile that closed the
+top and lists the port.

@@ -98,17 +98,22 @@ where the buffer is put back                    tile, final SS     top
 ==============================================  =================  ==================================
 before the routed repair, which then held the   +5.61 ps           ECO stalled at -27.6 ps, its fourth
 port buffers fixed                                                 round left 74 shorts
-after the routed repair                         +2.65 ps, on       see section Release 2.0
-                                                col_in1_flit[64]
+after the routed repair                         +2.65 ps, on       ECO ended at -17.0 ps, final
+                                                col_in1_flit[64]   -28.1 ps (row bus 4 into u_tile6)
+not put back                                    +4.66 ps           final +1.18 ps, sign-off slack
+                                                                   +2.0 ps (closure layouts)
 ==============================================  =================  ==================================
 
 In the first way the routed repair took another course and the tile's views changed enough that the top's
 ECO, which had closed at +1.18 ps on the earlier tile, stalled: its fourth round changed 5,583 cells and left 74
 shorts, and the extraction after it refused the layout. An undo of such a round (a snapshot before each round,
 restored on violations) was tried, and the place-and-route tool then stopped without a message in the routed
-repair after the undo; it was taken out again. The buffer now goes back after the routed repair, so that the
-tile differs from the closure tile by that buffer and its two nets: its worst path is the new buffer's input,
-+2.65 ps in the final report, and every other path reads as before.
+repair after the undo; it was taken out again. Put back after the routed repair, the buffer changed the tile
+by that buffer and its two nets alone (its worst path became the new buffer's input, +2.65 ps, and every other
+path read as before), and yet the top's ECO started at -86.7 ps, delayed the clock of ``u_tile2`` and ended at
+-17.0 ps on its own extraction and -28.1 ps in the final report. The top's layout moves far on a small change of
+the tile's views, and only the tile without the buffer has closed the top. The derivative therefore keeps the
+tile without it (``keep_port_buffers`` is 0), and the miss stands in ``signoff/pending`` with this cause.
 
 What limits the margins
 -----------------------
