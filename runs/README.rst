@@ -105,6 +105,42 @@ final                 +0.2      0         +6.0        n/a         0       214,56
 sign-off              -4.0      -0.005    +3.1        n/a         0       5,742 um2 of the top's cells
 ====================  ========  ========  ==========  ==========  ======  ==========================
 
+Derivative at D = 4, closure layouts (commit c084409)
+-----------------------------------------------------
+
+The layouts of the closure (d4_closure.rst), which the ``make signoff-d4`` run from a fresh clone of commit
+c084409 rebuilt byte for byte. Area is the flow's final report. The tile's sign-off row is that run's whole
+run of ``router_tile_d4``; the top's is an earlier whole run of ``router_d4`` on the same layout, stopped after
+its slack check, since the run's own top sign-off was still going at this landing.
+
+Tile:
+
+====================  ========  ========  ==========  ==========  =====  ==========================
+stage                 WNS (ps)  TNS (ns)  hold (ps)   overflow    DRC    area
+====================  ========  ========  ==========  ==========  =====  ==========================
+synthesis             n/a       n/a       n/a         n/a         n/a    43,839 cells
+placement, ideal      +18.0     0         +15.9       n/a         n/a
+clock tree            -3.1      -0.003    +10.0       n/a         n/a
+global route          -23.0     -1.72     +3.8        1 edge      n/a
+ECO, routed repair    +3.0      0         +10.0       n/a         0
+final, SS             +4.7      0         +6.9        n/a         0      11,226 um2, 63.6% of core
+sign-off              +6.4      0         +7.4        n/a         0      17,935 um2 die
+====================  ========  ========  ==========  ==========  =====  ==========================
+
+Top:
+
+====================  ========  ========  ==========  ==========  ======  ==========================
+stage                 WNS (ps)  TNS (ns)  hold (ps)   overflow    DRC     area
+====================  ========  ========  ==========  ==========  ======  ==========================
+placement, ideal      +32.0     0         +20.2       n/a         n/a
+clock tree            -6.1      n/a       +5.8        n/a         n/a
+global route          -27.5     n/a       +4.1        659 edges   n/a
+ECO, five rounds      +2.9      0         +6.5        n/a         0       no tile clock delayed
+and routed repair
+final                 +1.2      0         +5.5        n/a         0       214,562 um2 die
+sign-off (slack)      +1.3      0         +5.5        n/a         n/a
+====================  ========  ========  ==========  ==========  ======  ==========================
+
 Records
 -------
 
@@ -126,4 +162,8 @@ router/eco_bench.rst          the release 1.1 bench: predicted draws, the par ru
 eco_1.1.rst                   the release 1.1 functional ECO: method, size, timing before and after
 make_signoff.rst              ``make signoff`` from a fresh clone: both levels signed off
 d4.rst                        the derivative at D = 4: outline, top grid halo, first whole sign-off
+d4_closure.rst                the derivative's closure: extraction, link pins, ECO settings, port buffer
+d4_depths.rst                 the derivative's bench at D = 2 and D = 5 and against far ends of another depth
+d4_mutants.rst                proofs of the surviving mutants on the derivative's RTL
+d4_handoff.rst                the derivative's hand-off views, arcs and reference pins
 ============================  ==============================================================

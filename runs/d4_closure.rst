@@ -169,6 +169,24 @@ A tree that lifted six of the tiles by one level, over their own leaf buffers, p
 after the top's, and the top's ECO ended at -12.6 ps of setup, since the inputs into the tiles lost the delay
 that had served them. It was not kept. Flat timing stays listed in ``signoff/pending`` with its figure.
 
+Releases 1.0 and 1.1
+--------------------
+
+The closure changes flow scripts that 1.x reads, each change taken only where the derivative's settings ask for
+it. In fresh clones of commits b0aa3f3 and c084409 with empty build folders, at three threads, ``make tile-final
+tile-gds top``, ``make release-1.0-check``, ``make eco-src`` and the 1.1 ECO of both levels ran, and the 1.1
+files were compared with those of the release 1.1 build:
+
+.. code-block:: text
+
+   release-1.0-check: PASS, all 6 files equal the release's
+   same d90c4c2f36ee8324 router_tile_eco/final/router_tile.def
+   ...
+   same ede68aa1b1d3dd7e router_eco/final/router.spef
+
+All 12 of the 1.1 tile's DEF, GDS, netlist, LEF, three Liberty views and SS SPEF and the 1.1 top's DEF, netlist,
+GDS and SPEF were equal in both clones.
+
 Not run
 -------
 

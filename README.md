@@ -19,30 +19,33 @@ empty build folder (84 minutes, 07:56 to 09:21 on 2026-12-24): tile sign-off run
 Release 1.1 figures come from one `make eco-signoff THREADS=8` run from a fresh clone of commit 0671274 with an
 empty build folder (20:05 to 21:54 on 2026-12-24), which rebuilt the 1.0 databases, applied the functional
 ECO and signed off `router_tile_eco` and `router_eco` whole. The derivative at D = 4 (columns D = 4) comes from
-one `make signoff-d4 THREADS=8` run from a fresh clone of commit 3df0267 with an empty build folder (04:30 to
-06:25 on 2026-12-25), moved to commit f358064 (a fix of the scan shift's netlist paths) while its tile was
-signed off: `router_tile_d4` and `router_d4` whole, and the own checks of its layouts. The derivative is not
-released, and not signed off: the top misses setup by 4.0 ps at sign-off and flat timing misses by 20.1 ps, both listed in `signoff/pending`. The records are in [Run records](runs/README.rst).
+one `make signoff-d4 THREADS=8` run from a fresh clone of commit c084409 with an empty build folder (started at
+11:42 on 2026-12-25), whose layouts are the closure layouts of [Derivative at D = 4: closure](runs/d4_closure.rst)
+byte for byte (tile DEF d366d98b..., top DEF b9743cb7...). At this landing its tile sign-off had ended (SIGNOFF
+OPEN, one port buffer listed) and its top sign-off and own checks were still running; the top's setup and hold
+figures come from an earlier whole sign-off of the same top layout, stopped after its slack check had passed, and
+flat timing from `make d4-flat-timing` on the same layouts. The derivative is not released and not signed off.
+The records are in [Run records](runs/README.rst).
 
 | target (specification) | tile 1.0 | tile 1.1 (ECO) | top 1.0 | top 1.1 (ECO tile) | tile D = 4 | top D = 4 |
 |---|---|---|---|---|---|---|
-| sign-off (`signoff run`, whole) | SIGNOFF PASS, 27 checks | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 26 checks | SIGNOFF FAIL, 28 passed, slack failed (listed) |
-| clock 676 ps at SS, setup | +12.3 ps | +11.3 ps | +13.3 ps | +13.1 ps | +6.4 ps | -4.0 ps (3 link inputs of `u_tile0`) |
-| hold at SS, TT and FF | +9.6 ps | +9.6 ps | +8.1 ps | +8.1 ps | +9.7 ps | +3.1 ps |
-| slew, capacitance and fanout in func and shift | met | met | met | met | met | met |
-| router DRC, shorts and opens | 0 | 0 | 0 | 0 (layout of 1.0) | 0 | 0 |
-| uniform throughput, 11 flits a cycle | 12.88 at D = 3 | 12.32 | same bench | same bench | 13.84 at D = 4 | 13.84 at D = 4 (goal met) |
+| sign-off (`signoff run`, whole) | SIGNOFF PASS, 27 checks | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks | SIGNOFF OPEN: 26 passed, electrical open on one port buffer (listed) | in progress at this landing (slack passed on the same layout in an earlier whole run) |
+| clock 676 ps at SS, setup | +12.3 ps | +11.3 ps | +13.3 ps | +13.1 ps | +6.4 ps | +1.3 ps (`u_register_file` adder path; links +1.6 ps) |
+| hold at SS, TT and FF | +9.6 ps | +9.6 ps | +8.1 ps | +8.1 ps | +7.4 ps | +5.5 ps (FF) |
+| slew, capacitance and fanout in func and shift | met | met | met | met | met; `col_in1_flit[64]` meets logic with no buffer (listed) | met |
+| router DRC, shorts and opens | 0 | 0 | 0 | 0 (layout of 1.0) | 0 | 0 (router) |
+| uniform throughput, 11 flits a cycle | 12.88 at D = 3 | 12.32 | same bench | same bench | 13.84 at D = 4; 9.78 at D = 2 (at least 8) | 13.84 at D = 4 (goal met) |
 | no-load latency, 10 cycles at most | 9 cycles | 9 cycles | same bench | same bench | 9 cycles | same bench |
-| outline (goal) | 14,113 um2 (at most 14,114) | 14,113 um2 | 176,638 um2 (at most 176,700) | 176,638 um2 | 17,935 um2 (no goal yet) | 214,562 um2 (no goal yet) |
-| static IR drop, 3% of 0.7 V at 1.25 times the workload (2.4% at it) | 0.50% | 0.48% | 1.02%; 1.44% summed at a tile | 1.03%; 1.41% summed at a tile | 0.48% | 1.07%; 1.34% summed at a tile |
-| power at the workload, TT | 16.9 mW | 17.1 mW | 155.2 mW | 156.6 mW | 18.8 mW | 172.4 mW |
-| coverage, 90% of lines and branches | 100%, 98.96% | 100%, 99.00% | 100%, 99.29% | 100%, 99.31% | 100%, 99.00% | 100%, 99.31% |
-| mutants caught, 85% (control 70%) | 28 of 30, 20 of 20 | 29 of 30, 20 of 20 | 27 of 30, 19 of 20 | 29 of 30, 19 of 20 | 29 of 30, 20 of 20 | 29 of 30, 19 of 20 |
+| outline (goal) | 14,113 um2 (at most 14,114) | 14,113 um2 | 176,638 um2 (at most 176,700) | 176,638 um2 | 17,935 um2 (at most 17,935), 63.6% of the core | 214,562 um2 (at most 214,562), channels 11.736 um |
+| static IR drop, 3% of 0.7 V at 1.25 times the workload (2.4% at it) | 0.50% | 0.48% | 1.02%; 1.44% summed at a tile | 1.03%; 1.41% summed at a tile | 0.58% (4.08 mV) | in progress |
+| power at the workload, TT | 16.9 mW | 17.1 mW | 155.2 mW | 156.6 mW | 18.2 mW | in progress |
+| coverage, 90% of lines and branches | 100%, 98.96% | 100%, 99.00% | 100%, 99.29% | 100%, 99.31% | passed (same RTL and bench as before: 100%, 99.00%) | in progress |
+| mutants caught, 85% (control 70%) | 28 of 30, 20 of 20 | 29 of 30, 20 of 20 | 27 of 30, 19 of 20 | 29 of 30, 19 of 20 | 29 of 30, 20 of 20 (14 proved equivalent) | in progress (17 and 94 proved equivalent) |
 | ECO size (goals): cells added, removed, nets routed again | | 109, 44, 252 (at most 250, 100, 1,000) | | layout unchanged (`make eco-top-unchanged`) | | |
-| flat timing across both levels (`make flat-timing`) | | | func SS setup +7.4 ps, FF hold +8.3 ps | func SS setup +4.4 ps, FF hold +8.3 ps, shift met | | func SS setup -20.1 ps over 483 endpoints (listed), FF hold +9.8 ps, shift met |
-| equivalence of the routed netlists to the RTL (`make equiv`) | proved | proved (patched RTL) | proved | proved (patched RTL) | proved (D = 4 RTL) | proved (D = 4 RTL) |
-| scan shift through every chain (`make scan`) | 8 chains | 8 chains | 17 chains | 17 chains | 8 chains | 17 chains |
-| floorplan and scan targets (`make checks`) | pass | pass | pass | pass | pass | pass |
+| flat timing across both levels (`make flat-timing`) | | | func SS setup +7.4 ps, FF hold +8.3 ps | func SS setup +4.4 ps, FF hold +8.3 ps, shift met | | func SS setup -28.5 ps over 1,236 endpoints on the same layouts (listed) |
+| equivalence of the routed netlists to the RTL (`make equiv`) | proved | proved (patched RTL) | proved | proved (patched RTL) | in progress | in progress |
+| scan shift through every chain (`make scan`) | 8 chains | 8 chains | 17 chains | 17 chains | in progress | in progress |
+| floorplan and scan targets (`make checks`) | pass | pass | pass | pass | in progress | in progress |
 | four-state run from reset (`make xcheck`) | | | pass | pass (patched RTL) | | pass (D = 4 RTL) |
 
 ## Closed and open
@@ -85,25 +88,56 @@ Closed:
   and a copy of the RTL that takes the identity one cycle late fails it at both depths
   (`make identity-cycle-selftest`: 23 and 24 writes off). Release 1.1's bench and everything that its ECO reads
   are unchanged.
-- Derivative at D = 4 (section Derivative at D = 4): both levels laid out by the 1.x scripts from release 1.1's
-  function with `BUFFER_DEPTH` = 4, the outline fixed (tile 133.92 um square, 17,935 um2, 63.9% of its core;
-  top 603.396 by 355.590 um, 214,562 um2, channels 11.736 um), and a first whole sign-off of each level in one
-  `make signoff-d4` from a fresh clone (table above). The plan's derivative section had a design review of its
-  own, whose ten findings are in [Design review](doc/design_review.rst), table Review of the derivative at D = 4.
-- Releases 1.0 and 1.1 still build unchanged: in a fresh clone of commit 7345a52 the 1.0 rebuild passed `make
-  release-1.0-check`, and the 1.1 ECO rebuilt on it gave the release 1.1 build's tile DEF, GDS, netlist, LEF,
-  Liberty and SPEF and top DEF, netlist, GDS and SPEF byte for byte ([Derivative at D = 4](runs/d4.rst),
-  section Releases 1.0 and 1.1).
+- Derivative at D = 4: both levels laid out by the 1.x scripts from release 1.1's function with `BUFFER_DEPTH`
+  = 4, inside the locked outline goals (tile 133.92 um square, 17,935 um2, 63.6% of its core after closure;
+  top 603.396 by 355.590 um, 214,562 um2, channels 11.736 um). The closure ([Derivative at D = 4:
+  closure](runs/d4_closure.rst)) found why the flow and sign-off disagreed (the router's own extraction read up
+  to 11% less capacitance on the top's clock trunk) and why the link ports missed (the corner tiles' global links
+  had their pins on the far half of the tiles' outer edge, 140 um from their ports). The final stage of each level
+  now extracts as sign-off does, and its reports agree with sign-off's (top +1.18 against +1.3 ps, tile +4.66
+  against +6.44 ps), so the flow gate passes with no pending row of its own. The link pins moved into the first
+  60% of the outer edge, and the top's setup went from -4.0 to +1.3 ps at sign-off.
+- The derivative's bench at both ends of the depth range (`make depth-range`): all twelve runs pass at D = 2 and
+  D = 5, and the workload gives 9.780 flits a cycle at D = 2 against the specification's 8 (13.906 at D = 5).
+  Links between depths (`make link-depth`): far ends of depth 3 on a D = 4 router and of depth 4 on a D = 3
+  router lose and overrun no flit, and the credit counts stay within the far lanes; the release 1.1 credit
+  assertion that fired on the second case is a cover in the derivative's patch, with a netlist unchanged by it
+  ([Derivative: depth range and links between depths](runs/d4_depths.rst)). Both run in CI.
+- The surviving mutants (tile 14, top 17 and 94) are proved equivalent at the router's ports on the derivative's
+  RTL by `make mutant-proofs`, along the whole path of the VC field and the tile's reset, each proof seen to fail
+  on a bad variant ([Derivative at D = 4: surviving mutants](runs/d4_mutants.rst); its limits are listed below).
+  Tile mutant 12 is set aside by sign-off's own rule (a clock gate's test pin, held by `scan_en` at 0).
+- The derivative's hand-off views build and read back (`make handoff-d4`, 44 files, 18 checks), and `make
+  handoff-arcs-d4` compares the top's view with flat timing at its reset and ring pins (within 0.8 ps, the view
+  the pessimistic side). The SDC reference pins chosen at SS lie at most 2.49 ps from the FF mean, against a
+  window of 33.8 ps ([Hand-off views of the derivative at D = 4](runs/d4_handoff.rst)). These ran on the
+  derivative's first layouts; on the closure layouts they are part of the run in progress.
+- The closure had a design review of its own, whose seven findings are in [Design review](doc/design_review.rst),
+  table Review of the derivative's closure.
+- CI: `make ci THREADS=4` with an empty `HOME` passed all 32 steps in 27 minutes in a fresh clone of commit
+  cefa6fe (11:53 to 12:20 on 2026-12-25), the derivative's lane with the depth range and links between depths
+  included, beside the derivative's run above.
+- Releases 1.0 and 1.1 still build unchanged: in fresh clones of commits b0aa3f3 and c084409, after the
+  closure's flow changes, the 1.0 rebuild passed `make release-1.0-check`, and the 1.1 ECO rebuilt on it gave
+  the release 1.1 build's tile DEF, GDS, netlist, LEF, Liberty and SPEF and top DEF, netlist, GDS and SPEF byte
+  for byte (12 of 12; [Derivative at D = 4: closure](runs/d4_closure.rst), section Releases 1.0 and 1.1).
 
 Open:
 
-- The derivative is not released. Its outline goals join its locked limits first, and its closure follows in
-  a later release. Its first whole sign-off leaves three misses, each in `signoff/pending` with its
-  figure ([Derivative at D = 4](runs/d4.rst)): the top's setup at func SS, -4.0 ps on three link inputs of
-  `u_tile0` (the flow read +0.22 ps); flat timing at func SS, -20.1 ps over 483 endpoints on the corner tiles'
-  link inputs, which the flat analysis counts from the mean of all registers; and the tile's own final report at
-  SS, -0.79 ps on one tile output, which the tile's sign-off reads at +6.4 ps. The tile's utilization leaves
-  25 um2 below 64%, so a closure that adds cells takes the next side of 136.08 um.
+- The derivative is not released (release 2.0 is not made). Its misses, each in `signoff/pending` with its
+  figure: the tile's port `col_in1_flit[64]` meets logic with no buffer (setup repair took it out; a buffer put
+  back changed the tile's views enough that the top's ECO ended at -28.1 ps instead of +1.18 ps), and flat
+  timing misses func SS by 28.5 ps over 1,236 endpoints on the tiles' link inputs, because it counts the port
+  budgets from the mean of all registers, which the top's tree puts about 29 ps after the top's own registers
+  that sign-off counts from. `make signoff-d4 RELEASE=1` was not run, since nothing may be open under it.
+- The derivative's margins are thinner than 1.x's: top setup +1.3 ps (`u_register_file.discard_tile_sum` to
+  `discard_amount`, two of the kit's full adders between registers clocked 76 ps apart) and +1.6 ps on the link
+  input `global1_in_flit[14]` into `u_tile0`, hold +5.5 ps; tile setup +6.4 ps, hold +7.4 ps. The link inputs'
+  setup and hold add up to windows of 9 to 19 ps, which the 5% derates on a tree of about 520 ps, with no credit
+  for the clock path shared with the port budgets' reference register, and the hold buffers at FF limit.
+- The mutant proofs start from zeros, restate the reset tree, the subswitch's credit register and the top's row
+  credit mapping in one proof, read the tile's internal wiring from the RTL (a whole-tile proof gave no answer in
+  19 minutes), and assume core resets of at least 4 cycles.
 - The top's `[frozen]` table starts from the 1.0 netlist (ports, netlist, logic), because sign-off refuses a
   start DEF that equals the final one, which the 1.1 top's DEF does. Placement, pins, outline and wiring rest on
   `make eco-top-unchanged`, which compares the two DEFs byte for byte.
@@ -115,15 +149,10 @@ Open:
   after the fifth `clk` edge after the `ring_clk` edge that accepts the write, or the sixth when the request
   meets its first synchronizer flop too late) and the derivative's bench checks it (closed list), but the
   sixth-edge case is read from the RTL only, since simulation has no metastability or wire delay.
-- Surviving mutants: tile 14, and top 17 and 94 (17 is 1.0's mutant 16 under a new number; the same three at
-  D = 4), argued in the 1.0 records and partly proved (`make mutant-proofs`, not run again for 1.1 or D = 4);
-  the proof of 16 and 94 covers the output unit's part only. Sign-off set tile mutant 12 of 1.1 (a clock gate's test pin) aside by its own rule,
-  without a proof.
-- The hand-off SDC reference pins are chosen at SS only, and the three SPEF corners are equal (one set of
-  extraction rules).
-- Not run for release 1.1 and the derivative: `.ci/run` itself (its package install) and `make
-  mutant-proofs`. `make ci THREADS=8` with an empty `HOME` ran here in a fresh clone of commit f511dd4 and passed
-  all 28 steps in 26 minutes, the derivative's lane included (06:08 to 06:34 on 2026-12-25).
+- The hand-off SDC reference pins are chosen at SS only (at most 2.49 ps off the FF mean on the derivative),
+  and the three SPEF corners are equal (one set of extraction rules).
+- Not run: `.ci/run` itself (its package install); `make handoff-d4` and `make handoff-arcs-d4` on the closure
+  layouts, which the derivative's run above does after its sign-off.
 
 ## Release 1.1
 
@@ -182,14 +211,17 @@ Every result is rebuilt from the committed files by make, in `build/` (a link to
 | `make signoff-d4` | the derivative at D = 4: both levels to GDS in `build/d4`, each signed off whole, and the own checks |
 | `make d4-TARGET` | any target above on the derivative, in `build/d4` (`make d4-top`, `make d4-flat-timing`) |
 | `make identity-cycle` | the IDENTITY change cycle checked by the derivative's bench at D = 3 and D = 4 |
-| `make handoff-d4` | the derivative's views and manifest in `build/d4/handoff`, from its layouts and sign-off runs |
+| `make handoff-d4` | the derivative's views and manifest in `build/d4/handoff`, from its layouts and sign-off runs (`make handoff-arcs-d4`: its top view against flat timing) |
+| `make depth-range` | the derivative's bench at D = 2 and D = 5, each workload against its throughput target |
+| `make link-depth` | the derivative's bench against far ends of another depth (D = 4 with 3, D = 3 with 4) |
+| `make mutant-proofs` | the proofs that the surviving mutants change nothing at the ports, on the derivative's RTL (outside CI) |
 | `make ci` | what CI runs (`.ci/run` installs what it needs and calls it) |
 
 CI runs sign-off's lock, design and bench checks of every configuration (coverage and mutants at the 1.x top),
 the 1.x flow through detailed routing, GDS and the 1.1 ECO, the early checks, the flow gate, equivalence, the
 floorplan and scan targets and scan shift of the 1.x layouts. For the derivative it runs, in a lane of its own,
-the lock, design and bench checks of `router_tile_d4` and `router_d4`, `make identity-cycle` and its self-test,
-and the early check of its placed tile. It leaves to `make signoff-d4` the derivative's routed layouts, their
+the lock, design and bench checks of `router_tile_d4` and `router_d4`, `make identity-cycle`, `make
+depth-range` and `make link-depth` with their self-tests, and the early check of its placed tile. It leaves to `make signoff-d4` the derivative's routed layouts, their
 whole sign-off at both levels, the early check of its top, flat timing, IR sums and maps, scan shift,
 equivalence, the four-state run and the floorplan and scan targets.
 
