@@ -109,9 +109,9 @@ Derivative at D = 4, closure layouts (commit c084409)
 -----------------------------------------------------
 
 The layouts of the closure (d4_closure.rst), which the ``make signoff-d4`` run from a fresh clone of commit
-c084409 rebuilt byte for byte. Area is the flow's final report. The tile's sign-off row is that run's whole
-run of ``router_tile_d4``; the top's is an earlier whole run of ``router_d4`` on the same layout, stopped after
-its slack check, since the run's own top sign-off was still going at this landing.
+c084409 rebuilt byte for byte (11:42 to 13:54 on 2026-12-25). Area is the flow's final report, and the sign-off
+rows are that run's whole runs of ``router_tile_d4`` and ``router_d4`` (both SIGNOFF OPEN on the tile's listed
+port buffer, every other check passed).
 
 Tile:
 
@@ -138,7 +138,7 @@ global route          -27.5     n/a       +4.1        659 edges   n/a
 ECO, five rounds      +2.9      0         +6.5        n/a         0       no tile clock delayed
 and routed repair
 final                 +1.2      0         +5.5        n/a         0       214,562 um2 die
-sign-off (slack)      +1.3      0         +5.5        n/a         n/a
+sign-off              +1.3      0         +5.5        n/a         0       5,823 um2 of the top's cells
 ====================  ========  ========  ==========  ==========  ======  ==========================
 
 Records

@@ -32,12 +32,16 @@ OpenROAD as sign-off does, with the kit's via resistances (``flow/lib/extract.tc
 ``d4/tile.tcl`` and ``d4/top.tcl``). The views, the SPEF files and the flow gate's reading then come from that
 extraction. On the closure layouts the two agree:
 
-======================  ==========================  ==========================
-level                   flow's final report         ``signoff run --only slack``
-======================  ==========================  ==========================
-tile, setup and hold    +4.66 ps, +6.91 ps (SS)     +6.44 ps, +7.43 ps
-top, setup and hold     +1.92 ps, +5.33 ps          +2.01 ps, +5.28 ps
-======================  ==========================  ==========================
+==============================  ==========================  ==========================
+level and layout                flow's final report         sign-off
+==============================  ==========================  ==========================
+tile, closure layout            +4.66 ps, +6.91 ps (SS)     +6.44 ps, +7.43 ps
+top, ECO rounds at 5 ps         +1.92 ps, +5.33 ps          +2.01 ps, +5.28 ps (slack)
+top, closure layout             +1.18 ps, +5.49 ps          +1.27 ps, +5.54 ps
+==============================  ==========================  ==========================
+
+The closure layouts' sign-off figures are those of the whole runs of ``make signoff-d4`` at commit c084409; the
+second line is ``signoff run --only slack`` on a layout of the ECO's earlier settings.
 
 The ECOs still time on the router's own extraction, which read the top's worst setup from 1.7 ps below to 4.4
 ps above sign-off's parasitics on the same layouts, and hold up to 2.9 ps above. The top's ECO rounds therefore
@@ -168,6 +172,59 @@ constraints count. The shorter margin wires also gave the top's hold repair thre
 A tree that lifted six of the tiles by one level, over their own leaf buffers, put their registers 5 to 15 ps
 after the top's, and the top's ECO ended at -12.6 ps of setup, since the inputs into the tiles lost the delay
 that had served them. It was not kept. Flat timing stays listed in ``signoff/pending`` with its figure.
+
+Whole run from a fresh clone
+----------------------------
+
+``make signoff-d4 THREADS=8`` ran from a fresh clone of commit c084409 with an empty build folder, from 11:42 to
+13:54 on 2026-12-25 (132 minutes). Its tile DEF (d366d98b...) and top DEF (b9743cb7...) are those of the closure
+layouts above byte for byte.
+
+.. code-block:: text
+
+   signoff: d4-flow-tile           PASS make d4-tile d4-tile-final d4-tile-gds d4-tile-route (5 min)
+   signoff: d4-flow-top            PASS make d4-top (21 min)
+   signoff: d4-bench               PASS make d4-bench (23 min)
+   signoff: identity-cycle         PASS make identity-cycle (24 min)
+   signoff: d4-xcheck              PASS make d4-xcheck (24 min)
+   signoff: signoff-router_tile_d4 FAIL SIGNOFF OPEN router_tile_d4 (not signed off): 26 passed; open: electrical;
+                                   not applicable: frozen, macros, antenna, rebuilt, levels, faults, record (62 min)
+   signoff: d4-flat-timing         FAIL make d4-flat-timing (101 min)
+   signoff: d4-checks              PASS make d4-checks (102 min)
+   signoff: d4-scan                PASS make d4-scan (104 min)
+   signoff: d4-equiv               PASS make d4-equiv (104 min)
+   signoff: d4-gate                PASS make d4-gate (105 min)
+   signoff: d4-early               PASS make d4-tile-early d4-top-early (109 min)
+   signoff: signoff-router_d4      FAIL SIGNOFF OPEN router_d4 (not signed off): 28 passed; open: levels;
+                                   not applicable: frozen, antenna, rebuilt, faults, record (131 min)
+   signoff: d4-ir-sum              PASS make d4-ir-sum (131 min)
+   signoff: d4-ir-maps             PASS make d4-ir-maps (131 min)
+
+The tile's only open item is the listed port buffer, and the top's is its ``levels`` check, which reads the
+tile's OPEN verdict. Flat timing:
+
+.. code-block:: text
+
+   flat-timing: func SS: setup WNS -28.5 ps TNS -18003.6 ps (1236 failing), hold WNS 25.2 ps TNS 0.0 ps (0 failing), 0 unannotated: FAIL
+   flat-timing: func FF: setup WNS 110.6 ps TNS 0.0 ps (0 failing), hold WNS 9.6 ps TNS 0.0 ps (0 failing), 0 unannotated: PASS
+   flat-timing: shift SS: setup WNS 411.7 ps TNS 0.0 ps (0 failing), hold WNS 25.9 ps TNS 0.0 ps (0 failing), 0 unannotated: PASS
+   flat-timing: shift FF: setup WNS 527.1 ps TNS 0.0 ps (0 failing), hold WNS 9.6 ps TNS 0.0 ps (0 failing), 0 unannotated: PASS
+
+=====================================  ======================  ======================
+figure                                 ``router_tile_d4``      ``router_d4``
+=====================================  ======================  ======================
+setup slack, func SS                   +6.44 ps                +1.27 ps
+hold slack (worst corner)              +7.43 ps                +5.54 ps (FF)
+utilization, SLVT share                63.6%, 14.5%            70.4% of the top's rows, 0.0%
+power at the workload, TT              18.23 mW                167.24 mW with the tiles
+static IR drop, worse rail             0.58% (4.08 mV)         1.13% (7.91 mV); 1.33% summed at ``u_tile0``
+coverage, lines and branches           100%, 99.00%            100%, 99.31%
+mutants, all and control               29 of 30, 20 of 20      29 of 30, 19 of 20
+=====================================  ======================  ======================
+
+The runs wrote their figures to ``runs/signoff.csv`` (``--record``). In the same clone ``make handoff-d4 -j 4``
+then wrote 44 files and passed its 18 read-back checks (13:54 to 13:58), and its manifest gives both levels'
+verdicts as OPEN.
 
 Releases 1.0 and 1.1
 --------------------

@@ -19,17 +19,16 @@ empty build folder (84 minutes, 07:56 to 09:21 on 2026-12-24): tile sign-off run
 Release 1.1 figures come from one `make eco-signoff THREADS=8` run from a fresh clone of commit 0671274 with an
 empty build folder (20:05 to 21:54 on 2026-12-24), which rebuilt the 1.0 databases, applied the functional
 ECO and signed off `router_tile_eco` and `router_eco` whole. The derivative at D = 4 (columns D = 4) comes from
-one `make signoff-d4 THREADS=8` run from a fresh clone of commit c084409 with an empty build folder (started at
-11:42 on 2026-12-25), whose layouts are the closure layouts of [Derivative at D = 4: closure](runs/d4_closure.rst)
-byte for byte (tile DEF d366d98b..., top DEF b9743cb7...). At this landing its tile sign-off had ended (SIGNOFF
-OPEN, one port buffer listed) and its top sign-off and own checks were still running; the top's setup and hold
-figures come from an earlier whole sign-off of the same top layout, stopped after its slack check had passed, and
-flat timing from `make d4-flat-timing` on the same layouts. The derivative is not released and not signed off.
+one `make signoff-d4 THREADS=8` run from a fresh clone of commit c084409 with an empty build folder (11:42 to
+13:54 on 2026-12-25), whose layouts are the closure layouts of [Derivative at D = 4: closure](runs/d4_closure.rst)
+byte for byte (tile DEF d366d98b..., top DEF b9743cb7...): `router_tile_d4` and `router_d4` whole, and the own
+checks of its layouts. Both levels end SIGNOFF OPEN, on the tile's one listed port buffer, and flat timing fails
+at func SS; every other check and own check passed. The derivative is not released and not signed off.
 The records are in [Run records](runs/README.rst).
 
 | target (specification) | tile 1.0 | tile 1.1 (ECO) | top 1.0 | top 1.1 (ECO tile) | tile D = 4 | top D = 4 |
 |---|---|---|---|---|---|---|
-| sign-off (`signoff run`, whole) | SIGNOFF PASS, 27 checks | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks | SIGNOFF OPEN: 26 passed, electrical open on one port buffer (listed) | in progress at this landing (slack passed on the same layout in an earlier whole run) |
+| sign-off (`signoff run`, whole) | SIGNOFF PASS, 27 checks | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks | SIGNOFF OPEN: 26 passed, electrical open on one port buffer (listed) | SIGNOFF OPEN: 28 passed, levels open (the tile's open item) |
 | clock 676 ps at SS, setup | +12.3 ps | +11.3 ps | +13.3 ps | +13.1 ps | +6.4 ps | +1.3 ps (`u_register_file` adder path; links +1.6 ps) |
 | hold at SS, TT and FF | +9.6 ps | +9.6 ps | +8.1 ps | +8.1 ps | +7.4 ps | +5.5 ps (FF) |
 | slew, capacitance and fanout in func and shift | met | met | met | met | met; `col_in1_flit[64]` meets logic with no buffer (listed) | met |
@@ -37,15 +36,15 @@ The records are in [Run records](runs/README.rst).
 | uniform throughput, 11 flits a cycle | 12.88 at D = 3 | 12.32 | same bench | same bench | 13.84 at D = 4; 9.78 at D = 2 (at least 8) | 13.84 at D = 4 (goal met) |
 | no-load latency, 10 cycles at most | 9 cycles | 9 cycles | same bench | same bench | 9 cycles | same bench |
 | outline (goal) | 14,113 um2 (at most 14,114) | 14,113 um2 | 176,638 um2 (at most 176,700) | 176,638 um2 | 17,935 um2 (at most 17,935), 63.6% of the core | 214,562 um2 (at most 214,562), channels 11.736 um |
-| static IR drop, 3% of 0.7 V at 1.25 times the workload (2.4% at it) | 0.50% | 0.48% | 1.02%; 1.44% summed at a tile | 1.03%; 1.41% summed at a tile | 0.58% (4.08 mV) | in progress |
-| power at the workload, TT | 16.9 mW | 17.1 mW | 155.2 mW | 156.6 mW | 18.2 mW | in progress |
-| coverage, 90% of lines and branches | 100%, 98.96% | 100%, 99.00% | 100%, 99.29% | 100%, 99.31% | passed (same RTL and bench as before: 100%, 99.00%) | in progress |
-| mutants caught, 85% (control 70%) | 28 of 30, 20 of 20 | 29 of 30, 20 of 20 | 27 of 30, 19 of 20 | 29 of 30, 19 of 20 | 29 of 30, 20 of 20 (14 proved equivalent) | in progress (17 and 94 proved equivalent) |
+| static IR drop, 3% of 0.7 V at 1.25 times the workload (2.4% at it) | 0.50% | 0.48% | 1.02%; 1.44% summed at a tile | 1.03%; 1.41% summed at a tile | 0.58% (4.08 mV) | 1.13% (7.91 mV); 1.33% summed at a tile |
+| power at the workload, TT | 16.9 mW | 17.1 mW | 155.2 mW | 156.6 mW | 18.2 mW | 167.2 mW |
+| coverage, 90% of lines and branches | 100%, 98.96% | 100%, 99.00% | 100%, 99.29% | 100%, 99.31% | 100%, 99.00% | 100%, 99.31% |
+| mutants caught, 85% (control 70%) | 28 of 30, 20 of 20 | 29 of 30, 20 of 20 | 27 of 30, 19 of 20 | 29 of 30, 19 of 20 | 29 of 30, 20 of 20 (14 proved equivalent) | 29 of 30, 19 of 20 (17 and 94 proved equivalent) |
 | ECO size (goals): cells added, removed, nets routed again | | 109, 44, 252 (at most 250, 100, 1,000) | | layout unchanged (`make eco-top-unchanged`) | | |
-| flat timing across both levels (`make flat-timing`) | | | func SS setup +7.4 ps, FF hold +8.3 ps | func SS setup +4.4 ps, FF hold +8.3 ps, shift met | | func SS setup -28.5 ps over 1,236 endpoints on the same layouts (listed) |
-| equivalence of the routed netlists to the RTL (`make equiv`) | proved | proved (patched RTL) | proved | proved (patched RTL) | in progress | in progress |
-| scan shift through every chain (`make scan`) | 8 chains | 8 chains | 17 chains | 17 chains | in progress | in progress |
-| floorplan and scan targets (`make checks`) | pass | pass | pass | pass | in progress | in progress |
+| flat timing across both levels (`make flat-timing`) | | | func SS setup +7.4 ps, FF hold +8.3 ps | func SS setup +4.4 ps, FF hold +8.3 ps, shift met | | func SS setup -28.5 ps over 1,236 endpoints (listed), FF hold +9.6 ps, shift met |
+| equivalence of the routed netlists to the RTL (`make equiv`) | proved | proved (patched RTL) | proved | proved (patched RTL) | proved (D = 4 RTL) | proved (D = 4 RTL) |
+| scan shift through every chain (`make scan`) | 8 chains | 8 chains | 17 chains | 17 chains | 8 chains | 17 chains |
+| floorplan and scan targets (`make checks`) | pass | pass | pass | pass | pass (63.6%, SLVT 14.5%) | pass (SLVT 0.0%) |
 | four-state run from reset (`make xcheck`) | | | pass | pass (patched RTL) | | pass (D = 4 RTL) |
 
 ## Closed and open
@@ -94,8 +93,8 @@ Closed:
   closure](runs/d4_closure.rst)) found why the flow and sign-off disagreed (the router's own extraction read up
   to 11% less capacitance on the top's clock trunk) and why the link ports missed (the corner tiles' global links
   had their pins on the far half of the tiles' outer edge, 140 um from their ports). The final stage of each level
-  now extracts as sign-off does, and its reports agree with sign-off's (top +1.18 against +1.3 ps, tile +4.66
-  against +6.44 ps), so the flow gate passes with no pending row of its own. The link pins moved into the first
+  now extracts as sign-off does, and its reports agree with sign-off's in sign (top +1.18 against +1.27 ps, tile
+  +4.66 against +6.44 ps), so the flow gate passes with no pending row of its own. The link pins moved into the first
   60% of the outer edge, and the top's setup went from -4.0 to +1.3 ps at sign-off.
 - The derivative's bench at both ends of the depth range (`make depth-range`): all twelve runs pass at D = 2 and
   D = 5, and the workload gives 9.780 flits a cycle at D = 2 against the specification's 8 (13.906 at D = 5).
@@ -111,7 +110,7 @@ Closed:
   handoff-arcs-d4` compares the top's view with flat timing at its reset and ring pins (within 0.8 ps, the view
   the pessimistic side). The SDC reference pins chosen at SS lie at most 2.49 ps from the FF mean, against a
   window of 33.8 ps ([Hand-off views of the derivative at D = 4](runs/d4_handoff.rst)). These ran on the
-  derivative's first layouts; on the closure layouts they are part of the run in progress.
+  derivative's first layouts; on the closure layouts `make handoff-d4` ran after the run above and passed.
 - The closure had a design review of its own, whose seven findings are in [Design review](doc/design_review.rst),
   table Review of the derivative's closure.
 - CI: `make ci THREADS=4` with an empty `HOME` passed all 32 steps in 27 minutes in a fresh clone of commit
@@ -151,8 +150,7 @@ Open:
   sixth-edge case is read from the RTL only, since simulation has no metastability or wire delay.
 - The hand-off SDC reference pins are chosen at SS only (at most 2.49 ps off the FF mean on the derivative),
   and the three SPEF corners are equal (one set of extraction rules).
-- Not run: `.ci/run` itself (its package install); `make handoff-d4` and `make handoff-arcs-d4` on the closure
-  layouts, which the derivative's run above does after its sign-off.
+- Not run: `.ci/run` itself (its package install).
 
 ## Release 1.1
 
