@@ -224,7 +224,15 @@ mutants, all and control               29 of 30, 20 of 20      29 of 30, 19 of 2
 
 The runs wrote their figures to ``runs/signoff.csv`` (``--record``). In the same clone ``make handoff-d4 -j 4``
 then wrote 44 files and passed its 18 read-back checks (13:54 to 13:58), and its manifest gives both levels'
-verdicts as OPEN.
+verdicts as OPEN (the manifest also marks the commit dirty, for the figures that the run wrote to
+``runs/signoff.csv``). ``make handoff-arcs-d4`` then finished every view and flat session (13:58 to 14:12):
+
+.. code-block:: text
+
+   arcs: view FF rst_n      setup  bound, slack 623.0 ps at u_router/rst_n (required 623.0, arrival 0.0)
+   arcs: flat FF rst_n      setup  bound, slack 645.2 ps at u_core_reset_sync.stage1$_DFF_P_/D (required 661.5, arrival 16.2)
+   arcs: view FF ring_rst_n setup  bound, slack 636.0 ps at u_router/ring_rst_n (required 636.0, arrival 0.0)
+   arcs: flat FF ring_rst_n setup  bound, slack 653.9 ps at u_ring_reset_sync.stage1$_DFF_P_/D (required 663.4, arrival 9.5)
 
 Releases 1.0 and 1.1
 --------------------

@@ -110,7 +110,10 @@ Closed:
   handoff-arcs-d4` compares the top's view with flat timing at its reset and ring pins (within 0.8 ps, the view
   the pessimistic side). The SDC reference pins chosen at SS lie at most 2.49 ps from the FF mean, against a
   window of 33.8 ps ([Hand-off views of the derivative at D = 4](runs/d4_handoff.rst)). These ran on the
-  derivative's first layouts; on the closure layouts `make handoff-d4` ran after the run above and passed.
+  derivative's first layouts. On the closure layouts, in the clone of the run above, `make handoff-d4` wrote 44
+  files and passed its 18 checks (13:54 to 13:58), and `make handoff-arcs-d4` finished every view and flat
+  session (13:58 to 14:12; the view the pessimistic side at the reset pins, `rst_n` 623.0 against 645.2 ps of
+  bound left at FF).
 - The closure had a design review of its own, whose seven findings are in [Design review](doc/design_review.rst),
   table Review of the derivative's closure.
 - CI: `make ci THREADS=4` with an empty `HOME` passed all 32 steps in 27 minutes in a fresh clone of commit
