@@ -42,6 +42,8 @@ set final_extractor {}
 set eco_routed_margins {}
 # The ECO leaves the port buffers to repair, unless the settings ask it to put back one that repair took out.
 set keep_port_buffers 0
+# Repair may take a port's buffer out, unless the settings hold the wire between port and buffer.
+set hold_port_nets 0
 if {[info exists ::env(TILE_SETTINGS)] && $::env(TILE_SETTINGS) ne ""} {
   source $::env(TILE_SETTINGS)
 }
