@@ -58,25 +58,11 @@ set_output_delay {*}$outside -min 0 $column_outputs
 # Outer edge, links
 set link_inputs [get_ports {link*_in_valid link*_in_flit* link*_out_credit_valid link*_out_credit_vc* link*_link_up}]
 set link_outputs [get_ports {link*_in_credit_valid link*_in_credit_vc* link*_out_valid link*_out_flit* link*_ready}]
-# A configuration whose top clocks the tiles later than its own registers gives a lower maximum in
-# link_input_max_ps, as for the minimum below.
-if {[info exists ::link_input_max_ps]} {
-  set link_input_max $::link_input_max_ps
-} else {
-  set link_input_max 450
-}
-set_input_delay {*}$outside -max $link_input_max $link_inputs
+set_input_delay {*}$outside -max 450 $link_inputs
 # The top drives the link pins from its port buffers over the margin wires, whose delay at FF is about 17 ps
 # on the shortest link input (global0_in_flit[70] into tile 0, in the layout of the top's sign-off run 5).
 # With a minimum of 0 the tile padded each link input with up to three hold buffers (about 96 ps at SS),
 # which flat timing read as a 3.3 ps setup miss on the global4 inputs into tile 7.
-# A configuration whose top clocks the tiles later than its own registers gives a lower minimum in
-# link_input_min_ps (its sign-off sets both values for each mode, and its flow settings alike).
-if {[info exists ::link_input_min_ps]} {
-  set link_input_min $::link_input_min_ps
-} else {
-  set link_input_min 15
-}
-set_input_delay {*}$outside -min $link_input_min $link_inputs
+set_input_delay {*}$outside -min 15 $link_inputs
 set_output_delay {*}$outside -max 450 $link_outputs
 set_output_delay {*}$outside -min 0 $link_outputs

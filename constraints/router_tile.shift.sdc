@@ -44,13 +44,8 @@ set_input_delay {*}$outside -min 20 [get_ports {
   cfg_own_group* cfg_own_router* cfg_route_mode*
 }]
 # The top reaches each link pin through a port buffer and a margin wire in shift mode too, about 17 ps at FF on
-# the shortest (as in the functional constraints, with the same lower minimum where link_input_min_ps is set).
-if {[info exists ::link_input_min_ps]} {
-  set link_input_min $::link_input_min_ps
-} else {
-  set link_input_min 15
-}
-set_input_delay {*}$outside -min $link_input_min [get_ports {
+# the shortest (as in the functional constraints).
+set_input_delay {*}$outside -min 15 [get_ports {
   link*_in_valid link*_in_flit* link*_out_credit_valid link*_out_credit_vc* link*_link_up
 }]
 set_output_delay {*}$outside -max 4000 $outputs

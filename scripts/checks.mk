@@ -41,12 +41,21 @@ GATE := python3 scripts/flow_gate.py
 
 gate: gate-tile gate-top
 
+# The router's report of the last stage that routed each level
+ifeq ($(PORT_ECO),1)
+GATE_TILE_DRC := $(BUILD)/router_tile/ports/drc.rpt
+GATE_TOP_DRC := $(BUILD)/router/eco_ports/drc.rpt
+else
+GATE_TILE_DRC := $(BUILD)/router_tile/eco/drc.rpt
+GATE_TOP_DRC := $(BUILD)/router/eco/drc.rpt
+endif
+
 gate-tile:
-	$(GATE) --level $(TILE_SIGNOFF) --def $(BUILD)/router_tile/final/router_tile.def --drc $(BUILD)/router_tile/eco/drc.rpt \
+	$(GATE) --level $(TILE_SIGNOFF) --def $(BUILD)/router_tile/final/router_tile.def --drc $(GATE_TILE_DRC) \
 	  --log $(BUILD)/router_tile/final/final_SS.log $(BUILD)/router_tile/final/final_FF.log
 
 gate-top:
-	$(GATE) --level $(TOP_SIGNOFF) --def $(BUILD)/router/final/router.def --drc $(BUILD)/router/eco/drc.rpt \
+	$(GATE) --level $(TOP_SIGNOFF) --def $(BUILD)/router/final/router.def --drc $(GATE_TOP_DRC) \
 	  --log $(BUILD)/router/final/final.log
 
 # A clean case passes; an unrouted net, an unlisted miss and an unlisted router DRC violation each fail;

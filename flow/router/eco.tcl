@@ -1,12 +1,14 @@
 # Router top timing ECO
 
 # Read the routed layout
-read_db $::env(ROUTER_BUILD)/detail_route/router.odb
+# The detailed route's, unless the make include names another stage's folder to start from and one to write
+set from [expr {[info exists ::env(ROUTER_ECO_FROM)] ? $::env(ROUTER_ECO_FROM) : "$::env(ROUTER_BUILD)/detail_route"}]
+read_db $from/router.odb
 source [file dirname [info script]]/setup.tcl
 read_fast_corner
 read_clocked_constraints
 set_routing_layers -signal M2-M7 -clock M2-M7
-set reports $::env(ROUTER_BUILD)/eco
+set reports [expr {[info exists ::env(ROUTER_ECO_DIR)] ? $::env(ROUTER_ECO_DIR) : "$::env(ROUTER_BUILD)/eco"}]
 file mkdir $reports
 
 # Tool settings, where the make include names them
@@ -18,14 +20,14 @@ if {[info exists ::env(ROUTER_TOOL_SETTINGS)]} {
 # Extraction refuses a layout with shorts, so a timing ECO needs a clean route. The violations go on to the
 # final layout and to sign-off, and the flow gate fails on them.
 set violations 0
-set file [open $::env(ROUTER_BUILD)/detail_route/drc.rpt]
+set file [open $from/drc.rpt]
 while {[gets $file line] >= 0} {
   if {[string match violation* [string trim $line]]} { incr violations }
 }
 close $file
 if {$violations > 0} {
   puts "eco: skipped, $violations routing violations left by detailed routing"
-  file copy -force $::env(ROUTER_BUILD)/detail_route/drc.rpt $reports/drc.rpt
+  file copy -force $from/drc.rpt $reports/drc.rpt
   write_db $reports/router.odb
   write_def $reports/router.def
   puts "eco: done"
@@ -229,6 +231,10 @@ if {$violations == 0 && [llength [info procs repair_routed]]} {
   repair_routed $reports
 }
 
+# A layout that no round routed again keeps the route, and the router's report, that it started from
+if {![file exists $reports/drc.rpt]} {
+  file copy $from/drc.rpt $reports/drc.rpt
+}
 write_db $reports/router.odb
 write_def $reports/router.def
 puts "eco: wrote $reports/router.odb"

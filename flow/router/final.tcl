@@ -1,7 +1,8 @@
 # Router top final timing
 
 # Read the routed layout
-read_db $::env(ROUTER_BUILD)/eco/router.odb
+# The ECO's, unless the make include names another stage's folder
+read_db [expr {[info exists ::env(ROUTER_FINAL_FROM)] ? $::env(ROUTER_FINAL_FROM) : "$::env(ROUTER_BUILD)/eco"}]/router.odb
 source [file dirname [info script]]/setup.tcl
 read_fast_corner
 read_clocked_constraints

@@ -1,9 +1,15 @@
 # Tile final reports and views
 
 source flow/router_tile/setup.tcl
-read_db $build/eco/router_tile.odb
+# The ECO's layout, unless the make include names another stage's database and folder
+if {[info exists ::env(TILE_FINAL_DB)]} {
+  read_db $::env(TILE_FINAL_DB)
+  set final $::env(TILE_FINAL_DIR)
+} else {
+  read_db $build/eco/router_tile.odb
+  set final $build/final
+}
 set ::clock_tree_built 1
-set final $build/final
 file mkdir $final
 
 # Write the layout once, before extraction

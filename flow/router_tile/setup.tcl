@@ -40,10 +40,6 @@ set final_extractor {}
 # The ECO ends with its own repair, unless the settings give setup and hold margins for the tool's routed
 # repair after it.
 set eco_routed_margins {}
-# The ECO leaves the port buffers to repair, unless the settings ask it to put back one that repair took out.
-set keep_port_buffers 0
-# Repair may take a port's buffer out, unless the settings hold the wire between port and buffer.
-set hold_port_nets 0
 if {[info exists ::env(TILE_SETTINGS)] && $::env(TILE_SETTINGS) ne ""} {
   source $::env(TILE_SETTINGS)
 }
