@@ -128,10 +128,33 @@ TILE_CORNERS := SS FF TT
 
 tile-final: $(foreach corner,$(TILE_CORNERS),$(TILE_BUILD)/final/router_tile_$(corner).lib)
 
+ifeq ($(PORT_ECO),1)
+# Port buffers put back after the ECO (the derivative): the final layout comes from that stage, and the views of
+# the ECO's layout before it go to top_views, on which the top is laid out before its own port ECO
+$(TILE_BUILD)/ports/router_tile.odb: $(TILE_BUILD)/eco/router_tile.odb $(call stamp,flow/router_tile/ports.tcl $(TILE_FLOW))
+	@mkdir -p $(@D)
+	$(TILE_PNR) flow/router_tile/ports.tcl
+
+$(TILE_BUILD)/final/router_tile_%.lib: $(TILE_BUILD)/ports/router_tile.odb $(TILE_BUILD)/views/router_tile.view.sdc \
+  $(call stamp,flow/router_tile/final.tcl $(TILE_FLOW))
+	@mkdir -p $(@D)
+	TILE_CORNER=$* TILE_FINAL_DB=$< TILE_FINAL_DIR=$(@D) \
+	  laypnr -threads $(THREADS) -no_splash -exit -log $(@D)/final_$*.log flow/router_tile/final.tcl
+
+$(TILE_BUILD)/top_views/router_tile_%.lib: $(TILE_BUILD)/eco/router_tile.odb $(TILE_BUILD)/views/router_tile.view.sdc \
+  $(call stamp,flow/router_tile/final.tcl $(TILE_FLOW))
+	@mkdir -p $(@D)
+	TILE_CORNER=$* TILE_FINAL_DB=$< TILE_FINAL_DIR=$(@D) \
+	  laypnr -threads $(THREADS) -no_splash -exit -log $(@D)/final_$*.log flow/router_tile/final.tcl
+
+$(TILE_BUILD)/top_views/router_tile.lef: $(TILE_BUILD)/top_views/router_tile_SS.lib
+	@test -f $@
+else
 $(TILE_BUILD)/final/router_tile_%.lib: $(TILE_BUILD)/eco/router_tile.odb $(TILE_BUILD)/views/router_tile.view.sdc \
   $(call stamp,flow/router_tile/final.tcl $(TILE_FLOW))
 	@mkdir -p $(@D)
 	TILE_CORNER=$* laypnr -threads $(THREADS) -no_splash -exit -log $(@D)/final_$*.log flow/router_tile/final.tcl
+endif
 
 # GDS of the final layout, streamed with the kit's cells as instances
 tile-gds: $(TILE_BUILD)/final/router_tile.gds

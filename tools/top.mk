@@ -4,7 +4,14 @@ FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
 TOP_BUILD ?= $(BUILD)/router
+# With PORT_ECO, the layout is made on the tile's views from before its port buffers, and the port ECO and the
+# final stage read the tile's final views
+ifeq ($(PORT_ECO),1)
+TOP_VIEWS ?= $(BUILD)/router_tile/top_views
+else
 TOP_VIEWS ?= $(BUILD)/router_tile/final
+endif
+TOP_FINAL_VIEWS := $(BUILD)/router_tile/final
 TOP_FLOW = flow/router/setup.tcl flow/lib/extract.tcl tools/router_pnr.tcl constraints/router.func.sdc $(ROUTER_SETTINGS)
 TOP_PNR = laypnr -threads $(THREADS) -no_splash -exit
 
@@ -103,9 +110,34 @@ $(TOP_BUILD)/eco/router.odb: $(TOP_BUILD)/detail_route/router.odb $(call stamp,f
 	grep -E '^(eco:|worst slack|tns)' $(@D)/eco.log
 
 # Final layout, netlist and timing on extracted wires at both corners
+ifeq ($(PORT_ECO),1)
+# Port ECO: the routed top's ECO again on the tile's final views, which add the tile's port buffers
+TOP_FINAL_TILE = TILE_LEF=$(TOP_FINAL_VIEWS)/router_tile.lef TILE_LIB=$(TOP_FINAL_VIEWS)/router_tile_SS.lib \
+  TILE_LIB_FAST=$(TOP_FINAL_VIEWS)/router_tile_FF.lib
+
+$(TOP_BUILD)/eco_ports/router.odb: $(TOP_BUILD)/eco/router.odb $(TOP_FINAL_VIEWS)/router_tile_SS.lib \
+  $(TOP_FINAL_VIEWS)/router_tile_FF.lib $(call stamp,flow/router/eco.tcl $(TOP_FLOW))
+	@mkdir -p $(@D)
+	@echo "top: eco_ports"
+	$(TOP_FINAL_TILE) ROUTER_ECO_FROM=$(TOP_BUILD)/eco ROUTER_ECO_DIR=$(@D) \
+	  /usr/bin/time -f "eco_ports: wall %e s, peak %M kB" -o $(@D)/time.txt \
+	  $(TOP_PNR) flow/router/eco.tcl > $(@D)/eco.log 2>&1 || (tail -20 $(@D)/eco.log; false)
+	cat $(@D)/time.txt
+	grep -E '^(eco:|worst slack|tns)' $(@D)/eco.log
+
+$(TOP_BUILD)/final/router.def: $(TOP_BUILD)/eco_ports/router.odb $(call stamp,flow/router/final.tcl $(TOP_FLOW))
+	@mkdir -p $(@D)
+	@echo "top: final"
+	$(TOP_FINAL_TILE) ROUTER_FINAL_FROM=$(TOP_BUILD)/eco_ports \
+	  /usr/bin/time -f "final: wall %e s, peak %M kB" -o $(@D)/time.txt \
+	  $(TOP_PNR) flow/router/final.tcl > $(@D)/final.log 2>&1 || (tail -20 $(@D)/final.log; false)
+	cat $(@D)/time.txt
+	grep -E '^(final:|worst slack|tns)' $(@D)/final.log
+else
 $(TOP_BUILD)/final/router.def: $(TOP_BUILD)/eco/router.odb $(call stamp,flow/router/final.tcl $(TOP_FLOW))
 	$(call top_stage,final)
 	grep -E '^(final:|worst slack|tns)' $(@D)/final.log
+endif
 
 # Pictures of the placed and the routed top
 top_picture = PICTURE_DEF=$(1) PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
@@ -125,4 +157,4 @@ top-early: $(TOP_BUILD)/place/router.odb
 # GDS of the final top, with the tile's layout streamed in
 $(TOP_BUILD)/final/router.gds: $(TOP_BUILD)/final/router.def $(TILE_BUILD)/final/router_tile.gds $(call stamp,$(TOP_GDS_SCRIPT))
 	klayout -zz -r $(TOP_GDS_SCRIPT) -rd def_file=$(TOP_BUILD)/final/router.def -rd gds_file=$@ \
-	  -rd macro_lef=$(TILE_LEF) -rd macro_gds=$(TILE_BUILD)/final/router_tile.gds
+	  -rd macro_lef=$(TOP_FINAL_VIEWS)/router_tile.lef -rd macro_gds=$(TILE_BUILD)/final/router_tile.gds
