@@ -764,12 +764,18 @@ full adders, between registers clocked 76 ps apart, late against early.
 Flat timing counts the port budgets from the mean of all registers, which the tiles' dominate. The top's tree
 puts the tiles' registers 34 to 45 ps after the top's at SS at the clock stage, and on the final layout flat
 timing's reference register arrives 28.9 ps after the top's, from which sign-off and the hand-off constraints
-count, and it misses by 28.5 ps on the tiles' link inputs. A tree that lifted the
-tiles by one level took the same 40 ps from the top's inputs into the tiles, and the top missed by 12.6 ps. Flat
-timing stays open with its figure.
+count, and it misses by 28.5 ps on the tiles' link inputs. Each link input has to pass both references, about
+30 ps apart at SS and 15 ps at FF, within its window of 9 to 19 ps. A tree that lifted the tiles by one level
+took the same time from the top's inputs into the tiles, and the top missed by 12.6 ps; link budgets that moved
+the hold padding from the top into the tile (-15 and 400 ps at the tile's link inputs) cost the links more inside
+the tile, whose hold buffers take 2.8 times their FF delay at SS, and the top missed by 23.9 ps on them; a tree
+with the tiles 5 to 13 ps after the top's registers left the links at -18.6 ps. Flat timing stays open with its
+figure; a tree of less insertion delay, which would narrow the offset and the derates together, is not tried.
 
 The tile's setup repair takes the buffer off one port, ``col_in1_flit[64]``, which then meets four gates and a
 repeater directly, and sign-off fails that port. A buffer put back after the routed repair changed the tile only
-by that buffer and its nets, and yet the top's layout came out so differently that its ECO ended at -28.1 ps. The
-top's layout moves far on a small change of the tile's views, so the derivative keeps the tile that closed the
-top and lists the port.
+by that buffer and its nets, and yet a top laid out anew on it ended its ECO at -28.1 ps: the top's layout moves
+far on a small change of the tile's views. The derivative therefore closes the port by an ECO at both levels
+(``PORT_ECO``): the tile's ECO layout, whose views close the top, gets the buffer back in a stage of its own, the
+top is laid out up to its ECO on the views from before it, and its ECO runs again on the routed layout with the
+tile's final views (stage ``eco_ports``), which ended at +2.69 ps against +2.87 ps before it.

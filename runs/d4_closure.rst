@@ -119,6 +119,9 @@ path read as before), and yet the top's ECO started at -86.7 ps, delayed the clo
 the tile's views, and only the tile without the buffer has closed the top. The derivative therefore keeps the
 tile without it (``keep_port_buffers`` is 0), and the miss stands in ``signoff/pending`` with this cause.
 
+This was later closed by an ECO at both levels (section Port ECO below): the top is laid out on the tile's views
+from before the buffer, and takes the tile with it in a second ECO on its routed layout.
+
 What limits the margins
 -----------------------
 
@@ -172,6 +175,89 @@ constraints count. The shorter margin wires also gave the top's hold repair thre
 A tree that lifted six of the tiles by one level, over their own leaf buffers, put their registers 5 to 15 ps
 after the top's, and the top's ECO ended at -12.6 ps of setup, since the inputs into the tiles lost the delay
 that had served them. It was not kept. Flat timing stays listed in ``signoff/pending`` with its figure.
+
+Flat timing: three attempts
+---------------------------
+
+A probe of flat timing at func FF on the closure layouts (the flat session with reports through the tiles' link
+pins added) gave the hold slack that the link inputs have there, 21.5 to 47.3 ps (the least on
+``u_tile7/u_input0.link_inter_select[4]``). The endpoint of the worst setup path,
+``u_tile0/u_input1.link_inter_select[10]``, has +39.2 ps of hold through ``global1_in_flit[16]`` behind two of the
+top's hold buffers, and -28.5 ps of setup through ``global1_in_flit[14]`` behind three. The top pads each link
+pin for the shortest path behind it: in the top's final report ``u_tile7``'s view asks 132.8 ps of hold at
+``link0_in_flit[13]`` at FF, against the tile's clock pin, and the top gives it four BUFx3 in front of the pin.
+
+Sign-off counts the link budgets from the top's registers and flat timing from all registers, about 30 ps later at
+SS and 15 ps later at FF on the closure layouts. A link input must pass both, so its window of setup and hold has to
+hold that offset twice over, and the windows are 9 to 19 ps (section What limits the margins). Each attempt moved
+one side of this:
+
+==========================================  ==================================  ==================================
+attempt                                     what it gave                        top
+==========================================  ==================================  ==================================
+tiles lifted one level over their own leaf  tiles 5 to 15 ps after the top's    ECO ended at -8.4 ps, final
+buffers (six tiles)                         registers                           -12.6 ps
+link budgets from what the top gives:       tile final +5.37 ps, FF hold        link inputs -23.9 ps (no hold
+minimum -15 ps and maximum 400 ps at the    +3.62 ps; sign-off slack 30 of 30   buffer at the top, but the tile's
+tile's link inputs, against 15 and 450      items (``--only slack``)            five RVT hold buffers behind the
+                                                                                pin); final -54.9 ps on a row bus
+a tree with the tiles nearer the top's      tiles 5 to 13 ps after the top's    ECO ended at -25.8 ps, final link
+registers (global placement weighing        registers, insertion 585 ps (517    inputs -18.6 ps, tile outputs
+routing too)                                before)                             -19.4 ps
+==========================================  ==================================  ==================================
+
+With the tile padding its own short link paths, at a minimum of -25 ps the tile's direct link registers met
+setup by 0.9 ps behind five hold buffers, and at -25 and 450 ps by -30 ps: a hold buffer of the tile costs about
+2.8 times its FF delay at SS, against about 2.1 for the top's, and the tile repairs hold at a margin of 10 ps,
+the top at 5. The hold that the top no longer gave cost the link paths more inside the tile. In the second and
+third attempt the top's placement moved the register file (below), so those top figures also hold its
+congestion. None closed the top, and flat timing stays listed with the closure layouts' figure. Not tried: a
+tree of less insertion delay, which would narrow the offset and the derates together.
+
+Register file placement
+-----------------------
+
+On the tiles of the second attempt and of the first port-buffer tile (port wires held against repair, minimum 15
+ps), the top's timing-driven global placement put the register file at x 94 to 245 um (median 223 um), against
+66 to 223 um (median 90 um) on the closure layouts. Global routing then found 4,564 and 7,251 congested gcell
+edges, 4,000 of them at x 150 to 250 um around the first channel's mouth, against 634 on the closure layouts,
+and the row buses through there missed by up to 69 ps at global route; the top's ECO ended at -63 ps. Held in
+x 20 to 112 um by a region, the register file packed into x 19 to 32 um (10,127 congested edges, final -255 ps);
+held in x 40 to 140 um with three sites of padding a side, 10,061 edges and -307 ps; placed with routing weighed
+too, 281 edges but a longer tree (third attempt above). None of these was kept: the top's layout moves far on
+small changes of the tile's views, which led to the port ECO below.
+
+Port ECO
+--------
+
+The tile's ECO layout, whose views closed the top, is kept, and the port buffer goes back on it afterwards:
+
+- ``flow/router_tile/ports.tcl`` reads the tile's ECO database, puts a buffer on each port that meets logic
+  (``col_in1_flit[64]`` only), places it among the fixed cells, routes its nets and writes the tile's final
+  layout. The views of the ECO layout before it go to ``build/d4/router_tile/top_views``.
+- The top is laid out, up to and including its ECO, on those views, which are the closure tile's byte for byte
+  (DEF d366d98b..., SS Liberty 33d9002f...), so its ECO ends as on the closure layouts (+2.87 ps).
+- The top's ECO then runs again on its routed layout with the tile's final views (stage ``eco_ports``), and the
+  final stage reads that layout with the same views.
+
+In the work tree at commit 0dc43ba (make include 5df3690), 8 threads:
+
+.. code-block:: text
+
+   ports: buffer put back on col_in1_flit[64]
+   ports: 1 port buffers put back
+   ports: detailed route left no violation
+   tile final SS: worst slack max 2.68, min 6.91; FF: min 9.15
+   eco: round 1 starts at setup 2.87 ps, hold 6.46 ps            (eco_ports, on the tile's final views)
+   eco: 171 cells new or resized, 359 nets to route again
+   eco: round 2 starts at setup -3.04 ps, hold 6.45 ps
+   ...
+   eco: round 5 starts at setup 2.64 ps, hold 6.45 ps
+   eco: after: worst slack max 2.69, min 6.43
+   top final: worst slack max 1.20, min 5.53
+
+The rounds run since the derivative's ECO goes on until 5 ps of setup; in five rounds they changed 292 cells, and
+the ECO ended within 0.2 ps of the closure layouts' figure.
 
 Whole run from a fresh clone
 ----------------------------
