@@ -298,7 +298,8 @@ on the derivative (``make d4-bench`` and so on), and the two sign-off configurat
      - 1.0 tile final report
 
 The closure of the derivative (Router plan, section Closure at D = 4) was reviewed by one reviewer with only
-the requirements and the plan. The fifth table lists its findings.
+the requirements and the plan. The fifth table lists its findings (1 to 7); finding 8 was raised when the port
+ECO was planned, not by that review.
 
 .. list-table:: Review of the derivative's closure
    :header-rows: 1
@@ -359,3 +360,12 @@ the requirements and the plan. The fifth table lists its findings.
      - The top's pin script places each class's pins along the edge span of its tiles by wire length, so each
        lies near its tile's pin region. The longest terminal and local margin wire was not measured.
      - ``make d4-checks`` (pin sides only)
+   * - 8
+     - The port ECO lays the top out on the tile's views from before the port buffer, so its placement, tree and
+       hold repair know the arcs of ``col_in1_flit[64]`` without the buffer, which the final tile changes.
+     - medium
+     - The top's ECO runs again on its routed layout with the tile's final views (``eco_ports``), and its final
+       stage, sign-off and flat timing read only the final views and netlist. The buffer moves only paths
+       through that one pin of each tile.
+     - ``router_d4`` sign-off and ``make d4-flat-timing`` on the final views (run record Derivative at D = 4:
+       closure, section Port ECO)
