@@ -141,6 +141,26 @@ final                 +1.2      0         +5.5        n/a         0       214,56
 sign-off              +1.3      0         +5.5        n/a         0       5,823 um2 of the top's cells
 ====================  ========  ========  ==========  ==========  ======  ==========================
 
+Derivative at D = 4, port ECO (commit 5df3690)
+----------------------------------------------
+
+The closure layouts above with the tile's port buffer put back after its ECO and the top's ECO run again on the
+tile's final views (d4_closure.rst, section Port ECO), as the ``make signoff-d4`` run from a fresh clone of commit
+5df3690 built them (17:03 to 19:01 on 2026-12-25; both levels SIGNOFF PASS, flat timing failed at func SS). The
+stages up to the tile's ECO and the top's ECO are those of the table above byte for byte.
+
+====================  ========  ========  ==========  ==========  ======  ==========================
+stage                 WNS (ps)  TNS (ns)  hold (ps)   overflow    DRC     area
+====================  ========  ========  ==========  ==========  ======  ==========================
+tile port stage       n/a       n/a       n/a         n/a         0       one buffer, on col_in1_flit[64]
+tile final, SS        +2.7      0         +6.9        n/a         0       63.6% of core
+tile sign-off         +4.3      0         +7.4        n/a         0       17,935 um2 die
+top ECO on the final  +2.7      0         +6.4        n/a         0       292 cells changed in five rounds
+tile's views
+top final             +1.2      0         +5.5        n/a         0       214,562 um2 die
+top sign-off          +1.3      0         +5.6        n/a         0       5,822 um2 of the top's cells
+====================  ========  ========  ==========  ==========  ======  ==========================
+
 Records
 -------
 
@@ -162,7 +182,7 @@ router/eco_bench.rst          the release 1.1 bench: predicted draws, the par ru
 eco_1.1.rst                   the release 1.1 functional ECO: method, size, timing before and after
 make_signoff.rst              ``make signoff`` from a fresh clone: both levels signed off
 d4.rst                        the derivative at D = 4: outline, top grid halo, first whole sign-off
-d4_closure.rst                the derivative's closure: extraction, link pins, ECO settings, port buffer
+d4_closure.rst                the derivative's closure: extraction, link pins, ECO settings, flat timing, port ECO
 d4_depths.rst                 the derivative's bench at D = 2 and D = 5 and against far ends of another depth
 d4_mutants.rst                proofs of the surviving mutants on the derivative's RTL
 d4_handoff.rst                the derivative's hand-off views, arcs and reference pins

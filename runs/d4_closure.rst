@@ -259,8 +259,57 @@ In the work tree at commit 0dc43ba (make include 5df3690), 8 threads:
 The rounds run since the derivative's ECO goes on until 5 ps of setup; in five rounds they changed 292 cells, and
 the ECO ended within 0.2 ps of the closure layouts' figure.
 
-Whole run from a fresh clone
-----------------------------
+Whole run with the port ECO
+---------------------------
+
+``make signoff-d4 THREADS=8`` ran from a fresh clone of commit 5df3690 with an empty build folder, from 17:03 to
+19:01 on 2026-12-25 (118 minutes), with ``--record``. Its layouts are those of the port ECO above byte for byte
+(tile DEF 246cd5ca..., top DEF 90b0471c...), and its tile views for the top's layout equal the closure tile's.
+
+.. code-block:: text
+
+   signoff: d4-flow-tile           PASS make d4-tile d4-tile-final d4-tile-gds d4-tile-route (4 min)
+   signoff: d4-flow-top            PASS make d4-top (19 min)
+   signoff: d4-bench               PASS make d4-bench (21 min)
+   signoff: identity-cycle         PASS make identity-cycle (21 min)
+   signoff: d4-xcheck              PASS make d4-xcheck (21 min)
+   signoff: signoff-router_tile_d4 PASS SIGNOFF PASS router_tile_d4: 27 passed; not applicable: frozen, macros,
+                                   antenna, rebuilt, levels, faults, record (54 min)
+   signoff: d4-flat-timing         FAIL make d4-flat-timing (90 min)
+   signoff: d4-checks              PASS make d4-checks (91 min)
+   signoff: d4-scan                PASS make d4-scan (93 min)
+   signoff: d4-equiv               PASS make d4-equiv (93 min)
+   signoff: d4-gate                PASS make d4-gate (93 min)
+   signoff: d4-early               PASS make d4-tile-early d4-top-early (97 min)
+   signoff: signoff-router_d4      PASS SIGNOFF PASS router_d4: 29 passed; not applicable: frozen, antenna,
+                                   rebuilt, faults, record (117 min)
+   signoff: d4-ir-sum              PASS make d4-ir-sum (117 min)
+   signoff: d4-ir-maps             PASS make d4-ir-maps (117 min)
+
+   flat-timing: func SS: setup WNS -26.4 ps TNS -17938.0 ps (1293 failing), hold WNS 25.2 ps TNS 0.0 ps (0 failing), 0 unannotated: FAIL
+   flat-timing: func FF: setup WNS 110.7 ps TNS 0.0 ps (0 failing), hold WNS 9.6 ps TNS 0.0 ps (0 failing), 0 unannotated: PASS
+   flat-timing: shift SS: setup WNS 411.7 ps TNS 0.0 ps (0 failing), hold WNS 25.9 ps TNS 0.0 ps (0 failing), 0 unannotated: PASS
+   flat-timing: shift FF: setup WNS 527.1 ps TNS 0.0 ps (0 failing), hold WNS 9.6 ps TNS 0.0 ps (0 failing), 0 unannotated: PASS
+
+=====================================  ======================  ======================
+figure                                 ``router_tile_d4``      ``router_d4``
+=====================================  ======================  ======================
+setup slack, func SS                   +4.34 ps                +1.29 ps (links +1.6 ps)
+hold slack (worst corner)              +7.43 ps (SS)           +5.59 ps (FF)
+flow's final report                    +2.68 ps, +6.91 ps      +1.20 ps, +5.53 ps
+utilization, SLVT share                63.6%, 14.5%            70.4% of the top's rows, 0.0%
+power at the workload, TT              18.23 mW                167.24 mW with the tiles
+static IR drop, worse rail             0.58% (4.08 mV)         1.13% (7.91 mV); 1.33% summed at ``u_tile0``
+mutants, all and control               29 of 30, 20 of 20      29 of 30, 19 of 20
+=====================================  ======================  ======================
+
+The worst flat path is ``local5_in_flit[50]`` into ``u_tile6/u_input1.link_flit[50]``. The runs wrote their
+figures to ``runs/signoff.csv``; coverage and the bench figures are those of the earlier run. In the same clone
+``make handoff-d4 -j 4`` wrote 44 files and passed its 18 read-back checks (19:01 to 19:04), its manifest giving
+both levels as PASS.
+
+Whole run of the closure layouts
+--------------------------------
 
 ``make signoff-d4 THREADS=8`` ran from a fresh clone of commit c084409 with an empty build folder, from 11:42 to
 13:54 on 2026-12-25 (132 minutes). Its tile DEF (d366d98b...) and top DEF (b9743cb7...) are those of the closure
@@ -341,6 +390,8 @@ GDS and SPEF were equal in both clones.
 Not run
 -------
 
-- A tree built with the tiles balanced on the top's registers from the start, or with less insertion delay.
+- A tree with less insertion delay.
+- ``make signoff-d4 RELEASE=1`` (flat timing fails, and the release bars compare with a record run of the same
+  commit).
 - Flat timing at func FF and in the shift mode on the closure layouts before the release run.
 - A 1.x pin order with both links compressed toward the die edges (first 30% and 60% only were tried).

@@ -22,19 +22,19 @@ router_d4,bench_flits_per_cycle,13.844
 router_d4,bench_latency_cycles,9
 router_d4,bench_window_end_ns,3700.4
 router_d4,bench_window_start_ns,3362.4
-router_d4,cell_area_um2,5822.54
+router_d4,cell_area_um2,5821.65
 router_d4,core_area_um2,212495
 router_d4,die_area_um2,214562
 router_d4,excepted_endpoints,312
 router_d4,exceptions,26
-router_d4,hold_slack_ns,0.005537
+router_d4,hold_slack_ns,0.005588
 router_d4,max_delays_ns,0.676
 router_d4,period_ns,0.676
-router_d4,power_mw,167.241
-router_d4,setup_slack_ns,0.001272
+router_d4,power_mw,167.236
+router_d4,setup_slack_ns,0.001291
 router_d4,synth_cells,14184
 router_d4,timed_endpoints,43644
-router_d4,wire_length_um,1.70089e+06
+router_d4,wire_length_um,1.6991e+06
 router_eco,bench_cycles,9203
 router_eco,bench_flits_per_cycle,12.322
 router_eco,bench_latency_cycles,9
@@ -75,15 +75,15 @@ router_tile_d4,bench_flits_per_cycle,13.844
 router_tile_d4,bench_latency_cycles,9
 router_tile_d4,bench_window_end_ns,3700.4
 router_tile_d4,bench_window_start_ns,3362.4
-router_tile_d4,cell_area_um2,11161.5
+router_tile_d4,cell_area_um2,11161.6
 router_tile_d4,core_area_um2,17646.5
 router_tile_d4,die_area_um2,17934.6
 router_tile_d4,excepted_endpoints,0
 router_tile_d4,exceptions,2
 router_tile_d4,hold_slack_ns,0.007427
 router_tile_d4,period_ns,0.676
-router_tile_d4,power_mw,18.2288
-router_tile_d4,setup_slack_ns,0.00644
+router_tile_d4,power_mw,18.2291
+router_tile_d4,setup_slack_ns,0.004342
 router_tile_d4,synth_cells,43839
 router_tile_d4,timed_endpoints,81854
 router_tile_d4,wire_length_um,477044

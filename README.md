@@ -19,19 +19,19 @@ empty build folder (84 minutes, 07:56 to 09:21 on 2026-12-24): tile sign-off run
 Release 1.1 figures come from one `make eco-signoff THREADS=8` run from a fresh clone of commit 0671274 with an
 empty build folder (20:05 to 21:54 on 2026-12-24), which rebuilt the 1.0 databases, applied the functional
 ECO and signed off `router_tile_eco` and `router_eco` whole. The derivative at D = 4 (columns D = 4) comes from
-one `make signoff-d4 THREADS=8` run from a fresh clone of commit c084409 with an empty build folder (11:42 to
-13:54 on 2026-12-25), whose layouts are the closure layouts of [Derivative at D = 4: closure](runs/d4_closure.rst)
-byte for byte (tile DEF d366d98b..., top DEF b9743cb7...): `router_tile_d4` and `router_d4` whole, and the own
-checks of its layouts. Both levels end SIGNOFF OPEN, on the tile's one listed port buffer, and flat timing fails
-at func SS; every other check and own check passed. The derivative is not released and not signed off.
+one `make signoff-d4 THREADS=8` run from a fresh clone of commit 5df3690 with an empty build folder (17:03 to
+19:01 on 2026-12-25), whose layouts are those of the port ECO in [Derivative at D = 4: closure](runs/d4_closure.rst)
+byte for byte (tile DEF 246cd5ca..., top DEF 90b0471c...): `router_tile_d4` and `router_d4` whole, and the own
+checks of its layouts. Both levels are SIGNOFF PASS (run with `--record`, not with the release bars); flat
+timing fails at func SS, and every other own check passed. The derivative is not released (no release 2.0).
 The records are in [Run records](runs/README.rst).
 
 | target (specification) | tile 1.0 | tile 1.1 (ECO) | top 1.0 | top 1.1 (ECO tile) | tile D = 4 | top D = 4 |
 |---|---|---|---|---|---|---|
-| sign-off (`signoff run`, whole) | SIGNOFF PASS, 27 checks | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks | SIGNOFF OPEN: 26 passed, electrical open on one port buffer (listed) | SIGNOFF OPEN: 28 passed, levels open (the tile's open item) |
-| clock 676 ps at SS, setup | +12.3 ps | +11.3 ps | +13.3 ps | +13.1 ps | +6.4 ps | +1.3 ps (`u_register_file` adder path; links +1.6 ps) |
-| hold at SS, TT and FF | +9.6 ps | +9.6 ps | +8.1 ps | +8.1 ps | +7.4 ps | +5.5 ps (FF) |
-| slew, capacitance and fanout in func and shift | met | met | met | met | met; `col_in1_flit[64]` meets logic with no buffer (listed) | met |
+| sign-off (`signoff run`, whole) | SIGNOFF PASS, 27 checks | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 27 checks | SIGNOFF PASS, 29 checks |
+| clock 676 ps at SS, setup | +12.3 ps | +11.3 ps | +13.3 ps | +13.1 ps | +4.3 ps | +1.3 ps (`u_register_file` adder path; links +1.6 ps) |
+| hold at SS, TT and FF | +9.6 ps | +9.6 ps | +8.1 ps | +8.1 ps | +7.4 ps | +5.6 ps (FF) |
+| slew, capacitance and fanout in func and shift | met | met | met | met | met (`col_in1_flit[64]`'s buffer put back by the port ECO) | met |
 | router DRC, shorts and opens | 0 | 0 | 0 | 0 (layout of 1.0) | 0 | 0 (router) |
 | uniform throughput, 11 flits a cycle | 12.88 at D = 3 | 12.32 | same bench | same bench | 13.84 at D = 4; 9.78 at D = 2 (at least 8) | 13.84 at D = 4 (goal met) |
 | no-load latency, 10 cycles at most | 9 cycles | 9 cycles | same bench | same bench | 9 cycles | same bench |
@@ -41,7 +41,7 @@ The records are in [Run records](runs/README.rst).
 | coverage, 90% of lines and branches | 100%, 98.96% | 100%, 99.00% | 100%, 99.29% | 100%, 99.31% | 100%, 99.00% | 100%, 99.31% |
 | mutants caught, 85% (control 70%) | 28 of 30, 20 of 20 | 29 of 30, 20 of 20 | 27 of 30, 19 of 20 | 29 of 30, 19 of 20 | 29 of 30, 20 of 20 (14 proved equivalent) | 29 of 30, 19 of 20 (17 and 94 proved equivalent) |
 | ECO size (goals): cells added, removed, nets routed again | | 109, 44, 252 (at most 250, 100, 1,000) | | layout unchanged (`make eco-top-unchanged`) | | |
-| flat timing across both levels (`make flat-timing`) | | | func SS setup +7.4 ps, FF hold +8.3 ps | func SS setup +4.4 ps, FF hold +8.3 ps, shift met | | func SS setup -28.5 ps over 1,236 endpoints (listed), FF hold +9.6 ps, shift met |
+| flat timing across both levels (`make flat-timing`) | | | func SS setup +7.4 ps, FF hold +8.3 ps | func SS setup +4.4 ps, FF hold +8.3 ps, shift met | | func SS setup -26.4 ps over 1,293 endpoints (listed), FF hold +9.6 ps, shift met |
 | equivalence of the routed netlists to the RTL (`make equiv`) | proved | proved (patched RTL) | proved | proved (patched RTL) | proved (D = 4 RTL) | proved (D = 4 RTL) |
 | scan shift through every chain (`make scan`) | 8 chains | 8 chains | 17 chains | 17 chains | 8 chains | 17 chains |
 | floorplan and scan targets (`make checks`) | pass | pass | pass | pass | pass (63.6%, SLVT 14.5%) | pass (SLVT 0.0%) |
@@ -114,27 +114,39 @@ Closed:
   files and passed its 18 checks (13:54 to 13:58), and `make handoff-arcs-d4` finished every view and flat
   session (13:58 to 14:12; the view the pessimistic side at the reset pins, `rst_n` 623.0 against 645.2 ps of
   bound left at FF).
+- The tile's port buffer on `col_in1_flit[64]` is closed by a port ECO at both levels (`PORT_ECO`, set by
+  `make d4-TARGET`): the tile's ECO layout, whose views closed the top, gets its buffer back in a stage of its own
+  (`flow/router_tile/ports.tcl`), the top is laid out up to its ECO on the views from before it, and its ECO runs
+  again on its routed layout with the tile's final views (`eco_ports`, +2.69 ps against +2.87 ps before it). In
+  the run above both levels are SIGNOFF PASS: `router_tile_d4` with 27 checks (+4.34 ps of setup, +7.43 ps of
+  hold), `router_d4` with 29 (+1.29 ps, +5.59 ps). A top laid out anew on the changed tile had not closed (-28.1
+  to -63 ps, with its register file placed elsewhere and the spine congested; [Derivative at D = 4:
+  closure](runs/d4_closure.rst), sections Register file placement and Port ECO).
 - The closure had a design review of its own, whose seven findings are in [Design review](doc/design_review.rst),
-  table Review of the derivative's closure.
-- CI: `make ci THREADS=4` with an empty `HOME` passed all 32 steps in 27 minutes in a fresh clone of commit
-  cefa6fe (11:53 to 12:20 on 2026-12-25), the derivative's lane with the depth range and links between depths
+  table Review of the derivative's closure, with an eighth on the port ECO.
+- CI: `make ci THREADS=4` with an empty `HOME` passed all 32 steps in 31 minutes in a fresh clone of commit
+  c9eaafd (17:26 to 17:57 on 2026-12-25), the derivative's lane with the depth range and links between depths
   included, beside the derivative's run above.
-- Releases 1.0 and 1.1 still build unchanged: in fresh clones of commits b0aa3f3 and c084409, after the
-  closure's flow changes, the 1.0 rebuild passed `make release-1.0-check`, and the 1.1 ECO rebuilt on it gave
+- Releases 1.0 and 1.1 still build unchanged: in fresh clones of commits b0aa3f3, c084409, 5b5c887 and c9eaafd,
+  after the closure's and the port ECO's flow changes, the 1.0 rebuild passed `make release-1.0-check`, and the 1.1 ECO rebuilt on it gave
   the release 1.1 build's tile DEF, GDS, netlist, LEF, Liberty and SPEF and top DEF, netlist, GDS and SPEF byte
   for byte (12 of 12; [Derivative at D = 4: closure](runs/d4_closure.rst), section Releases 1.0 and 1.1).
 
 Open:
 
-- The derivative is not released (release 2.0 is not made). Its misses, each in `signoff/pending` with its
-  figure: the tile's port `col_in1_flit[64]` meets logic with no buffer (setup repair took it out; a buffer put
-  back changed the tile's views enough that the top's ECO ended at -28.1 ps instead of +1.18 ps), and flat
-  timing misses func SS by 28.5 ps over 1,236 endpoints on the tiles' link inputs, because it counts the port
-  budgets from the mean of all registers, which the top's tree puts about 29 ps after the top's own registers
-  that sign-off counts from. `make signoff-d4 RELEASE=1` was not run, since nothing may be open under it.
+- The derivative is not released (release 2.0 is not made). Its miss, in `signoff/pending` with its figure:
+  flat timing misses func SS by 26.4 ps over 1,293 endpoints on the tiles' link inputs (28.5 ps on the closure
+  layouts), because it counts the port budgets from the mean of all registers, which the top's tree puts about
+  30 ps after the top's own registers that sign-off counts from, and each link input's window of setup and hold
+  (9 to 19 ps) cannot hold that offset at both corners. Three attempts (tiles lifted one level, link budgets that
+  moved the hold padding into the tile, a tree with the tiles 5 to 13 ps late) each left the top at -12.6 to
+  -25.8 ps ([Derivative at D = 4: closure](runs/d4_closure.rst), section Flat timing: three attempts). `make
+  signoff-d4 RELEASE=1` was not run: flat timing would fail it, and its release bars need a record run of the
+  same commit first (the run above).
 - The derivative's margins are thinner than 1.x's: top setup +1.3 ps (`u_register_file.discard_tile_sum` to
   `discard_amount`, two of the kit's full adders between registers clocked 76 ps apart) and +1.6 ps on the link
-  input `global1_in_flit[14]` into `u_tile0`, hold +5.5 ps; tile setup +6.4 ps, hold +7.4 ps. The link inputs'
+  input `local5_in_flit[50]` into `u_tile6`, hold +5.6 ps; tile setup +4.3 ps (+6.4 ps before its port buffer), hold
+  +7.4 ps. The link inputs'
   setup and hold add up to windows of 9 to 19 ps, which the 5% derates on a tree of about 520 ps, with no credit
   for the clock path shared with the port budgets' reference register, and the hold buffers at FF limit.
 - The mutant proofs start from zeros, restate the reset tree, the subswitch's credit register and the top's row
