@@ -306,7 +306,18 @@ mutants, all and control               29 of 30, 20 of 20      29 of 30, 19 of 2
 The worst flat path is ``local5_in_flit[50]`` into ``u_tile6/u_input1.link_flit[50]``. The runs wrote their
 figures to ``runs/signoff.csv``; coverage and the bench figures are those of the earlier run. In the same clone
 ``make handoff-d4 -j 4`` wrote 44 files and passed its 18 read-back checks (19:01 to 19:04), its manifest giving
-both levels as PASS.
+both levels as PASS, and ``make handoff-arcs-d4`` finished every view and flat session (19:04 to 19:15):
+
+.. code-block:: text
+
+   arcs: view FF rst_n      setup  bound, slack 623.0 ps at u_router/rst_n (required 623.0, arrival 0.0)
+   arcs: flat FF rst_n      setup  bound, slack 645.2 ps at u_core_reset_sync.stage1$_DFF_P_/D (required 661.5, arrival 16.2)
+   arcs: view FF ring_rst_n setup  bound, slack 636.0 ps at u_router/ring_rst_n (required 636.0, arrival 0.0)
+   arcs: flat FF ring_rst_n setup  bound, slack 653.9 ps at u_ring_reset_sync.stage1$_DFF_P_/D (required 663.4, arrival 9.5)
+
+CI (``make ci THREADS=4``, empty ``HOME``) passed 32 steps in a fresh clone of commit c9eaafd (17:26 to 17:57),
+and in a fresh clone of the same commit ``make release-1.0-check`` passed and the rebuilt 1.1 ECO's 12 files
+equalled the release 1.1 build's (17:11 to 17:21, three threads; also at 5b5c887, 15:31 to 15:40).
 
 Whole run of the closure layouts
 --------------------------------

@@ -110,10 +110,10 @@ Closed:
   handoff-arcs-d4` compares the top's view with flat timing at its reset and ring pins (within 0.8 ps, the view
   the pessimistic side). The SDC reference pins chosen at SS lie at most 2.49 ps from the FF mean, against a
   window of 33.8 ps ([Hand-off views of the derivative at D = 4](runs/d4_handoff.rst)). These ran on the
-  derivative's first layouts. On the closure layouts, in the clone of the run above, `make handoff-d4` wrote 44
-  files and passed its 18 checks (13:54 to 13:58), and `make handoff-arcs-d4` finished every view and flat
-  session (13:58 to 14:12; the view the pessimistic side at the reset pins, `rst_n` 623.0 against 645.2 ps of
-  bound left at FF).
+  derivative's first layouts. On the port-ECO layouts, in the clone of the run above, `make handoff-d4` wrote 44
+  files and passed its 18 checks (19:01 to 19:04; its manifest gives both levels as PASS), and `make
+  handoff-arcs-d4` finished every view and flat session (19:04 to 19:15; the view the pessimistic side at the
+  reset pins, `rst_n` 623.0 against 645.2 ps of bound left at FF), as it had on the closure layouts.
 - The tile's port buffer on `col_in1_flit[64]` is closed by a port ECO at both levels (`PORT_ECO`, set by
   `make d4-TARGET`): the tile's ECO layout, whose views closed the top, gets its buffer back in a stage of its own
   (`flow/router_tile/ports.tcl`), the top is laid out up to its ECO on the views from before it, and its ECO runs
