@@ -24,6 +24,7 @@ one `make signoff-d4 THREADS=8` run from a fresh clone of commit 5df3690 with an
 byte for byte (tile DEF 246cd5ca..., top DEF 90b0471c...): `router_tile_d4` and `router_d4` whole, and the own
 checks of its layouts. Both levels are SIGNOFF PASS (run with `--record`, not with the release bars); flat
 timing fails at func SS, and every other own check passed. The derivative is not released (no release 2.0).
+Later commits, up to the one that holds this README, add only records and documents.
 The records are in [Run records](runs/README.rst).
 
 | target (specification) | tile 1.0 | tile 1.1 (ECO) | top 1.0 | top 1.1 (ECO tile) | tile D = 4 | top D = 4 |
