@@ -369,3 +369,74 @@ ECO was planned, not by that review.
        through that one pin of each tile.
      - ``router_d4`` sign-off and ``make d4-flat-timing`` on the final views (run record Derivative at D = 4:
        closure, section Port ECO)
+
+The repair of the derivative's link ports and output VC allocation (Router interface, sections Link signals, Port
+state, Credits and Ordering and arbitration, and Router plan, sections Units and Derivative at D = 4) was
+reviewed by one reviewer with only the requirements, the plan, the interface and the integration notes. The
+sixth table lists its findings.
+
+.. list-table:: Review of the link port and output VC repairs
+   :header-rows: 1
+   :widths: 3 30 7 35 25
+
+   * - #
+     - failing case
+     - severity
+     - fix or reason for none
+     - test or run that covers it
+   * - 1
+     - If a row input's VC pick ignored the turns, two row inputs that each wait for the output VC whose turn
+       is the other's would present the wrong lane in every cycle, and neither output VC would ever be taken.
+     - high
+     - The turn gates eligibility, so the VC pick of a row input sees only lanes whose output VC is free and
+       on its turn, or has no other waiter. The interface now says so.
+     - ``fairness`` and every bench run at D = 2 to 5 (no stall)
+   * - 2
+     - A fall of ``link_up`` at one end only (a receiver that relocks alone) leaves the other end counting and
+       sending in the old session: it resumes a cut packet and keeps credits that the far input has reset.
+     - high
+     - New duty of the link layer: it lowers ``link_up`` at both ends whenever it lowers it at one, and raises
+       neither again until both have been low.
+     - Rule only: the bench's link model keeps it, and no run breaks it on purpose
+   * - 3
+     - After a fall and rise of ``ready`` with ``link_up`` high, the partner's new start-up credits were not
+       bound by the rule that raises ``link_up`` before the first credit, since that rule counted from the
+       last rise of ``link_up``.
+     - medium
+     - The rule now counts from the partner's port coming up, and the link layer delivers each rise of
+       ``ready`` as well as each fall in order with the credits.
+     - Rule only
+   * - 4
+     - A flit chosen in the cycle before ``ready`` falls is neither sent nor counted.
+     - medium
+     - The output stops it as it stops a flit on a fall of ``link_up`` and discards its packet, counted once at
+       its tail. The Port state section now says so.
+     - Read from the RTL; no run toggles route enable in mid-packet
+   * - 5
+     - The interface carried the new rules while the notes called the derivative release 1.1's function, so a
+       testbench of release 1.x written from the interface would check rules that 1.x lacks.
+     - medium
+     - The interface ends with section Release 1.x, which lists the differences, and the plan's section
+       Derivative at D = 4 names the repairs and their patch.
+     - Documents
+   * - 6
+     - The plan put every pointer update of the subswitch into its one-cycle grant, while the turns are
+       registered a cycle ahead and cost a cycle after a take.
+     - low
+     - The plan now says that the turns only gate eligibility and add no stage, and what the cycle after a
+       take costs.
+     - ``workload`` at D = 2 to 5 against the throughput targets
+   * - 7
+     - Three small contradictions: the pending count after a fall is D less one on a VC that owes an aborted
+       tail; the notes said "before" where the interface says "no later than"; the plan still called the credit
+       check a cover on every port.
+     - low
+     - Each sentence corrected.
+     - Documents
+   * - 8
+     - A fall of ``ready`` shorter than the link's round trip lets flits that the partner sent before it saw
+       the fall reach the router after ``ready`` rises again, into VCs that it has emptied.
+     - low
+     - New duty: the link layer drops the flits and credits that the partner sent before it saw the router's
+       last rise of ``ready``.
+     - Rule only

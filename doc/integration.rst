@@ -93,8 +93,9 @@ The block takes two clocks, ``clk`` for the core and ``ring_clk`` for the ring s
 and the uncertainties are in Router plan, section Clocks and modes. The two clocks need no phase or frequency
 relation, but the fixed spacing of ring accesses assumes that one ring cycle lasts at least 11 ``clk`` cycles
 (Router plan, section Register ring). If you slow ``clk`` further, for example on a tester, an access spaced by
-the minimum can come back busy, and the master must retry it. In the shift mode both clocks run at the shift
-period with ``scan_en`` high.
+the minimum can come back busy, and the master must retry it. You may stop ``ring_clk`` outside a reset. Routing
+goes on, an access that the stop has accepted is performed once, and its handshake ends when the clock runs
+again. In the shift mode both clocks run at the shift period with ``scan_en`` high.
 
 ``clk`` enters one tree in the top, with a BUFx12f root and BUFx4 to BUFx12f buffers, built with a skew bound of
 20 ps. It drives the top's registers and the ``clk`` pin of each tile. The tree builder balances each tile's
@@ -216,7 +217,11 @@ scan ports                  The tester's paths in ``shift``, on the shift clock.
 
 The link layer must carry every link signal synchronous to ``clk`` and follow the rules of Router interface,
 section Link signals. The block contains no synchronizer on a link, so a PHY on another clock must cross into
-``clk`` in the link layer. The link and ring budgets stay the same in the shift mode, because the partners do
+``clk`` in the link layer. Two of those rules are the link layer's own work: it drops the flit and the credit that
+a router drives in the first cycle in which its ``link_up`` is low, and it raises a router's ``link_up`` no later
+than the cycle in which it delivers the partner's first credit. A link layer that delivers credits earlier, as
+release 1.x allowed, loses them at the derivative, and the VCs whose credits were lost stall until the link next
+comes up. A 1.x router works under the same rules. The link and ring budgets stay the same in the shift mode, because the partners do
 not change with the mode.
 
 Resets
@@ -421,8 +426,9 @@ pin order left up to 150 um.
 Links between depths
 ~~~~~~~~~~~~~~~~~~~~
 
-A global link can join a router of release 1.x (D = 3) to the derivative (D = 4). The link layer needs nothing
-new, because each side follows Router interface, section Credits, at its own depth. While a port is down its
+A global link can join a router of release 1.x (D = 3) to the derivative (D = 4). The link layer keeps the rules
+of Router interface, section Link signals, at both ends, and each side follows section Credits at its own
+depth. While a port is down its
 input holds D credits on every VC, and after link-up it returns them, ``4 * D`` in all. An output's count starts
 at zero at link-up and counts the credits that the far end returns, up to its own D. Each lane therefore starts
 with the smaller of the two depths, and neither router sends more flits into a lane than the far buffer holds.
@@ -436,7 +442,10 @@ A 1.x router facing the derivative receives four credits a lane. Its count satur
 which leaves one slot of each lane in the derivative's buffer unused until the link comes up again. The 1.x
 output unit's assertion ``no_credit_beyond_depth`` fires on every dropped credit, at most once a lane at each
 link-up, so expect it, and only it, on the output units of such ports when you simulate a 1.x router in the
-chip. The derivative's RTL has a cover there instead, so it reports nothing when it faces a deeper partner.
+chip. In the derivative's RTL that check is an assertion on every port whose far end has the router's own depth
+and a cover on each port named in the macro ``ROUTER_DEEPER_FAR_ENDS``, a 16-bit mask by port number (bit 15
+for ``global4``). Define it in your simulation for the ports that face a deeper router. It reaches the checks
+alone and changes no netlist.
 
 The testbench checked both cases with far ends of the other depth on the five global links (``make
 link-depth``, run record Derivative: depth range and links between depths). Neither case was run against a

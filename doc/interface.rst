@@ -86,8 +86,23 @@ All link signals are synchronous to ``clk``. The link layer between two routers 
 
 * carry ``ready`` to the partner, and raise ``link_up`` only while the link is trained and the partner's ``ready``
   is high,
-* deliver credits and each fall of ``ready``, however short, in the order in which they were sent,
-* pass flits and credits unchanged, at most one flit and one credit a cycle.
+* deliver credits and each fall and rise of ``ready``, however short, in the order in which they were sent,
+* pass flits and credits unchanged, at most one flit and one credit a cycle,
+* lower ``link_up`` at both ends whenever it lowers it at one, and raise neither end again until both have been
+  low,
+* carry a flit or a credit that a router drives only from a cycle in which that router's ``link_up`` is high, and
+  drop what it drives in the first cycle in which ``link_up`` is low (section Port state),
+* deliver a flit or a credit to a router only in a cycle in which that router's ``link_up`` is high, and drop
+  those that the partner sent before it saw this router's last rise of ``ready``,
+* raise ``link_up`` no later than the cycle in which it would deliver the first credit that the partner returns
+  after its port came up.
+
+A link layer can keep these rules whenever it loses training, because it lowers ``link_up`` itself and knows
+what it has carried. The partner's ``ready`` reaches it ahead of the partner's first credit, on a trained link,
+so it can raise ``link_up`` in time, or hold the credits until it has. When training is lost, it lowers
+``link_up`` at both ends and drops the flits and credits that it still holds. A credit that reaches a router
+while its ``link_up`` is low is dropped there (section Credits), and with it a flit slot of the far buffer until
+the link next comes up.
 
 Port state
 ~~~~~~~~~~
@@ -102,13 +117,23 @@ While a port is down:
 - its input empties its VC buffers. A VC whose packet has already sent its head flit on towards an output is
   closed with one aborted tail flit, which follows the packet's route;
 - a flit that is in the link input register when the port goes down is dropped, and the upstream partner does
-  not resume a cut packet;
+  not resume a cut packet. INPUT_COUNT counts that flit when ``link_up`` fell, and not when ``ready`` fell;
 - its output sends nothing, and each flit that reaches it is discarded at once, one flit a cycle for each source
   tile. The output pops at most one flit a cycle from each source tile, sent or discarded, because the column
   credit return carries one credit a cycle. A packet of which a flit was discarded is discarded up to and
   including its tail, even when the port comes up again in between. The same holds for a packet that held the
   downstream VC when the port went down, and that hold is released in the same cycle. A VC therefore resumes
   only at a head flit.
+
+The link outputs are driven by registers, loaded in the cycle before they show, so in the first cycle in which
+``link_up`` is low ``out_valid`` and ``in_credit_valid`` can still carry a flit and a credit chosen while the port
+was up. A path from ``link_up`` to those pins within the cycle would not fit the port budgets, 340 ps in and
+340 ps out of a 676 ps cycle on local and global ports. Neither is sent: the link layer drops both (section Link
+signals), the input's pending count takes its value for a down port from the next cycle, and the output counts
+the flit in OUTPUT_COUNT only if ``link_up`` is still high in the cycle in which it shows. The output treats the
+flit as discarded, so its packet is discarded up to and including its tail and counted once in DISCARD_COUNT.
+``ready`` and the port state come from one register, so a fall of ``ready`` stops both pins in its own cycle, and
+the flit that the output chose in the cycle before is discarded in the same way.
 
 Credits
 ~~~~~~~
@@ -119,14 +144,18 @@ An upstream router may send one flit a cycle, on a VC for which it holds a credi
 The input keeps a pending credit count for each VC. It is ``D`` while the port is down and rises by one for every
 flit that leaves that VC's buffer, or that the input discards. In each cycle in which the port is up, the input
 returns one credit, ``in_credit_valid`` with ``in_credit_vc``, from a VC whose count is not zero, chosen round
-robin, and lowers that count. No credit is returned in the cycle in which ``link_up`` or ``ready`` falls. After a
-port comes up the first ``4 * D`` credits therefore take at least ``4 * D`` cycles.
+robin, and lowers that count. No credit leaves in the cycle in which ``ready`` falls, and one that leaves in the
+first cycle in which ``link_up`` is low is not returned (section Port state). After a port comes up the first
+``4 * D`` credits therefore take at least ``4 * D`` cycles.
 
-The output keeps a credit count for each downstream VC. It is cleared while ``ready`` is low and in the cycle after
-``link_up`` falls. Otherwise each credit on ``out_credit_valid`` raises the count of ``out_credit_vc`` by one, one
-cycle after it arrives, whether or not ``link_up`` is high, because the partner may come up first. A count
-saturates at ``D``, and an assertion flags a credit beyond ``D``. A credit and a sent flit on the same VC in one
-cycle leave the count unchanged. The output sends a flit only on a VC whose count is not zero.
+The output keeps a credit count for each downstream VC. It is zero while ``ready`` or ``link_up`` is low. A credit
+on ``out_credit_valid`` in a cycle in which ``link_up`` is high raises the count of ``out_credit_vc`` by one, one
+cycle after it arrives. A credit that arrives while ``link_up`` is low is dropped, the first cycle of a fall
+included, because it belongs to a partner session that has ended or that this end has not seen begin. A count
+saturates at ``D``. On a port whose far end has this router's depth an assertion flags a credit beyond ``D``, and
+on a port configured with a deeper far end the check is a cover (Integration notes, section Links between
+depths). A credit and a sent flit on the same VC in one cycle leave the count unchanged. The output sends a flit
+only on a VC whose count is not zero.
 
 Routing
 -------
@@ -134,8 +163,8 @@ Routing
 The input unit routes each head flit as it enters the input VC buffer. Routing uses the router's own group and
 router numbers from the identity register, the destination-group table of that input (64 entries of a valid bit and
 a port number), the route mode and the congestion vector. The target group is ``inter_group`` in phase 1 and
-``dest_group`` otherwise (phase 3 is taken as phase 2). A packet in phase 1 that has reached its intermediate group
-(own group equals ``inter_group``) moves to phase 2 and targets ``dest_group``.
+``dest_group`` otherwise (phase 3 is taken as phase 2, and the header keeps phase 3). A packet in phase 1 that
+has reached its intermediate group (own group equals ``inter_group``) moves to phase 2 and targets ``dest_group``.
 
 1. Progressive adaptive routing applies while the packet is in phase 0, ``global_hops`` is 0, ``local_hops`` is 0
    or 1, and ``dest_group`` is not the own group. The input unit draws an intermediate group ``I`` from its own
@@ -244,27 +273,35 @@ the testbench need not model.
 
 Where requests meet on one resource:
 
-- Two row inputs whose front flits want the same column output and output VC in one cycle: the output VC is held
-  from head to tail by one row buffer lane (row input and input VC). A head is eligible only while that output VC
-  is free, so one packet is granted and the other waits until the first one's tail has passed.
+- Two row inputs whose front flits want the same column output and output VC: the output VC is held from head
+  to tail by one row buffer lane (row input and input VC), so one packet is granted and the other waits until the
+  first one's tail has passed. Each column output and output VC gives itself round robin among the row inputs
+  whose heads wait for it. Its turn is the first waiting row input after the last one that took it, and while
+  others wait, no head may take it in the cycle after a take. With no other row input waiting, a head may take a
+  free output VC at once.
 - Two lanes of one input (two input VCs) whose packets want the same output VC: the hold is keyed by the lane, so
   the second packet waits for the first one's tail, and the packets do not interleave. A row input's VC pointer
   moves only when that row input wins its column output.
 - Two source tiles with packets for the same output and output VC: the output unit gives the downstream VC to one
-  column buffer lane (source tile and VC) from head to tail.
+  column buffer lane (source tile and VC) from head to tail. The two lanes take the VC in turn: after a head of
+  one takes it, a waiting head of the other has priority for it.
 - A credit return and a sent flit on one VC in the same cycle: see Credits.
 - A table write and a head flit that reads the same entry in one cycle: the head flit is routed with the old
   entry. From the next cycle the new entry is used. No head flit sees a mix of the two.
 - A write to CONTROL or IDENTITY during traffic: like a table write, it takes effect in all 16 input units in
-  the same cycle, and each head flit is routed wholly with the old or wholly with the new value. That cycle is
-  not fixed against the ring's accept, because the access crosses clocks.
+  the same cycle, and each head flit is routed wholly with the old or wholly with the new value. Counted from
+  the accepting edge ``r`` of section Intermediate group draw, a new route mode is in effect from the cycle
+  after the fifth ``clk`` edge, as a new identity is, and a new table entry from the cycle after the sixth.
+  ``ready`` changes in the cycle after the sixth edge. Each is one edge later when the request reaches its
+  first synchronizer flop too late for the first edge.
 - Two register accesses: the stop performs one at a time, and a word addressed to it while an access is in
   progress passes on busy (section Register ring).
 - A counter's increment and a ring access to that counter in one cycle, and discards that several units report
   in one cycle: see Registers.
 - A flit in the first cycle in which ``link_up`` is high: the input registers ``link_up`` before it acts on it,
   so the port is not yet up and the flit is dropped. A partner that keeps the credit rules never sends it, since
-  the first credit leaves the input two cycles after ``link_up`` rises.
+  the first credit leaves the input two cycles after ``link_up`` rises, or one cycle after ``ready`` rises while
+  ``link_up`` is high.
 - A link going down in the middle of a packet: see Port state. The upstream partner sees its packet closed by an
   aborted tail at every output that its head reached.
 
@@ -328,8 +365,13 @@ The master retries it later. Otherwise:
 An access that is in progress when the stop sees the core domain enter reset is cancelled: a write is not
 performed, and the aborted bit of the access status is set. An access that the core side completed just before
 its reset reports no abort, and its effect is cleared by that reset. After the core reset ends, the core side
-does not act on a request that it has not seen start. For up to 3 ring cycles after either reset ends, the stop
-may still answer busy, because the core reset state reaches it through a synchronizer, so the master retries.
+does not act on a request that it has not seen start.
+
+Count ``ring_clk`` edges from the rise of a reset pin. After ``ring_rst_n`` rises, the stop loses the words at the
+first two edges and answers busy at the third and fourth. After ``rst_n`` rises, it answers busy up to the second
+``ring_clk`` edge after the second ``clk`` edge, which at the functional clock periods is at most the third edge,
+and for the rest of the access spacing of an access accepted before the reset. Each count is one edge later when
+a synchronizer samples the change too late for its first edge. The master retries every busy word.
 
 A ring reset alone does not cancel an access that the core side has already taken: a write may still be
 performed, and a read's result is lost with the read data register.
@@ -343,7 +385,7 @@ bits read 0.
 =============  ===================  =======  ==============================================================
 address        name                 reset    bits
 =============  ===================  =======  ==============================================================
-0x00 to 0x3F   TABLE[g]             invalid  4: valid, 3:0: port. A write sets entry g in all 16 input
+0x00 to 0x3F   TABLE[g]             0        4: valid, 3:0: port. A write sets entry g in all 16 input
                                              units. A read returns entry g of the input unit that
                                              TABLE_SELECT names.
 0x40           CONTROL              0        0: route enable, 2:1: route mode (0 adaptive, 1 minimal,
@@ -352,7 +394,9 @@ address        name                 reset    bits
 0x42           TABLE_SELECT         0        3:0: input unit (port number) for table reads
 0x80 to 0x8F   INPUT_COUNT[p]       0        flits accepted at input p, discarded ones included
 0x90 to 0x9F   OUTPUT_COUNT[p]      0        flits sent on output p
-0xA0           DISCARD_COUNT        0        packets discarded, counted at their tails
+0xA0           DISCARD_COUNT        0        packets discarded, counted once at their tails or aborted tails.
+                                             An input does not count the packets that it empties from
+                                             its buffers when its port goes down.
 =============  ===================  =======  ==============================================================
 
 Counters wrap at 2**32, and a write sets a counter's value. A read and an increment of one counter in one cycle
@@ -381,16 +425,18 @@ in its own domain by two flip-flops and then acts as a synchronous reset, so it 
 clock runs. Each must stay low for at least its minimum length, with both clocks running. Router plan, section
 Resets, derives the minimums.
 
-==============  =======  ===========================================================================
-reset           minimum  a reset of this domain alone
-==============  =======  ===========================================================================
-``rst_n``       48 ns    clears the state of all ports, the table valid bits, CONTROL, IDENTITY,
-                         TABLE_SELECT and the counters, drops ``ready`` on all ports and cancels an
-                         open ring access. The ring keeps running, and the stop answers busy.
-``ring_rst_n``  32 ns    clears the stop, its read data register and its access status, and drops the
-                         request. Words reaching the stop are lost (section Register ring). The core
-                         keeps routing with its tables.
-==============  =======  ===========================================================================
+==============  ============================  ===========================================================
+reset           minimum, the longer of        a reset of this domain alone
+==============  ============================  ===========================================================
+``rst_n``       48 ns and 9 ``clk`` cycles    clears the state of all ports, the tables, CONTROL,
+                plus 4 ``ring_clk`` cycles    IDENTITY, TABLE_SELECT and the counters, drops ``ready``
+                                              on all ports and cancels an open ring access. The ring
+                                              keeps running, and the stop answers busy.
+``ring_rst_n``  32 ns and 3 ``ring_clk``      clears the stop, its read data register and its access
+                cycles plus 4 ``clk`` cycles  status, and drops the request. Words reaching the stop are
+                                              lost (section Register ring). The core keeps routing with
+                                              its tables.
+==============  ============================  ===========================================================
 
 Buffer storage is not reset. No link accepts a flit while the core is in reset, because ``ready`` is low.
 
@@ -452,3 +498,12 @@ little logic, except
 follow its pins by one cycle. The top's spine registers every row bus,
 row credit, column channel, column credit, the congestion vector, the configuration signals and ``rst_n`` once
 between tiles.
+
+Release 1.x
+-----------
+
+Releases 1.0 and 1.1 differ from this page as follows. Their output credit count is cleared while ``ready`` is low
+and in the cycle after ``link_up`` falls, and counts every other credit, whether or not ``link_up`` is high. They
+count the flit that shows in the first cycle in which ``link_up`` is low in OUTPUT_COUNT, and a packet whose tail
+shows then is not counted in DISCARD_COUNT. Their output VCs are not given in turn: a freed output VC goes to the waiting row input or source row that
+the shared arbiter's pointer favours. Their output unit asserts on every credit beyond ``D``.

@@ -81,7 +81,8 @@ Nine registers, with no buffer bypassed, give the no-load latency of Router inte
 cycle inside the specification's limit of 10. The subswitch cycle, from the row
 buffer to the column channel register, is the critical path of the block. Its VC pick in each row input, its
 pick at each column output and the pointer update all fall in one cycle, and the latency limit leaves no stage
-to split it.
+to split it. The round-robin turns at the output VCs (section Units, Subswitch) are registered a cycle ahead and
+only gate which lanes are eligible, so they add no stage.
 
 Units
 -----
@@ -102,12 +103,16 @@ Subswitch (one a tile)
   Eight row inputs go to four column outputs, which are the two output units of this tile and the two of the
   other tile in its column. A lane is eligible when its column buffer lane has a credit and the output VC at that
   column output is free or already held by the same row buffer lane. A head takes the hold and its tail frees it,
-  so two packets never interleave on one output VC.
+  so two packets never interleave on one output VC. A head that waits for a held output VC is not a requester,
+  so each column output and output VC keeps its own round-robin turn among the row inputs whose heads wait for
+  it, moved past each row input that takes it. The turn is registered a cycle ahead, which keeps it off the grant
+  path. The cost is one cycle in which nobody may take the output VC after a take while others wait.
 
 Output unit (two a tile)
   A column buffer with a lane of D flits for each source row and output VC. Each downstream VC is given to one
-  lane from head to tail, and a round-robin arbiter sends one flit a cycle on a VC with a downstream credit. The
-  unit reports its occupancy level and credit level to the top.
+  lane from head to tail, in turn between the two source rows whose heads wait for it, and a round-robin
+  arbiter sends one flit a cycle on a VC with a downstream credit. The unit reports its occupancy level and
+  credit level to the top.
 
 Top
   The spine registers each signal between tiles once: row buses, row credits, column channels, column credits,
@@ -140,7 +145,7 @@ port's congestion level reaches twice the Valiant port's plus a bias of 2 levels
 evaluated again, so a third source-group hop cannot happen. Router interface, section Routing, gives the exact
 rule, the legal draws, the route modes and the discard of a packet whose entry is invalid.
 
-The output VC follows the routing phase and not the hop count (Router interface, section Routing, gives it for
+The output VC follows the port's class and the hop counts (Router interface, section Routing, gives it for
 each class). Written as Lk for VC k on a local link and Gk for VC k on a global link, every legal path then climbs
 the order L0, L1, G0, L2, G1, L3 (minimal L0 G0 L2, Valiant L0 L1 G0 L2 G1 L3). All buffers in the router are split
 into per-VC lanes, row buffer lanes by input VC and column buffer lanes by output VC, so a flit waits only for a
@@ -196,7 +201,8 @@ All buffers are protected by credits, one per flit slot of a lane.
   buffer credits per column output and output VC. Both reset to D.
 * At a link input, a pending credit count per VC returns one credit a cycle, round robin, so start-up credits
   and live credits share one path.
-* At a link output, a credit count per downstream VC saturates at D, and an assertion flags a credit beyond D.
+* At a link output, a credit count per downstream VC counts only while ``link_up`` is high and saturates at D.
+  An assertion flags a credit beyond D on a port whose far end has the same depth.
 
 Router interface, section Credits, gives when the link counts are set, cleared and counted.
 
@@ -230,39 +236,46 @@ and buffer storage is not. Router interface, section Clocks, resets and test, gi
 and its minimum length, which the rest of this section derives.
 
 Both minimums assume that both clocks are running. Each is built up from the worst-case delays of the
-synchronizers and the handshake, with ``clk`` at 676 ps and ``ring_clk`` at 8 ns. A synchronizer can lose one
-sampling edge when its input changes near the edge, so it is counted as three cycles of its clock.
+synchronizers and the handshake, counted in cycles of each clock, and the tables also give them at the functional
+periods, ``clk`` at 676 ps and ``ring_clk`` at 8 ns. A synchronizer can lose one sampling edge when its input
+changes near the edge, so it is counted as three cycles of its clock.
 
-The core reset must clear the ``clk`` registers for at least two cycles and must outlast the cancel of an open
+The core reset must clear the ``clk`` registers for at least three cycles and must outlast the cancel of an open
 ring access, so that both sides of the handshake are idle when the core leaves reset.
 
-====================================================================================  ===========
-core reset step                                                                       worst case
-====================================================================================  ===========
-``rst_n`` through the core reset synchronizer (3 ``clk`` cycles)                      2.0 ns
-core reset state through the stop's synchronizer into ``ring_clk`` (3 ring cycles)    24 ns
-stop cancels the open access and drops the request (1 ring cycle)                     8 ns
-dropped request through the core side's synchronizer (3 ``clk`` cycles)               2.0 ns
-two cycles of reset at the synchronizer output, and the spine register to the tiles   2.0 ns
-total                                                                                 38 ns
-====================================================================================  ===========
+====================================================================  ==================  ===========
+core reset step                                                       cycles              functional
+====================================================================  ==================  ===========
+``rst_n`` through the core reset synchronizer                         3 ``clk``           2.0 ns
+core reset state through the stop's synchronizer into ``ring_clk``    3 ring              24 ns
+stop cancels the open access and drops the request                    1 ring              8 ns
+dropped request through the core side's synchronizer                  3 ``clk``           2.0 ns
+three cycles of reset at the synchronizer output                      3 ``clk``           2.0 ns
+total                                                                 9 ``clk``, 4 ring   38 ns
+====================================================================  ==================  ===========
 
-Rounded up to six ring cycles, the minimum is 48 ns, and it leaves 10 ns of margin, more than one ring cycle.
-The two cycles at the synchronizer output hold the spine's valid registers clear until the tiles, one spine
-register later, have cleared their outputs. No flit or credit from before the reset can then reach a freshly
-reset tile.
+At the functional periods the total, rounded up to six ring cycles, gives 48 ns, with 10 ns of margin, more than
+one ring cycle. At slower clocks, such as a ``clk`` on a tester or both clocks in ``shift``, the total in cycles
+can be longer than 48 ns, so Router interface gives both. The tiles take the reset two registers after the
+synchronizer output, the spine register and their own first register. Three cycles at the output hold every spine
+register clear, the counters' included, until the tiles have cleared their outputs, so no flit, credit or count
+from before the reset reaches a freshly reset tile or counter.
 
 The ring reset must show at the synchronizer output for two cycles and must outlast the core side's answer to
-the dropped request, so that the stop does not leave reset with a stale acknowledge.
+the dropped request, so that the stop does not leave reset with a stale acknowledge. The stop's acknowledge
+synchronizer is reset with the stop and samples again only after the pin has risen, so the acknowledge must be
+low by the rise.
 
-====================================================================================  ===========
-ring reset step                                                                       worst case
-====================================================================================  ===========
-``ring_rst_n`` sampled, one edge lost (1 ring cycle)                                  8 ns
-two cycles at the synchronizer output, in which the request drops                     16 ns
-core side drops the acknowledge (2.7 ns), and the stop samples it low (1 ring cycle)  8 ns
-total                                                                                 32 ns
-====================================================================================  ===========
+====================================================================  ==================  ===========
+ring reset step                                                       cycles              functional
+====================================================================  ==================  ===========
+``ring_rst_n`` sampled, one edge lost                                 1 ring              8 ns
+two cycles at the synchronizer output, in which the request drops     2 ring              16 ns
+core side drops the acknowledge                                       4 ``clk``           2.7 ns
+total                                                                 3 ring, 4 ``clk``   26.7 ns
+====================================================================  ==================  ===========
+
+At the functional periods the total, rounded up to four ring cycles, gives 32 ns.
 
 Register ring
 -------------
@@ -554,8 +567,15 @@ router that faces a deeper one keeps D of the credits of each lane and drops the
 shallower one never receives more than the far lane holds. The bench checks both with far ends of the other
 depth on the global links (``make link-depth``). Release 1.1's assertion that no credit comes beyond D fires in
 the shallower router, where the count drops the credit as Router interface, section Credits, states, so the
-derivative's patch ``d4/rtl_credit_assertion.patch`` makes it a cover. Synthesis gives the same netlist with and
-without it.
+derivative's patch ``d4/rtl_credit_assertion.patch`` makes it a cover, and the repair of the link ports
+(``d4/rtl_link_ports.patch``) keeps it an assertion on every port whose far end has the same depth and a cover
+on the ports that the macro ``ROUTER_DEEPER_FAR_ENDS`` names. The netlist does not depend on either.
+
+The derivative also carries repairs that release 1.1 lacks, in ``d4/rtl_link_ports.patch``: an output counts
+credits only while ``link_up`` is high, so that a credit of an ended partner session is dropped; the flit and the
+credit that the link pins still show in the first cycle of a fall count as not sent; each output VC is given round
+robin among the row inputs and source rows whose heads wait for it; and the ring stop's handshake checks hold at
+every clock ratio. Router interface gives the rules, and section Release 1.x there how 1.x differs.
 
 Counts at D = 4
 ~~~~~~~~~~~~~~~
@@ -572,8 +592,10 @@ buffer pointers                                   0 to D - 1   ``$clog2(D)``    
 congestion levels                                 0 to 7       3 bits, held at 7       3 bits
 ================================================  ===========  ======================  ============
 
-The levels divide the flits held and twice the credits missing by D, so a full output unit reads level 7 at
-either depth. ``PAR_THRESHOLD`` compares levels and does not change.
+The levels divide the flits held and twice the credits missing by D, so a full output unit of a terminal or
+local port reads level 7 at either depth. A global port uses output VCs 0 and 1 only, so it holds at most 4D
+flits, and once a partner of the same depth has returned all its credits it misses at most 2D. Full, it then
+reads level 4. ``PAR_THRESHOLD`` compares levels and does not change.
 
 Tile at D = 4
 ~~~~~~~~~~~~~
