@@ -60,9 +60,9 @@ help:
 	@echo "                    (RELEASE=1: sign-off with the release bars)"
 	@echo "make handoff-d4     the derivative's hand-off views and manifest, from its layouts and sign-off runs"
 	@echo "make handoff-arcs-d4  the derivative's top view against flat timing at its reset and ring pins"
-	@echo "make depth-range    the derivative's bench at D = 2 and D = 5, each workload against its throughput target"
+	@echo "make depth-range    the derivative's bench at D = 2, 3 and 5, each workload against its throughput target"
 	@echo "make link-depth     the derivative's bench against far ends of another depth (D = 4 with 3, D = 3 with 4)"
-	@echo "                    (depth-range-selftest, link-depth-selftest: bad inputs that must fail)"
+	@echo "                    (depth-range-selftest, link-depth-selftest, credit-beyond-selftest: bad inputs that must fail)"
 	@echo "make doc-images-d4  the derivative's layout pictures in doc/images"
 
 -include model/model.mk

@@ -76,7 +76,11 @@
       "+test=ring",
       "+test=par",
       "+test=contention",
-      "+test=link_up"
+      "+test=link_up",
+      "+test=link_fall",
+      "+test=link_session",
+      "+test=fairness",
+      "+test=slow_clock"
     ],
     "timescale": "1ns/1ps"
   },

@@ -64,7 +64,11 @@
       "+test=ring",
       "+test=par",
       "+test=contention",
-      "+test=link_up"
+      "+test=link_up",
+      "+test=link_fall",
+      "+test=link_session",
+      "+test=fairness",
+      "+test=slow_clock"
     ],
     "instance": "dut.u_tile0",
     "timescale": "1ns/1ps"

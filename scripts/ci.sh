@@ -41,6 +41,7 @@ derivative_lane() {
   step depth-range-selftest make depth-range-selftest
   step link-depth make link-depth
   step link-depth-selftest make link-depth-selftest
+  step credit-beyond-selftest make credit-beyond-selftest
   step place-tile-d4 make d4-tile THREADS=4
   step early-tile-d4 signoff run signoff/router_tile_d4.toml --early build/d4/router_tile/place/router_tile.def -j 4 \
     --out "$out/early-tile-d4"

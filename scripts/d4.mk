@@ -22,11 +22,14 @@ $(D4_SRC)/applied: $(ECO_SRC)/applied $(call stamp,$(D4_PATCHES))
 
 # Any target of the 1.x flow and checks, run on the derivative in its own build folder: d4-tile-final, d4-top,
 # d4-bench, d4-checks and so on
+# The bench runs of the derivative: release 1.1's and those of the link port and output VC repairs
+D4_SIM_RUNS := $(SIM_RUNS) link_fall link_session fairness slow_clock
+
 D4_SIM_RTL = $(D4_SRC)/rtl/router_pkg.sv $(filter-out $(D4_SRC)/rtl/router_pkg.sv,$(patsubst rtl/%,$(D4_SRC)/rtl/%,$(wildcard rtl/*.sv)))
 D4_MAKE = $(MAKE) --no-print-directory BUILD=$(D4_BUILD) RTL_DEFINES=$(D4_DEFINES) \
   TILE_RTL="$(call design_files,designs/router_tile_d4.json)" TOP_RTL="$(call design_files,designs/router_d4.json)" \
   TILE_SIGNOFF=router_tile_d4 TOP_SIGNOFF=router_d4 ROUTER_POWER_SOURCES=signoff/router_d4_power.toml \
-  TOP_GDS_SCRIPT=flow/lib/gds_merge.py TILE_SETTINGS=d4/tile.tcl ROUTER_SETTINGS=d4/top.tcl PORT_ECO=1 SIM_DIR=$(D4_BUILD)/tb SIM_RTL="$(D4_SIM_RTL)" \
+  TOP_GDS_SCRIPT=flow/lib/gds_merge.py TILE_SETTINGS=d4/tile.tcl ROUTER_SETTINGS=d4/top.tcl PORT_ECO=1 SIM_DIR=$(D4_BUILD)/tb SIM_RTL="$(D4_SIM_RTL)" SIM_RUNS="$(D4_SIM_RUNS)" \
   SIM_BENCH="$(D4_SRC)/tb/models/asap7_cells.sv $(D4_SRC)/tb/router_ref_pkg.sv $(D4_SRC)/tb/router_tb.sv" \
   IR_TOP=$(BUILD)/signoff/router_d4/ir IR_TILE=$(BUILD)/signoff/router_tile_d4/ir
 
