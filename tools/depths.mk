@@ -5,9 +5,9 @@ DEPTH_THREADS := 3
 DEPTH_BENCH = $(D4_SRC)/tb/models/asap7_cells.sv $(D4_SRC)/tb/router_ref_pkg.sv $(D4_SRC)/tb/router_tb.sv
 depth_rtl = $(1)/rtl/router_pkg.sv $(filter-out $(1)/rtl/router_pkg.sv,$(patsubst rtl/%,$(1)/rtl/%,$(wildcard rtl/*.sv)))
 
-# Depth and throughput target in flits a cycle. The specification sets 8 at D = 2 and 11 at D = 4, and D = 5 is
-# held to the figure of D = 4.
-DEPTH_TARGETS := 2:8 5:11
+# Depth and throughput target in flits a cycle. The specification sets 8 at D = 2 and 11 at D = 4, D = 3 is held
+# to the figure of D = 2 and D = 5 to that of D = 4.
+DEPTH_TARGETS := 2:8 3:8 5:11
 DEPTH_SLOW_LOG := tests/cases/depth_workload_slow.log
 
 # Judge a workload log against a target: its own verdict, then a figure at or above the target
@@ -30,8 +30,8 @@ depth-range: $(D4_SRC)/applied
 	@failed=0; \
 	for pair in $(DEPTH_TARGETS); do \
 	  depth=$${pair%%:*}; \
-	  echo "depth-range: the twelve bench runs on $(D4_SRC) at D = $$depth"; \
-	  $(MAKE) --no-print-directory bench SIM_DIR=$(DEPTH_BUILD)/d$$depth SIM_THREADS=$(DEPTH_THREADS) \
+	  echo "depth-range: the bench runs on $(D4_SRC) at D = $$depth"; \
+	  $(MAKE) --no-print-directory bench SIM_DIR=$(DEPTH_BUILD)/d$$depth SIM_THREADS=$(DEPTH_THREADS) SIM_RUNS="$(D4_SIM_RUNS)" \
 	    SIM_RTL="$(call depth_rtl,$(D4_SRC))" SIM_BENCH="$(DEPTH_BENCH)" RTL_DEFINES=ROUTER_BUFFER_DEPTH=$$depth \
 	    || failed=$$((failed + 1)); \
 	done; \
@@ -40,7 +40,7 @@ depth-range: $(D4_SRC)/applied
 	    || failed=$$((failed + 1)); \
 	done; \
 	if [ $$failed -ne 0 ]; then echo "depth-range: FAIL, $$failed failed"; exit 1; fi; \
-	echo "depth-range: PASS at D = 2 and D = 5"
+	echo "depth-range: PASS at D = 2, 3 and 5"
 
 # A workload log below its target must fail the judge
 depth-range-selftest:
@@ -53,8 +53,10 @@ depth-range-selftest:
 	  || { echo "depth-range-selftest: FAIL, the judge failed without comparing the figure"; exit 1; }
 	@echo "depth-range-selftest: PASS, the slow workload fails its target"
 
-# Links between depths: router depth and far-end depth of each case. The far ends sit on the five global links.
+# Links between depths: router depth and far-end depth of each case. The far ends sit on the five global links,
+# ports 0, 1, 6, 7 and 15, which a router facing deeper far ends names to its credit checks.
 LINK_DEPTH_CASES := 4:3 3:4
+LINK_DEPTH_DEEPER := 32963
 LINK_DEPTH_RUN := link_depth
 LINK_DEPTH_MUTANT := tests/cases/link_credit_preset.patch
 
@@ -71,7 +73,8 @@ define link_depth_case
   $(MAKE) --no-print-directory $$dir/built/router_tb SIM_DIR=$$dir SIM_THREADS=$(DEPTH_THREADS) \
     SIM_RTL="$(call depth_rtl,$$src)" \
     SIM_BENCH="$$src/tb/models/asap7_cells.sv $$src/tb/router_ref_pkg.sv $$src/tb/router_tb.sv" \
-    RTL_DEFINES=ROUTER_BUFFER_DEPTH=$$depth > $$dir.build.log 2>&1 || { tail -n 20 $$dir.build.log; exit 1; }; \
+    RTL_DEFINES="ROUTER_BUFFER_DEPTH=$$depth $$(if [ $$far -gt $$depth ]; then echo ROUTER_DEEPER_FAR_ENDS=$(LINK_DEPTH_DEEPER); fi)" \
+    > $$dir.build.log 2>&1 || { tail -n 20 $$dir.build.log; exit 1; }; \
   start=$$(date +%s.%N); \
   $$dir/built/router_tb $(LINK_DEPTH_PLUSARGS) +far_depth=$$far > $$log 2>&1 || true; \
   seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
@@ -116,3 +119,27 @@ link-depth-selftest: $(D4_SRC)/applied
 	  $(DEPTH_BUILD)/preset/link_d4_far3/$(LINK_DEPTH_RUN).log) overruns, first:"
 	@grep -m 1 "$(LINK_DEPTH_OVERRUN)" $(DEPTH_BUILD)/preset/link_d4_far3/$(LINK_DEPTH_RUN).log
 	@echo "link-depth-selftest: PASS, the preset counts overrun the far lanes"
+
+# A partner as deep as the router that returns one credit beyond D must stop the run on the output's assertion
+CREDIT_BEYOND_RUN := credit_beyond
+CREDIT_BEYOND_ASSERTION := no_credit_beyond_depth
+CREDIT_BEYOND_DEPTHS := 2 3 4 5
+
+.PHONY: credit-beyond-selftest
+credit-beyond-selftest: $(D4_SRC)/applied
+	@for depth in $(CREDIT_BEYOND_DEPTHS); do \
+	  dir=$(DEPTH_BUILD)/credit_beyond_d$$depth; log=$$dir/$(CREDIT_BEYOND_RUN).log; \
+	  echo "credit-beyond-selftest: D = $$depth, a credit beyond D from a partner of the same depth, expected to stop on $(CREDIT_BEYOND_ASSERTION)"; \
+	  mkdir -p $$dir; \
+	  $(MAKE) --no-print-directory $$dir/built/router_tb SIM_DIR=$$dir SIM_THREADS=$(DEPTH_THREADS) \
+	    SIM_RTL="$(call depth_rtl,$(D4_SRC))" SIM_BENCH="$(DEPTH_BENCH)" RTL_DEFINES=ROUTER_BUFFER_DEPTH=$$depth \
+	    > $$dir.build.log 2>&1 || { tail -n 20 $$dir.build.log; exit 1; }; \
+	  $$dir/built/router_tb $(SIM_PLUSARGS) +period_ns=$(SIM_PERIOD) +test=$(CREDIT_BEYOND_RUN) > $$log 2>&1; \
+	  if $(call sim_judge,$$log); then \
+	    echo "credit-beyond-selftest: FAIL at D = $$depth, the run passed"; exit 1; fi; \
+	  if grep -q '^ERROR' $$log || ! grep -q '%Error.*Assertion failed.*$(CREDIT_BEYOND_ASSERTION)' $$log; then \
+	    grep -m 3 '^ERROR\|%Error' $$log; \
+	    echo "credit-beyond-selftest: FAIL at D = $$depth, the run failed for another reason, see $$log"; exit 1; fi; \
+	  echo "credit-beyond-selftest: D = $$depth, caught: $$(grep -m 1 -o 'Assertion failed in [^:]*' $$log)"; \
+	done; \
+	echo "credit-beyond-selftest: PASS, the assertion stops a credit beyond D at every depth"
