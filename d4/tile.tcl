@@ -1,9 +1,11 @@
 # Derivative tile settings
 
-# Allow 10% over the scan netlist for the clock tree, taps, hold buffers and repair
+# Allow 9% over the scan netlist for the clock tree, taps, hold buffers and repair
 # The first layout at D = 4 grew 10.1% (10,145 to 11,169 um2). The 1.x allowance of 12% rounds the side up
-# one more step of the pin grid, to 136.08 um and 61% utilization.
-set allowance 1.10
+# one more step of the pin grid, to 136.08 um and 61% utilization, and so does 10% on the netlist with the round-robin
+# turns of the subswitch (10,337 um2). The outline is the specification's, 133.92 um square at most, which any
+# allowance up to 9.2% keeps.
+set allowance 1.09
 
 
 # Draw the links' pins toward the die's east and west edges

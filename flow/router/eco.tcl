@@ -199,9 +199,9 @@ if {$violations == 0} {
   set delayed {}
   foreach tile [lsort [lmap cell [get_cells -filter "ref_name == router_tile" *] { get_full_name $cell }]] {
     set into [get_pins $tile/* -filter "direction == input"]
-    set from [get_pins $tile/* -filter "direction == output"]
+    set outof [get_pins $tile/* -filter "direction == output"]
     set in [worst_through max -to $into]
-    set out [worst_through max -from $from]
+    set out [worst_through max -from $outof]
     unset_case_analysis [get_ports scan_en]
     set hold_in [worst_through min -to $into]
     set_case_analysis 0 [get_ports scan_en]

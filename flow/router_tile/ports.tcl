@@ -29,8 +29,10 @@ foreach bterm [$block getBTerms] {
   }
   if {$logic == 0} continue
   set port [get_ports [$bterm getName]]
+  # Drive an input's fan-out with a BUFx6f: the BUFx4 took 46 ps to drive the five loads of row_in5_output[1]
+  # and left that port 2.5 ps short at sign-off
   if {[$bterm getIoType] eq "INPUT"} {
-    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets -of_objects $port] \
+    insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -net [get_nets -of_objects $port] \
       -buffer_name input_kept -net_name input_kept
   } else {
     insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $port -buffer_name output_kept -net_name output_kept
