@@ -62,9 +62,10 @@ LINK_DEPTH_MUTANT := tests/cases/link_credit_preset.patch
 
 LINK_DEPTH_PLUSARGS = $(SIM_PLUSARGS) +period_ns=$(SIM_PERIOD) +test=$(LINK_DEPTH_RUN)
 
-# Messages of the bench's own checks on a link between depths
+# Messages of the bench's own checks on a link between depths, and of the output's assertion, which stops a
+# count preset to D first when the far end is no deeper
 LINK_DEPTH_HELD := links between depths: far ends of depth
-LINK_DEPTH_OVERRUN := overruns the far lane
+LINK_DEPTH_OVERRUN := overruns the far lane\|Assertion failed.*no_credit_beyond_depth
 
 # Run one case: source folder, build folder, router depth, far-end depth
 define link_depth_case
@@ -102,7 +103,7 @@ link-depth: $(D4_SRC)/applied
 	echo "link-depth: PASS, no flit lost or overrun and every credit count within its lane"
 
 # A copy whose output units start their credit counts at their own depth, as if the far end were as deep,
-# must overrun far lanes of depth 3
+# must overrun far lanes of depth 3 or stop on the output's assertion
 link-depth-selftest: $(D4_SRC)/applied
 	@rm -rf $(DEPTH_BUILD)/preset
 	@mkdir -p $(DEPTH_BUILD)/preset
@@ -114,11 +115,11 @@ link-depth-selftest: $(D4_SRC)/applied
 	  cat $(DEPTH_BUILD)/preset/selftest.log; echo "link-depth-selftest: FAIL, the preset counts passed"; exit 1; fi
 	@grep -q "$(LINK_DEPTH_OVERRUN)" $(DEPTH_BUILD)/preset/link_d4_far3/$(LINK_DEPTH_RUN).log \
 	  || { tail -n 20 $(DEPTH_BUILD)/preset/selftest.log; \
-	       echo "link-depth-selftest: FAIL, the run failed without the overrun check's message"; exit 1; }
+	       echo "link-depth-selftest: FAIL, the run failed without the overrun check's or the assertion's message"; exit 1; }
 	@echo "link-depth-selftest: caught, $$(grep -c "$(LINK_DEPTH_OVERRUN)" \
-	  $(DEPTH_BUILD)/preset/link_d4_far3/$(LINK_DEPTH_RUN).log) overruns, first:"
+	  $(DEPTH_BUILD)/preset/link_d4_far3/$(LINK_DEPTH_RUN).log) overruns or assertions, first:"
 	@grep -m 1 "$(LINK_DEPTH_OVERRUN)" $(DEPTH_BUILD)/preset/link_d4_far3/$(LINK_DEPTH_RUN).log
-	@echo "link-depth-selftest: PASS, the preset counts overrun the far lanes"
+	@echo "link-depth-selftest: PASS, the preset counts are caught"
 
 # A partner as deep as the router that returns one credit beyond D must stop the run on the output's assertion
 CREDIT_BEYOND_RUN := credit_beyond
@@ -134,7 +135,7 @@ credit-beyond-selftest: $(D4_SRC)/applied
 	  $(MAKE) --no-print-directory $$dir/built/router_tb SIM_DIR=$$dir SIM_THREADS=$(DEPTH_THREADS) \
 	    SIM_RTL="$(call depth_rtl,$(D4_SRC))" SIM_BENCH="$(DEPTH_BENCH)" RTL_DEFINES=ROUTER_BUFFER_DEPTH=$$depth \
 	    > $$dir.build.log 2>&1 || { tail -n 20 $$dir.build.log; exit 1; }; \
-	  $$dir/built/router_tb $(SIM_PLUSARGS) +period_ns=$(SIM_PERIOD) +test=$(CREDIT_BEYOND_RUN) > $$log 2>&1; \
+	  $$dir/built/router_tb $(SIM_PLUSARGS) +period_ns=$(SIM_PERIOD) +test=$(CREDIT_BEYOND_RUN) > $$log 2>&1 || true; \
 	  if $(call sim_judge,$$log); then \
 	    echo "credit-beyond-selftest: FAIL at D = $$depth, the run passed"; exit 1; fi; \
 	  if grep -q '^ERROR' $$log || ! grep -q '%Error.*Assertion failed.*$(CREDIT_BEYOND_ASSERTION)' $$log; then \
