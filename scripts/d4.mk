@@ -23,7 +23,7 @@ $(D4_SRC)/applied: $(ECO_SRC)/applied $(call stamp,$(D4_PATCHES))
 # Any target of the 1.x flow and checks, run on the derivative in its own build folder: d4-tile-final, d4-top,
 # d4-bench, d4-checks and so on
 # The bench runs of the derivative: release 1.1's and those of the link port and output VC repairs
-D4_SIM_RUNS := $(SIM_RUNS) link_fall link_session fairness slow_clock
+D4_SIM_RUNS = $(SIM_RUNS) link_fall link_session fairness slow_clock
 
 D4_SIM_RTL = $(D4_SRC)/rtl/router_pkg.sv $(filter-out $(D4_SRC)/rtl/router_pkg.sv,$(patsubst rtl/%,$(D4_SRC)/rtl/%,$(wildcard rtl/*.sv)))
 D4_MAKE = $(MAKE) --no-print-directory BUILD=$(D4_BUILD) RTL_DEFINES=$(D4_DEFINES) \
