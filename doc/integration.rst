@@ -220,8 +220,8 @@ section Link signals. The block contains no synchronizer on a link, so a PHY on 
 ``clk`` in the link layer. Two of those rules are the link layer's own work: it drops the flit and the credit that
 a router drives in the first cycle in which its ``link_up`` is low, and it raises a router's ``link_up`` no later
 than the cycle in which it delivers the partner's first credit. A link layer that delivers credits earlier, as
-release 1.x allowed, loses them at the derivative, and the VCs whose credits were lost stall until the link next
-comes up. A 1.x router works under the same rules. The link and ring budgets stay the same in the shift mode, because the partners do
+release 1.x allowed, loses them at the derivative, and the VCs whose credits were lost stall until training is
+next lost. A 1.x router works under the same rules. The link and ring budgets stay the same in the shift mode, because the partners do
 not change with the mode.
 
 Resets

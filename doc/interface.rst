@@ -100,9 +100,9 @@ All link signals are synchronous to ``clk``. The link layer between two routers 
 A link layer can keep these rules whenever it loses training, because it lowers ``link_up`` itself and knows
 what it has carried. The partner's ``ready`` reaches it ahead of the partner's first credit, on a trained link,
 so it can raise ``link_up`` in time, or hold the credits until it has. When training is lost, it lowers
-``link_up`` at both ends and drops the flits and credits that it still holds. A credit that reaches a router
-while its ``link_up`` is low is dropped there (section Credits), and with it a flit slot of the far buffer until
-the link next comes up.
+``link_up`` at both ends and drops the flits and credits that it still holds. Should a link layer deliver a
+credit to a router while its ``link_up`` is low, the router drops it (section Credits), and that VC is short of a
+flit slot of the far buffer until training is next lost.
 
 Port state
 ~~~~~~~~~~

@@ -13,6 +13,11 @@ MODEL_RUNS = \
   model-pipeline-input-down \
   model-pipeline-output-down \
   model-pipeline-hold-by-input \
+  model-link-session \
+  model-link-session-counted \
+  model-link-session-early \
+  model-link-session-first-low \
+  model-link-session-counted-held \
   model-path-shapes \
   model-path-shapes-hop-count
 
@@ -58,6 +63,24 @@ model-pipeline-output-down:
 model-pipeline-hold-by-input:
 	@$(MODEL_RUN) pipeline_hold_by_input model/router_pipeline.m stuttering \
 	  "head arrives on a VC that is open" HOLD_BY_INPUT=1
+
+# Link session model
+model-link-session:
+	@$(MODEL_RUN) link_session model/link_session.m stuck pass
+
+model-link-session-counted:
+	@$(MODEL_RUN) link_session_counted model/link_session.m stuck \
+	  "credit conservation" COUNT_WHILE_DOWN=1 EARLY_CREDITS=1
+
+model-link-session-early:
+	@$(MODEL_RUN) link_session_early model/link_session.m stuck deadlock EARLY_CREDITS=1
+
+model-link-session-first-low:
+	@$(MODEL_RUN) link_session_first_low model/link_session.m stuck \
+	  "credit conservation" CARRY_FIRST_LOW=1
+
+model-link-session-counted-held:
+	@$(MODEL_RUN) link_session_counted_held model/link_session.m stuck pass COUNT_WHILE_DOWN=1
 
 # Path shapes, and the hop-count rule that must break them
 model-path-shapes:
