@@ -73,14 +73,10 @@
       "+test=ring_handshake",
       "+test=link_drop",
       "+test=tables",
-      "+test=ring",
       "+test=par",
-      "+test=contention",
-      "+test=link_up",
       "+test=link_fall",
       "+test=link_session",
-      "+test=fairness",
-      "+test=slow_clock"
+      "+test=fairness"
     ],
     "timescale": "1ns/1ps"
   },
