@@ -791,8 +791,10 @@ count, and it misses by 28.5 ps on the tiles' link inputs. Each link input has t
 took the same time from the top's inputs into the tiles, and the top missed by 12.6 ps; link budgets that moved
 the hold padding from the top into the tile (-15 and 400 ps at the tile's link inputs) cost the links more inside
 the tile, whose hold buffers take 2.8 times their FF delay at SS, and the top missed by 23.9 ps on them; a tree
-with the tiles 5 to 13 ps after the top's registers left the links at -18.6 ps. Flat timing stays open with its
-figure; a tree of less insertion delay, which would narrow the offset and the derates together, is not tried.
+with the tiles 5 to 13 ps after the top's registers left the links at -18.6 ps. On the layouts of the repair of
+the link ports and output VC allocation, where both levels were laid out anew, flat timing passes (func SS setup
++5.6 ps, FF hold +7.7 ps; run record Derivative at D = 4: link port and output VC repairs); the offset between its
+reference register and the top's was not measured there.
 
 The tile's setup repair takes the buffer off one port, ``col_in1_flit[64]``, which then meets four gates and a
 repeater directly, and sign-off fails that port. A buffer put back after the routed repair changed the tile only

@@ -161,6 +161,30 @@ top final             +1.2      0         +5.5        n/a         0       214,56
 top sign-off          +1.3      0         +5.6        n/a         0       5,822 um2 of the top's cells
 ====================  ========  ========  ==========  ==========  ======  ==========================
 
+Derivative at D = 4, link port and output VC repairs (commit daa2bd5)
+---------------------------------------------------------------------
+
+Both levels laid out anew from synthesis on the repaired RTL by the ``make signoff-d4`` run from a fresh clone of
+commit daa2bd5 (from 07:10 on 2026-12-26; d4_link_repairs.rst). Its layouts equal those of the development build
+byte for byte.
+
+====================  ========  ========  ==========  ==========  ======  ==========================
+stage                 WNS (ps)  TNS (ns)  hold (ps)   overflow    DRC     area
+====================  ========  ========  ==========  ==========  ======  ==========================
+tile synthesis        n/a       n/a       n/a         n/a         n/a     45,741 cells, 8,869 um2
+tile placement        +14.0     0         +14.7       n/a         n/a     61% utilization
+tile clock tree       +1.2      0         +10.0       n/a         n/a
+tile global route     -2.2      -         +10.0       resolved    n/a
+tile detailed route   +4.1      0         +11.0       n/a         0
+tile ECO              +9.9      0         +8.4        n/a         0       475 cells new or resized
+tile port stage       n/a       n/a       n/a         n/a         0       three buffers put back
+tile final, SS        +7.0      0         +7.8        n/a         0       11,383 um2, 64.5% of core
+tile sign-off         +14.1     0         +7.7        n/a         0       17,935 um2 die
+top ECO               +6.85     0         +8.1        n/a         0       three rounds from -64.1 ps
+top final             +5.15     0         +7.5        n/a         0       214,562 um2 die
+top sign-off          +6.3      0         +7.9        n/a         0       slack of the run above
+====================  ========  ========  ==========  ==========  ======  ==========================
+
 Records
 -------
 
@@ -186,4 +210,5 @@ d4_closure.rst                the derivative's closure: extraction, link pins, E
 d4_depths.rst                 the derivative's bench at D = 2 and D = 5 and against far ends of another depth
 d4_mutants.rst                proofs of the surviving mutants on the derivative's RTL
 d4_handoff.rst                the derivative's hand-off views, arcs and reference pins
+d4_link_repairs.rst           the derivative's link port and output VC repairs: faults, bench, layouts, sign-off
 ============================  ==============================================================

@@ -18,31 +18,31 @@ Release 1.0 figures come from one `make signoff THREADS=8` run from a fresh clon
 empty build folder (84 minutes, 07:56 to 09:21 on 2026-12-24): tile sign-off run 10 and top sign-off run 8.
 Release 1.1 figures come from one `make eco-signoff THREADS=8` run from a fresh clone of commit 0671274 with an
 empty build folder (20:05 to 21:54 on 2026-12-24), which rebuilt the 1.0 databases, applied the functional
-ECO and signed off `router_tile_eco` and `router_eco` whole. The derivative at D = 4 (columns D = 4) comes from
-one `make signoff-d4 THREADS=8` run from a fresh clone of commit 5df3690 with an empty build folder (17:03 to
-19:01 on 2026-12-25), whose layouts are those of the port ECO in [Derivative at D = 4: closure](runs/d4_closure.rst)
-byte for byte (tile DEF 246cd5ca..., top DEF 90b0471c...): `router_tile_d4` and `router_d4` whole, and the own
-checks of its layouts. Both levels are SIGNOFF PASS (run with `--record`, not with the release bars); flat
-timing fails at func SS, and every other own check passed. The derivative is not released (no release 2.0).
-Later commits, up to the one that holds this README, add only records and documents.
-The records are in [Run records](runs/README.rst).
+ECO and signed off `router_tile_eco` and `router_eco` whole. The derivative at D = 4 (columns D = 4) carries the
+repair of its link ports and output VC allocation, and comes from one `make signoff-d4 THREADS=8` run from a
+fresh clone of commit daa2bd5 with an empty build folder (from 07:10 on 2026-12-26), which laid out both levels
+anew (tile DEF 49061428..., the same as the development build's) and ran `router_tile_d4` and `router_d4` whole
+with `--record` and the own checks of the layouts ([Derivative at D = 4: link port and output VC
+repairs](runs/d4_link_repairs.rst)). Neither level is signed off: see Closed and open. Function figures with the
+bench of a later commit come from `signoff run --only lock,design,bench,coverage,mutants` on the same sources, as
+marked. The derivative is not released (no release 2.0). The records are in [Run records](runs/README.rst).
 
 | target (specification) | tile 1.0 | tile 1.1 (ECO) | top 1.0 | top 1.1 (ECO tile) | tile D = 4 | top D = 4 |
 |---|---|---|---|---|---|---|
-| sign-off (`signoff run`, whole) | SIGNOFF PASS, 27 checks | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 27 checks | SIGNOFF PASS, 29 checks |
-| clock 676 ps at SS, setup | +12.3 ps | +11.3 ps | +13.3 ps | +13.1 ps | +4.3 ps | +1.3 ps (`u_register_file` adder path; links +1.6 ps) |
-| hold at SS, TT and FF | +9.6 ps | +9.6 ps | +8.1 ps | +8.1 ps | +7.4 ps | +5.6 ps (FF) |
-| slew, capacitance and fanout in func and shift | met | met | met | met | met (`col_in1_flit[64]`'s buffer put back by the port ECO) | met |
+| sign-off (`signoff run`, whole) | SIGNOFF PASS, 27 checks | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks | SIGNOFF FAIL: 22 passed; mutants 24 of 30, and the timing audit ran past its time-out | running; mutants 25 of 30 with the bench of that commit (27 of 30 with the bench of 03e1ada) |
+| clock 676 ps at SS, setup | +12.3 ps | +11.3 ps | +13.3 ps | +13.1 ps | +14.1 ps | +6.3 ps (`local1_link_up` into `u_tile4`) |
+| hold at SS, TT and FF | +9.6 ps | +9.6 ps | +8.1 ps | +8.1 ps | +7.7 ps | +7.9 ps (FF) |
+| slew, capacitance and fanout in func and shift | met | met | met | met | met (three port buffers put back by the port ECO) | met |
 | router DRC, shorts and opens | 0 | 0 | 0 | 0 (layout of 1.0) | 0 | 0 (router) |
-| uniform throughput, 11 flits a cycle | 12.88 at D = 3 | 12.32 | same bench | same bench | 13.84 at D = 4; 9.78 at D = 2 (at least 8) | 13.84 at D = 4 (goal met) |
+| uniform throughput, 11 flits a cycle | 12.88 at D = 3 | 12.32 | same bench | same bench | 13.87 at D = 4; 9.02 at D = 2 (at least 8) | 13.87 at D = 4 (goal met) |
 | no-load latency, 10 cycles at most | 9 cycles | 9 cycles | same bench | same bench | 9 cycles | same bench |
-| outline (goal) | 14,113 um2 (at most 14,114) | 14,113 um2 | 176,638 um2 (at most 176,700) | 176,638 um2 | 17,935 um2 (at most 17,935), 63.6% of the core | 214,562 um2 (at most 214,562), channels 11.736 um |
-| static IR drop, 3% of 0.7 V at 1.25 times the workload (2.4% at it) | 0.50% | 0.48% | 1.02%; 1.44% summed at a tile | 1.03%; 1.41% summed at a tile | 0.58% (4.08 mV) | 1.13% (7.91 mV); 1.33% summed at a tile |
-| power at the workload, TT | 16.9 mW | 17.1 mW | 155.2 mW | 156.6 mW | 18.2 mW | 167.2 mW |
-| coverage, 90% of lines and branches | 100%, 98.96% | 100%, 99.00% | 100%, 99.29% | 100%, 99.31% | 100%, 99.00% | 100%, 99.31% |
-| mutants caught, 85% (control 70%) | 28 of 30, 20 of 20 | 29 of 30, 20 of 20 | 27 of 30, 19 of 20 | 29 of 30, 19 of 20 | 29 of 30, 20 of 20 (14 proved equivalent) | 29 of 30, 19 of 20 (17 and 94 proved equivalent) |
+| outline (goal) | 14,113 um2 (at most 14,114) | 14,113 um2 | 176,638 um2 (at most 176,700) | 176,638 um2 | 17,935 um2 (at most 17,935), 64.5% of the core against 64% (listed) | 214,562 um2 (at most 214,562), channels 11.736 um |
+| static IR drop, 3% of 0.7 V at 1.25 times the workload (2.4% at it) | 0.50% | 0.48% | 1.02%; 1.44% summed at a tile | 1.03%; 1.41% summed at a tile | 0.40% (2.80 mV) | sign-off running |
+| power at the workload, TT | 16.9 mW | 17.1 mW | 155.2 mW | 156.6 mW | 18.7 mW | sign-off running |
+| coverage, 90% of lines and branches | 100%, 98.96% | 100%, 99.00% | 100%, 99.29% | 100%, 99.31% | 100%, 99.10% | 100%, 99.36% (bench of 03e1ada) |
+| mutants caught, 85% (control 70%) | 28 of 30, 20 of 20 | 29 of 30, 20 of 20 | 27 of 30, 19 of 20 | 29 of 30, 19 of 20 | 24 of 30, 19 of 20; 26 of 30, 19 of 20 with the bench of 97ca53d | 27 of 30, 17 of 20 (bench of 03e1ada) |
 | ECO size (goals): cells added, removed, nets routed again | | 109, 44, 252 (at most 250, 100, 1,000) | | layout unchanged (`make eco-top-unchanged`) | | |
-| flat timing across both levels (`make flat-timing`) | | | func SS setup +7.4 ps, FF hold +8.3 ps | func SS setup +4.4 ps, FF hold +8.3 ps, shift met | | func SS setup -26.4 ps over 1,293 endpoints (listed), FF hold +9.6 ps, shift met |
+| flat timing across both levels (`make flat-timing`) |  |  | func SS setup +7.4 ps, FF hold +8.3 ps | func SS setup +4.4 ps, FF hold +8.3 ps, shift met |  | func SS setup +5.6 ps, FF hold +7.7 ps, shift SS met |
 | equivalence of the routed netlists to the RTL (`make equiv`) | proved | proved (patched RTL) | proved | proved (patched RTL) | proved (D = 4 RTL) | proved (D = 4 RTL) |
 | scan shift through every chain (`make scan`) | 8 chains | 8 chains | 17 chains | 17 chains | 8 chains | 17 chains |
 | floorplan and scan targets (`make checks`) | pass | pass | pass | pass | pass (63.6%, SLVT 14.5%) | pass (SLVT 0.0%) |
@@ -54,6 +54,19 @@ RTL freeze is at commit 3bdaf35. Release 1.1 changes the RTL only through the pa
 
 Closed:
 
+- Link ports, output VC allocation and two checks of the derivative are repaired in its RTL
+  (`d4/rtl_link_ports.patch`), and both levels were laid out again from synthesis ([Derivative at D = 4: link port
+  and output VC repairs](runs/d4_link_repairs.rst)). An output drops credits that arrive while its `link_up` is low,
+  so a partner session that ended unseen no longer lets D + 1 flits into a far lane; the flit and the credit that
+  the registered pins still show in the first cycle of a fall count as not sent, and the link layer drops them
+  (Router interface, sections Link signals, Port state and Credits); each output VC is given round robin among
+  the row inputs and source rows whose heads wait for it; the ring stop's handshake checks hold at every clock
+  ratio; the credit check is an assertion on equal-depth ports again. The bench's new runs `link_fall`,
+  `link_session`, `fairness` and `slow_clock` fail on the sources before the repair and pass after it at D = 2, 3,
+  4 and 5, and `make credit-beyond-selftest` shows the assertion stopping a credit beyond D at every depth. A review
+  of the changed rules found eight faults, fixed in the text or the design (Design review, sixth table).
+- Specification: each reset minimum is the longer of its ns figure and a count of `clk` and `ring_clk` cycles, and
+  ten sentences that left an outcome open or contradicted another are exact (Router interface and Router plan).
 - Release 1.1 is released: both ECO configurations pass sign-off with the release bars in one fresh clone, and
   `make handoff` there built the 1.1 views (section Release 1.1, tag `v1.1`).
 - Release 1.0 is signed off at both levels (table above), and `make signoff` still gives it: in the release 1.1
@@ -88,68 +101,54 @@ Closed:
   and a copy of the RTL that takes the identity one cycle late fails it at both depths
   (`make identity-cycle-selftest`: 23 and 24 writes off). Release 1.1's bench and everything that its ECO reads
   are unchanged.
-- Derivative at D = 4: both levels laid out by the 1.x scripts from release 1.1's function with `BUFFER_DEPTH`
-  = 4, inside the locked outline goals (tile 133.92 um square, 17,935 um2, 63.6% of its core after closure;
-  top 603.396 by 355.590 um, 214,562 um2, channels 11.736 um). The closure ([Derivative at D = 4:
-  closure](runs/d4_closure.rst)) found why the flow and sign-off disagreed (the router's own extraction read up
-  to 11% less capacitance on the top's clock trunk) and why the link ports missed (the corner tiles' global links
-  had their pins on the far half of the tiles' outer edge, 140 um from their ports). The final stage of each level
-  now extracts as sign-off does, and its reports agree with sign-off's in sign (top +1.18 against +1.27 ps, tile
-  +4.66 against +6.44 ps), so the flow gate passes with no pending row of its own. The link pins moved into the first
-  60% of the outer edge, and the top's setup went from -4.0 to +1.3 ps at sign-off.
-- The derivative's bench at both ends of the depth range (`make depth-range`): all twelve runs pass at D = 2 and
-  D = 5, and the workload gives 9.780 flits a cycle at D = 2 against the specification's 8 (13.906 at D = 5).
-  Links between depths (`make link-depth`): far ends of depth 3 on a D = 4 router and of depth 4 on a D = 3
-  router lose and overrun no flit, and the credit counts stay within the far lanes; the release 1.1 credit
-  assertion that fired on the second case is a cover in the derivative's patch, with a netlist unchanged by it
-  ([Derivative: depth range and links between depths](runs/d4_depths.rst)). Both run in CI.
-- The surviving mutants (tile 14, top 17 and 94) are proved equivalent at the router's ports on the derivative's
-  RTL by `make mutant-proofs`, along the whole path of the VC field and the tile's reset, each proof seen to fail
-  on a bad variant ([Derivative at D = 4: surviving mutants](runs/d4_mutants.rst); its limits are listed below).
-  Tile mutant 12 is set aside by sign-off's own rule (a clock gate's test pin, held by `scan_en` at 0).
-- The derivative's hand-off views build and read back (`make handoff-d4`, 44 files, 18 checks), and `make
-  handoff-arcs-d4` compares the top's view with flat timing at its reset and ring pins (within 0.8 ps, the view
-  the pessimistic side). The SDC reference pins chosen at SS lie at most 2.49 ps from the FF mean, against a
-  window of 33.8 ps ([Hand-off views of the derivative at D = 4](runs/d4_handoff.rst)). These ran on the
-  derivative's first layouts. On the port-ECO layouts, in the clone of the run above, `make handoff-d4` wrote 44
-  files and passed its 18 checks (19:01 to 19:04; its manifest gives both levels as PASS), and `make
-  handoff-arcs-d4` finished every view and flat session (19:04 to 19:15; the view the pessimistic side at the
-  reset pins, `rst_n` 623.0 against 645.2 ps of bound left at FF), as it had on the closure layouts.
-- The tile's port buffer on `col_in1_flit[64]` is closed by a port ECO at both levels (`PORT_ECO`, set by
-  `make d4-TARGET`): the tile's ECO layout, whose views closed the top, gets its buffer back in a stage of its own
-  (`flow/router_tile/ports.tcl`), the top is laid out up to its ECO on the views from before it, and its ECO runs
-  again on its routed layout with the tile's final views (`eco_ports`, +2.69 ps against +2.87 ps before it). In
-  the run above both levels are SIGNOFF PASS: `router_tile_d4` with 27 checks (+4.34 ps of setup, +7.43 ps of
-  hold), `router_d4` with 29 (+1.29 ps, +5.59 ps). A top laid out anew on the changed tile had not closed (-28.1
-  to -63 ps, with its register file placed elsewhere and the spine congested; [Derivative at D = 4:
-  closure](runs/d4_closure.rst), sections Register file placement and Port ECO).
+- Derivative at D = 4: both levels are laid out again from synthesis on the repaired RTL, inside the locked
+  outlines (tile 133.92 um square, 17,935 um2; top 603.396 by 355.590 um, 214,562 um2, channels 11.736 um), by the
+  scripts of the closure ([Derivative at D = 4: closure](runs/d4_closure.rst): extraction as sign-off's, link pins
+  in the first 60% of the outer edge, the ECO margins) and the port ECO, which put buffers back on three tile
+  ports (`col_in1_flit[64]`, `row_in5_output[1]`, `scan_en`). In the run above the tile's sign-off read +14.1 ps of
+  setup and +7.7 ps of hold, 0.40% of IR drop and 18.7 mW, and passed every check of the layout; the top's ECO met
+  its target after three rounds (+6.85 ps) where the tiles before the repair took five.
+- The derivative's bench at D = 2, 3 and 5 (`make depth-range`, all sixteen runs; 9.018, 12.704 and 14.394 flits a
+  cycle against 8, 8 and 11) and between depths (`make link-depth`: far ends of depth 3 on a D = 4 router and of
+  depth 4 on a D = 3 router built with `ROUTER_DEEPER_FAR_ENDS`, no flit lost or overrun), with their self-tests
+  and `make credit-beyond-selftest`, passed in CI at commit 03e1ada ([Derivative: depth range and links between
+  depths](runs/d4_depths.rst) for the method).
+- The surviving mutants of the derivative before the repair (tile 14, top 17 and 94) are proved equivalent at the
+  router's ports on the RTL of that time by `make mutant-proofs` ([Derivative at D = 4: surviving
+  mutants](runs/d4_mutants.rst)); the repair's RTL draws other mutants (see Open).
 - The closure had a design review of its own, whose seven findings are in [Design review](doc/design_review.rst),
   table Review of the derivative's closure, with an eighth on the port ECO.
-- CI: `make ci THREADS=4` with an empty `HOME` passed all 32 steps in 31 minutes in a fresh clone of commit
-  c9eaafd (17:26 to 17:57 on 2026-12-25), the derivative's lane with the depth range and links between depths
-  included, beside the derivative's run above.
-- Releases 1.0 and 1.1 still build unchanged: in fresh clones of commits b0aa3f3, c084409, 5b5c887 and c9eaafd,
+- CI: `make ci THREADS=4` with an empty `HOME` passed all 33 steps in a fresh clone of commit 03e1ada (08:36 to
+  10:00 on 2026-12-26, 84 minutes on a machine shared with the derivative's whole run and two sign-off runs),
+  the derivative's lane with the depth range at D = 2, 3 and 5, links between depths and the credit-beyond
+  self-test included. Commit 97ca53d changed only the bench's tables and fairness runs after it.
+- Releases 1.0 and 1.1 still build unchanged: in fresh clones of commits b0aa3f3, c084409, 5b5c887, c9eaafd and
+  11f70ad (the last with the flow changes of the repair; only the tile DEF and top SPEF of 1.1 were compared there),
   after the closure's and the port ECO's flow changes, the 1.0 rebuild passed `make release-1.0-check`, and the 1.1 ECO rebuilt on it gave
   the release 1.1 build's tile DEF, GDS, netlist, LEF, Liberty and SPEF and top DEF, netlist, GDS and SPEF byte
   for byte (12 of 12; [Derivative at D = 4: closure](runs/d4_closure.rst), section Releases 1.0 and 1.1).
 
 Open:
 
-- The derivative is not released (release 2.0 is not made). Its miss, in `signoff/pending` with its figure:
-  flat timing misses func SS by 26.4 ps over 1,293 endpoints on the tiles' link inputs (28.5 ps on the closure
-  layouts), because it counts the port budgets from the mean of all registers, which the top's tree puts about
-  30 ps after the top's own registers that sign-off counts from, and each link input's window of setup and hold
-  (9 to 19 ps) cannot hold that offset at both corners. Three attempts (tiles lifted one level, link budgets that
-  moved the hold padding into the tile, a tree with the tiles 5 to 13 ps late) each left the top at -12.6 to
-  -25.8 ps ([Derivative at D = 4: closure](runs/d4_closure.rst), section Flat timing: three attempts). `make
-  signoff-d4 RELEASE=1` was not run: flat timing would fail it, and its release bars need a record run of the
-  same commit first (the run above).
-- The derivative's margins are thinner than 1.x's: top setup +1.3 ps (`u_register_file.discard_tile_sum` to
-  `discard_amount`, two of the kit's full adders between registers clocked 76 ps apart) and +1.6 ps on the link
-  input `local5_in_flit[50]` into `u_tile6`, hold +5.6 ps; tile setup +4.3 ps (+6.4 ps before its port buffer), hold
-  +7.4 ps. The link inputs'
-  setup and hold add up to windows of 9 to 19 ps, which the 5% derates on a tree of about 520 ps, with no credit
-  for the clock path shared with the port budgets' reference register, and the hold buffers at FF limit.
+- The derivative is not signed off and not released (no release 2.0). In the run above `router_tile_d4` is
+  SIGNOFF FAIL on two checks alone: mutants, 24 of 30 caught against 26 with the bench of that commit, and the
+  timing audit behind clocks, sdc, constrained and exceptions, which had not finished after its 60-minute
+  time-out (the tile's configuration now gives every tool twice its time-out). `router_d4`'s sign-off in that
+  run had passed 19 checks when this README was written, among them slack (+6.3 ps of setup on
+  `local1_link_up` into `u_tile4`, +7.9 ps of hold at FF), electrical, LVS, equivalence, coverage and power; with
+  the bench of that commit its mutants stand at 25 of 30 (see below), so it cannot pass. With the bench of
+  commit 03e1ada, `--only lock,design,bench,coverage,mutants` passed at the top (mutants and control both over
+  their bars), and with the bench of commit 97ca53d they passed in the tile (26 of 30 mutants, 19 of 20 control). A whole
+  sign-off of either level with the later bench was not run.
+- Flat timing on the repaired layouts (`make d4-flat-timing` in the run above): func SS setup +5.6 ps and hold
+  +23.6 ps, func FF hold +7.7 ps, shift SS met, shift FF still running when this README was written. The pending
+  row for the earlier layouts' miss of 26.4 ps is removed.
+- The tile's routed utilization is 64.5% of its core against the 64% target (`signoff/pending`): the
+  round-robin turns add 179 um2 to the synthesized tile, and the specification's outline cannot grow.
+- Not run on the repaired layouts: `make handoff-d4` and `make handoff-arcs-d4` (they ran on the derivative's
+  earlier layouts, [Hand-off views of the derivative at D = 4](runs/d4_handoff.rst)), and `make mutant-proofs` on
+  the repair's RTL. No ECO script became unused with the new layout: the port ECO still restores three tile port
+  buffers.
 - The mutant proofs start from zeros, restate the reset tree, the subswitch's credit register and the top's row
   credit mapping in one proof, read the tile's internal wiring from the RTL (a whole-tile proof gave no answer in
   19 minutes), and assume core resets of at least 4 cycles.
@@ -166,6 +165,18 @@ Open:
   sixth-edge case is read from the RTL only, since simulation has no metastability or wire delay.
 - The hand-off SDC reference pins are chosen at SS only (at most 2.49 ps off the FF mean on the derivative),
   and the three SPEF corners are equal (one set of extraction rules).
+- The first cycle of a `link_up` fall: `out_valid` and `in_credit_valid` are driven by registers and can still be
+  high in it, because a path from `link_up` to them would need 340 ps in and 340 ps out of the 676 ps cycle on
+  local and global ports. The repair makes both harmless instead (not counted as sent, dropped by the link
+  layer, and a credit arriving then dropped by the output), so the pins differ from a reading of the issue that
+  wants them low in that cycle.
+- The repair depends on new duties of the link layer (Router interface, section Link signals). A link layer that
+  delivers credits before `link_up` rises, as release 1.x allowed, loses them at the derivative, and the VCs
+  concerned stall until the link next comes up. Releases 1.0 and 1.1 keep the five faults (Router interface,
+  section Release 1.x).
+- The `fairness` run's first case (four terminals against the row's global inputs) fails before the repair only at
+  D = 2 within its 1,000-cycle window; its second case (all 16 inputs) fails before at every depth. No run toggles
+  route enable in mid-packet, so the discard of a flit stopped by a fall of `ready` is read from the RTL only.
 - Not run: `.ci/run` itself (its package install).
 
 ## Release 1.1
@@ -226,8 +237,9 @@ Every result is rebuilt from the committed files by make, in `build/` (a link to
 | `make d4-TARGET` | any target above on the derivative, in `build/d4` (`make d4-top`, `make d4-flat-timing`) |
 | `make identity-cycle` | the IDENTITY change cycle checked by the derivative's bench at D = 3 and D = 4 |
 | `make handoff-d4` | the derivative's views and manifest in `build/d4/handoff`, from its layouts and sign-off runs (`make handoff-arcs-d4`: its top view against flat timing) |
-| `make depth-range` | the derivative's bench at D = 2 and D = 5, each workload against its throughput target |
+| `make depth-range` | the derivative's bench at D = 2, 3 and 5, each workload against its throughput target |
 | `make link-depth` | the derivative's bench against far ends of another depth (D = 4 with 3, D = 3 with 4) |
+| `make credit-beyond-selftest` | a partner of the same depth returning a credit beyond D, which must stop on the output's assertion at D = 2 to 5 |
 | `make mutant-proofs` | the proofs that the surviving mutants change nothing at the ports, on the derivative's RTL (outside CI) |
 | `make ci` | what CI runs (`.ci/run` installs what it needs and calls it) |
 
