@@ -244,3 +244,23 @@ Flat timing on these layouts passes where it failed on the earlier ones:
    flat: port budgets of clk count from u_tile0/g_row_buffer[6].u_row_buffer.g_lane[3].u_lane.g_entry[0].entry_data[36]$_DFF_P_/CLK
    flat: result func SS setup_wns 5.6 setup_tns 0.0 setup_failing 0 hold_wns 23.6 hold_tns 0.0 hold_failing 0 unannotated 0
    flat: result func FF setup_wns 135.6 setup_tns 0.0 setup_failing 0 hold_wns 7.7 hold_tns 0.0 hold_failing 0 unannotated 0
+   flat: result shift SS setup_wns 420.1 setup_tns 0.0 setup_failing 0 hold_wns 23.6 hold_tns 0.0 hold_failing 0 unannotated 0
+   flat: result shift FF setup_wns 546.7 setup_tns 0.0 setup_failing 0 hold_wns 7.7 hold_tns 0.0 hold_failing 0 unannotated 0
+
+The run's own checks:
+
+.. code-block:: text
+
+   signoff: d4-bench               PASS make d4-bench (52 min)
+   signoff: d4-xcheck              PASS make d4-xcheck (55 min)
+   signoff: d4-flat-timing         PASS make d4-flat-timing (213 min)
+   signoff: d4-checks              FAIL make d4-checks (214 min)
+   signoff: d4-scan                PASS make d4-scan (218 min)
+   signoff: d4-equiv               PASS make d4-equiv (219 min)
+   signoff: d4-gate                PASS make d4-gate (219 min)
+
+``d4-checks`` failed on the tile's utilization alone (64.5%, listed in ``signoff/pending``). Flat timing took 213
+minutes of the run because it shared the machine with the top's sign-off, two function-only sign-off runs and CI.
+``router_d4``'s sign-off, the early checks and the IR sums and maps had not finished when this record was
+written; with the bench of daa2bd5 the top's mutants stand at 25 of 30 (the first function check above), so that
+sign-off cannot pass.

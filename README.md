@@ -42,7 +42,7 @@ marked. The derivative is not released (no release 2.0). The records are in [Run
 | coverage, 90% of lines and branches | 100%, 98.96% | 100%, 99.00% | 100%, 99.29% | 100%, 99.31% | 100%, 99.10% | 100%, 99.36% (bench of 03e1ada) |
 | mutants caught, 85% (control 70%) | 28 of 30, 20 of 20 | 29 of 30, 20 of 20 | 27 of 30, 19 of 20 | 29 of 30, 19 of 20 | 24 of 30, 19 of 20; 26 of 30, 19 of 20 with the bench of 97ca53d | 27 of 30, 17 of 20 (bench of 03e1ada) |
 | ECO size (goals): cells added, removed, nets routed again | | 109, 44, 252 (at most 250, 100, 1,000) | | layout unchanged (`make eco-top-unchanged`) | | |
-| flat timing across both levels (`make flat-timing`) |  |  | func SS setup +7.4 ps, FF hold +8.3 ps | func SS setup +4.4 ps, FF hold +8.3 ps, shift met |  | func SS setup +5.6 ps, FF hold +7.7 ps, shift SS met |
+| flat timing across both levels (`make flat-timing`) |  |  | func SS setup +7.4 ps, FF hold +8.3 ps | func SS setup +4.4 ps, FF hold +8.3 ps, shift met |  | func SS setup +5.6 ps, FF hold +7.7 ps, shift met |
 | equivalence of the routed netlists to the RTL (`make equiv`) | proved | proved (patched RTL) | proved | proved (patched RTL) | proved (D = 4 RTL) | proved (D = 4 RTL) |
 | scan shift through every chain (`make scan`) | 8 chains | 8 chains | 17 chains | 17 chains | 8 chains | 17 chains |
 | floorplan and scan targets (`make checks`) | pass | pass | pass | pass | pass (63.6%, SLVT 14.5%) | pass (SLVT 0.0%) |
@@ -141,8 +141,11 @@ Open:
   their bars), and with the bench of commit 97ca53d they passed in the tile (26 of 30 mutants, 19 of 20 control). A whole
   sign-off of either level with the later bench was not run.
 - Flat timing on the repaired layouts (`make d4-flat-timing` in the run above): func SS setup +5.6 ps and hold
-  +23.6 ps, func FF hold +7.7 ps, shift SS met, shift FF still running when this README was written. The pending
-  row for the earlier layouts' miss of 26.4 ps is removed.
+  +23.6 ps, func FF hold +7.7 ps, shift met at SS and FF (`d4-flat-timing PASS`). The pending row for the earlier
+  layouts' miss of 26.4 ps is removed.
+- Own checks of the run above: `d4-bench` (all sixteen runs at D = 4), the four-state run, flat timing, scan shift,
+  equivalence and the flow gate passed; `d4-checks` failed on the tile's utilization alone; the early checks and
+  the IR sums and maps had not finished when this README was written.
 - The tile's routed utilization is 64.5% of its core against the 64% target (`signoff/pending`): the
   round-robin turns add 179 um2 to the synthesized tile, and the specification's outline cannot grow.
 - Not run on the repaired layouts: `make handoff-d4` and `make handoff-arcs-d4` (they ran on the derivative's
