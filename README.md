@@ -29,7 +29,7 @@ marked. The derivative is not released (no release 2.0). The records are in [Run
 
 | target (specification) | tile 1.0 | tile 1.1 (ECO) | top 1.0 | top 1.1 (ECO tile) | tile D = 4 | top D = 4 |
 |---|---|---|---|---|---|---|
-| sign-off (`signoff run`, whole) | SIGNOFF PASS, 27 checks | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks | SIGNOFF FAIL: 22 passed; mutants 24 of 30, and the timing audit ran past its time-out | running; mutants 25 of 30 with the bench of that commit (27 of 30 with the bench of 03e1ada) |
+| sign-off (`signoff run`, whole) | SIGNOFF PASS, 27 checks | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks | SIGNOFF FAIL: 22 passed; mutants 24 of 30, and the timing audit ran past its time-out | running at this commit: 23 checks passed, among them slack, DRC, LVS and IR; mutants 25 of 30 with that run's bench (27 of 30 with the bench of 03e1ada) |
 | clock 676 ps at SS, setup | +12.3 ps | +11.3 ps | +13.3 ps | +13.1 ps | +14.1 ps | +6.3 ps (`local1_link_up` into `u_tile4`) |
 | hold at SS, TT and FF | +9.6 ps | +9.6 ps | +8.1 ps | +8.1 ps | +7.7 ps | +7.9 ps (FF) |
 | slew, capacitance and fanout in func and shift | met | met | met | met | met (three port buffers put back by the port ECO) | met |
@@ -37,8 +37,8 @@ marked. The derivative is not released (no release 2.0). The records are in [Run
 | uniform throughput, 11 flits a cycle | 12.88 at D = 3 | 12.32 | same bench | same bench | 13.87 at D = 4; 9.02 at D = 2 (at least 8) | 13.87 at D = 4 (goal met) |
 | no-load latency, 10 cycles at most | 9 cycles | 9 cycles | same bench | same bench | 9 cycles | same bench |
 | outline (goal) | 14,113 um2 (at most 14,114) | 14,113 um2 | 176,638 um2 (at most 176,700) | 176,638 um2 | 17,935 um2 (at most 17,935), 64.5% of the core against 64% (listed) | 214,562 um2 (at most 214,562), channels 11.736 um |
-| static IR drop, 3% of 0.7 V at 1.25 times the workload (2.4% at it) | 0.50% | 0.48% | 1.02%; 1.44% summed at a tile | 1.03%; 1.41% summed at a tile | 0.40% (2.80 mV) | sign-off running |
-| power at the workload, TT | 16.9 mW | 17.1 mW | 155.2 mW | 156.6 mW | 18.7 mW | sign-off running |
+| static IR drop, 3% of 0.7 V at 1.25 times the workload (2.4% at it) | 0.50% | 0.48% | 1.02%; 1.44% summed at a tile | 1.03%; 1.41% summed at a tile | 0.40% (2.80 mV) | 1.07% (7.47 mV), sign-off's check passed; sum at a tile not run |
+| power at the workload, TT | 16.9 mW | 17.1 mW | 155.2 mW | 156.6 mW | 18.7 mW | sign-off's check passed; figure not read |
 | coverage, 90% of lines and branches | 100%, 98.96% | 100%, 99.00% | 100%, 99.29% | 100%, 99.31% | 100%, 99.10% | 100%, 99.36% (bench of 03e1ada) |
 | mutants caught, 85% (control 70%) | 28 of 30, 20 of 20 | 29 of 30, 20 of 20 | 27 of 30, 19 of 20 | 29 of 30, 19 of 20 | 24 of 30, 19 of 20; 26 of 30, 19 of 20 with the bench of 97ca53d | 27 of 30, 17 of 20 (bench of 03e1ada) |
 | ECO size (goals): cells added, removed, nets routed again | | 109, 44, 252 (at most 250, 100, 1,000) | | layout unchanged (`make eco-top-unchanged`) | | |
@@ -134,9 +134,9 @@ Open:
   SIGNOFF FAIL on two checks alone: mutants, 24 of 30 caught against 26 with the bench of that commit, and the
   timing audit behind clocks, sdc, constrained and exceptions, which had not finished after its 60-minute
   time-out (the tile's configuration now gives every tool twice its time-out). `router_d4`'s sign-off in that
-  run had passed 19 checks when this README was written, among them slack (+6.3 ps of setup on
-  `local1_link_up` into `u_tile4`, +7.9 ps of hold at FF), electrical, LVS, equivalence, coverage and power; with
-  the bench of that commit its mutants stand at 25 of 30 (see below), so it cannot pass. With the bench of
+  run had passed 23 checks when this README was written, among them slack (+6.3 ps of setup on
+  `local1_link_up` into `u_tile4`, +7.9 ps of hold at FF), electrical, DRC, LVS, IR drop (1.07%), equivalence,
+  coverage and power; with the bench of that commit its mutants stand at 25 of 30 (see below), so it cannot pass. With the bench of
   commit 03e1ada, `--only lock,design,bench,coverage,mutants` passed at the top (mutants and control both over
   their bars), and with the bench of commit 97ca53d they passed in the tile (26 of 30 mutants, 19 of 20 control). A whole
   sign-off of either level with the later bench was not run.
