@@ -29,7 +29,7 @@ marked. The derivative is not released (no release 2.0). The records are in [Run
 
 | target (specification) | tile 1.0 | tile 1.1 (ECO) | top 1.0 | top 1.1 (ECO tile) | tile D = 4 | top D = 4 |
 |---|---|---|---|---|---|---|
-| sign-off (`signoff run`, whole) | SIGNOFF PASS, 27 checks | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks | SIGNOFF FAIL: 22 passed; mutants 24 of 30, and the timing audit ran past its time-out | running at this commit: 23 checks passed, among them slack, DRC, LVS and IR; mutants 25 of 30 with that run's bench (27 of 30 with the bench of 03e1ada) |
+| sign-off (`signoff run`, whole) | SIGNOFF PASS, 27 checks | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks | SIGNOFF FAIL: 22 passed; mutants 24 of 30, and the timing audit ran past its time-out | still running when this README was committed: 23 checks passed, among them slack, DRC, LVS and IR; mutants 25 of 30 with that run's bench (27 of 30 with the bench of 03e1ada) |
 | clock 676 ps at SS, setup | +12.3 ps | +11.3 ps | +13.3 ps | +13.1 ps | +14.1 ps | +6.3 ps (`local1_link_up` into `u_tile4`) |
 | hold at SS, TT and FF | +9.6 ps | +9.6 ps | +8.1 ps | +8.1 ps | +7.7 ps | +7.9 ps (FF) |
 | slew, capacitance and fanout in func and shift | met | met | met | met | met (three port buffers put back by the port ECO) | met |
