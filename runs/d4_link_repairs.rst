@@ -60,7 +60,8 @@ run                 what it checks
 ``fairness``        Every input of one row sending to one local output (terminals on output VC 0, the row's
                     global inputs on VCs 2 and 3), and all 16 inputs sending to one local output: each input's
                     share of its output VC against round robin's, at least 0.6 of it, and the longest wait of a
-                    head against the bound that round robin gives at both stages.
+                    head against the bound that round robin gives at both stages. From commit 14f421f on,
+                    also the follow, turn and VC-turn cases (section Surviving mutants answered again).
 ``slow_clock``      Register accesses with ``clk`` at 9 ns and at 2 ns against ``ring_clk`` at 8 ns, each word
                     retried while the stop answers busy: every access lands once with the right read data.
 ``credit_beyond``   A partner of the same depth that returns one credit beyond D, which must stop the run on
@@ -129,6 +130,79 @@ terminal0's tail with no other input waiting, which a saturating run does not pr
 The release 1.1 bench's link model delivered start-up credits while the router's ``link_up`` was low. On the
 repaired RTL its ``link_up`` run stalls (``router did not drain``), because the output drops those credits, which
 is why the link model follows the new rules.
+
+Surviving mutants answered again
+--------------------------------
+
+With the benches of commits 97ca53d and 03e1ada, the tile's drawn mutants 18 and 30 and control mutant 96, and
+the top's drawn mutants 11, 13 and 17 and control mutants 91, 94 and 96 survived (section Whole run and
+sign-off). Tile 15, top 17 and top 96 are the survivors of the derivative before the repair under new numbers
+(the port state not reset, lane 6 of global2's output, VC 2 of global0's credit count), which ``make
+mutant-proofs`` proves equivalent at the router's ports; it passed again on the repaired RTL (every proof proved,
+every task that must fail failed). The others change the order or the cycle in which heads take an output VC,
+which the bench's share bounds are too loose to see. Commit 14f421f adds three groups of cases to the ``fairness``
+run, each written from Router interface, sections Ordering and arbitration and Latency:
+
+=============  ======================================================================================================
+cases          what they check
+=============  ======================================================================================================
+follow         A 2-flit packet and, right behind its tail, a one-flit packet of another row input for the same
+               output VC, with no other head waiting: the second head keeps the no-load latency of 9 cycles ("With
+               no other row input waiting, a head may take a free output VC at once").
+turn           A 2-flit packet and one-flit (or 3-flit) packets of every other member of its group, which wait for
+               its tail: the first of them in turn after the tail's row input leaves in the cycle after the tail,
+               all leave in turn order, and none takes the output VC in the cycle after a take while others wait.
+VC turns       Two row inputs share one column output on different output VCs, each sending on two lanes: each
+               lane gets at least 0.6 of half of its input's flits.
+=============  ======================================================================================================
+
+The follow and turn cases run at all seven local outputs (the terminals on output VC 0, the global inputs of
+row 0 on VC 2 and 3, four local inputs of row 1 on VC 1), at all five global outputs (terminals on VC 0, the
+other global inputs of row 0 on VC 1, four local inputs of row 1 on VC 0), and at the four terminal outputs
+(every other input of a row on one lane, with waiting packets of one flit and of three), with the holding
+packet on each lane of each member at the local outputs. The VC-turn cases run every input into every tile column
+except ``local6`` into column 3, where the only output with four VCs is its own (the run prints it). The 2-flit
+packet and the head behind it need 3 column credits, so the follow and turn cases do not run at D = 2 (the run
+prints that too). The run grows from about 7,000 to 19,000 cycles and passes at D = 2, 3, 4 and 5.
+
+Each new check was seen to fail on a bad input. Built as sign-off builds its mutant bench (its mutant models of
+the run of 97ca53d for the tile and 03e1ada for the top, with this bench), the ``fairness`` run alone gave:
+
+=========================  ===========================================================================================
+mutant                     ``fairness`` with the bench of 14f421f
+=========================  ===========================================================================================
+tile 18                    ``vc 0 of local0: first waiting head (from terminal2) left 2 cycles after the tail from
+                           terminal1, not 1``
+tile 30                    ``head from terminal1 right behind the tail from terminal0 on vc 0 of local0, no other head
+                           waiting, took 10 cycles, not 9``
+top 13                     ``local1: lane 1 to vc 1 of local0 got 0.0% of the input's 50 flits, below 0.6 of the
+                           round-robin share of 50%``
+top 91 (control)           ``heads waiting for vc 3 of terminal0 behind the tail from terminal2 left in the order
+                           terminal3 global1 terminal1 global2 global3 global0, not terminal3 global2 global3 global0
+                           global1 terminal1``
+top 94 (control)           ``vc 2 of terminal1: head from global1 left in the cycle after the head from global0, with
+                           5 more waiting``
+tile 15, 23, 96; top 11,   pass, as with no mutant
+17, 96
+=========================  ===========================================================================================
+
+RTL copies with the same faults in every tile (the VC arbiter of row input 1 never moving, one turn's pointer
+moved in every cycle, one turn never blocked after a contended take, tails taken as head takes with assertions
+off, terminal0 counted waiting while it holds) fail the run at D = 4 in the same way.
+
+The survivors that remain, read from their place and the cases' reach, not proved:
+
+- Tile 23 changes the turn of global0's output VC 2 in tile 0, which a global output never carries (Router
+  interface, the output VC table in section Intermediate group draw; ``make mutant-proofs`` proves that no row
+  buffer lane holds VC 2 or 3 for a global output).
+- Top 11 drops VC 2 head takes of one row input at one column output of tile 0. An RTL copy that drops them for
+  the row's global inputs at local0 and local1 fails the run, so the mutant's place is one where tile 0 never
+  sees such a take: VC 2 at global0 or global1, or VC 2 from a terminal at a local output, which a terminal never
+  injects (Router interface, section Flit format: a terminal that injects a packet sets the hop counts to 0).
+- Tile 96 (control) holds one turn of tile 0 open. Every turn of tile 0 that a header keeping the specification's
+  rules can reach is exercised with waiting one-flit heads, which the missing block would show, so its place is
+  one of the others: VC 2 and 3 at global0 and global1, or VC 1 at local0 and local1 from row 0 (which needs a
+  local hop without a global one, and no row 0 input has taken one).
 
 Tile layout
 -----------
