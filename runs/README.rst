@@ -166,7 +166,8 @@ Derivative at D = 4, link port and output VC repairs (commit daa2bd5)
 
 Both levels laid out anew from synthesis on the repaired RTL by the ``make signoff-d4`` run from a fresh clone of
 commit daa2bd5 (from 07:10 on 2026-12-26; d4_link_repairs.rst). Its layouts equal those of the development build
-byte for byte.
+byte for byte, and so do those of the whole run of commit 1bebb0a (from 11:55 on 2026-12-26), whose sign-off
+figures below are the same.
 
 ====================  ========  ========  ==========  ==========  ======  ==========================
 stage                 WNS (ps)  TNS (ns)  hold (ps)   overflow    DRC     area

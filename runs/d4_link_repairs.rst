@@ -298,18 +298,21 @@ mutants are answered above (section Bench); the tile's function checks were run 
 With the bench of later commits, sign-off's function checks (``--only lock,design,bench,coverage,mutants``) pass at
 both levels on the same RTL:
 
-====================================  ==========================  ==========================
-figure                                tile, bench of 97ca53d      top, bench of 03e1ada
-====================================  ==========================  ==========================
-mutants caught (bar 26 of 30)         26 of 30                    27 of 30
-control mutants caught (bar 14)       19 of 20                    17 of 20
-lines and branches covered            100%, 99.10%                100%, 99.36%
-====================================  ==========================  ==========================
+====================================  ================  ================  ================  ================
+figure                                tile, bench of    top, bench of     tile, bench of    top, bench of
+                                      97ca53d           03e1ada           14f421f           14f421f
+====================================  ================  ================  ================  ================
+mutants caught (bar 26 of 30)         26 of 30          27 of 30          28 of 30          28 of 30
+control mutants caught (bar 14)       19 of 20          17 of 20          19 of 20          19 of 20
+lines and branches covered            100%, 99.10%      100%, 99.36%      100%, 99.10%      100%, 99.36%
+====================================  ================  ================  ================  ================
 
 The tile's survivors are 15 (the input's port state not reset), 18 (a body flit's grant taken as a head take,
 whose extra moves of the turn fall while the target is held), 23 (an output VC that a global output never
-uses) and 30 (section Bench). The top's are 11, 13 and 17 of the list above. A whole sign-off of either level
-with these benches was not run in this session.
+uses) and 30 (section Bench). The top's are 11, 13 and 17 of the list above. With the bench of 14f421f
+(section Surviving mutants answered again) the tile's survivors are 15 and 23, with control 96, and the top's 11
+and 17, with control 96; those runs were made on 2026-12-26 (13:28 to 13:49 for the tile, 14:00 to 14:48 for the
+top, ``--out`` folders of their own).
 
 Flat timing on these layouts passes where it failed on the earlier ones:
 
@@ -337,4 +340,60 @@ The run's own checks:
 minutes of the run because it shared the machine with the top's sign-off, two function-only sign-off runs and CI.
 ``router_d4``'s sign-off, the early checks and the IR sums and maps had not finished when this record was
 written; with the bench of daa2bd5 the top's mutants stand at 25 of 30 (the first function check above), so that
-sign-off cannot pass.
+sign-off cannot pass. The run was stopped at the end of that session, before ``router_d4``'s sign-off ended.
+
+Whole run of 1bebb0a
+--------------------
+
+``make signoff-d4 THREADS=8`` ran again from a fresh clone of commit 1bebb0a with an empty build folder, from
+11:55 on 2026-12-26, with the bench of 97ca53d and the tile's sign-off at ``patience = 2``. Its tile and top DEFs
+equal those of the run above byte for byte (tile ``49061428...``, top ``95c258ca...``), and so do its timing,
+drop and power figures.
+
+.. code-block:: text
+
+   signoff: d4-flow-tile           PASS make d4-tile d4-tile-final d4-tile-gds d4-tile-route (7 min)
+   signoff: d4-flow-top            PASS make d4-top (42 min)
+   signoff: identity-cycle         PASS make identity-cycle (52 min)
+   signoff: d4-xcheck              PASS make d4-xcheck (52 min)
+   signoff: signoff-router_tile_d4 PASS SIGNOFF PASS router_tile_d4: 27 passed; not applicable: frozen, macros,
+                                   antenna, rebuilt, levels, faults, record (133 min)
+
+The tile is signed off: every check passed, among them slack (+14.1 ps setup at SS, +7.7 ps hold at FF), DRC,
+LVS, IR drop (0.40%, 2.80 mV), power (18.7 mW), equivalence, coverage (100% of lines, 99.10% of branches) and
+mutants (26 of 30, control 19 of 20, with survivors 15, 18, 23 and 30 and control 96). The timing audit behind
+clocks, sdc, constrained and exceptions ran single-threaded in func and shift at SS for about 107 minutes, of the
+120 that ``patience = 2`` gives, while two function-only sign-off runs shared the machine
+(``PASS  exceptions   3 of 3 items passed, 7534 s``); commit e863399 sets ``patience = 3`` for later runs.
+
+.. code-block:: text
+
+   signoff: d4-flat-timing         PASS make d4-flat-timing (240 min)
+   signoff: d4-checks              FAIL make d4-checks (240 min)
+   signoff: d4-scan                PASS make d4-scan (244 min)
+   signoff: d4-equiv               PASS make d4-equiv (245 min)
+   signoff: d4-gate                PASS make d4-gate (245 min)
+   signoff: d4-early               PASS make d4-tile-early d4-top-early (255 min)
+   signoff: signoff-router_d4      PASS SIGNOFF PASS router_d4: 29 passed; not applicable: frozen, antenna,
+                                   rebuilt, faults, record (273 min)
+   signoff: d4-ir-sum              PASS make d4-ir-sum (273 min)
+   signoff: d4-ir-maps             PASS make d4-ir-maps (273 min)
+   signoff: failed: d4-checks
+
+The top is signed off: slack +6.3 ps of setup at SS and +7.9 ps of hold at FF, electrical, DRC, LVS, routing,
+grid, IR drop 1.07% (7.47 mV), power 171.1 mW with the tiles, levels (the tile's verdict), goals, coverage (100%,
+99.36%) and mutants (27 of 30, control 17 of 20, with survivors 11, 13 and 17 and control 91, 94 and 96). Its
+timing audits in func and shift at SS ran from 15:16 to 16:17, well within the 180 minutes that
+``patience = 3`` gives each. The summed drop at the
+tile instances is at most 8.75 mV, 1.25%, at ``u_tile0`` (``make d4-ir-sum``, limit 2.4%). Flat timing read the
+same figures as in the run above (func SS setup +5.6 ps, FF hold +7.7 ps). ``d4-checks`` failed on the tile's
+utilization alone:
+
+.. code-block:: text
+
+   FAIL  utilization                  64.5% of 17646 um2 core, at most 64% routed (final target 64%)
+
+``runs/signoff.csv`` holds the figures of both sign-off runs (written with ``--record``). The run shared the
+machine with two function-only sign-off runs (section Whole run and sign-off) and CI, so its step times are not
+those of a quiet machine. ``make handoff-d4`` and ``make handoff-arcs-d4`` were not part of it.
+

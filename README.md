@@ -20,16 +20,16 @@ Release 1.1 figures come from one `make eco-signoff THREADS=8` run from a fresh 
 empty build folder (20:05 to 21:54 on 2026-12-24), which rebuilt the 1.0 databases, applied the functional
 ECO and signed off `router_tile_eco` and `router_eco` whole. The derivative at D = 4 (columns D = 4) carries the
 repair of its link ports and output VC allocation, and comes from one `make signoff-d4 THREADS=8` run from a
-fresh clone of commit daa2bd5 with an empty build folder (from 07:10 on 2026-12-26), which laid out both levels
-anew (tile DEF 49061428..., the same as the development build's) and ran `router_tile_d4` and `router_d4` whole
-with `--record` and the own checks of the layouts ([Derivative at D = 4: link port and output VC
-repairs](runs/d4_link_repairs.rst)). Neither level is signed off: see Closed and open. Function figures with the
-bench of a later commit come from `signoff run --only lock,design,bench,coverage,mutants` on the same sources, as
-marked. The derivative is not released (no release 2.0). The records are in [Run records](runs/README.rst).
+fresh clone of commit 1bebb0a with an empty build folder (from 11:55 on 2026-12-26), which laid out both levels
+anew (tile DEF 49061428..., top DEF 95c258ca..., the same as the development build's and the earlier run's of
+daa2bd5) and ran `router_tile_d4` and `router_d4` whole with `--record` and the own checks of the layouts
+([Derivative at D = 4: link port and output VC repairs](runs/d4_link_repairs.rst), section Whole run of 1bebb0a).
+Function figures with the bench of commit 14f421f, which the whole run did not have, come from `signoff run
+--only lock,design,bench,coverage,mutants` on the same sources, as marked. The derivative is not released (no release 2.0). The records are in [Run records](runs/README.rst).
 
 | target (specification) | tile 1.0 | tile 1.1 (ECO) | top 1.0 | top 1.1 (ECO tile) | tile D = 4 | top D = 4 |
 |---|---|---|---|---|---|---|
-| sign-off (`signoff run`, whole) | SIGNOFF PASS, 27 checks | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks | SIGNOFF FAIL: 22 passed; mutants 24 of 30, and the timing audit ran past its time-out | still running when this README was committed: 23 checks passed, among them slack, DRC, LVS and IR; mutants 25 of 30 with that run's bench (27 of 30 with the bench of 03e1ada) |
+| sign-off (`signoff run`, whole) | SIGNOFF PASS, 27 checks | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 27 checks | SIGNOFF PASS, 29 checks |
 | clock 676 ps at SS, setup | +12.3 ps | +11.3 ps | +13.3 ps | +13.1 ps | +14.1 ps | +6.3 ps (`local1_link_up` into `u_tile4`) |
 | hold at SS, TT and FF | +9.6 ps | +9.6 ps | +8.1 ps | +8.1 ps | +7.7 ps | +7.9 ps (FF) |
 | slew, capacitance and fanout in func and shift | met | met | met | met | met (three port buffers put back by the port ECO) | met |
@@ -37,10 +37,10 @@ marked. The derivative is not released (no release 2.0). The records are in [Run
 | uniform throughput, 11 flits a cycle | 12.88 at D = 3 | 12.32 | same bench | same bench | 13.87 at D = 4; 9.02 at D = 2 (at least 8) | 13.87 at D = 4 (goal met) |
 | no-load latency, 10 cycles at most | 9 cycles | 9 cycles | same bench | same bench | 9 cycles | same bench |
 | outline (goal) | 14,113 um2 (at most 14,114) | 14,113 um2 | 176,638 um2 (at most 176,700) | 176,638 um2 | 17,935 um2 (at most 17,935), 64.5% of the core against 64% (listed) | 214,562 um2 (at most 214,562), channels 11.736 um |
-| static IR drop, 3% of 0.7 V at 1.25 times the workload (2.4% at it) | 0.50% | 0.48% | 1.02%; 1.44% summed at a tile | 1.03%; 1.41% summed at a tile | 0.40% (2.80 mV) | 1.07% (7.47 mV), sign-off's check passed; sum at a tile not run |
-| power at the workload, TT | 16.9 mW | 17.1 mW | 155.2 mW | 156.6 mW | 18.7 mW | sign-off's check passed; figure not read |
-| coverage, 90% of lines and branches | 100%, 98.96% | 100%, 99.00% | 100%, 99.29% | 100%, 99.31% | 100%, 99.10% | 100%, 99.36% (bench of 03e1ada) |
-| mutants caught, 85% (control 70%) | 28 of 30, 20 of 20 | 29 of 30, 20 of 20 | 27 of 30, 19 of 20 | 29 of 30, 19 of 20 | 24 of 30, 19 of 20; 26 of 30, 19 of 20 with the bench of 97ca53d | 27 of 30, 17 of 20 (bench of 03e1ada) |
+| static IR drop, 3% of 0.7 V at 1.25 times the workload (2.4% at it) | 0.50% | 0.48% | 1.02%; 1.44% summed at a tile | 1.03%; 1.41% summed at a tile | 0.40% (2.80 mV) | 1.07% (7.47 mV); 1.25% summed at `u_tile0` |
+| power at the workload, TT | 16.9 mW | 17.1 mW | 155.2 mW | 156.6 mW | 18.7 mW | 171.1 mW, tiles included |
+| coverage, 90% of lines and branches | 100%, 98.96% | 100%, 99.00% | 100%, 99.29% | 100%, 99.31% | 100%, 99.10% | 100%, 99.36% |
+| mutants caught, 85% (control 70%) | 28 of 30, 20 of 20 | 29 of 30, 20 of 20 | 27 of 30, 19 of 20 | 29 of 30, 19 of 20 | 26 of 30, 19 of 20; 28 of 30, 19 of 20 with the bench of 14f421f | 27 of 30, 17 of 20; 28 of 30, 19 of 20 with the bench of 14f421f |
 | ECO size (goals): cells added, removed, nets routed again | | 109, 44, 252 (at most 250, 100, 1,000) | | layout unchanged (`make eco-top-unchanged`) | | |
 | flat timing across both levels (`make flat-timing`) |  |  | func SS setup +7.4 ps, FF hold +8.3 ps | func SS setup +4.4 ps, FF hold +8.3 ps, shift met |  | func SS setup +5.6 ps, FF hold +7.7 ps, shift met |
 | equivalence of the routed netlists to the RTL (`make equiv`) | proved | proved (patched RTL) | proved | proved (patched RTL) | proved (D = 4 RTL) | proved (D = 4 RTL) |
@@ -65,6 +65,22 @@ Closed:
   `link_session`, `fairness` and `slow_clock` fail on the sources before the repair and pass after it at D = 2, 3,
   4 and 5, and `make credit-beyond-selftest` shows the assertion stopping a credit beyond D at every depth. A review
   of the changed rules found eight faults, fixed in the text or the design (Design review, sixth table).
+- `router_tile_d4` is signed off: SIGNOFF PASS with 27 checks in the whole run of 1bebb0a (+14.1 ps of setup at
+  SS, +7.7 ps of hold at FF, DRC, LVS, IR drop 0.40%, 18.7 mW, coverage, mutants 26 of 30 with that commit's
+  bench; [Derivative at D = 4: link port and output VC repairs](runs/d4_link_repairs.rst), section Whole run of
+  1bebb0a). `router_d4` is signed off in the same run: SIGNOFF PASS with 29 checks (+6.3 ps of setup at SS on
+  `local1_link_up` into `u_tile4`, +7.9 ps of hold at FF, DRC, LVS, IR drop 1.07%, power, coverage, mutants 27 of
+  30 with that commit's bench); summed with the tile's, the drop is at most 1.25% at `u_tile0` (`make
+  d4-ir-sum`).
+- Surviving mutants of the repair's RTL are answered by tests: the `fairness` run of commit 14f421f checks, at
+  every local, global and terminal output, that a head right behind another row input's tail keeps the no-load
+  latency, that heads waiting for a tail take the output VC in turn from the next cycle and never in the cycle
+  after a take, and that a row input divides itself evenly between its eligible lanes (Router interface, sections
+  Ordering and arbitration and Latency). On sign-off's own mutant models it catches tile 18 and 30 and top 13, 91
+  and 94, and `signoff run --only lock,design,bench,coverage,mutants` with that bench reads tile 28 of 30 (control
+  19 of 20) and top 28 of 30 (control 19 of 20). `make mutant-proofs` passed on the repaired RTL, so tile 15, top
+  17 and top 96 stay proved equivalent at the router's ports ([Derivative at D = 4: link port and output VC
+  repairs](runs/d4_link_repairs.rst), section Surviving mutants answered again).
 - Specification: each reset minimum is the longer of its ns figure and a count of `clk` and `ring_clk` cycles, and
   ten sentences that left an outcome open or contradicted another are exact (Router interface and Router plan).
 - Release 1.1 is released: both ECO configurations pass sign-off with the release bars in one fresh clone, and
@@ -111,17 +127,17 @@ Closed:
 - The derivative's bench at D = 2, 3 and 5 (`make depth-range`, all sixteen runs; 9.018, 12.704 and 14.394 flits a
   cycle against 8, 8 and 11) and between depths (`make link-depth`: far ends of depth 3 on a D = 4 router and of
   depth 4 on a D = 3 router built with `ROUTER_DEEPER_FAR_ENDS`, no flit lost or overrun), with their self-tests
-  and `make credit-beyond-selftest`, passed in CI at commit 03e1ada ([Derivative: depth range and links between
+  and `make credit-beyond-selftest`, passed in CI at commit ab8bdea ([Derivative: depth range and links between
   depths](runs/d4_depths.rst) for the method).
-- The surviving mutants of the derivative before the repair (tile 14, top 17 and 94) are proved equivalent at the
-  router's ports on the RTL of that time by `make mutant-proofs` ([Derivative at D = 4: surviving
-  mutants](runs/d4_mutants.rst)); the repair's RTL draws other mutants (see Open).
+- The surviving mutants of the derivative before the repair (tile 14, top 17 and 94; tile 15, top 17 and 96 after
+  it) are proved equivalent at the router's ports by `make mutant-proofs` ([Derivative at D = 4: surviving
+  mutants](runs/d4_mutants.rst)), on the RTL of that time and again on the repaired RTL.
 - The closure had a design review of its own, whose seven findings are in [Design review](doc/design_review.rst),
   table Review of the derivative's closure, with an eighth on the port ECO.
-- CI: `make ci THREADS=4` with an empty `HOME` passed all 33 steps in a fresh clone of commit 03e1ada (08:36 to
-  10:00 on 2026-12-26, 84 minutes on a machine shared with the derivative's whole run and two sign-off runs),
-  the derivative's lane with the depth range at D = 2, 3 and 5, links between depths and the credit-beyond
-  self-test included. Commit 97ca53d changed only the bench's tables and fairness runs after it.
+- CI: `make ci THREADS=4` with an empty `HOME` passed all 33 steps in a fresh clone of commit ab8bdea (14:56 to
+  16:02 on 2026-12-26, 66 minutes on a machine shared with the derivative's whole run), the derivative's lane with
+  the depth range at D = 2, 3 and 5 (the new `fairness` cases included), links between depths and the
+  credit-beyond self-test included. Later commits change only records and this README.
 - Releases 1.0 and 1.1 still build unchanged: in fresh clones of commits b0aa3f3, c084409, 5b5c887, c9eaafd and
   11f70ad (the last with the flow changes of the repair; only the tile DEF and top SPEF of 1.1 were compared there),
   after the closure's and the port ECO's flow changes, the 1.0 rebuild passed `make release-1.0-check`, and the 1.1 ECO rebuilt on it gave
@@ -130,28 +146,24 @@ Closed:
 
 Open:
 
-- The derivative is not signed off and not released (no release 2.0). In the run above `router_tile_d4` is
-  SIGNOFF FAIL on two checks alone: mutants, 24 of 30 caught against 26 with the bench of that commit, and the
-  timing audit behind clocks, sdc, constrained and exceptions, which had not finished after its 60-minute
-  time-out (the tile's configuration now gives every tool twice its time-out). `router_d4`'s sign-off in that
-  run had passed 23 checks when this README was written, among them slack (+6.3 ps of setup on
-  `local1_link_up` into `u_tile4`, +7.9 ps of hold at FF), electrical, DRC, LVS, IR drop (1.07%), equivalence,
-  coverage and power; with the bench of that commit its mutants stand at 25 of 30 (see below), so it cannot pass. With the bench of
-  commit 03e1ada, `--only lock,design,bench,coverage,mutants` passed at the top (mutants and control both over
-  their bars), and with the bench of commit 97ca53d they passed in the tile (26 of 30 mutants, 19 of 20 control). A whole
-  sign-off of either level with the later bench was not run.
-- Flat timing on the repaired layouts (`make d4-flat-timing` in the run above): func SS setup +5.6 ps and hold
-  +23.6 ps, func FF hold +7.7 ps, shift met at SS and FF (`d4-flat-timing PASS`). The pending row for the earlier
-  layouts' miss of 26.4 ps is removed.
-- Own checks of the run above: `d4-bench` (all sixteen runs at D = 4), the four-state run, flat timing, scan shift,
-  equivalence and the flow gate passed; `d4-checks` failed on the tile's utilization alone; the early checks and
-  the IR sums and maps had not finished when this README was written.
+- The derivative is signed off at both levels but not released (no release 2.0): `make signoff-d4 RELEASE=1`,
+  which compares with a record run of the same commit and allows nothing open, was not run, and the tile's
+  utilization stays listed (below).
+- The whole run used the bench of 1bebb0a (that of 97ca53d). The bench of 14f421f passed sign-off's function
+  checks at both levels (above), but no whole sign-off was run with it, and `make signoff-d4 RELEASE=1` was not
+  run. Survivors that remain with it, read from their place and the cases' reach and not proved: tile 23 (a turn
+  of VC 2 at global0, which a global output never carries), top 11 (VC 2 head takes of one row input in tile 0,
+  at a place that a header keeping the specification's rules does not reach) and tile control 96 (one turn of
+  tile 0 held open, likewise).
+- Own checks of the whole run of 1bebb0a: flat timing (`make d4-flat-timing`: func SS setup +5.6 ps and hold
+  +23.6 ps, func FF hold +7.7 ps, shift met at SS and FF), `d4-bench` (all sixteen runs at D = 4), the four-state
+  run, `identity-cycle`, scan shift, equivalence and the flow gate passed; `d4-checks` failed on the tile's
+  utilization alone (listed below). The early checks and the IR sums and maps passed too.
 - The tile's routed utilization is 64.5% of its core against the 64% target (`signoff/pending`): the
   round-robin turns add 179 um2 to the synthesized tile, and the specification's outline cannot grow.
 - Not run on the repaired layouts: `make handoff-d4` and `make handoff-arcs-d4` (they ran on the derivative's
-  earlier layouts, [Hand-off views of the derivative at D = 4](runs/d4_handoff.rst)), and `make mutant-proofs` on
-  the repair's RTL. No ECO script became unused with the new layout: the port ECO still restores three tile port
-  buffers.
+  earlier layouts, [Hand-off views of the derivative at D = 4](runs/d4_handoff.rst)). No ECO script became unused
+  with the new layout: the port ECO still restores three tile port buffers.
 - The mutant proofs start from zeros, restate the reset tree, the subswitch's credit register and the top's row
   credit mapping in one proof, read the tile's internal wiring from the RTL (a whole-tile proof gave no answer in
   19 minutes), and assume core resets of at least 4 cycles.
@@ -178,8 +190,11 @@ Open:
   concerned stall until the link next comes up. Releases 1.0 and 1.1 keep the five faults (Router interface,
   section Release 1.x).
 - The `fairness` run's first case (four terminals against the row's global inputs) fails before the repair only at
-  D = 2 within its 1,000-cycle window; its second case (all 16 inputs) fails before at every depth. No run toggles
-  route enable in mid-packet, so the discard of a flit stopped by a fall of `ready` is read from the RTL only.
+  D = 2 within its 1,000-cycle window; its second case (all 16 inputs) fails before at every depth. Its follow
+  and turn cases need 3 column credits and do not run at D = 2, and its VC-turn cases leave out `local6` into
+  column 3, where the only output with four VCs is its own (the run prints both). No run toggles route enable in
+  mid-packet, so the discard of a flit stopped by a fall of `ready` is read from the RTL only.
+- The bench's runs take about 126 s together in sign-off, against the 40 s that sign-off advises.
 - Not run: `.ci/run` itself (its package install).
 
 ## Release 1.1
