@@ -137,6 +137,31 @@ These figures come from the layouts of the derivative's first sign-off, whose fi
 router's own extraction. The derivative's final stages now extract as sign-off does (run record Derivative at
 D = 4, section Closure), so its hand-off SPEF is sign-off's extraction.
 
+Repaired layouts
+----------------
+
+After the whole run of commit 1bebb0a signed off both levels of the repaired derivative (run record Derivative
+at D = 4: link port and output VC repairs, section Whole run of 1bebb0a), ``make handoff-d4 THREADS=8`` ran in
+the same clone from 16:31 to 16:59 on 2026-12-26. It wrote 44 files and passed all 18 read-back checks, and the
+manifest gives both levels' verdicts:
+
+.. code-block:: text
+
+   views: rst_n takes 55.7 ps to u_core_reset_sync.stage1$_DFF_P_/D at SS, so 620.3 ps of its bound are left
+   views: ring_rst_n takes 38.4 ps to u_ring_reset_sync.stage1$_DFF_P_/D at SS, so 637.6 ps of its bound are left
+   manifest: router_tile sign-off: PASS, signoff 1.6d, report of 2026-12-26 14:08:51
+   manifest: router sign-off: PASS, signoff 1.6d, report of 2026-12-26 16:28:11
+   manifest: wrote build/d4/handoff/MANIFEST.rst, 44 files, 18 checks, commit 1bebb0ac583d... dirty
+
+The commit reads as dirty because the run's ``--record`` had written its figures into the clone's
+``runs/signoff.csv``, as committed later. On the repaired top, ``rst_n`` reaches its synchronizer 10.1 ps later
+than on the earlier layouts, so ``router.chip.sdc`` now bounds the chip's path to ``rst_n`` by 620 ps (630 ps
+before) and to ``ring_rst_n`` by 637 ps, as before.
+
+``make handoff-arcs-d4 THREADS=4`` started in the clone at 17:00 and finished its view sessions and the flat
+session at SS, but not the flat session at FF, before the session's time ran out at 17:27; it was stopped there
+and gave no verdict, so the arcs of the repaired views are not compared with flat timing.
+
 Not run or not found
 --------------------
 

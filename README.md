@@ -161,9 +161,12 @@ Open:
   utilization alone (listed below). The early checks and the IR sums and maps passed too.
 - The tile's routed utilization is 64.5% of its core against the 64% target (`signoff/pending`): the
   round-robin turns add 179 um2 to the synthesized tile, and the specification's outline cannot grow.
-- Not run on the repaired layouts: `make handoff-d4` and `make handoff-arcs-d4` (they ran on the derivative's
-  earlier layouts, [Hand-off views of the derivative at D = 4](runs/d4_handoff.rst)). No ECO script became unused
-  with the new layout: the port ECO still restores three tile port buffers.
+- Hand-off of the repaired derivative: in the whole run's clone `make handoff-d4` wrote 44 files and passed its 18
+  read-back checks, with both levels' sign-off PASS in the manifest; `router.chip.sdc` now bounds `rst_n` by
+  620 ps (630 ps on the earlier layouts). `make handoff-arcs-d4` was stopped before its FF flat session ended and
+  gave no verdict, so the repaired views' arcs are not compared with flat timing ([Hand-off views of the
+  derivative at D = 4](runs/d4_handoff.rst), section Repaired layouts). No ECO script became unused with the new
+  layout: the port ECO still restores three tile port buffers.
 - The mutant proofs start from zeros, restate the reset tree, the subswitch's credit register and the top's row
   credit mapping in one proof, read the tile's internal wiring from the RTL (a whole-tile proof gave no answer in
   19 minutes), and assume core resets of at least 4 cycles.
