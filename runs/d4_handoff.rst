@@ -159,8 +159,8 @@ than on the earlier layouts, so ``router.chip.sdc`` now bounds the chip's path t
 before) and to ``ring_rst_n`` by 637 ps, as before.
 
 ``make handoff-arcs-d4 THREADS=4`` started in the clone at 17:00 and finished its view sessions and the flat
-session at SS, but not the flat session at FF, before the session's time ran out at 17:27; it was stopped there
-and gave no verdict, so the arcs of the repaired views are not compared with flat timing.
+session at SS. It was stopped at 17:25, with the flat session at FF still running, and gave no verdict, so the
+arcs of the repaired views are not compared with flat timing.
 
 Not run or not found
 --------------------
