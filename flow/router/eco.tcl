@@ -98,13 +98,21 @@ proc route_changes {before changed reports} {
   puts "eco: $changed cells new or resized, [dict size $touched] nets to route again"
 
   global_route -end_incremental -allow_congestion
-  detailed_route -output_drc $reports/drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
-  set violations 0
-  set file [open $reports/drc.rpt]
-  while {[gets $file line] >= 0} {
-    if {[string match violation* [string trim $line]]} { incr violations }
+
+  # Route, and route again from the wires left where violations remain
+  # A call that ends with violations goes on from its wires in the next call. On the derivative's 136.08 um tiles
+  # the second round buffered 1,550 row bus nets, and one call left 37 shorts at the mouth of the middle channel.
+  for {set call 1} {$call <= 3} {incr call} {
+    detailed_route -output_drc $reports/drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+    set violations 0
+    set file [open $reports/drc.rpt]
+    while {[gets $file line] >= 0} {
+      if {[string match violation* [string trim $line]]} { incr violations }
+    }
+    close $file
+    puts "eco: $violations violations left after routing call $call"
+    if {$violations == 0} break
   }
-  close $file
   puts "eco: $violations violations left"
 
   filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
