@@ -416,8 +416,10 @@ Derivative at D = 4). You integrate it as you integrate release 1.1, with the di
 Outline and pins
 ~~~~~~~~~~~~~~~~
 
-The block is 603.396 by 355.590 um (214,562 um2), with tiles of 133.92 um in two rows of four, channels of
-11.736 um and a spine of 61.56 um. The top's ports keep their edges. In each tile the link pins lie in the
+The block is 612.036 by 359.910 um (220,278 um2), with tiles of 136.08 um in two rows of four, channels of
+11.736 um and a spine of 61.56 um. The bump grid is that of section Bump map; 84 bumps lie inside the outline,
+and every tile has nine of them over it, five of one rail and four of the other (Router plan, section Bumps at
+each tile). The top's ports keep their edges. In each tile the link pins lie in the
 first 60% of the outer edge, link 0 in the first 30% and link 1 in the next, counted from the corner that
 faces the die's west edge in tiles 0 and 4 and its east edge in tiles 3 and 7 (the tiles are mirrored). The
 corner tiles' global ports therefore reach their pins over margin wires of at most about 96 um, where the 1.x
@@ -495,6 +497,10 @@ Not checked, or not met:
 * ``make handoff-arcs`` compares only the reset and ring pins of the top's view with flat timing, at SS and FF.
   No arc of the link ports or of the tile's views was compared, and the other hand-off checks time the views
   with a harness only.
+* On the derivative's views two hold arcs of the ring pins are optimistic against flat timing: the view asks
+  1.9 ps (SS) and 0.6 ps (FF) less hold time at ``ring_in_data[5]`` and gives the earliest ``ring_out_data[29]``
+  1.5 ps (SS) later (run record Hand-off views of the derivative at D = 4, section Layouts on the 136.08 um tile).
+  Keep 2 ps of hold margin on the ring pins when you time them with the view.
 * ``make mutant-proofs`` was not run again for 1.1. The survivors of the 1.1 sign-off runs (tile mutant 14,
   top mutants 17 and 94) are the 1.0 mutants 14, 16 and 94, whose equivalence it proved on the 1.0 RTL, for
   the top's two only within the output unit.

@@ -600,32 +600,35 @@ reads level 4. ``PAR_THRESHOLD`` compares levels and does not change.
 Tile at D = 4
 ~~~~~~~~~~~~~
 
-The derivative's tile synthesis gives 43,839 cells, 15% over the specification's estimate of 38,000 and close to
-the depth sweep. The flops of the netlist take 5,831 um2 and 7,288 um2 as scan flops, and the other 23,858 cells
-2,857 um2 (0.120 um2 each, not the 0.1 um2 of the estimate), so the scan netlist is 10,145 um2 and not the
-planned 8,700 um2. The estimate of section Floorplan is corrected by this table.
+The derivative's first tile synthesis gave 43,839 cells, 15% over the specification's estimate of 38,000 and close
+to the depth sweep. The flops of the netlist took 5,831 um2 and 7,288 um2 as scan flops, and the other 23,858 cells
+2,857 um2 (0.120 um2 each, not the 0.1 um2 of the estimate), so the scan netlist was 10,145 um2 and not the
+planned 8,700 um2. The estimate of section Floorplan is corrected by this table. The repair of the link ports and
+output VC allocation adds the round-robin turns of the subswitch and the output unit and the link sessions' state
+(last column).
 
-=========================  ==============  ===================  ======================
-figure                     plan at D = 4   depth sweep, third   derivative's synthesis
-=========================  ==============  ===================  ======================
-cells                      38,000          43,726               43,839
-registers                  18,500          19,975               19,981
-other cells                19,500          23,751               23,858
-area as synthesized                        8,660 um2            8,688 um2
-area with scan flops       8,700 um2                            10,145 um2
-=========================  ==============  ===================  ======================
+=========================  ==============  ===================  ======================  ======================
+figure                     plan at D = 4   depth sweep, third   first synthesis         with the repairs
+=========================  ==============  ===================  ======================  ======================
+cells                      38,000          43,726               43,839                  45,741
+registers                  18,500          19,975               19,981                  20,175
+other cells                19,500          23,751               23,858                  25,566
+area as synthesized                        8,660 um2            8,688 um2               8,869 um2
+area with scan flops       8,700 um2                            10,145 um2              10,340 um2
+=========================  ==============  ===================  ======================  ======================
 
-The tile floorplan script derives the side as in section Floorplan, with the derivative's allowance:
+The tile floorplan script derives the side as in section Floorplan, with the derivative's allowance of 10%:
 
-* 8,688 um2 as synthesized + 1,457 um2 for the scan twins = 10,145 um2,
-* 10,145 x 1.10 = 11,160 um2 of final cells, and 11,160 / 0.64 = 17,438 um2, a side of 132.05 um,
-* 132.05 + 2 x 0.54 um of margin = 133.13 um, rounded up to 62 x 2.16 = 133.92 um (17,935 um2).
+* 8,869 um2 as synthesized + 1,471 um2 for the scan twins = 10,340 um2,
+* 10,340 x 1.10 = 11,374 um2 of final cells, and 11,374 / 0.64 = 17,772 um2, a side of 133.31 um,
+* 133.31 + 2 x 0.54 um of margin = 134.39 um, rounded up to 63 x 2.16 = 136.08 um (18,518 um2), with a core of
+  135.00 um (18,225 um2).
 
-The allowance comes from the first tile layout, on the 1.x allowance of 12%: its side rounded up one more step of
-the pin grid, to 136.08 um, and its cells grew 10.1% (10,145 to 11,169 um2) to 61% utilization. On the 133.92 um
-side the cells grow 11.1%, to 11,269 um2 and 63.9% of the 132.84 um core, because the denser layout needs more
-repair. Any allowance from 7.8% to 11.3% gives the same 133.92 um side, the measured 11.1% included. The
-closure layout of section Closure at D = 4 ends at 11,226 um2 of cells, 63.6% of the core, on the same side.
+The allowance is the growth that the layouts measured. The first tile layout, on the 1.x allowance of 12% and a
+136.08 um side, grew 10.1% (10,145 to 11,169 um2). An allowance of 9% gave 133.92 um (17,935 um2), on which the
+layouts before the repairs ended at 63.6% of the 132.84 um core, and the repaired layout grew 10.1% again, to
+11,383 um2 and 64.5%, over the target. Any allowance from 9.3% to 12.8% gives the 136.08 um side. On it the
+repaired tile ends at 11,482 um2 of cells, 63.0% of the core (11.0% over the scan netlist; ``make d4-checks``).
 The tile's port budgets are those of section Tile port budgets.
 
 Top outline
@@ -640,11 +643,11 @@ channel                  11.61 um                 11.736 um
 spine                    60.21 um                 61.56 um
 north and south margins  12.15 um                 12.15 and 14.04 um
 west and east margins    16.20 um                 16.272 and 16.236 um
-die                      602.910 by 352.350 um    603.396 by 355.590 um (214,562 um2)
+die                      611.550 by 356.670 um    612.036 by 359.910 um (220,278 um2)
 =======================  =======================  ========================================
 
-The derived die is 4 x 133.92 + 3 x 11.61 + 2 x 16.20 um wide and 2 x 133.92 + 60.21 + 2 x 12.15 um high, 21%
-larger than the 1.x die (176,638 um2). The tile pitch is 145.656 um across and 195.48 um between the rows.
+The derived die is 4 x 136.08 + 3 x 11.61 + 2 x 16.20 um wide and 2 x 136.08 + 60.21 + 2 x 12.15 um high, 25%
+larger than the 1.x die (176,638 um2). The tile pitch is 147.816 um across and 197.64 um between the rows.
 
 The halo keeps the core grid's straps and rails on M1 to M6 0.3 um clear of each tile, where the tile has its
 obstruction. The M7 straps are not cut, since the tile has no M7, and they still cross every tile to land on its
@@ -662,17 +665,17 @@ section Bump map, and the offset is the tile's lower left corner modulo 50 um.
 ====  ===========  ====================  =============  ==============
 tile  orientation  corner (um)           offset (um)    bumps VDD, VSS
 ====  ===========  ====================  =============  ==============
-0     R0           16.272, 209.520       16.3, 9.5      5, 4
-1     MY           161.928, 209.520      11.9, 9.5      4, 5
-2     R0           307.584, 209.520      7.6, 9.5       5, 4
-3     MY           453.240, 209.520      3.2, 9.5       4, 5
+0     R0           16.272, 211.680       16.3, 11.7     5, 4
+1     MY           164.088, 211.680      14.1, 11.7     4, 5
+2     R0           311.904, 211.680      11.9, 11.7     5, 4
+3     MY           459.720, 211.680      9.7, 11.7      4, 5
 4     MX           16.272, 14.040        16.3, 14.0     5, 4
-5     R180         161.928, 14.040       11.9, 14.0     4, 5
-6     MX           307.584, 14.040       7.6, 14.0      5, 4
-7     R180         453.240, 14.040       3.2, 14.0      4, 5
+5     R180         164.088, 14.040       14.1, 14.0     4, 5
+6     MX           311.904, 14.040       11.9, 14.0     5, 4
+7     R180         459.720, 14.040       9.7, 14.0      4, 5
 ====  ===========  ====================  =============  ==============
 
-The pitch across is 4.344 um short of three bump pitches, so each column sits 4.3 um further west on the grid,
+The pitch across is 2.184 um short of three bump pitches, so each column sits 2.2 um further west on the grid,
 with the other rail at its corners. Every instance still sees its own pattern, but the patterns now differ by a
 shift and by the rail and not by the count, which is nine at every tile against four to nine in release 1.1.
 
@@ -713,8 +716,8 @@ top, ring      1       the ``ring_clk`` flops                                   
 Row buses and links at D = 4
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Three tile pitches now span 437 um instead of 392 um. In the top's placement the register of a bus whose source
-lies at a die margin stands 369 to 389 um from its farthest sink, against about 334 um in 1.x, which needs four
+Three tile pitches now span 443 um instead of 392 um. In the top's placement on the earlier 133.92 um tiles (437 um
+over three pitches) the register of a bus whose source lies at a die margin stood 369 to 389 um from its farthest sink, against about 334 um in 1.x, which needs four
 120 um stages instead of three. Four stages of 65 to 75 ps, with the register's clock-to-output of about 80 ps
 and the taps' loads, come to 350 to 400 ps, within the top's 450 ps but with one stage less margin than 1.x.
 
@@ -753,7 +756,10 @@ Closure at D = 4
 ~~~~~~~~~~~~~~~~
 
 The closure keeps the outline, the function and the budgets, and changes four settings of the derivative's
-flow (run record Derivative at D = 4: closure).
+flow (run record Derivative at D = 4: closure). Its layouts and the figures of this section are those of the
+133.92 um tile. The present layouts, on the 136.08 um tile of section Tile at D = 4, keep the four settings; their
+top's ECO took five rounds, and it calls the detailed router again where a call leaves violations (run record
+Derivative at D = 4: tile outline after the repairs).
 
 ==================================  ===============================================================================
 setting                             reason

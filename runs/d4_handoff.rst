@@ -162,6 +162,43 @@ before) and to ``ring_rst_n`` by 637 ps, as before.
 session at SS. It was stopped at 17:25, with the flat session at FF still running, and gave no verdict, so the
 arcs of the repaired views are not compared with flat timing.
 
+Layouts on the 136.08 um tile
+-----------------------------
+
+The layouts of the whole run of commit 3cafd7d (run record Derivative at D = 4: tile outline after the repairs)
+were handed off in that run's clone while its sign-off ran: ``make handoff-views handoff-checks`` with the
+variables of ``make handoff-d4`` (21:11 to 21:27 on 2026-12-26) wrote the views and passed all 18 read-back checks,
+and ``make handoff-arcs-d4 THREADS=4`` (21:27 to 22:08) finished every view and flat session. ``router.chip.sdc``
+now bounds the chip's path to ``rst_n`` by 618 ps and to ``ring_rst_n`` by 637 ps:
+
+.. code-block:: text
+
+   check: rst_n bounded to 618.0 ps by the chip constraints, with no check in the view
+   check: ring_rst_n bounded to 637.0 ps by the chip constraints, with no check in the view
+
+==============================  ================================  ===========  ===========  ===========  ===========
+arc                             figure                            view, SS     flat, SS     view, FF     flat, FF
+==============================  ================================  ===========  ===========  ===========  ===========
+``rst_n`` to ``clk``            setup, hold time at the pin       no check     -408.4,      no check     -249.7,
+                                                                               505.5 ps                  309.5 ps
+                                chip's share of the 676 ps bound  618 ps       618.7 ps     618 ps       642.3 ps
+``ring_rst_n`` to ``ring_clk``  setup, hold time at the pin       no check     -15.4,       no check     -12.3,
+                                                                               54.1 ps                   37.0 ps
+                                chip's share of the 676 ps bound  637 ps       637.6 ps     637 ps       654.3 ps
+``ring_in_*`` to ``ring_clk``   setup time, worst bit             388.4 ps     381.6 ps     210.8 ps     207.3 ps
+                                hold time, worst bit              15.9 ps      17.8 ps      14.9 ps      15.5 ps
+``ring_clk`` to ``ring_out_*``  clock to output, latest           235.5 ps     233.6 ps     123.1 ps     122.8 ps
+                                clock to output, earliest         200.8 ps     199.3 ps     106.8 ps     106.7 ps
+==============================  ================================  ===========  ===========  ===========  ===========
+
+The bounds and the setup arcs of the view are on the pessimistic side. Two hold arcs are not: the view asks 1.9 ps
+(SS) and 0.6 ps (FF) less hold time at ``ring_in_data[5]`` than flat timing finds, and gives the earliest
+``ring_out_data[29]`` 1.5 ps (SS) and 0.1 ps (FF) later. On the earlier layouts the view was pessimistic on every
+arc. The cause was not looked for; the chip's ring paths are on the 8 ns ``ring_clk``, and an integrator who
+times them with the view should keep 2 ps of hold margin on those pins. The manifest of these layouts is written
+by ``make handoff-d4`` after both sign-off runs (section Whole run of 3cafd7d of the run record above, where it
+says whether that was done).
+
 Not run or not found
 --------------------
 
