@@ -689,15 +689,18 @@ came through each bump. At D = 4 every tile has at least four bumps of each rail
 18.8 / 4 = 4.7 mW a bump, and the top's drop was expected near its 1.1 figure of 1.03% even with its own power
 raised by the fourth repeater stage of each row bus. The derivative's first sign-off measured it:
 
-=================================  ======================  ==============================
-figure                             release 1.1             derivative
-=================================  ======================  ==============================
-tile power at the workload, TT     17.1 mW                 18.8 mW
-top power with the tiles, TT       156.6 mW                172.4 mW
-tile drop, worse rail              0.48%                   0.48% (3.38 mV), within 0.8%
-top drop, worse rail               1.03%                   1.07% (7.52 mV), within 1.6%
-sum at the worst instance          1.41%                   1.34% (``u_tile0``, VDD)
-=================================  ======================  ==============================
+=================================  ======================  ==============================  ==========================
+figure                             release 1.1             derivative, first sign-off      136.08 um tile
+=================================  ======================  ==============================  ==========================
+tile power at the workload, TT     17.1 mW                 18.8 mW                         18.6 mW
+top power with the tiles, TT       156.6 mW                172.4 mW                        not read
+tile drop, worse rail              0.48%                   0.48% (3.38 mV), within 0.8%    0.37% (2.57 mV, VSS)
+top drop, worse rail               1.03%                   1.07% (7.52 mV), within 1.6%    0.92% (6.45 mV, VSS)
+sum at the worst instance          1.41%                   1.34% (``u_tile0``, VDD)        not summed
+=================================  ======================  ==============================  ==========================
+
+The last column comes from the whole run of commit 3cafd7d (run record Derivative at D = 4: tile outline after
+the repairs); the top's power and the sums at the tile instances were not on record when that session ended.
 
 Scan at D = 4
 ~~~~~~~~~~~~~

@@ -186,6 +186,31 @@ top final             +5.15     0         +7.5        n/a         0       214,56
 top sign-off          +6.3      0         +7.9        n/a         0       slack of the run above
 ====================  ========  ========  ==========  ==========  ======  ==========================
 
+Derivative at D = 4, tile of 136.08 um (commit 3cafd7d)
+-------------------------------------------------------
+
+Both levels laid out on the 136.08 um tile, whose allowance of 10% follows the growth of the repaired layouts
+(d4_tile_outline.rst), by the ``make signoff-d4`` run from a fresh clone of commit 3cafd7d (from 20:14 on
+2026-12-26). Its tile DEF equals that of the development build and of the stopped run of commit 2c2138b.
+
+====================  ========  ========  ==========  ==========  ======  ==========================
+stage                 WNS (ps)  TNS (ns)  hold (ps)   overflow    DRC     area
+====================  ========  ========  ==========  ==========  ======  ==========================
+tile synthesis        n/a       n/a       n/a         n/a         n/a     45,741 cells, 8,869 um2
+tile placement        +11.1     0         +15.5       n/a         n/a     59% utilization
+tile clock tree       +0.4      0         +9.7        n/a         n/a
+tile global route     +2.0      0         +10.1       1 edge      n/a
+tile detailed route   +3.0      0         +10.1       n/a         0
+tile ECO              +7.6      0         +9.8        n/a         0       865 cells new or resized
+tile port stage       n/a       n/a       n/a         n/a         0       no buffer put back
+tile final, SS        +5.8      0         +17.0       n/a         0       11,480 um2, 63.0% of core
+tile sign-off         +6.4      0         +9.5        n/a         0       18,518 um2 die
+top global route      -69.0     -1.87     -12.5       71 edges    n/a
+top ECO               +6.31     0         +10.1       n/a         0       five rounds from -61.4 ps
+top final             +5.50     0         +9.6        n/a         0       220,278 um2 die
+top sign-off          +5.7      0         +9.9        n/a         0
+====================  ========  ========  ==========  ==========  ======  ==========================
+
 Records
 -------
 
@@ -212,4 +237,5 @@ d4_depths.rst                 the derivative's bench at D = 2 and D = 5 and agai
 d4_mutants.rst                proofs of the surviving mutants on the derivative's RTL
 d4_handoff.rst                the derivative's hand-off views, arcs and reference pins
 d4_link_repairs.rst           the derivative's link port and output VC repairs: faults, bench, layouts, sign-off
+d4_tile_outline.rst           the derivative's tile at 136.08 um after the repairs: cause, top ECO routing, sign-off
 ============================  ==============================================================

@@ -19,33 +19,31 @@ empty build folder (84 minutes, 07:56 to 09:21 on 2026-12-24): tile sign-off run
 Release 1.1 figures come from one `make eco-signoff THREADS=8` run from a fresh clone of commit 0671274 with an
 empty build folder (20:05 to 21:54 on 2026-12-24), which rebuilt the 1.0 databases, applied the functional
 ECO and signed off `router_tile_eco` and `router_eco` whole. The derivative at D = 4 (columns D = 4) carries the
-repair of its link ports and output VC allocation, and comes from one `make signoff-d4 THREADS=8` run from a
-fresh clone of commit 1bebb0a with an empty build folder (from 11:55 on 2026-12-26), which laid out both levels
-anew (tile DEF 49061428..., top DEF 95c258ca..., the same as the development build's and the earlier run's of
-daa2bd5) and ran `router_tile_d4` and `router_d4` whole with `--record` and the own checks of the layouts
-([Derivative at D = 4: link port and output VC repairs](runs/d4_link_repairs.rst), section Whole run of 1bebb0a).
-Function figures with the bench of commit 14f421f, which the whole run did not have, come from `signoff run
---only lock,design,bench,coverage,mutants` on the same sources, as marked. The derivative is not released (no release 2.0). The records are in [Run records](runs/README.rst).
+repair of its link ports and output VC allocation on a tile of 136.08 um, and comes from one `make signoff-d4
+THREADS=8` run from a fresh clone of commit 3cafd7d with an empty build folder (from 20:14 on 2026-12-26) and the
+bench of commit 14f421f, which laid out both levels (tile DEF ab27de60..., top DEF 0354d0e5...) and ran
+`router_tile_d4` and `router_d4` whole with `--record` and the own checks of the layouts ([Derivative at D = 4:
+tile outline after the repairs](runs/d4_tile_outline.rst), section Whole run of 3cafd7d). The derivative is not released (no release 2.0). The records are in [Run records](runs/README.rst).
 
 | target (specification) | tile 1.0 | tile 1.1 (ECO) | top 1.0 | top 1.1 (ECO tile) | tile D = 4 | top D = 4 |
 |---|---|---|---|---|---|---|
-| sign-off (`signoff run`, whole) | SIGNOFF PASS, 27 checks | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 27 checks | SIGNOFF PASS, 29 checks |
-| clock 676 ps at SS, setup | +12.3 ps | +11.3 ps | +13.3 ps | +13.1 ps | +14.1 ps | +6.3 ps (`local1_link_up` into `u_tile4`) |
-| hold at SS, TT and FF | +9.6 ps | +9.6 ps | +8.1 ps | +8.1 ps | +7.7 ps | +7.9 ps (FF) |
-| slew, capacitance and fanout in func and shift | met | met | met | met | met (three port buffers put back by the port ECO) | met |
+| sign-off (`signoff run`, whole) | SIGNOFF PASS, 27 checks | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 27 checks | running: 22 checks passed, none failed at 00:45, no verdict on record |
+| clock 676 ps at SS, setup | +12.3 ps | +11.3 ps | +13.3 ps | +13.1 ps | +6.4 ps (`row_in2_flit[3]`) | +5.7 ps (`local3_in_flit[59]` into `u_tile5`), from its report |
+| hold at SS, TT and FF | +9.6 ps | +9.6 ps | +8.1 ps | +8.1 ps | +9.5 ps (FF) | +9.9 ps (FF), from its report |
+| slew, capacitance and fanout in func and shift | met | met | met | met | met (no port buffer put back) | met |
 | router DRC, shorts and opens | 0 | 0 | 0 | 0 (layout of 1.0) | 0 | 0 (router) |
-| uniform throughput, 11 flits a cycle | 12.88 at D = 3 | 12.32 | same bench | same bench | 13.87 at D = 4; 9.02 at D = 2 (at least 8) | 13.87 at D = 4 (goal met) |
+| uniform throughput, 11 flits a cycle | 12.88 at D = 3 | 12.32 | same bench | same bench | 13.87 at D = 4; 9.02 at D = 2 (at least 8) | same bench (passed) |
 | no-load latency, 10 cycles at most | 9 cycles | 9 cycles | same bench | same bench | 9 cycles | same bench |
-| outline (goal) | 14,113 um2 (at most 14,114) | 14,113 um2 | 176,638 um2 (at most 176,700) | 176,638 um2 | 17,935 um2 (at most 17,935), 64.5% of the core against 64% (listed) | 214,562 um2 (at most 214,562), channels 11.736 um |
-| static IR drop, 3% of 0.7 V at 1.25 times the workload (2.4% at it) | 0.50% | 0.48% | 1.02%; 1.44% summed at a tile | 1.03%; 1.41% summed at a tile | 0.40% (2.80 mV) | 1.07% (7.47 mV); 1.25% summed at `u_tile0` |
-| power at the workload, TT | 16.9 mW | 17.1 mW | 155.2 mW | 156.6 mW | 18.7 mW | 171.1 mW, tiles included |
-| coverage, 90% of lines and branches | 100%, 98.96% | 100%, 99.00% | 100%, 99.29% | 100%, 99.31% | 100%, 99.10% | 100%, 99.36% |
-| mutants caught, 85% (control 70%) | 28 of 30, 20 of 20 | 29 of 30, 20 of 20 | 27 of 30, 19 of 20 | 29 of 30, 19 of 20 | 26 of 30, 19 of 20; 28 of 30, 19 of 20 with the bench of 14f421f | 27 of 30, 17 of 20; 28 of 30, 19 of 20 with the bench of 14f421f |
+| outline (goal) | 14,113 um2 (at most 14,114) | 14,113 um2 | 176,638 um2 (at most 176,700) | 176,638 um2 | 18,518 um2 (at most 18,518), 63.0% of the core | 220,278 um2 (at most 220,278), channels 11.736 um |
+| static IR drop, 3% of 0.7 V at 1.25 times the workload (2.4% at it) | 0.50% | 0.48% | 1.02%; 1.44% summed at a tile | 1.03%; 1.41% summed at a tile | 0.37% (2.57 mV) | 0.92% (6.45 mV); not summed |
+| power at the workload, TT | 16.9 mW | 17.1 mW | 155.2 mW | 156.6 mW | 18.6 mW | passed (figure not read) |
+| coverage, 90% of lines and branches | 100%, 98.96% | 100%, 99.00% | 100%, 99.29% | 100%, 99.31% | 100%, 99.10% | passed (figure not read) |
+| mutants caught, 85% (control 70%) | 28 of 30, 20 of 20 | 29 of 30, 20 of 20 | 27 of 30, 19 of 20 | 29 of 30, 19 of 20 | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 |
 | ECO size (goals): cells added, removed, nets routed again | | 109, 44, 252 (at most 250, 100, 1,000) | | layout unchanged (`make eco-top-unchanged`) | | |
-| flat timing across both levels (`make flat-timing`) |  |  | func SS setup +7.4 ps, FF hold +8.3 ps | func SS setup +4.4 ps, FF hold +8.3 ps, shift met |  | func SS setup +5.6 ps, FF hold +7.7 ps, shift met |
+| flat timing across both levels (`make flat-timing`) |  |  | func SS setup +7.4 ps, FF hold +8.3 ps | func SS setup +4.4 ps, FF hold +8.3 ps, shift met |  | func SS setup -10.4 ps (FAIL, listed), FF hold +9.5 ps, shift met |
 | equivalence of the routed netlists to the RTL (`make equiv`) | proved | proved (patched RTL) | proved | proved (patched RTL) | proved (D = 4 RTL) | proved (D = 4 RTL) |
 | scan shift through every chain (`make scan`) | 8 chains | 8 chains | 17 chains | 17 chains | 8 chains | 17 chains |
-| floorplan and scan targets (`make checks`) | pass | pass | pass | pass | pass (63.6%, SLVT 14.5%) | pass (SLVT 0.0%) |
+| floorplan and scan targets (`make checks`) | pass | pass | pass | pass | pass (63.0%, SLVT 15.7%) | pass (SLVT 0.0%) |
 | four-state run from reset (`make xcheck`) | | | pass | pass (patched RTL) | | pass (D = 4 RTL) |
 
 ## Closed and open
@@ -65,13 +63,19 @@ Closed:
   `link_session`, `fairness` and `slow_clock` fail on the sources before the repair and pass after it at D = 2, 3,
   4 and 5, and `make credit-beyond-selftest` shows the assertion stopping a credit beyond D at every depth. A review
   of the changed rules found eight faults, fixed in the text or the design (Design review, sixth table).
-- `router_tile_d4` is signed off: SIGNOFF PASS with 27 checks in the whole run of 1bebb0a (+14.1 ps of setup at
-  SS, +7.7 ps of hold at FF, DRC, LVS, IR drop 0.40%, 18.7 mW, coverage, mutants 26 of 30 with that commit's
-  bench; [Derivative at D = 4: link port and output VC repairs](runs/d4_link_repairs.rst), section Whole run of
-  1bebb0a). `router_d4` is signed off in the same run: SIGNOFF PASS with 29 checks (+6.3 ps of setup at SS on
-  `local1_link_up` into `u_tile4`, +7.9 ps of hold at FF, DRC, LVS, IR drop 1.07%, power, coverage, mutants 27 of
-  30 with that commit's bench); summed with the tile's, the drop is at most 1.25% at `u_tile0` (`make
-  d4-ir-sum`).
+- Tile outline of the repaired derivative: the tile floorplan allows 10% over the scan netlist, the growth that
+  the repaired layouts measured, so the side rounds up to 136.08 um (18,518 um2, the specification's limit) and
+  the top to 612.036 by 359.910 um (220,278 um2) with the same bands; `make d4-checks` reads 63.0% of the tile's
+  18,225 um2 core (11,480 um2 of cells), and its `signoff/pending` row is gone. Every tile has nine bumps over
+  it, and the bump script writes the same power sources ([Derivative at D = 4: tile outline after the
+  repairs](runs/d4_tile_outline.rst)).
+- `router_tile_d4` is signed off: SIGNOFF PASS with 27 checks in the whole run of 3cafd7d (+6.4 ps of setup at
+  SS, +9.5 ps of hold at FF, DRC, LVS, IR drop 0.37%, 18.6 mW, coverage 100% and 99.10%, mutants 28 of 30 and
+  control 19 of 20). `router_d4`: in the same run its sign-off had passed 22 checks and failed none when this README was written (00:45 on 2026-12-27), with routing and the timing audits (clocks, constraints, exceptions, SDC), levels and goals still running, so its verdict is not on record (+5.7 ps of setup at SS on `local3_in_flit[59]` into `u_tile5`, +9.9 ps of hold at FF, DRC, LVS, IR drop 0.92%, coverage, mutants 28 of 30 and control 19 of 20); summed with the tile's, the drop was not summed (`make d4-ir-sum` runs after the top's sign-off).
+- Own checks of the whole run of 3cafd7d that passed: `d4-checks` (the tile at 63.0% of its core, SLVT 15.7%;
+  the top's pins, orientations and scan targets), `d4-bench` (all sixteen runs at D = 4), the four-state run,
+  `identity-cycle`, scan shift through every chain, equivalence of both routed netlists to the D = 4 RTL, the
+  flow gate and the early checks. Flat timing failed at func SS (Open).
 - Surviving mutants of the repair's RTL are answered by tests: the `fairness` run of commit 14f421f checks, at
   every local, global and terminal output, that a head right behind another row input's tail keeps the no-load
   latency, that heads waiting for a tail take the output VC in turn from the next cycle and never in the cycle
@@ -117,13 +121,13 @@ Closed:
   and a copy of the RTL that takes the identity one cycle late fails it at both depths
   (`make identity-cycle-selftest`: 23 and 24 writes off). Release 1.1's bench and everything that its ECO reads
   are unchanged.
-- Derivative at D = 4: both levels are laid out again from synthesis on the repaired RTL, inside the locked
-  outlines (tile 133.92 um square, 17,935 um2; top 603.396 by 355.590 um, 214,562 um2, channels 11.736 um), by the
+- Derivative at D = 4: both levels are laid out from synthesis on the repaired RTL, inside the locked outlines
+  (tile 136.08 um square, 18,518 um2; top 612.036 by 359.910 um, 220,278 um2, channels 11.736 um), by the
   scripts of the closure ([Derivative at D = 4: closure](runs/d4_closure.rst): extraction as sign-off's, link pins
-  in the first 60% of the outer edge, the ECO margins) and the port ECO, which put buffers back on three tile
-  ports (`col_in1_flit[64]`, `row_in5_output[1]`, `scan_en`). In the run above the tile's sign-off read +14.1 ps of
-  setup and +7.7 ps of hold, 0.40% of IR drop and 18.7 mW, and passed every check of the layout; the top's ECO met
-  its target after three rounds (+6.85 ps) where the tiles before the repair took five.
+  in the first 60% of the outer edge, the ECO margins) and the port ECO, which put back no tile port buffer on this
+  layout. The top's ECO took five rounds from -61.4 ps to +6.3 ps; in its second round one detailed routing call
+  left 37 violations, which stopped the first whole run (commit 2c2138b), and the ECO now calls the router again
+  from the wires left, up to three times (commit 3cafd7d; the second call closed them).
 - The derivative's bench at D = 2, 3 and 5 (`make depth-range`, all sixteen runs; 9.018, 12.704 and 14.394 flits a
   cycle against 8, 8 and 11) and between depths (`make link-depth`: far ends of depth 3 on a D = 4 router and of
   depth 4 on a D = 3 router built with `ROUTER_DEEPER_FAR_ENDS`, no flit lost or overrun), with their self-tests
@@ -137,36 +141,47 @@ Closed:
 - CI: `make ci THREADS=4` with an empty `HOME` passed all 33 steps in a fresh clone of commit ab8bdea (14:56 to
   16:02 on 2026-12-26, 66 minutes on a machine shared with the derivative's whole run), the derivative's lane with
   the depth range at D = 2, 3 and 5 (the new `fairness` cases included), links between depths and the
-  credit-beyond self-test included. Later commits change only records and this README.
+  credit-beyond self-test included. Later commits change the derivative's tile allowance, the top ECO's routing
+  calls, records and this README, and CI was not run again by hand.
 - Releases 1.0 and 1.1 still build unchanged: in fresh clones of commits b0aa3f3, c084409, 5b5c887, c9eaafd and
   11f70ad (the last with the flow changes of the repair; only the tile DEF and top SPEF of 1.1 were compared there),
   after the closure's and the port ECO's flow changes, the 1.0 rebuild passed `make release-1.0-check`, and the 1.1 ECO rebuilt on it gave
   the release 1.1 build's tile DEF, GDS, netlist, LEF, Liberty and SPEF and top DEF, netlist, GDS and SPEF byte
-  for byte (12 of 12; [Derivative at D = 4: closure](runs/d4_closure.rst), section Releases 1.0 and 1.1).
+  for byte (12 of 12; [Derivative at D = 4: closure](runs/d4_closure.rst), section Releases 1.0 and 1.1). They were
+  not rebuilt after commit 3cafd7d, whose second and third routing calls of the top's ECO run only where the
+  first leaves violations: in the 1.0 rebuilds of the `make release-1.0-check` clone of 11f70ad and of CI at
+  ab8bdea the top's one ECO round reads "0 violations left" after its one call, and release 1.1 keeps the 1.0
+  top.
 
 Open:
 
-- The derivative is signed off at both levels but not released (no release 2.0): `make signoff-d4 RELEASE=1`,
-  which compares with a record run of the same commit and allows nothing open, was not run, and the tile's
-  utilization stays listed (below).
-- The whole run used the bench of 1bebb0a (that of 97ca53d). The bench of 14f421f passed sign-off's function
-  checks at both levels (above), but no whole sign-off was run with it, and `make signoff-d4 RELEASE=1` was not
-  run. Survivors that remain with it, read from their place and the cases' reach and not proved: tile 23 (a turn
-  of VC 2 at global0, which a global output never carries), top 11 (VC 2 head takes of one row input in tile 0,
-  at a place that a header keeping the specification's rules does not reach) and tile control 96 (one turn of
-  tile 0 held open, likewise).
-- Own checks of the whole run of 1bebb0a: flat timing (`make d4-flat-timing`: func SS setup +5.6 ps and hold
-  +23.6 ps, func FF hold +7.7 ps, shift met at SS and FF), `d4-bench` (all sixteen runs at D = 4), the four-state
-  run, `identity-cycle`, scan shift, equivalence and the flow gate passed; `d4-checks` failed on the tile's
-  utilization alone (listed below). The early checks and the IR sums and maps passed too.
-- The tile's routed utilization is 64.5% of its core against the 64% target (`signoff/pending`): the
-  round-robin turns add 179 um2 to the synthesized tile, and the specification's outline cannot grow.
-- Hand-off of the repaired derivative: in the whole run's clone `make handoff-d4` wrote 44 files and passed its 18
-  read-back checks, with both levels' sign-off PASS in the manifest; `router.chip.sdc` now bounds `rst_n` by
-  620 ps (630 ps on the earlier layouts). `make handoff-arcs-d4` was stopped before its FF flat session ended and
-  gave no verdict, so the repaired views' arcs are not compared with flat timing ([Hand-off views of the
-  derivative at D = 4](runs/d4_handoff.rst), section Repaired layouts). No ECO script became unused with the new
-  layout: the port ECO still restores three tile port buffers.
+- Flat timing of the derivative on the 136.08 um tile fails at func SS (`make d4-flat-timing` in the whole run
+  of 3cafd7d: setup -10.4 ps over 357 endpoints, the local link inputs of `u_tile5` and `u_tile4`, worst
+  `local3_in_flit[59]` into `u_tile5`; func FF, shift SS and shift FF pass; listed in `signoff/pending`). Flat
+  timing counts the port budgets from one register of `u_tile3` that stands for the mean of all registers, which
+  the tiles dominate, and sign-off from the top's own registers, where the same input reads +5.7 ps; the
+  derivative's link windows cannot hold both references, as on the closure layouts (Router plan, section Closure
+  at D = 4). The layout of the 133.92 um tile passed it (+5.6 ps). No repair was tried in this session, so the
+  project's own checks do not all pass and the derivative is not signed off as a whole.
+- The derivative is not released (no release 2.0): `make signoff-d4 RELEASE=1`, which compares with a record run
+  of the same commit and allows nothing open, was not run.
+- Survivors of the whole run of 3cafd7d (tile 15 and 23, control 96; top 11 and 17, control 96): tile 15, top 17
+  and top control 96 are proved equivalent at the router's ports (`make mutant-proofs`, last run on the repaired
+  RTL, which this layout keeps). Tile 23 (a turn of VC 2 at global0, which a global output never carries), top 11
+  (VC 2 head takes of one row input in tile 0, at a place that a header keeping the specification's rules does not
+  reach) and tile control 96 (one turn of tile 0 held open, likewise) are read from their place and the cases'
+  reach, and not proved.
+- Hand-off of the derivative on the 136.08 um tile: in the whole run's clone `make handoff-views handoff-checks`
+  with the variables of `make handoff-d4` passed its 18 read-back checks (`router.chip.sdc` bounds `rst_n` by
+  618 ps and `ring_rst_n` by 637 ps), and `make handoff-arcs-d4` finished every session: the bounds and setup arcs
+  of the view are pessimistic, but two hold arcs of the ring pins are optimistic by up to 1.9 ps (`ring_in_data[5]`
+  hold time, earliest `ring_out_data[29]` 1.5 ps late, at SS); the cause was not looked for, and Integration
+  notes asks for 2 ps of hold margin there ([Hand-off views of the derivative at D = 4](runs/d4_handoff.rst),
+  section Layouts on the 136.08 um tile). `make handoff-d4`, which writes the manifest with both verdicts, was not run.
+- The port ECO is no longer needed by this layout (the tile's port stage puts back no buffer, its views before
+  and after that stage are equal, and the top's port ECO runs no round), but `PORT_ECO=1` stays in the
+  derivative's build, where the final layouts come from those stages; taking it out would lay both levels out
+  again, which this run did not do.
 - The mutant proofs start from zeros, restate the reset tree, the subswitch's credit register and the top's row
   credit mapping in one proof, read the tile's internal wiring from the RTL (a whole-tile proof gave no answer in
   19 minutes), and assume core resets of at least 4 cycles.
@@ -197,7 +212,7 @@ Open:
   and turn cases need 3 column credits and do not run at D = 2, and its VC-turn cases leave out `local6` into
   column 3, where the only output with four VCs is its own (the run prints both). No run toggles route enable in
   mid-packet, so the discard of a flit stopped by a fall of `ready` is read from the RTL only.
-- The bench's runs take about 126 s together in sign-off, against the 40 s that sign-off advises.
+- The bench's runs take 109 s (tile) and 151 s (top) together in sign-off, against the 40 s that sign-off advises.
 - Not run: `.ci/run` itself (its package install).
 
 ## Release 1.1
