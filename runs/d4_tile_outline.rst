@@ -171,7 +171,10 @@ Closure at D = 4); the layouts of the 133.92 um tile happened to pass it (+5.6 p
 between the two references on these layouts was not measured, and no repair was tried in this session. The miss
 is listed in ``signoff/pending`` (row ``router_d4-flat-timing``).
 
-``runs/signoff.csv`` holds the figures of both sign-off runs, written with ``--record`` in the clone and copied.
+``runs/signoff.csv`` was not updated from this run: its tile rows were written with ``--record`` in the clone,
+but the top's were not yet, and the committed file keeps the figures of the whole run of 1bebb0a for both levels.
+The top's sign-off was in its timing audit at func SS (started about 00:35) and its routing check when this
+record was written at 00:48; the session ended before its verdict, which is therefore not on record.
 
 Not run
 -------
