@@ -174,7 +174,7 @@ is listed in ``signoff/pending`` (row ``router_d4-flat-timing``).
 ``runs/signoff.csv`` was not updated from this run: its tile rows were written with ``--record`` in the clone,
 but the top's were not yet, and the committed file keeps the figures of the whole run of 1bebb0a for both levels.
 The top's sign-off was in its timing audit at func SS (started about 00:35) and its routing check when this
-record was written at 00:48; the session ended before its verdict, which is therefore not on record.
+record was written at 00:48; the run was stopped at 00:46 so that the session landed between runs, and its verdict is therefore not on record.
 
 Not run
 -------
