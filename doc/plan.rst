@@ -700,7 +700,7 @@ sum at the worst instance          1.41%                   1.34% (``u_tile0``, V
 =================================  ======================  ==============================  ==========================
 
 The last column comes from the whole run of commit 3cafd7d (run record Derivative at D = 4: tile outline after
-the repairs); the top's power and the sums at the tile instances were not on record when that session ended.
+the repairs); the top's power and the sums at the tile instances were not on record when that run was stopped.
 
 Scan at D = 4
 ~~~~~~~~~~~~~

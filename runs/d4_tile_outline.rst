@@ -145,7 +145,7 @@ lost 7.7 ps on the larger tile was not analysed.
    signoff: sign-off of router_d4: still running at 00:45 (report at 6,819 s: 22 checks passed, none failed)
    
 
-The top: its sign-off passed every check that had ended when this record was written (00:45 on 2026-12-27): slack (+5.7 ps of setup at SS on ``local3_in_flit[59]`` into ``u_tile5``, +9.9 ps of hold at FF on ``global4_in_flit[2]`` into ``u_tile7``, read from its reports), electrical, corners, DRC, LVS, grid, IR drop (0.92%, 6.45 mV on VSS), power, coverage, bench, gate simulation and mutants (28 of 30, control 19 of 20). Its routing check and timing audits were still running, so the run's verdict for the top and its IR sums at the tile instances are not on record; the session ended before them.
+The top: its sign-off passed every check that had ended when this record was written (00:45 on 2026-12-27): slack (+5.7 ps of setup at SS on ``local3_in_flit[59]`` into ``u_tile5``, +9.9 ps of hold at FF on ``global4_in_flit[2]`` into ``u_tile7``, read from its reports), electrical, corners, DRC, LVS, grid, IR drop (0.92%, 6.45 mV on VSS), power, coverage, bench, gate simulation and mutants (28 of 30, control 19 of 20). Its routing check and timing audits were still running, so the run's verdict for the top and its IR sums at the tile instances are not on record; the run was stopped at 00:46, before them.
 
 ``d4-checks`` passes, the tile's utilization among its targets:
 
