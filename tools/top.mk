@@ -125,10 +125,26 @@ $(TOP_BUILD)/eco_ports/router.odb: $(TOP_BUILD)/eco/router.odb $(TOP_FINAL_VIEWS
 	cat $(@D)/time.txt
 	grep -E '^(eco:|worst slack|tns)' $(@D)/eco.log
 
-$(TOP_BUILD)/final/router.def: $(TOP_BUILD)/eco_ports/router.odb $(call stamp,flow/router/final.tcl $(TOP_FLOW))
+# Hold buffer trim on the link inputs into the tiles, where the settings file of TOP_TRIM_SETTINGS asks for it
+ifneq ($(TOP_TRIM_SETTINGS),)
+TOP_FINAL_FROM := trim
+$(TOP_BUILD)/trim/router.odb: $(TOP_BUILD)/eco_ports/router.odb \
+  $(call stamp,flow/router/trim.tcl flow/lib/extract.tcl $(TOP_TRIM_SETTINGS) $(TOP_FLOW))
+	@mkdir -p $(@D)
+	@echo "top: trim"
+	$(TOP_FINAL_TILE) ROUTER_TRIM_FROM=$(TOP_BUILD)/eco_ports ROUTER_TRIM_SETTINGS=$(TOP_TRIM_SETTINGS) \
+	  /usr/bin/time -f "trim: wall %e s, peak %M kB" -o $(@D)/time.txt \
+	  $(TOP_PNR) flow/router/trim.tcl > $(@D)/trim.log 2>&1 || (tail -20 $(@D)/trim.log; false)
+	cat $(@D)/time.txt
+	grep -E '^(trim:|worst slack|tns)' $(@D)/trim.log
+else
+TOP_FINAL_FROM := eco_ports
+endif
+
+$(TOP_BUILD)/final/router.def: $(TOP_BUILD)/$(TOP_FINAL_FROM)/router.odb $(call stamp,flow/router/final.tcl $(TOP_FLOW))
 	@mkdir -p $(@D)
 	@echo "top: final"
-	$(TOP_FINAL_TILE) ROUTER_FINAL_FROM=$(TOP_BUILD)/eco_ports \
+	$(TOP_FINAL_TILE) ROUTER_FINAL_FROM=$(TOP_BUILD)/$(TOP_FINAL_FROM) \
 	  /usr/bin/time -f "final: wall %e s, peak %M kB" -o $(@D)/time.txt \
 	  $(TOP_PNR) flow/router/final.tcl > $(@D)/final.log 2>&1 || (tail -20 $(@D)/final.log; false)
 	cat $(@D)/time.txt
