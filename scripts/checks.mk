@@ -44,7 +44,11 @@ gate: gate-tile gate-top
 # The router's report of the last stage that routed each level
 ifeq ($(PORT_ECO),1)
 GATE_TILE_DRC := $(BUILD)/router_tile/ports/drc.rpt
+ifneq ($(TOP_TRIM_SETTINGS),)
+GATE_TOP_DRC := $(BUILD)/router/trim/drc.rpt
+else
 GATE_TOP_DRC := $(BUILD)/router/eco_ports/drc.rpt
+endif
 else
 GATE_TILE_DRC := $(BUILD)/router_tile/eco/drc.rpt
 GATE_TOP_DRC := $(BUILD)/router/eco/drc.rpt

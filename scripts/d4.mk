@@ -29,7 +29,7 @@ D4_SIM_RTL = $(D4_SRC)/rtl/router_pkg.sv $(filter-out $(D4_SRC)/rtl/router_pkg.s
 D4_MAKE = $(MAKE) --no-print-directory BUILD=$(D4_BUILD) RTL_DEFINES=$(D4_DEFINES) \
   TILE_RTL="$(call design_files,designs/router_tile_d4.json)" TOP_RTL="$(call design_files,designs/router_d4.json)" \
   TILE_SIGNOFF=router_tile_d4 TOP_SIGNOFF=router_d4 ROUTER_POWER_SOURCES=signoff/router_d4_power.toml \
-  TOP_GDS_SCRIPT=flow/lib/gds_merge.py TILE_SETTINGS=d4/tile.tcl ROUTER_SETTINGS=d4/top.tcl PORT_ECO=1 SIM_DIR=$(D4_BUILD)/tb SIM_RTL="$(D4_SIM_RTL)" SIM_RUNS="$(D4_SIM_RUNS)" \
+  TOP_GDS_SCRIPT=flow/lib/gds_merge.py TILE_SETTINGS=d4/tile.tcl ROUTER_SETTINGS=d4/top.tcl TOP_TRIM_SETTINGS=d4/top_trim.tcl PORT_ECO=1 SIM_DIR=$(D4_BUILD)/tb SIM_RTL="$(D4_SIM_RTL)" SIM_RUNS="$(D4_SIM_RUNS)" \
   SIM_BENCH="$(D4_SRC)/tb/models/asap7_cells.sv $(D4_SRC)/tb/router_ref_pkg.sv $(D4_SRC)/tb/router_tb.sv" \
   IR_TOP=$(BUILD)/signoff/router_d4/ir IR_TILE=$(BUILD)/signoff/router_tile_d4/ir
 
