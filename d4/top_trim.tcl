@@ -12,5 +12,7 @@ set setup_floor 20.0
 set hold_floor 3.0
 
 # What a trim takes from hold at FF beyond the removed buffer's own early delay
-# The joined net drives the next cell with a slower edge; 2 ps are allowed for that.
-set hold_cost 2.0
+# The joined net drives the next cell with a slower edge. On the layout of 3cafd7d, 467 trims took at most 0.7 ps
+# beyond the buffer's own delay; 1 ps is allowed.
+set hold_cost 1.0
+

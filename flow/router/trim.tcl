@@ -106,6 +106,83 @@ proc hold_buffers {pin} {
   return $found
 }
 
+# Note each cell's master and place, so that a change can be legalized and routed alone
+proc snapshot {} {
+  set before {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+  return $before
+}
+
+# Legalize only new and resized cells
+proc legalize_changes {before} {
+  set block [ord::get_db_block]
+  set changed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[[$inst getMaster] isBlock]} continue
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+      if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
+    } else {
+      lappend changed $inst
+    }
+  }
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+  }
+  check_placement -verbose
+  return [llength $changed]
+}
+
+# Clear the wires of every net whose pins changed or moved, route them again and fill the rows; returns the
+# number of routing violations left
+proc route_changes {before changed reports} {
+  set block [ord::get_db_block]
+  set touched {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} { dict set touched [$net getName] $net }
+    }
+  }
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {SIGNAL CLOCK}} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
+      dict set touched [$net getName] $net
+    }
+  }
+  dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+  puts "trim: $changed cells new or resized, [dict size $touched] nets to route again"
+
+  global_route -end_incremental -allow_congestion
+
+  # Route, and route again from the wires left where violations remain
+  # A call that ends with violations goes on from its wires in the next call, as in the ECO.
+  for {set call 1} {$call <= 3} {incr call} {
+    detailed_route -output_drc $reports/drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+    set violations 0
+    set file [open $reports/drc.rpt]
+    while {[gets $file line] >= 0} {
+      if {[string match violation* [string trim $line]]} { incr violations }
+    }
+    close $file
+    puts "trim: $violations violations left after routing call $call"
+    if {$violations == 0} break
+  }
+  puts "trim: $violations violations left"
+
+  filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+  global_connect
+  check_placement -verbose
+  return $violations
+}
+
 time_extracted before
 puts "trim: before"
 set_case_analysis 0 [get_ports scan_en]
@@ -212,6 +289,70 @@ for {set call 1} {$call <= 3} {incr call} {
 filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 global_connect
 check_placement -verbose
+if {$violations > 0} { error "trim: $violations routing violations left by the trim" }
+
+# Resize on the inputs that the trim could not reach
+# Each input still below the setup floor tries, one at a time, the smallest buffer for each of the top's hold
+# buffers larger than it on its chain, and the next larger sizes for the port's input buffer; a change stays
+# where the input's setup rises and its hold stays at the floor, and is undone otherwise. Setup and hold are
+# read with scan shift free: the paths from a port to a tile pin don't pass a scan multiplexer.
+time_extracted trimmed
+set before [snapshot]
+remove_fillers
+global_route -start_incremental
+set sizes {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set resized 0
+set listing [open $reports/resize.txt w]
+puts $listing "# pin instance from to setup_SS_ps hold_FF_ps kept"
+foreach pin [link_inputs] {
+  set setup [worst_to max $pin]
+  if {$setup >= $setup_floor} continue
+  set hold [worst_to min $pin]
+  set name [get_full_name $pin]
+  # The chain back to the port: the hold buffers, then the buffer that the port drives
+  set trials {}
+  foreach inst [hold_buffers $pin] {
+    if {[[$inst getMaster] getName] ne [lindex $sizes 0]} { lappend trials [list $inst [lindex $sizes 0]] }
+  }
+  set iterm [sta::sta_to_db_pin $pin]
+  for {set step 0} {$step < 12} {incr step} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} break
+    set drivers [lmap other [$net getITerms] { if {![$other isOutputSignal]} continue; set other }]
+    if {[llength $drivers] != 1} break
+    set inst [[lindex $drivers 0] getInst]
+    set master [[$inst getMaster] getName]
+    set at [lsearch -exact $sizes $master]
+    if {$at < 0} break
+    set input [$inst findITerm A]
+    if {[llength [[$input getNet] getBTerms]] > 0} {
+      foreach size [lrange $sizes [expr {$at + 1}] end] { lappend trials [list $inst $size] }
+      break
+    }
+    set iterm $input
+  }
+  foreach trial $trials {
+    lassign $trial inst size
+    set old [[$inst getMaster] getName]
+    replace_cell [get_cells [$inst getName]] $size
+    set new_setup [worst_to max $pin]
+    set new_hold [worst_to min $pin]
+    set keep [expr {$new_setup > $setup && $new_hold >= $hold_floor}]
+    puts $listing [format "%s %s %s %s %.2f %.2f %s" $name [$inst getName] $old $size $new_setup $new_hold [expr {$keep ? "yes" : "no"}]]
+    if {$keep} {
+      set setup $new_setup
+      incr resized
+      if {$setup >= $setup_floor} break
+    } else {
+      replace_cell [get_cells [$inst getName]] $old
+    }
+  }
+}
+close $listing
+set changed [legalize_changes $before]
+set violations [route_changes $before $changed $reports]
+puts "trim: $resized cells resized on the inputs that the trim could not reach"
+if {$violations > 0} { error "trim: $violations routing violations left by the resizing" }
 
 write_db $reports/router.odb
 write_def $reports/router.def
