@@ -805,6 +805,21 @@ the link ports and output VC allocation, where both levels were laid out anew, f
 +5.6 ps, FF hold +7.7 ps; run record Derivative at D = 4: link port and output VC repairs); the offset between its
 reference register and the top's was not measured there.
 
+On the layouts of the 136.08 um tile the two references are measured: flat timing's reference register
+arrives 13.7 ps after sign-off's at SS (553.4 against 539.7 ps, late), and flat timing read 16.1 ps less setup
+than the views on the same link inputs (``local3_in_flit[59]`` into ``u_tile5``: -10.45 against +5.75 ps;
+``local2_in_flit[13]``: -9.85 against +6.23 ps). Those inputs have 12 to 30 ps of hold at FF on the views,
+behind two to four hold buffers of the top. The derivative's top therefore ends with a hold buffer trim after
+its ECOs (stage ``trim``, ``flow/router/trim.tcl``, floors in ``d4/top_trim.tcl``): every link input into a tile
+below 20 ps of setup on the views (16.1 ps and 4 ps of margin) loses the one hold buffer of the top that gives the
+most while 3 ps of hold stay at FF, counting the buffer's own early delay at FF and 1 ps more; an input still
+below the floor tries the smallest buffer for each larger hold buffer on its chain and larger sizes for the
+port's input buffer, and keeps only what raises its setup and holds the floor. The stage extracts and times as
+sign-off does (it read +5.50 and +30.07 ps on ``local3_in_flit[59]`` where sign-off's parasitics gave +5.75
+and +30.24 ps). Flat hold counts from the later reference too, so it keeps at least the hold that the views
+show. A repair round of the tool at a setup margin of 20 ps was tried in its place and put 297 hold buffers
+back (link inputs +1.08 ps), so it is not used.
+
 The tile's setup repair takes the buffer off one port, ``col_in1_flit[64]``, which then meets four gates and a
 repeater directly, and sign-off fails that port. A buffer put back after the routed repair changed the tile only
 by that buffer and its nets, and yet a top laid out anew on it ended its ECO at -28.1 ps: the top's layout moves

@@ -208,8 +208,14 @@ tile sign-off         +6.4      0         +9.5        n/a         0       18,518
 top global route      -69.0     -1.87     -12.5       71 edges    n/a
 top ECO               +6.31     0         +10.1       n/a         0       five rounds from -61.4 ps
 top final             +5.50     0         +9.6        n/a         0       220,278 um2 die
-top sign-off          +5.7      0         +9.9        n/a         0
+top sign-off          +5.7      0         +9.9        n/a         0       read from its reports; no verdict
+top trim (14d87e8)    +16.42    0         +3.88       n/a         0       478 buffers removed, 46 resized
+top sign-off (trim)   +16.6     0         +4.0        n/a         0       top-only check of 14d87e8
 ====================  ========  ========  ==========  ==========  ======  ==========================
+
+The last two rows come from the top-only check of commit 14d87e8, whose build held the run of 3cafd7d up to the
+top's port ECO (d4_tile_outline.rst, section Top-only check of 14d87e8); flat timing passes there (func SS
++5.3 ps), and fails on the final top of the run itself (-10.4 ps).
 
 Records
 -------
@@ -237,5 +243,6 @@ d4_depths.rst                 the derivative's bench at D = 2 and D = 5 and agai
 d4_mutants.rst                proofs of the surviving mutants on the derivative's RTL
 d4_handoff.rst                the derivative's hand-off views, arcs and reference pins
 d4_link_repairs.rst           the derivative's link port and output VC repairs: faults, bench, layouts, sign-off
-d4_tile_outline.rst           the derivative's tile at 136.08 um after the repairs: cause, top ECO routing, sign-off
+d4_tile_outline.rst           the derivative's tile at 136.08 um after the repairs: cause, top ECO routing, sign-off,
+                              the top's hold buffer trim against flat timing
 ============================  ==============================================================

@@ -109,7 +109,10 @@ The top's ECO rounds:
    eco: 86 cells new or resized, 193 nets to route again
 
 No tile clock was delayed (every tile's inputs had at least 6.3 ps of setup). The tile's port stage put back no
-buffer, so its views before and after it are equal, and the top's port ECO found timing met and ran no round.
+buffer, so its views before and after it are equal, and the top's port ECO found timing met and ran no round of
+its own; its last step, the tool's routed repair, kept one round (one repeater and three slew buffers, setup
+6.26 to 6.28 ps on its extraction), so that stage changed the top (DEF ``79254b7e...`` before, ``0354d0e5...``
+after).
 
 Whole run of 3cafd7d
 --------------------
@@ -168,24 +171,137 @@ Its failing endpoints are the local link inputs of ``u_tile5`` and ``u_tile4`` (
 mean of all registers, which the tiles dominate; sign-off counts from the top's own registers and reads +5.7 ps
 on the same input. This is the offset that failed flat timing on the closure layouts (Router plan, section
 Closure at D = 4); the layouts of the 133.92 um tile happened to pass it (+5.6 ps), and these do not. The offset
-between the two references on these layouts was not measured, and no repair was tried in this session. The miss
-is listed in ``signoff/pending`` (row ``router_d4-flat-timing``).
+between the two references on these layouts was not measured, and no repair was tried in that session. The miss
+was listed in ``signoff/pending`` (row ``router_d4-flat-timing``); the next two sections measure the offset and
+repair it on the top.
 
 ``runs/signoff.csv`` was not updated from this run: its tile rows were written with ``--record`` in the clone,
 but the top's were not yet, and the committed file keeps the figures of the whole run of 1bebb0a for both levels.
 The top's sign-off was in its timing audit at func SS (started about 00:35) and its routing check when this
 record was written at 00:48; the run was stopped at 00:46 so that the session landed between runs, and its verdict is therefore not on record.
 
+Hold buffer trim on the top's link inputs
+-----------------------------------------
+
+Commits 8ca1a83, 14d87e8 (stage) and 7409f18 (make include). Flat timing's miss above is the offset between two
+references of the port budgets. Measured on the layouts of the whole run of 3cafd7d:
+
+- Sign-off (the top with the tiles' views) counts from
+  ``u_register_file.g_port[4].u_output_count.value[2]$_SDFF_PP0_/CLK``, 539.7 ps at SS (late); flat timing counts
+  from ``u_tile3/...entry_data[27]$_DFF_P_/CLK``, 553.4 ps. A flat session without derates, sampling one register
+  in seven, put the top's 759 sampled registers at a mean of 498.0 ps and the tiles' at 497.9 (``u_tile1``) to
+  511.0 ps (``u_tile4``), 505.9 ps over all.
+- On the same link inputs flat timing read 16.1 ps less setup than the views: ``local3_in_flit[59]`` into
+  ``u_tile5`` -10.45 against +5.75 ps, ``local2_in_flit[13]`` -9.85 against +6.23 ps (views timed with sign-off's
+  layout database and parasitics, ad hoc session outside the repository).
+- Those inputs have 12 to 30 ps of hold at FF on the views, behind two to four hold buffers of the top
+  (``hold33030``, ``hold38030``, ``hold41914`` on ``local3_in_flit[59]``) and three of the tile.
+
+The new stage ``trim`` runs after the port ECO (Router plan, section Closure at D = 4). Trials on the port ECO's
+layout of that run, outside the build:
+
+====================================================  ========================  =========================
+trial                                                 link inputs on the views  flat timing, func SS
+====================================================  ========================  =========================
+before (final of 3cafd7d)                             +5.50 ps, hold +9.59 ps   -10.4 ps, 357 endpoints
+trim of the nearest BUFx2 (432 removed)               +10.84 ps, hold +6.51 ps  not run
+best hold buffer, 2 ps allowed (467 removed)          +11.00 ps, hold +5.71 ps  -4.3 ps, 26 endpoints
+1 ps allowed (478) and a repair round at 20 ps        +1.08 ps, hold +9.57 ps   not run
+trim (478 removed) and resizing (46 cells), 14d87e8   +18.75 ps, hold +3.88 ps  see below
+====================================================  ========================  =========================
+
+The repair round put 297 hold buffers back, and is not used. The 26 endpoints left by the trim alone were inputs
+without a hold buffer of the top (``global4_in_flit[0]`` into ``u_tile7``: a BUFx2 input buffer driving 16.9 fF,
+60.8 ps at SS) or with too little hold for any buffer (``local0_link_up`` into ``u_tile4``: 11.7 ps, against a
+library hold time of 110.4 ps at that pin of the tile's view); the resizing reaches them.
+
+Top-only check of 14d87e8
+-------------------------
+
+This is not a whole run. A fresh clone of commit 14d87e8 got a build folder of hard links to the whole run of
+3cafd7d with the top's final stage, its sign-off, flat timing and hand-off removed, so that ``make d4-top``
+redid only the trim, the final stage and the GDS; the tile (DEF ``ab27de60...``) and its sign-off are those of
+that run. The top's final DEF is ``15ee6f58...``.
+
+.. code-block:: text
+
+   trim: 706 link inputs at or above 20.0 ps, 478 to trim, 30 kept for their hold, 18 without a hold buffer of the top
+   trim: 478 buffers removed, 478 nets to route again
+   trim: 0 violations left after routing call 1
+   trim: 46 cells new or resized, 92 nets to route again
+   trim: 0 violations left after routing call 1
+   trim: 46 cells resized on the inputs that the trim could not reach
+   trim: link inputs after, setup 18.75 ps, hold 3.88 ps
+   trim: wall 388.91 s, peak 3080064 kB
+
+The trim removed 371 BUFx4, 97 BUFx2 and 10 BUFx3 hold buffers; the resizing kept 46 of its 50 trials. The final
+stage read +16.42 ps of setup and +3.88 ps of hold on the extracted wires.
+
+The checks ran from a script outside the repository in that clone, in the order of ``scripts/d4_signoff.sh``
+for the top: ``signoff run signoff/router_d4.toml --record -j 8`` beside the own checks of the layouts, then the
+IR sums and maps (03:48 to 05:59 on 2026-12-27):
+
+.. code-block:: text
+
+   signoff: d4-flat-timing         PASS make d4-flat-timing (97 min)
+   signoff: d4-checks              PASS make d4-checks (99 min)
+   signoff: d4-scan                PASS make d4-scan (104 min)
+   signoff: d4-equiv               PASS make d4-equiv (105 min)
+   signoff: d4-gate                PASS make d4-gate (105 min)
+   signoff: d4-early               PASS make d4-tile-early d4-top-early (114 min)
+   signoff: signoff-router_d4      PASS SIGNOFF PASS router_d4: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record (131 min)
+   signoff: d4-ir-sum              PASS make d4-ir-sum (131 min)
+   signoff: d4-ir-maps             PASS make d4-ir-maps (131 min)
+   signoff: commit 14d87e846709b119b752c1e9b8123905d53fffa0 (with changes)
+   signoff: every step passed in 131 min
+
+The change that the last lines name is the top's layout picture, which ``make doc/images/router_d4.png`` drew
+in the clone from the new final DEF at 05:38 (the picture in ``doc/images`` now), and ``runs/signoff.csv``,
+which ``--record`` wrote there.
+
+``router_d4`` passes sign-off whole on the trimmed top: setup +16.6 ps at SS (func), hold +4.0 ps at FF
+(``local1_in_flit[12]`` into ``u_tile4``), shift setup +451.2 ps, DRC and LVS, IR drop 0.92% (6.45 mV), 170.6
+mW at the workload with the tiles, coverage 100% of lines and 99.36% of branches, mutants 28 of 30 (survivors
+11 and 17) and control 19 of 20 (survivor 96), as in the run of 3cafd7d. Summed with the tile's, the drop is
+at most 1.14% at ``u_tile1`` (VSS, 7.97 mV) against 2.4% (``make d4-ir-sum``). Hold on the link inputs fell
+from +9.9 to +4.0 ps, the trim's floor of 3 ps and the 0.1 ps between the two timers; setup rose from +5.7 to
++16.6 ps.
+
+Flat timing passes all four runs:
+
+.. code-block:: text
+
+   flat-timing: func SS: setup WNS 5.3 ps TNS 0.0 ps (0 failing), hold WNS 25.5 ps TNS 0.0 ps (0 failing), 0 unannotated: PASS
+   flat-timing: func FF: setup WNS 137.1 ps TNS 0.0 ps (0 failing), hold WNS 9.5 ps TNS 0.0 ps (0 failing), 0 unannotated: PASS
+   flat-timing: shift SS: setup WNS 451.2 ps TNS 0.0 ps (0 failing), hold WNS 25.5 ps TNS 0.0 ps (0 failing), 0 unannotated: PASS
+   flat-timing: shift FF: setup WNS 553.1 ps TNS 0.0 ps (0 failing), hold WNS 9.5 ps TNS 0.0 ps (0 failing), 0 unannotated: PASS
+
+The worst flat setup is ``global3_in_flit[13]`` into ``u_tile3/u_input1.link_flit[13]`` (+5.34 ps); the worst
+flat hold is inside the tiles (``u_subswitch.target_allowed``, +9.52 ps, as before), so every link input keeps
+more hold flat than the views' +4.0 ps. The row ``router_d4-flat-timing`` left ``signoff/pending``.
+
+What this check is not: the tile was not laid out or signed off again (its inputs are unchanged, and its DEF and
+sign-off are those of the whole run of 3cafd7d), and the bench, identity-cycle and four-state runs were not
+repeated (they read the RTL, which is unchanged). The hand-off views were not written from the trimmed top, and
+``make handoff-d4`` and ``make handoff-arcs-d4`` were not run on it. ``runs/signoff.csv`` is not updated: the
+clone's file holds the top's rows of this check and the tile's of the run of 1bebb0a, and the committed file
+keeps the run of 1bebb0a for both levels. One ``make signoff-d4`` from a fresh clone is still needed for the
+derivative to count as signed off.
+
 Not run
 -------
 
+- A whole ``make signoff-d4`` of commit 14d87e8 or later (both levels laid out and signed off in one run) was
+  not run: it takes about 4.7 hours, more than was left in the session after the trim was checked.
 - ``make signoff-d4 RELEASE=1`` was not run, so the derivative is not released.
 - CI was not run by hand after commit ab8bdea; the later commits change the tile's allowance, the top ECO's
-  routing calls, records and documents. ``.ci/run`` itself was not run.
-- Releases 1.0 and 1.1 were not rebuilt after commit 3cafd7d. Their top ECO's round ended clean after its one
+  routing calls, the derivative's top trim (a stage that only the derivative's build runs), records and
+  documents. ``.ci/run`` itself was not run.
+- Releases 1.0 and 1.1 were not rebuilt after commit 3cafd7d; the trim stage runs only where ``TOP_TRIM_SETTINGS``
+  is set, which only the derivative's make include does. Their top ECO's round ended clean after its one
   routing call in the 1.0 rebuilds of 11f70ad and ab8bdea, where a further call does not run.
-- The port ECO stages stay in the derivative's build although this layout needs neither: the tile's port stage
-  put back no buffer and the top's port ECO ran no round. Without them the final layouts would come from other
-  stages, which would be a new layout of both levels.
+- The port ECO stages stay in the derivative's build. The tile's port stage put back no buffer (its views before
+  and after it are equal byte for byte), but the top's port ECO changed the layout through its routed repair, and
+  the trim starts from its result. Without the stages the top would come from another layout, not made.
 - ``make mutant-proofs`` was not run again: the RTL and the survivors' places are those of its last run.
 - Why the tile's worst setup path lost 7.7 ps against the 133.92 um layout was not analysed.

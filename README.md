@@ -22,29 +22,37 @@ ECO and signed off `router_tile_eco` and `router_eco` whole. The derivative at D
 repair of its link ports and output VC allocation on a tile of 136.08 um, and comes from one `make signoff-d4
 THREADS=8` run from a fresh clone of commit 3cafd7d with an empty build folder (from 20:14 on 2026-12-26) and the
 bench of commit 14f421f, which laid out both levels (tile DEF ab27de60..., top DEF 0354d0e5...) and ran
-`router_tile_d4` and `router_d4` whole with `--record` and the own checks of the layouts ([Derivative at D = 4:
-tile outline after the repairs](runs/d4_tile_outline.rst), section Whole run of 3cafd7d). The derivative is not released (no release 2.0). The records are in [Run records](runs/README.rst).
+`router_tile_d4` whole with `--record` (the top's sign-off was stopped before its verdict) and the own checks
+of the layouts ([Derivative at D = 4:
+tile outline after the repairs](runs/d4_tile_outline.rst), section Whole run of 3cafd7d). Its top column comes
+from a top-only check of commit 14d87e8, which adds a hold buffer trim on the link inputs into the tiles (03:38
+to 05:59 on 2026-12-27): a fresh clone whose build folder held that run up to the top's port ECO, where `make
+d4-top` redid the trim, the final stage and the GDS (top DEF 15ee6f58...), and `router_d4` was signed off whole
+with the tile's sign-off of the run of 3cafd7d beside the own checks of the top ([Derivative at D = 4: tile
+outline after the repairs](runs/d4_tile_outline.rst), section Top-only check of 14d87e8). That is not one run of
+both levels, so the derivative is not yet signed off as a whole. The derivative is not released (no release
+2.0). The records are in [Run records](runs/README.rst).
 
 | target (specification) | tile 1.0 | tile 1.1 (ECO) | top 1.0 | top 1.1 (ECO tile) | tile D = 4 | top D = 4 |
 |---|---|---|---|---|---|---|
-| sign-off (`signoff run`, whole) | SIGNOFF PASS, 27 checks | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 27 checks | running: 22 checks passed, none failed at 00:45, no verdict on record |
-| clock 676 ps at SS, setup | +12.3 ps | +11.3 ps | +13.3 ps | +13.1 ps | +6.4 ps (`row_in2_flit[3]`) | +5.7 ps (`local3_in_flit[59]` into `u_tile5`), from its report |
-| hold at SS, TT and FF | +9.6 ps | +9.6 ps | +8.1 ps | +8.1 ps | +9.5 ps (FF) | +9.9 ps (FF), from its report |
+| sign-off (`signoff run`, whole) | SIGNOFF PASS, 27 checks | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 27 checks | SIGNOFF PASS, 29 checks (top-only check of 14d87e8) |
+| clock 676 ps at SS, setup | +12.3 ps | +11.3 ps | +13.3 ps | +13.1 ps | +6.4 ps (`row_in2_flit[3]`) | +16.6 ps |
+| hold at SS, TT and FF | +9.6 ps | +9.6 ps | +8.1 ps | +8.1 ps | +9.5 ps (FF) | +4.0 ps (FF, `local1_in_flit[12]` into `u_tile4`) |
 | slew, capacitance and fanout in func and shift | met | met | met | met | met (no port buffer put back) | met |
 | router DRC, shorts and opens | 0 | 0 | 0 | 0 (layout of 1.0) | 0 | 0 (router) |
 | uniform throughput, 11 flits a cycle | 12.88 at D = 3 | 12.32 | same bench | same bench | 13.87 at D = 4; 9.02 at D = 2 (at least 8) | same bench (passed) |
 | no-load latency, 10 cycles at most | 9 cycles | 9 cycles | same bench | same bench | 9 cycles | same bench |
 | outline (goal) | 14,113 um2 (at most 14,114) | 14,113 um2 | 176,638 um2 (at most 176,700) | 176,638 um2 | 18,518 um2 (at most 18,518), 63.0% of the core | 220,278 um2 (at most 220,278), channels 11.736 um |
-| static IR drop, 3% of 0.7 V at 1.25 times the workload (2.4% at it) | 0.50% | 0.48% | 1.02%; 1.44% summed at a tile | 1.03%; 1.41% summed at a tile | 0.37% (2.57 mV) | 0.92% (6.45 mV); not summed |
-| power at the workload, TT | 16.9 mW | 17.1 mW | 155.2 mW | 156.6 mW | 18.6 mW | passed (figure not read) |
-| coverage, 90% of lines and branches | 100%, 98.96% | 100%, 99.00% | 100%, 99.29% | 100%, 99.31% | 100%, 99.10% | passed (figure not read) |
+| static IR drop, 3% of 0.7 V at 1.25 times the workload (2.4% at it) | 0.50% | 0.48% | 1.02%; 1.44% summed at a tile | 1.03%; 1.41% summed at a tile | 0.37% (2.57 mV) | 0.92% (6.45 mV); 1.14% summed at `u_tile1` |
+| power at the workload, TT | 16.9 mW | 17.1 mW | 155.2 mW | 156.6 mW | 18.6 mW | 170.6 mW |
+| coverage, 90% of lines and branches | 100%, 98.96% | 100%, 99.00% | 100%, 99.29% | 100%, 99.31% | 100%, 99.10% | 100%, 99.36% |
 | mutants caught, 85% (control 70%) | 28 of 30, 20 of 20 | 29 of 30, 20 of 20 | 27 of 30, 19 of 20 | 29 of 30, 19 of 20 | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 |
 | ECO size (goals): cells added, removed, nets routed again | | 109, 44, 252 (at most 250, 100, 1,000) | | layout unchanged (`make eco-top-unchanged`) | | |
-| flat timing across both levels (`make flat-timing`) |  |  | func SS setup +7.4 ps, FF hold +8.3 ps | func SS setup +4.4 ps, FF hold +8.3 ps, shift met |  | func SS setup -10.4 ps (FAIL, listed), FF hold +9.5 ps, shift met |
+| flat timing across both levels (`make flat-timing`) |  |  | func SS setup +7.4 ps, FF hold +8.3 ps | func SS setup +4.4 ps, FF hold +8.3 ps, shift met |  | func SS setup +5.3 ps, FF hold +9.5 ps, shift met |
 | equivalence of the routed netlists to the RTL (`make equiv`) | proved | proved (patched RTL) | proved | proved (patched RTL) | proved (D = 4 RTL) | proved (D = 4 RTL) |
 | scan shift through every chain (`make scan`) | 8 chains | 8 chains | 17 chains | 17 chains | 8 chains | 17 chains |
 | floorplan and scan targets (`make checks`) | pass | pass | pass | pass | pass (63.0%, SLVT 15.7%) | pass (SLVT 0.0%) |
-| four-state run from reset (`make xcheck`) | | | pass | pass (patched RTL) | | pass (D = 4 RTL) |
+| four-state run from reset (`make xcheck`) | | | pass | pass (patched RTL) | | pass (D = 4 RTL, run of 3cafd7d) |
 
 ## Closed and open
 
@@ -71,11 +79,25 @@ Closed:
   repairs](runs/d4_tile_outline.rst)).
 - `router_tile_d4` is signed off: SIGNOFF PASS with 27 checks in the whole run of 3cafd7d (+6.4 ps of setup at
   SS, +9.5 ps of hold at FF, DRC, LVS, IR drop 0.37%, 18.6 mW, coverage 100% and 99.10%, mutants 28 of 30 and
-  control 19 of 20). `router_d4`: in the same run its sign-off had passed 22 checks and failed none when this README was written (00:45 on 2026-12-27), with routing and the timing audits (clocks, constraints, exceptions, SDC), levels and goals still running, so its verdict is not on record (+5.7 ps of setup at SS on `local3_in_flit[59]` into `u_tile5`, +9.9 ps of hold at FF, DRC, LVS, IR drop 0.92%, coverage, mutants 28 of 30 and control 19 of 20); summed with the tile's, the drop was not summed (`make d4-ir-sum` runs after the top's sign-off).
+  control 19 of 20). In that run the top's sign-off was stopped before its verdict, and flat timing failed
+  at func SS.
+- Hold buffer trim on the derivative's top (commits 7409f18, 8ca1a83, 14d87e8): flat timing counts the port
+  budgets from a reference register 13.7 ps later at SS than sign-off's and read 16.1 ps less setup than the views
+  on the link inputs into the tiles. After its ECOs the top now removes, on each link input below 20 ps of setup
+  on the views, the one hold buffer of its own that gives the most while 3 ps of hold stay at FF, and resizes
+  buffers on the inputs that no removal reached (Router plan, section Closure at D = 4). On the layout of the run
+  of 3cafd7d it removed 478 buffers and resized 46 cells with no routing violation. In the top-only check of
+  14d87e8 (the tile and its sign-off of the run of 3cafd7d), `router_d4` passes sign-off whole (SIGNOFF PASS, 29
+  checks: +16.6 ps of setup at SS, +4.0 ps of hold at FF, DRC, LVS, IR drop 0.92%, 170.6 mW, coverage 100% and
+  99.36%, mutants 28 of 30 and control 19 of 20), and every own check of the layouts passes: flat timing (func SS
+  +5.3 ps, FF hold +9.5 ps, shift met), `d4-checks`, scan shift, equivalence, flow gate, early checks, the IR sums
+  (at most 1.14% at `u_tile1`) and maps. The `signoff/pending` row of flat timing is gone ([Derivative at D = 4:
+  tile outline after the repairs](runs/d4_tile_outline.rst), sections Hold buffer trim on the top's link inputs
+  and Top-only check of 14d87e8).
 - Own checks of the whole run of 3cafd7d that passed: `d4-checks` (the tile at 63.0% of its core, SLVT 15.7%;
   the top's pins, orientations and scan targets), `d4-bench` (all sixteen runs at D = 4), the four-state run,
   `identity-cycle`, scan shift through every chain, equivalence of both routed netlists to the D = 4 RTL, the
-  flow gate and the early checks. Flat timing failed at func SS (Open).
+  flow gate and the early checks. Flat timing failed at func SS there (repaired by the trim, below).
 - Surviving mutants of the repair's RTL are answered by tests: the `fairness` run of commit 14f421f checks, at
   every local, global and terminal output, that a head right behind another row input's tail keeps the no-load
   latency, that heads waiting for a tail take the output VC in turn from the next cycle and never in the cycle
@@ -155,14 +177,12 @@ Closed:
 
 Open:
 
-- Flat timing of the derivative on the 136.08 um tile fails at func SS (`make d4-flat-timing` in the whole run
-  of 3cafd7d: setup -10.4 ps over 357 endpoints, the local link inputs of `u_tile5` and `u_tile4`, worst
-  `local3_in_flit[59]` into `u_tile5`; func FF, shift SS and shift FF pass; listed in `signoff/pending`). Flat
-  timing counts the port budgets from one register of `u_tile3` that stands for the mean of all registers, which
-  the tiles dominate, and sign-off from the top's own registers, where the same input reads +5.7 ps; the
-  derivative's link windows cannot hold both references, as on the closure layouts (Router plan, section Closure
-  at D = 4). The layout of the 133.92 um tile passed it (+5.6 ps). No repair was tried in this session, so the
-  project's own checks do not all pass and the derivative is not signed off as a whole.
+- The derivative is not yet signed off as a whole: no single `make signoff-d4` run has laid out and signed off
+  both levels with the trim (commit 14d87e8 or later). The tile's verdict comes from the whole run of 3cafd7d
+  and the top's from the top-only check of 14d87e8, whose build held that run up to the top's port ECO. The
+  whole run takes about 4.7 hours and did not fit in the session after the trim was checked. Its hold margin on
+  the link inputs is thin by design: +4.0 ps at FF on the views (the trim keeps 3 ps), where flat timing reads
+  more. The hand-off views were not written from the trimmed top.
 - The derivative is not released (no release 2.0): `make signoff-d4 RELEASE=1`, which compares with a record run
   of the same commit and allows nothing open, was not run.
 - Survivors of the whole run of 3cafd7d (tile 15 and 23, control 96; top 11 and 17, control 96): tile 15, top 17
@@ -178,10 +198,9 @@ Open:
   hold time, earliest `ring_out_data[29]` 1.5 ps late, at SS); the cause was not looked for, and Integration
   notes asks for 2 ps of hold margin there ([Hand-off views of the derivative at D = 4](runs/d4_handoff.rst),
   section Layouts on the 136.08 um tile). `make handoff-d4`, which writes the manifest with both verdicts, was not run.
-- The port ECO is no longer needed by this layout (the tile's port stage puts back no buffer, its views before
-  and after that stage are equal, and the top's port ECO runs no round), but `PORT_ECO=1` stays in the
-  derivative's build, where the final layouts come from those stages; taking it out would lay both levels out
-  again, which this run did not do.
+- The port ECO stages stay in the derivative's build. The tile's port stage put back no buffer (its views before
+  and after are equal byte for byte), but the top's port ECO changed the layout through its routed repair (one
+  kept round), and the trim starts from its result; without the stages the top would be another layout.
 - The mutant proofs start from zeros, restate the reset tree, the subswitch's credit register and the top's row
   credit mapping in one proof, read the tile's internal wiring from the RTL (a whole-tile proof gave no answer in
   19 minutes), and assume core resets of at least 4 cycles.
