@@ -199,6 +199,28 @@ times them with the view should keep 2 ps of hold margin on those pins. The mani
 by ``make handoff-d4`` after both sign-off runs (section Whole run of 3cafd7d of the run record above, where it
 says whether that was done).
 
+Trimmed top
+-----------
+
+The top with the hold buffer trim (run record Derivative at D = 4: tile outline after the repairs, section
+Top-only check of 14d87e8) was handed off in that check's clone, moved to commit 356cd37, whose build held the
+tile and its sign-off of the run of 3cafd7d and the top's sign-off of the check: ``make handoff-d4 THREADS=8``
+(06:04 to 06:26 on 2026-12-27) wrote 44 files, passed all 18 read-back checks and wrote the manifest with both
+verdicts:
+
+.. code-block:: text
+
+   manifest: router_tile sign-off: PASS, signoff 1.6d, report of 2026-12-26 22:40:03 (build/signoff/router_tile_d4/report.json)
+   manifest: router sign-off: PASS, signoff 1.6d, report of 2026-12-27 05:58:50 (build/signoff/router_d4/report.json)
+   manifest: wrote build/d4/handoff/MANIFEST.rst, 44 files, 18 checks, commit 356cd3721360d3a6860dcfc2d4ff46dc5665591e
+
+The tile's verdict is that of the whole run of 3cafd7d and the top's that of the top-only check, so the
+manifest does not stand for one run of both levels. ``router.chip.sdc`` bounds ``rst_n`` by 618 ps and
+``ring_rst_n`` by 637 ps, as before (the views read 57.3 and 38.6 ps to the first synchronizer stages at SS).
+``make handoff-arcs-d4 THREADS=4`` (06:26 to 07:02) printed every arc line exactly as on the untrimmed top, in
+all four sessions (view and flat, SS and FF): the trim changed no path of the ring or reset pins, and the two optimistic hold arcs of the ring
+pins stay (``ring_in_data[5]`` 1.9 ps at SS, ``ring_out_data[29]`` 1.5 ps at SS).
+
 Not run or not found
 --------------------
 

@@ -282,8 +282,8 @@ more hold flat than the views' +4.0 ps. The row ``router_d4-flat-timing`` left `
 
 What this check is not: the tile was not laid out or signed off again (its inputs are unchanged, and its DEF and
 sign-off are those of the whole run of 3cafd7d), and the bench, identity-cycle and four-state runs were not
-repeated (they read the RTL, which is unchanged). The hand-off views were not written from the trimmed top, and
-``make handoff-d4`` and ``make handoff-arcs-d4`` were not run on it. ``runs/signoff.csv`` is not updated: the
+repeated (they read the RTL, which is unchanged). The hand-off views of the trimmed top were written after it, in the
+same clone (hand-off record, section Trimmed top). ``runs/signoff.csv`` is not updated: the
 clone's file holds the top's rows of this check and the tile's of the run of 1bebb0a, and the committed file
 keeps the run of 1bebb0a for both levels. One ``make signoff-d4`` from a fresh clone is still needed for the
 derivative to count as signed off.

@@ -182,7 +182,7 @@ Open:
   and the top's from the top-only check of 14d87e8, whose build held that run up to the top's port ECO. The
   whole run takes about 4.7 hours and did not fit in the session after the trim was checked. Its hold margin on
   the link inputs is thin by design: +4.0 ps at FF on the views (the trim keeps 3 ps), where flat timing reads
-  more. The hand-off views were not written from the trimmed top.
+  more.
 - The derivative is not released (no release 2.0): `make signoff-d4 RELEASE=1`, which compares with a record run
   of the same commit and allows nothing open, was not run.
 - Survivors of the whole run of 3cafd7d (tile 15 and 23, control 96; top 11 and 17, control 96): tile 15, top 17
@@ -191,13 +191,15 @@ Open:
   (VC 2 head takes of one row input in tile 0, at a place that a header keeping the specification's rules does not
   reach) and tile control 96 (one turn of tile 0 held open, likewise) are read from their place and the cases'
   reach, and not proved.
-- Hand-off of the derivative on the 136.08 um tile: in the whole run's clone `make handoff-views handoff-checks`
-  with the variables of `make handoff-d4` passed its 18 read-back checks (`router.chip.sdc` bounds `rst_n` by
-  618 ps and `ring_rst_n` by 637 ps), and `make handoff-arcs-d4` finished every session: the bounds and setup arcs
-  of the view are pessimistic, but two hold arcs of the ring pins are optimistic by up to 1.9 ps (`ring_in_data[5]`
-  hold time, earliest `ring_out_data[29]` 1.5 ps late, at SS); the cause was not looked for, and Integration
-  notes asks for 2 ps of hold margin there ([Hand-off views of the derivative at D = 4](runs/d4_handoff.rst),
-  section Layouts on the 136.08 um tile). `make handoff-d4`, which writes the manifest with both verdicts, was not run.
+- Hand-off of the derivative on the 136.08 um tile: in the top-only check's clone at commit 356cd37, `make
+  handoff-d4` wrote the views of the trimmed top (44 files), passed its 18 read-back checks (`router.chip.sdc`
+  bounds `rst_n` by 618 ps and `ring_rst_n` by 637 ps) and wrote the manifest with both verdicts PASS, the
+  tile's from the whole run of 3cafd7d and the top's from the top-only check, so it does not stand for one run.
+  `make handoff-arcs-d4` printed the same arcs as on the untrimmed top: the bounds and setup arcs of the view
+  are pessimistic, but two hold arcs of the ring pins are optimistic by up to 1.9 ps (`ring_in_data[5]` hold
+  time, earliest `ring_out_data[29]` 1.5 ps late, at SS); the cause was not looked for, and Integration notes
+  asks for 2 ps of hold margin there ([Hand-off views of the derivative at D = 4](runs/d4_handoff.rst), sections
+  Layouts on the 136.08 um tile and Trimmed top).
 - The port ECO stages stay in the derivative's build. The tile's port stage put back no buffer (its views before
   and after are equal byte for byte), but the top's port ECO changed the layout through its routed repair (one
   kept round), and the trim starts from its result; without the stages the top would be another layout.
