@@ -97,7 +97,7 @@ Closed:
 - Own checks of the whole run of 3cafd7d that passed: `d4-checks` (the tile at 63.0% of its core, SLVT 15.7%;
   the top's pins, orientations and scan targets), `d4-bench` (all sixteen runs at D = 4), the four-state run,
   `identity-cycle`, scan shift through every chain, equivalence of both routed netlists to the D = 4 RTL, the
-  flow gate and the early checks. Flat timing failed at func SS there (repaired by the trim, below).
+  flow gate and the early checks. Flat timing failed at func SS there (repaired by the trim, above).
 - Surviving mutants of the repair's RTL are answered by tests: the `fairness` run of commit 14f421f checks, at
   every local, global and terminal output, that a head right behind another row input's tail keeps the no-load
   latency, that heads waiting for a tail take the output VC in turn from the next cycle and never in the cycle
